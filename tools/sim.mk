@@ -1,0 +1,17 @@
+# ------------------------------------------------------------------------------
+# sim.mk  Four-state simulator command and options
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# Four-state simulation
+# ==============================================================================
+# SIM_4STATE compiles and runs in one call: sources come through -f, the top
+# through SIM_4STATE_TOP, and plusargs follow. It exits non-zero on an error
+# message or a failed assertion. Registers start unknown.
+SIM_4STATE          := poppy sim
+SIM_4STATE_THREADS  := 4
+SIM_4STATE_FLAGS    := --threads $(SIM_4STATE_THREADS) --build-threads $(SIM_4STATE_THREADS) \
+                       --timescale 1ns/1ps
+SIM_4STATE_FILES    := -f
+SIM_4STATE_TOP      := --top
+SIM_4STATE_SEED     := --seed
