@@ -1,0 +1,170 @@
+# ------------------------------------------------------------------------------
+# Makefile  Flow, checks and views of Jonkoping-LTE
+# ------------------------------------------------------------------------------
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: FORCE
+.DEFAULT_GOAL := ci-flow
+
+include tools/tools.mk
+-include mk/*.mk
+
+# ==============================================================================
+# Block and build folder
+# ==============================================================================
+# BLOCK picks the level. PARAMETERS (NAME=VALUE, for trial synthesis only)
+# overrides the top module's parameters, and such runs take a BUILD of their own.
+BLOCK         ?= jlte_tile
+BUILD         ?= build/$(BLOCK)
+PARAMETERS    ?=
+
+DESIGN_JSON   := designs/$(BLOCK).json
+RTL_FILES     ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+FUNC_SDC      := constraints/$(BLOCK)_func.sdc
+FLOW_DIR      := flow/$(BLOCK)
+COMMON_TCL    := $(sort $(wildcard flow/common/*.tcl))
+BLOCK_TCL     := $(sort $(wildcard $(FLOW_DIR)/*.tcl))
+SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
+
+# ==============================================================================
+# Kit
+# ==============================================================================
+# Slow-corner views of the regular and low threshold cells. SLVT stays out
+# while timing closes without it, which keeps its share far under the 25%
+# limit of the specification.
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+KIT_VTS       := R L
+kit_libs       = $(foreach vt,$(KIT_VTS), \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+KIT_LIBS_SS   := $(strip $(call kit_libs,SS))
+KIT_LIBS_FF   := $(strip $(call kit_libs,FF))
+KIT_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Cells barred by the platform, and DFFHQx4, which has no scan twin. Scan and
+# clock-gate cells are barred in synthesis only: the layout swaps in the one
+# and sizes the other.
+DONT_USE_KIT  := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+DONT_USE_SYN  := $(DONT_USE_KIT) SDF* ICG*
+
+export PLATFORM_DIR
+export KIT_LEFS
+export FLOW_BLOCK   := $(BLOCK)
+export FLOW_BUILD   := $(BUILD)
+export FLOW_THREADS := $(PNR_THREADS)
+
+# ==============================================================================
+# Stages
+# ==============================================================================
+STAMP         := scripts/stamp.sh
+STAMPS        := $(BUILD)/stamps
+REPORTS       := $(BUILD)/reports
+LOGS          := $(BUILD)/logs
+
+.PHONY: synth floorplan place
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place:     $(BUILD)/3_place.odb
+
+$(STAMPS)/synth: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk -- \
+	    "$(PARAMETERS)" "$(KIT_LIBS_SS)" "$(KIT_LEFS)" "$(DONT_USE_SYN)" "$(BLOCK)"
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	@mkdir -p $(REPORTS) $(LOGS)
+	rm -rf $(BUILD)/1_synth.stages
+	SYNTH_TOP=$(BLOCK) SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="$(PARAMETERS)" \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_STAGES=$(BUILD)/1_synth.stages SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=$(REPORTS) SYNTH_THREADS=$(SYNTH_THREADS) \
+	KIT_LIBS="$(KIT_LIBS_SS)" KIT_DONT_USE="$(DONT_USE_SYN)" \
+	    $(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log
+
+$(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
+	@$(STAMP) $@ $< $(COMMON_TCL) $(BLOCK_TCL) $(SDC_FILES) -- \
+	    "$(KIT_LIBS_SS)" "$(KIT_LEFS)" "$(DONT_USE_KIT)"
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(REPORTS) $(LOGS)
+	KIT_LIBS="$(KIT_LIBS_SS)" KIT_DONT_USE="$(DONT_USE_KIT)" \
+	    $(PNR_RUN) $(FLOW_DIR)/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+$(STAMPS)/place: $(BUILD)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_TCL) $(BLOCK_TCL) $(SDC_FILES) -- \
+	    "$(KIT_LIBS_SS)" "$(KIT_LEFS)" "$(DONT_USE_KIT)"
+
+$(BUILD)/3_place.odb: $(STAMPS)/place
+	@mkdir -p $(REPORTS) $(LOGS)
+	KIT_LIBS="$(KIT_LIBS_SS)" KIT_DONT_USE="$(DONT_USE_KIT)" \
+	    $(PNR_RUN) $(FLOW_DIR)/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+# ==============================================================================
+# Flow checks
+# ==============================================================================
+# The placed block is held to its constraints in each mode, to its supplies
+# and macros, to the floorplan and scan targets, and proved equal to the RTL.
+CHECKS        := $(BUILD)/checks
+MODES_jlte_tile := func shift
+MODES_jlte_top  := func shift mbist
+SCAN_OUTPUTS  := scan_out
+
+.PHONY: check-flow check-floorplan report-cells equiv ci-flow
+check-flow: $(foreach mode,$(MODES_$(BLOCK)),$(CHECKS)/flow_$(mode).ok)
+check-floorplan: $(CHECKS)/floorplan.ok
+report-cells: $(CHECKS)/cells.ok
+equiv: $(CHECKS)/equiv.ok
+
+$(CHECKS)/flow_%.ok: $(BUILD)/3_place.odb scripts/check_flow.tcl tools/log_faults.txt $(SDC_FILES)
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$< CHECK_SDC=constraints/$(BLOCK)_$*.sdc KIT_LIBS="$(KIT_LIBS_SS)" KIT_DONT_USE="$(DONT_USE_KIT)" \
+	    $(PNR_RUN) scripts/check_flow.tcl > $(CHECKS)/flow_$*.log 2>&1 \
+	    || { tail -20 $(CHECKS)/flow_$*.log; exit 1; }
+	scripts/check_log.sh $(CHECKS)/flow_$*.log tools/log_faults.txt
+	@touch $@
+
+$(CHECKS)/floorplan.ok: $(BUILD)/3_place.odb scripts/check_floorplan.tcl $(BLOCK_TCL)
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$< KIT_LIBS="$(KIT_LIBS_SS)" KIT_DONT_USE="$(DONT_USE_KIT)" \
+	    $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan.log
+	@touch $@
+
+$(CHECKS)/cells.ok: $(BUILD)/3_place.odb scripts/report_cells.tcl
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$< KIT_LIBS="$(KIT_LIBS_SS)" KIT_DONT_USE="$(DONT_USE_KIT)" \
+	    $(PNR_RUN) scripts/report_cells.tcl 2>&1 | tee $(CHECKS)/cells.log
+	@touch $@
+
+$(CHECKS)/equiv.ok: $(BUILD)/3_place.odb $(STAMPS)/synth tools/equiv.sh scripts/drop_ports.py
+	@mkdir -p $(CHECKS)
+	EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_RUN) $(BUILD)/equiv $(BLOCK) $(BUILD)/3_place.v \
+	    $(BUILD)/1_synth.stages "$(KIT_LIBS_SS)" "$(RTL_FILES)" "$(PARAMETERS)" \
+	    "$(CLOCKS_$(BLOCK))" "$(SCAN_OUTPUTS)" 2>&1 | tee $(CHECKS)/equiv.log
+	@touch $@
+
+CLOCKS_jlte_tile := clk
+CLOCKS_jlte_top  := clk tck
+
+ci-flow: check-flow check-floorplan report-cells equiv
+
+# ==============================================================================
+# Early sign-off
+# ==============================================================================
+# The constraints and taps of each level before routing: the tile on its
+# placed DEF, the top on its synthesized netlist. One run at a time.
+.PHONY: early early-tile early-top
+early: early-tile early-top
+
+early-tile:
+	$(MAKE) BLOCK=jlte_tile place
+	signoff run signoff/jlte_tile.toml --early build/jlte_tile/3_place.def \
+	    --out build/signoff/jlte_tile.early
+
+early-top:
+	$(MAKE) BLOCK=jlte_top synth
+	signoff run signoff/jlte_top.toml --early build/jlte_top/1_synth.v \
+	    --out build/signoff/jlte_top.early

@@ -1,0 +1,22 @@
+# ------------------------------------------------------------------------------
+# jlte_tile_func.sdc  Tile constraints in functional mode
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# Core clock
+# ==============================================================================
+create_clock -name clk -period 943 [get_ports clk]
+
+# ==============================================================================
+# Mode
+# ==============================================================================
+# Scan is off in functional mode: the clock gates follow their enables and
+# every scan flop loads its functional input.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ==============================================================================
+# Margins and ports
+# ==============================================================================
+source constraints/margins.sdc
+source constraints/jlte_tile_ports.sdc

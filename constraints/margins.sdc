@@ -1,0 +1,17 @@
+# ------------------------------------------------------------------------------
+# margins.sdc  Uncertainty and on-chip variation for every mode
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# Clock uncertainty
+# ==============================================================================
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ==============================================================================
+# On-chip variation
+# ==============================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
