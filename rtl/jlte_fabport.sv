@@ -1,0 +1,77 @@
+// -----------------------------------------------------------------------------
+// jlte_fabport.sv  Fabric port stage of one tile channel
+// -----------------------------------------------------------------------------
+
+module jlte_fabport (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         rst_next_n,
+  input  logic         test_mode,
+
+  // Spine side
+  input  logic         up_valid,
+  output logic         up_ready,
+  input  logic [127:0] up_data,
+  output logic         down_valid,
+  output logic [71:0]  down_data,
+
+  // Fabric side
+  output logic         fab_req_valid,
+  input  logic         fab_req_ready,
+  output logic [127:0] fab_req_data,
+  input  logic         fab_rsp_valid,
+  output logic         fab_rsp_ready,
+  input  logic [71:0]  fab_rsp_data
+);
+
+  logic response_clk;
+
+  // ---------------------------------------------------------------------------
+  // Request
+  // ---------------------------------------------------------------------------
+
+  jlte_skid #(
+    .WIDTH (128)
+  ) u_request (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .in_valid  (up_valid),
+    .in_ready  (up_ready),
+    .in_data   (up_data),
+    .out_valid (fab_req_valid),
+    .out_ready (fab_req_ready),
+    .out_data  (fab_req_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Response
+  // ---------------------------------------------------------------------------
+
+  // The ready flop loads the same reset stage as the channel's tap, so it is
+  // 1 exactly in the cycles in which the channel is out of reset. It is a
+  // flop of its own to keep the tap's fanout off the port.
+  always_ff @(posedge clk) begin
+    fab_rsp_ready <= rst_next_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      down_valid <= 1'b0;
+    end else begin
+      down_valid <= fab_rsp_valid;
+    end
+  end
+
+  jlte_clkgate u_response_gate (
+    .clk       (clk),
+    .enable    (fab_rsp_valid),
+    .test_mode (test_mode),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    down_data <= fab_rsp_data;
+  end
+
+endmodule

@@ -1,0 +1,72 @@
+// -----------------------------------------------------------------------------
+// jlte_tap_dr.sv  TAP user data register for MBIST start and result
+// -----------------------------------------------------------------------------
+
+module jlte_tap_dr (
+  input  logic       tck,
+  input  logic       trst_n,
+  input  logic       tap_sel,
+  input  logic       tap_capture,
+  input  logic       tap_shift,
+  input  logic       tap_update,
+  input  logic       tap_tdi,
+  output logic       tap_tdo,
+
+  // MBIST controller, clk domain
+  input  logic       mbist_active,
+  input  logic       mbist_done,
+  input  logic [3:0] mbist_fail,
+
+  // Update register bit 0
+  output logic       run_request
+);
+
+  logic [7:0] data;
+  logic       running_sync;
+  logic       done_sync;
+  logic [7:0] capture_word;
+
+  // ---------------------------------------------------------------------------
+  // Status into tck
+  // ---------------------------------------------------------------------------
+
+  jlte_sync2 #(
+    .WIDTH (2)
+  ) u_status_sync (
+    .clk (tck),
+    .d   ({mbist_active, mbist_done}),
+    .q   ({running_sync, done_sync})
+  );
+
+  // The fail flags cross as a held word. They are final one cycle before
+  // done, so they are stable whenever the synchronized done is 1.
+  assign capture_word = {mbist_fail & {4{done_sync}}, 2'b00, running_sync, done_sync};
+
+  // ---------------------------------------------------------------------------
+  // Data and update registers
+  // ---------------------------------------------------------------------------
+
+  // Cleared asynchronously by trst_n so that the register is defined with
+  // tck stopped. Only bit 0 of the update register has a function, so only
+  // that bit is kept.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      data <= 8'd0;
+    end else if (tap_sel && tap_capture) begin
+      data <= capture_word;
+    end else if (tap_sel && tap_shift) begin
+      data <= {tap_tdi, data[7:1]};
+    end
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      run_request <= 1'b0;
+    end else if (tap_sel && tap_update) begin
+      run_request <= data[0];
+    end
+  end
+
+  assign tap_tdo = data[0];
+
+endmodule
