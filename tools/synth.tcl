@@ -30,7 +30,15 @@ set parameters {}
 foreach assignment $env(SYNTH_PARAMETERS) {
     lappend parameters -parameter $assignment
 }
-read_rtl -top $env(SYNTH_TOP) {*}$parameters {*}$env(SYNTH_FILES)
+# Hardened partitions stay instances without a body; their timing comes
+# from the Liberty views in KIT_LIBS when these are given.
+set boxes {}
+if {[info exists env(SYNTH_BLACKBOXES)]} {
+    foreach module $env(SYNTH_BLACKBOXES) {
+        lappend boxes -blackbox $module
+    }
+}
+read_rtl -top $env(SYNTH_TOP) {*}$parameters {*}$boxes {*}$env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # ==============================================================================
