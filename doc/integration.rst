@@ -8,7 +8,8 @@ Jonkoping-LTE integration notes
 Chip integration receives ``jlte_top`` as one hard block in ASAP7, routed on
 M1 to M7 with its power mesh on M8 and M9. It contains the eight tile
 instances ``u_tile0`` to ``u_tile7`` of the hardened partition ``jlte_tile``
-and four ``fakeram_256x64`` macros. Its ports, registers and rules are
+and four ``fakeram_256x64`` macros, on a die of 550.26 by 182.52 um. Its
+ports, registers and rules are
 specified in the Jonkoping-LTE interface specification, and its clocking,
 floorplan and power grid in the Jonkoping-LTE specification.
 
@@ -39,8 +40,9 @@ they are estimates. The virus activity comes from the testbench run
 3. Tile abstract and pin order
 ==============================
 
-The tile is a 2.2:1 rectangle. Its LEF carries every signal pin on the north
-edge and its supply pins on the M6 straps, and blocks M1 to M6. The pins run
+The tile is a 2.2:1 rectangle of 129.492 by 58.860 um. Its LEF carries every
+signal pin on the north edge, on M3 and M5, and its supply pins on the M6
+straps, and blocks M1 to M6. The pins run
 from west to east in the order of the attach stage, which the interface
 specification, section 5, lists port by port. The groups are the following.
 
@@ -81,7 +83,8 @@ At power-up, the chip holds ``rst_n`` and ``arst_n`` low for at least 16
 ``clk`` cycles with ``clk`` running, and ``trst_n`` low for at least 20 ns.
 The releases may come in any order and at any point of the cycle, because
 the block synchronizes both edges of ``rst_n`` and ``arst_n``. After the
-core reset the block issues no START for 1,024 cycles. Software may write
+core reset the block issues no START for 1,024 cycles from the release of
+its core, 1,029 cycles after ``rst_n`` is sampled high. Software may write
 START at once and the block holds it. Each reset may also be asserted alone
 at any time, with the effects given in the interface specification, section 3.
 
@@ -141,10 +144,14 @@ tile. The drop up to the bumps belongs to the chip.
 ==============
 
 The block has eight scan chains from ``scan_in[c]`` to ``scan_out[c]``. Each
-chain runs through tiles 0 to 7 in order and then through the top's own
-flip-flops. Shift runs at 10 ns with ``test_mode`` = 1, which bypasses the
-clock divider so that ``aclk`` equals ``clk``, and ``scan_en`` = 1. Capture
-is applied at the shift clock for stuck-at test. The TAP user data register
+chain runs through the tiles in the order 0, 1, 2, 3, 7, 6, 5, 4, which
+follows the two rows as a snake, and then through the top's own flip-flops.
+A tile contributes 966 or 967 flip-flops to each chain. Every scan flip-flop
+drives the next scan input from its inverted output, so a chain with an odd
+number of flip-flops returns its input inverted. Shift runs at 10 ns with
+``test_mode`` = 1, which bypasses the clock divider so that ``aclk`` equals
+``clk``, and ``scan_en`` = 1. Capture is applied at the shift clock for
+stuck-at test. The TAP user data register
 and the SRAMs are not in the chains, and MBIST covers the SRAMs. The chain
 lengths are recorded with each run that stitches them.
 

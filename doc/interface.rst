@@ -39,8 +39,9 @@ exactly those ``clk`` cycles that end with a rising edge of ``aclk``, which
 is every second cycle. The AXI master outside is clocked by ``clk`` and uses
 ``aclk_phase`` as its clock enable, so it samples the ``axi_`` outputs and
 changes the ``axi_`` inputs only at ``clk`` edges that end a cycle with
-``aclk_phase`` = 1. While ``rst_n`` and ``arst_n`` are both asserted,
-``aclk`` stops low and ``aclk_phase`` is 0. During either of them alone
+``aclk_phase`` = 1. When ``rst_n`` and ``arst_n`` have both been asserted
+for 4 cycles after their synchronizers, ``aclk`` stops low and
+``aclk_phase`` is 0 until either of them ends. During either of them alone
 ``aclk`` keeps running.
 
 The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0), ``shift``
@@ -54,10 +55,12 @@ The three resets are active low. ``rst_n`` resets the core (the ``clk``
 flip-flops, the tiles included), ``arst_n`` resets the AXI slave and its
 registers, and ``trst_n`` resets the TAP user data register. ``rst_n`` and
 ``arst_n`` may change at any time. The top synchronizes both of their edges
-to ``clk``, so a reset takes effect in the top 2 cycles after the port is
-sampled low, and in the tiles 3 cycles later, through the top's reset
-pipeline. Transfers completed at a port in those cycles are discarded by the
-reset. ``trst_n`` clears the TAP user data register asynchronously and needs
+to ``clk`` in two cycles. With ``rst_n`` sampled low at the end of cycle c,
+the core reset passes the top's three-stage reset pipeline and holds the
+tiles and the top's own core logic alike from cycle c + 5. With ``arst_n``
+sampled low at the end of cycle c, the AXI-domain reset is asserted from
+cycle c + 3 and taken at the next rising edge of ``aclk``. Transfers completed
+at a port in the cycles between are discarded by the reset. ``trst_n`` clears the TAP user data register asynchronously and needs
 no ``tck`` edge.
 
 The minimum lengths below hold for each reset alone and for any set of them
@@ -80,21 +83,23 @@ The following table states what a reset of one domain alone does.
 | ``rst_n``  | The tiles (configuration, tag table,     | The histogram contents (undefined if     |
 |            | tuple, counters), the spine stages, the  | MBIST was running), every AXI register   |
 |            | histogram accumulator, the feedback      | including the generation,                |
-|            | controller and the MBIST controller with | ``RUN_NUMBER``, ``TEST`` and a pending   |
-|            | its done and fail flags. A running test  | START, the TAP user data register, and   |
-|            | is aborted without a final drain, and    | ``aclk``. An AXI access that needs the   |
-|            | ``STATUS`` shows it as aborted.          | core (a ``HIST`` read, a ``CONFIG``      |
-|            |                                          | write, the effect of START or CLEAR)     |
-|            |                                          | waits until the core is out of reset and |
-|            |                                          | then completes.                          |
+|            | controller and the MBIST controller with | ``RUN_NUMBER``, ``TEST``, the ``TILE_``  |
+|            | its done and fail flags. A running test  | totals, a pending START and a pending    |
+|            | is aborted without a final drain, and    | CLEAR, the TAP user data register, and   |
+|            | ``STATUS`` shows it as aborted.          | ``aclk``. A CLEAR that the reset cut     |
+|            |                                          | short is done again after it. An AXI     |
+|            |                                          | access that needs the core (a ``HIST``   |
+|            |                                          | read, a ``CONFIG`` write, the effect of  |
+|            |                                          | START or CLEAR) waits until the core is  |
+|            |                                          | out of reset and then completes.         |
 +------------+------------------------------------------+------------------------------------------+
 | ``arst_n`` | The AXI slave and the registers of       | The core. A running test goes on to its  |
 |            | section 10 that have a reset value,      | end and its final drain, without         |
 |            | among them the generation,               | periodic drains or feedback from the     |
 |            | ``RUN_NUMBER``, ``TEST``,                | reset on, and writes its own histogram   |
 |            | ``DRAIN_INTERVAL``, the feedback         | row. No START, STOP or CLEAR is issued   |
-|            | registers, the ``TILE_`` registers and a | during the reset.                        |
-|            | pending START.                           |                                          |
+|            | registers, the ``TILE_`` registers, and  | during the reset.                        |
+|            | a pending START or CLEAR.                |                                          |
 +------------+------------------------------------------+------------------------------------------+
 | ``trst_n`` | The TAP user data and update registers.  | The core and the AXI slave.              |
 |            | The MBIST controller is held in reset,   |                                          |
@@ -113,12 +118,15 @@ capture, shift and update have no effect then. Inside the block, a tile's
 ``freq_valid``, ``frsp_ready`` and ``drn_valid`` are 0 while the tile is in
 reset, and the top sends it no configuration or drain words then.
 
-After release, ``fab_rsp_ready[k]`` rises at most 8 cycles after ``rst_n``
-is sampled high. The AXI ready outputs rise at most 8 ``aclk`` cycles after
-``arst_n`` is sampled high, or, when ``rst_n`` and ``arst_n`` were asserted
-together, after the later of the two is. A transfer presented in
-the first cycle after a reset is held by its sender and completes when ready
-rises. A START is held until the quiet time of section 11.1 has passed.
+With ``rst_n`` sampled high at the end of cycle c, ``fab_rsp_ready[k]`` is
+1 from cycle c + 5, the cycle in which tile k and the rest of the core leave
+reset. After the synchronized release of ``arst_n`` the AXI domain stays in
+reset for two more ``aclk`` edges, whether ``rst_n`` is still asserted or
+not. With ``arst_n`` sampled high at the end of cycle c and a transfer
+waiting, the AXI ready outputs rise in cycle c + 7 or c + 8, depending on
+the phase of ``aclk``. A transfer presented in the first cycle after a reset
+is held by its sender and completes when ready rises. A START is held until
+the quiet time of section 11.1 has passed.
 
 4. Top ports
 ============
@@ -204,7 +212,7 @@ port               dir  width  reset value  meaning
 ``drn_req``        in   1                   drain request
 ``drn_index``      in   6                   counter to drain, section 9
 ``drn_valid``      out  1      0            drain data valid
-``drn_data``       out  32     not defined  counter value
+``drn_data``       out  32     0            counter value, 0 while ``drn_valid`` is 0
 ``sts_busy``       out  1      0            run active, request outstanding or classification in flight
 ``sts_forbidden``  out  1      0            a forbidden tuple since START
 ``sts_dropped``    out  1      0            a dropped response since START
@@ -256,7 +264,9 @@ The address is the tile's 48-bit base ``{BASE_HI, BASE_LO}`` plus
 since START and the slot comes from the program word. The carry out of bit 47
 is dropped. Each iteration therefore uses its own 8 slots of 8 bytes, and a
 run walks a window of 4 MiB above the base, starting at the base again after
-65,536 iterations.
+65,536 iterations. The tile samples the base at START and again at each such
+wrap, so a write of ``BASE_LO`` or ``BASE_HI`` during a run takes effect at
+the next wrap.
 
 The pass number separates values written in earlier runs and earlier trips
 round the window. It is ``{run_number[11:0], wrap[11:0]}``, where the run
@@ -300,13 +310,20 @@ tiles. START clears the tuple, the tag table, the wrap count, the iteration
 count of ``sts_iteration`` and the forbidden and dropped flags, loads the
 generation and run number, loads each thread's LFSR with its ``SEED``, and
 starts iteration 0. START does not clear the 35 drain counters, which the
-final drain of the previous run has cleared.
+final drain of the previous run has cleared. A RUN start word at the tile
+port in cycle c sets ``sts_busy`` from cycle c + 3, and an operation 0 with
+zero skew puts its request on ``freq_`` in cycle c + 4. A RUN start word that
+reaches a busy tile is not supported: it clears the tag table, and responses
+of the earlier run are then dropped only if the generation has changed. The
+top never sends one (section 11.1).
 
 A RUN stop word ends the run. The threads issue nothing more, the tile still
 takes and processes responses, and it stays busy until no request is
-outstanding. The unfinished iteration is neither classified nor counted. A
-run with a non-zero ``ITER_LIMIT`` ends after the tile has classified that
-many iterations.
+outstanding. The unfinished iteration is neither classified nor counted,
+whereas an iteration whose classification is already in flight is counted. A
+RUN stop word that reaches an idle tile is ignored. A run with a non-zero
+``ITER_LIMIT`` ends after the tile has classified that many iterations. After
+STOP or the limit the LFSRs hold their state.
 
 7.2 Threads and issue
 ---------------------
@@ -319,7 +336,8 @@ skew_mask)``, where bias is the thread's 4-bit field of ``BIAS``, skew_mask
 comes from the program word and lfsr is the thread's LFSR in that cycle. The
 counter counts down by one per cycle, and the operation is eligible in the
 cycle in which it is 0. With a skew of 0 it is eligible in the cycle in which
-it becomes current.
+it becomes current. Operation 0 of iteration 0 becomes current in the cycle
+after START loads the LFSR, so its skew uses the bits of ``SEED``.
 
 The LFSR of each thread is a 16-bit Fibonacci register with the polynomial
 x^16 + x^14 + x^13 + x^11 + 1. It shifts once per cycle while the tile runs,
@@ -328,7 +346,7 @@ START loads it with ``SEED``, where a seed of 0 is taken as 1.
 
 An eligible load or store requests the arbiter. The arbiter grants one
 thread per cycle, in round-robin order starting after the last thread
-granted, and thread 0 has the first turn after START. A grant loads the
+granted, and thread 0 has the first turn after reset and after every START. A grant loads the
 request register when it is empty or transfers in the same cycle. An
 operation that is eligible and granted in cycle t is in the request register
 at the end of cycle t, so ``freq_valid`` is 1 in cycle t + 1. The next
@@ -345,10 +363,9 @@ thread.
 ------------------
 
 An iteration ends when every thread has retired its last operation, no
-request is outstanding and the bin counter has been written. The next
-iteration starts in the cycle in which the counter is written. The
-classification of an iteration whose last response is taken in cycle t runs
-as follows.
+request is outstanding and the bin counter has been written. The
+classification of an iteration whose last response is at the tile port in
+cycle t runs as follows.
 
 =====  ===========================================================
 cycle  step
@@ -358,6 +375,7 @@ t + 1  tuple byte written, tag cleared
 t + 2  CAM compare, match vector registered
 t + 3  lowest matching entry selected, or bin 31 when none matches
 t + 4  bin counter incremented
+t + 5  first operations of the next iteration current
 =====  ===========================================================
 
 The tuple has 64 bits. Byte k holds the observed value of the load whose
@@ -378,7 +396,8 @@ not the current one. The tile takes it, counts it (drain index 33), sets
 ``sts_dropped`` until the next START, and changes nothing else.
 
 ``sts_busy`` is 1 while a run is active, while any request is outstanding
-and while a classification is in flight. ``sts_iteration`` holds the low 16
+and while a classification is in flight. It falls to 0 two cycles after the
+last counter write of a run. ``sts_iteration`` holds the low 16
 bits of the number of iterations classified since START.
 
 8. Tile configuration space
@@ -439,8 +458,10 @@ bits     field       meaning
 [27:16]  run number  high half of the pass number
 =======  ==========  ==================================
 
-A configuration word takes effect at the next use of its register, word by
-word (section 13). ``SEED`` is used only at START.
+A configuration word at the ``cfg_`` port in cycle c is in its register at
+the end of cycle c + 1. It takes effect at the next use of the register,
+word by word (section 13). ``SEED`` is used only at START, and ``BASE_LO``
+and ``BASE_HI`` at START and at each wrap of the iteration (section 6.2).
 
 9. Drain
 ========
@@ -454,7 +475,8 @@ and cleared at the end of cycle c + 1, and ``drn_valid`` is 1 with its value
 on ``drn_data`` in cycle c + 2. Requests may come in consecutive cycles. An
 increment of the same counter written at the end of cycle c + 1 is kept in
 the counter, which then holds 1, and the value read does not include it. An
-increment written at the end of cycle c or earlier is included.
+increment written at the end of cycle c or earlier is included. Indices 35
+to 63 are answered with ``drn_valid`` = 1 and 0.
 
 ========  ==========================================
 index     counter
@@ -480,7 +502,9 @@ value of the START write.
 
 A run has periodic drains when ``DRAIN_INTERVAL`` is not 0, and always one
 final drain after all tiles have gone idle. ``STATUS`` shows a drain as
-active from its first request to its last histogram write.
+active from its first request to its last histogram write, which follows 44
+cycles after the drain starts. The ``TILE_`` registers therefore hold the
+totals of the run so far after each drain.
 
 10. AXI4-Lite registers
 =======================
@@ -540,8 +564,11 @@ register and a ``CONFIG`` write with sel 9 to 15 or with ``cfg_addr`` 0x04C
 and ``axi_arprot`` are ignored.
 
 The slave serves one transaction at a time and takes the address and data of
-a write in the same cycle. When a read and a write (address and data) are
-both waiting, the write is served first. A ``HIST`` read waits for its SRAM
+a write in the same cycle. Its ready outputs come from flip-flops and are 1
+for one ``aclk`` cycle, starting one ``aclk`` cycle after the valid inputs
+are seen. A write waits until its address and its data are both valid. When
+a read and a write (address and data) are both waiting, the write is served
+first. A ``HIST`` read waits for its SRAM
 bank (section 13). A ``CONFIG`` write is answered once the word has been
 sent to the tiles.
 
@@ -554,13 +581,22 @@ sent to the tiles.
 A write of ``CONTROL`` with bit 0 set records a START, together with the
 current ``TEST`` and ``RUN_NUMBER``, and sets start pending. The top issues
 the START when all of the following hold: the core is out of reset and the
-quiet time has passed, no run is active, all tiles are idle, and no drain,
-CLEAR or MBIST is active or pending. The quiet time is 1,024 cycles from the
-end of each core reset, power-up included. On issue, the generation
+quiet time has passed, the AXI domain is out of reset, no run is active, all
+tiles are idle, and no drain, CLEAR or MBIST is active or pending. The quiet
+time is 1,024 cycles from the cycle in which the core leaves each reset,
+power-up included, so the earliest START is issued 1,029 cycles after the
+cycle in which ``rst_n`` is sampled high. On issue, the generation
 advances by one (modulo 4), the RUN start word with the new generation and
 the run number goes to all tiles, start pending, done and aborted are
 cleared and the run is active. The generation is cleared only by
-``arst_n``, so the first START after it uses generation 1.
+``arst_n``, so the first START after it uses generation 1. The quiet time
+alone keeps responses from before a core reset out of the next run, and the
+generation is a second guard behind it.
+
+The tiles' busy status reaches the top 6 cycles after a START is issued. For
+8 cycles after the issue the top therefore does not take idle tiles as the
+end of the run, so ``running`` stays 1 and done stays 0 at least that long,
+and a START written meanwhile stays pending.
 
 A write with bit 1 set sends a RUN stop word to all tiles while a run is
 active and has no effect otherwise. It does not cancel a pending START.
@@ -571,25 +607,31 @@ or STOP. The top then makes the final drain and sets done.
 11.2 Periodic drains and feedback
 ---------------------------------
 
-While a run is active and ``DRAIN_INTERVAL`` is not 0, a drain starts
-``DRAIN_INTERVAL`` cycles after the run's start and after the end of each
-drain. A value of 1 makes drains back to back.
+While a run is active and ``DRAIN_INTERVAL`` is not 0, the top drains the
+tiles periodically. The first drain request reaches the tiles
+``DRAIN_INTERVAL`` + 2 cycles after the RUN start word, and each later one
+``DRAIN_INTERVAL`` + 4 cycles after the previous drain has ended, its
+feedback pass included. The interval is not counted while a drain or a
+feedback pass is in progress, so a periodic drain never falls due during a
+feedback pass. A value of 1 gives the shortest gap between drains.
 
 When ``FB_CONTROL[0]`` is 1, each periodic drain is followed by a feedback
-step. The top reads the 32 counts of the run's test row and picks the bin
-with the least count among the bins set in ``FB_MASK``, the lowest bin on a
-tie. It sends ``BIAS`` = ``FB_BIAS[bin]`` to all tiles and writes the bin
-to ``FB_LAST`` with its valid bit. An empty mask sends nothing. The final
-drain has no feedback step.
+pass, which starts after the drain's last histogram write. The top reads the
+32 counts of the run's test row and picks the bin with the least count among
+the bins set in ``FB_MASK``, the lowest bin on a tie. It sends ``BIAS`` =
+``FB_BIAS[bin]`` to all tiles and writes the bin to ``FB_LAST`` with its
+valid bit. An empty mask sends nothing. The final drain has no feedback
+pass.
 
 11.3 CLEAR and the histogram contents
 -------------------------------------
 
 A write with bit 2 set records a CLEAR of the current ``TEST`` row. The top
-issues it when no drain, feedback read or MBIST is active, and then writes 0
-to the 32 counts of the row before any other access reaches the histogram.
-When one write sets several bits, the top acts on them in the order STOP,
-CLEAR, START.
+issues it when no drain, feedback pass or MBIST is active, and then writes 0
+to the 32 counts of the row in 4 cycles, before any other access reaches the
+histogram. A CLEAR cut short by a core reset is done again after the
+reset. When one write sets several bits, the top acts on them in the order
+STOP, CLEAR, START.
 
 The histogram contents after each event are given below.
 
@@ -612,11 +654,11 @@ rows that a run has written since.
 12.1 User data register
 -----------------------
 
-The user data register is 8 bits long, with an 8-bit update register behind
-it. Both change at rising edges of ``tck`` while ``tap_sel`` is 1 and hold
-otherwise. ``tap_capture`` loads the data register with the word below,
-``tap_shift`` shifts it by one bit toward bit 0 with ``tap_tdi`` entering
-bit 7, and ``tap_update`` copies it to the update register. ``tap_tdo`` is
+The user data register is 8 bits long. Of the update register behind it
+only bit 0 has a function, and only that bit is kept. Both change at rising
+edges of ``tck`` while ``tap_sel`` is 1 and hold otherwise. ``tap_capture``
+loads the data register with the word below, ``tap_shift`` shifts it by one bit toward bit 0 with ``tap_tdi`` entering
+bit 7, and ``tap_update`` copies bit 0 to the update register. ``tap_tdo`` is
 bit 0 of the data register at all times. ``trst_n`` clears both registers
 asynchronously.
 
@@ -644,10 +686,10 @@ bit held at 1 across a core reset does not request MBIST again. Writing 0
 and then 1 requests another run.
 
 MBIST runs March C- on the four SRAMs in parallel with all-zero and all-one
-words, 10 accesses per word over 256 words, which takes 2,560 cycles (about
-2.4 us, or about 60 ``tck`` cycles). SRAM k holds the bins with ``bin[2:1]`` = k.
-Done is set at the end, each SRAM has its own fail flag, and both stay until
-the next MBIST request or a core or TAP reset. MBIST leaves 0 in all words.
+words, 10 accesses per word over 256 words. Done is set 2,564 cycles after
+MBIST starts (about 2.42 us, or about 61 ``tck`` cycles). SRAM k holds the
+bins with ``bin[2:1]`` = k, and each SRAM has its own fail flag. Done and the fail flags stay until the next
+MBIST request or a core or TAP reset. MBIST leaves 0 in all words.
 While MBIST runs, CLEAR, feedback, ``HIST`` reads and START wait.
 
 13. Requests that meet
@@ -686,18 +728,25 @@ resource is given below.
 | naming one tuple byte        | since the fabric order is free, so is the outcome.         |
 |                              | Programs name each byte once.                              |
 +------------------------------+------------------------------------------------------------+
-| Histogram bank: MBIST        | MBIST waits until no run, drain or CLEAR is active or      |
-| against other accesses       | pending, and then all other accesses wait until MBIST is   |
+| Histogram: operations        | One operation uses the SRAMs at a time, in the order       |
+| waiting together             | CLEAR, drain with its feedback pass, MBIST, ``HIST`` read. |
+|                              | An operation in progress finishes first.                   |
++------------------------------+------------------------------------------------------------+
+| Histogram: MBIST against     | MBIST waits until no run, drain or CLEAR is active or      |
+| other accesses               | pending, and then all other accesses wait until MBIST is   |
 |                              | done.                                                      |
 +------------------------------+------------------------------------------------------------+
-| Histogram bank: CLEAR        | CLEAR waits until no drain or feedback read is active and  |
-| against drain, feedback and  | then finishes before any of them. A ``HIST`` read waits    |
-| AXI reads                    | while a CLEAR is pending or active, so it returns 0 for a  |
+| Histogram: CLEAR against     | CLEAR waits until no drain or feedback pass is active and  |
+| drain, feedback and AXI      | then finishes before any of them. A ``HIST`` read waits    |
+| reads                        | while a CLEAR is pending or active, so it returns 0 for a  |
 |                              | cleared row.                                               |
 +------------------------------+------------------------------------------------------------+
-| Histogram bank: drain,       | The drain goes first, then the feedback read, then the     |
-| feedback read and ``HIST``   | ``HIST`` read. A read returns a count either before or     |
-| read in one cycle            | after a drain's update of that word, never a partial sum.  |
+| Histogram: drain and         | A read returns a count either before or after a drain's    |
+| feedback pass against a      | update of that word, never a partial sum.                  |
+| ``HIST`` read                |                                                            |
++------------------------------+------------------------------------------------------------+
+| Periodic drain against a     | The drain interval is counted from the end of the pass, so |
+| feedback pass                | a drain never falls due during one.                        |
 +------------------------------+------------------------------------------------------------+
 | AXI read and write waiting   | The write is served first. Transactions complete in the    |
 | together                     | order served, so a read after a write returns the written  |
@@ -715,16 +764,24 @@ resource is given below.
 +------------------------------+------------------------------------------------------------+
 | START while a run, drain,    | Held as pending and issued when the conditions of section  |
 | CLEAR or MBIST is active,    | 11.1 hold. A second START while one is pending has no      |
-| within the quiet time, or    | further effect.                                            |
-| while a START is pending     |                                                            |
+| within the quiet time, or    | further effect, and the first keeps its ``TEST`` and       |
+| while a START is pending     | ``RUN_NUMBER``.                                            |
++------------------------------+------------------------------------------------------------+
+| START written within 8       | Stays pending. The run that was issued is not taken as     |
+| cycles after a START was     | ended before the tiles' busy status has arrived.           |
+| issued                       |                                                            |
 +------------------------------+------------------------------------------------------------+
 | STOP during a periodic drain | The tiles stop issuing at once and the drain completes.    |
 |                              | The final drain follows when all tiles are idle.           |
 +------------------------------+------------------------------------------------------------+
-| STOP with no run active      | No effect. A pending START stays pending.                  |
+| STOP with no run active, or  | No effect. A pending START stays pending.                  |
+| during the final drain       |                                                            |
 +------------------------------+------------------------------------------------------------+
 | START, STOP and CLEAR in one | STOP, then CLEAR, then START.                              |
 | write                        |                                                            |
++------------------------------+------------------------------------------------------------+
+| A second CLEAR while one is  | No further effect. The first keeps its ``TEST``.           |
+| pending                      |                                                            |
 +------------------------------+------------------------------------------------------------+
 | MBIST request against a      | A START pending when MBIST is requested, or requested      |
 | START                        | during MBIST, waits for MBIST to finish.                   |

@@ -36,20 +36,21 @@ specification.
 ===================
 
 The design is built in two levels. The constraints, scripts and sign-off
-configurations use the names below.
+configurations use the names below. The cell counts are placed figures of
+the runs named in section 11.
 
 ========================  =============  ==========================================  =============================  =================================
-level                     module         instances                                   routing layers                 cells placed (estimate)
+level                     module         instances                                   routing layers                 cells placed
 ========================  =============  ==========================================  =============================  =================================
-tile, hardened partition  ``jlte_tile``  ``u_tile0`` to ``u_tile7`` in ``jlte_top``  M1 to M6                       24,000
-top                       ``jlte_top``   the block                                   M1 to M7, M8 and M9 for power  14,000 of its own, and four SRAMs
+tile, hardened partition  ``jlte_tile``  ``u_tile0`` to ``u_tile7`` in ``jlte_top``  M1 to M6                       21,093
+top                       ``jlte_top``   the block                                   M1 to M7, M8 and M9 for power  38,726 of its own, and four SRAMs
 ========================  =============  ==========================================  =============================  =================================
 
 The tile is instantiated eight times without parameter overrides and takes
 its number from the strapped input ``tile_id``. Its one sizing parameter is
-``ALLOWED_ENTRIES``, the number of CAM entries, between 16 and 32 (section
-11.1). SRAMs, clock gates, the clock divider and synchronizers sit behind the
-wrappers listed below.
+``ALLOWED_ENTRIES``, the number of CAM entries, which the first synthesis set
+to 32, the top of its range of 16 to 32 (section 11.1). SRAMs, clock gates,
+the clock divider and synchronizers sit behind the wrappers listed below.
 
 ================  ====================================================================================
 wrapper           contents
@@ -78,10 +79,10 @@ SDC name  source                                                 period         
 no synchronizer. Because ``aclk`` is made inside the block, the block gives
 the AXI master outside ``aclk_phase``, a registered ``clk``-domain output
 that is 1 in the ``clk`` cycle ending on a rising edge of ``aclk``. The
-divider stops ``aclk`` only while both the core and the AXI resets are
-asserted. The clock enters the top at the centre of the spine and the tree is
-balanced to the attach stages against the insertion delay that the tile
-views give.
+divider stops ``aclk`` only after the core and the AXI resets have both been
+asserted for 4 ``clk`` cycles (section 4). The clock enters the top at the
+centre of the spine and the tree is balanced to the attach stages against
+the insertion delay that the tile views give.
 
 Each crossing of ``tck`` uses a synchronizer or a held word, as listed
 below. The clock-domain crossing check of sign-off lists the held word as
@@ -91,7 +92,7 @@ qualified.
 from                   to       signals                                method
 =====================  =======  =====================================  ===================================================================================
 ``tck``                ``clk``  MBIST request (update register bit 0)  ``jlte_sync2``, then edge detection
-``trst_n``             ``clk``  MBIST controller reset                 two-stage synchronizer
+``trst_n``             ``clk``  MBIST controller reset                 ``jlte_rstsync``
 ``clk``                ``tck``  MBIST running and done                 ``jlte_sync2``
 ``clk``                ``tck``  four MBIST fail flags                  held word, final one cycle before done and captured only with the synchronized done
 ``rst_n``, ``arst_n``  ``clk``  core and AXI-domain resets             ``jlte_rstsync``
@@ -101,24 +102,32 @@ from                   to       signals                                method
 =========
 
 The block has one active-low reset per domain, ``rst_n`` for the core,
-``arst_n`` for the AXI slave and ``trst_n`` for the TAP. No ASAP7 scan flip-flop has an
-asynchronous reset, so the ``clk`` and ``aclk`` flip-flops use
-synchronous reset. ``jlte_rstsync`` passes both edges of ``rst_n`` and of
-``arst_n`` through two ``clk`` flip-flops. An asynchronous assertion would
+``arst_n`` for the AXI slave and ``trst_n`` for the TAP. No ASAP7 scan
+flip-flop has an asynchronous reset, so the ``clk`` and ``aclk`` flip-flops
+use synchronous reset. ``jlte_rstsync`` passes both edges of ``rst_n`` and
+of ``arst_n`` through two ``clk`` flip-flops. An asynchronous assertion would
 otherwise reach the synchronous-reset flip-flops through their D logic at any
 point of the cycle, unchecked by timing, and could clear part of a histogram
 address while the write enable stays set. The AXI-domain reset is
 synchronized in ``clk`` and sampled by ``aclk`` flip-flops, which is safe
 because the two clocks are related.
 
-The core reset reaches the tiles through a three-stage pipeline in the top.
-Each tile's attach stage and fabric channel leave reset from the same stage
-of that pipeline as the tile, so the spine never accepts a response for a
-tile that is still in reset. ``aclk`` keeps running during ``rst_n`` alone
-or ``arst_n`` alone, so the domain that is not in reset sees no glitch and no
-frozen handshake. While both are asserted the divider holds ``aclk`` low,
-and after both end the AXI-domain reset is stretched until ``aclk`` has had
-two edges in reset.
+The synchronized core reset passes a pipeline of three stages, whose last
+stage has one flip-flop per tile. The top's own core logic and the MBIST
+controller take their reset from the same last stage, so the whole core
+enters and leaves reset in one cycle, 5 cycles after the port. Each tile's
+attach stage and fabric port stage use the tile's own flip-flop. The
+response ready of a fabric channel is a flip-flop loaded from the stage
+before, so it is 1 in exactly the cycles in which its channel is out of
+reset, and the spine never accepts a response for a tile still in reset.
+
+``aclk`` keeps running during ``rst_n`` alone or ``arst_n`` alone, so the
+domain that is not in reset sees no glitch and no frozen handshake. The
+divider holds ``aclk`` low only after both synchronized resets have been
+asserted for 4 ``clk`` cycles, by which time the AXI flip-flops have taken
+their reset at two ``aclk`` edges. After the synchronized AXI reset ends,
+the AXI domain stays in reset for two more ``aclk`` edges, so it always sees
+a clean reset whichever of the two resets ends first.
 
 The TAP user data register follows IEEE Std 1149.1 and is cleared by
 ``trst_n`` asynchronously, so it clears with ``tck`` stopped. Its
@@ -137,9 +146,9 @@ minimum length.
 +============+====================================+====================================+================+
 | ``rst_n``  | the tiles, spine stages, histogram | the histogram SRAMs (unless MBIST  | 16 ``clk``     |
 |            | accumulator, feedback controller   | was running), the AXI registers    | cycles         |
-|            | and MBIST controller, and so the   | with the run generation and a      |                |
-|            | running test, which ends as        | pending START, the TAP user data   |                |
-|            | aborted                            | register, ``aclk``                 |                |
+|            | and MBIST controller, and so the   | with the run generation, a pending |                |
+|            | running test, which ends as        | START and a pending CLEAR, the TAP |                |
+|            | aborted                            | user data register, ``aclk``       |                |
 +------------+------------------------------------+------------------------------------+----------------+
 | ``arst_n`` | the AXI slave and its registers,   | the core, which finishes a running | 16 ``clk``     |
 |            | the run generation among them      | test with its final drain          | cycles         |
@@ -150,32 +159,29 @@ minimum length.
 |            | controller                         |                                    |                |
 +------------+------------------------------------+------------------------------------+----------------+
 
-The minimum lengths cover the deepest chain that each reset must clear. The
-core reset takes 2 cycles through the synchronizer and 3 through the tile
-pipeline, and needs one edge in reset at the last stage and 2 more cycles
-until the tile's and the spine's output registers show reset values, which
-is 8 cycles. The AXI reset takes 2 cycles through the synchronizer and needs
-two ``aclk`` edges in reset, which is 6 cycles. Both are set to 16 cycles, at
-least twice the need. ``trst_n`` clears its register at once, and 20 ns also
-gives the synchronized copy more than 4 ``clk`` cycles. The lengths are the
-same when the resets are asserted together.
+The minimum lengths cover what each reset must clear. A reset pulse keeps
+its length through the synchronizers and the pipeline, give or take the cycle
+in which the port is sampled. The tile needs its reset for 2 cycles, because
+its program words and CAM valid bits clear by loading the configuration data
+register, which the first cycle of reset clears. The AXI domain must also see
+a core reset at one ``aclk`` edge, to record an aborted run and to queue again
+a CLEAR that the reset cut short. The core reset therefore needs 3 cycles at
+the port. The AXI reset needs two ``aclk`` edges and the sampling cycle, which
+is 5 cycles. Both are set to 16 cycles, at least three times the need, which
+also covers the 4 cycles after which the divider stops when both are asserted.
+``trst_n`` clears its register at once, and 20 ns gives the synchronized copy
+more than 4 ``clk`` cycles. The lengths are the same when the resets are
+asserted together.
 
 No port accepts a transfer while the logic behind it is in reset. The
-response ready of a fabric channel is 0 until its tile's stage of the reset
-pipeline ends, the AXI ready outputs are 0 while the AXI domain is in reset
-or ``aclk`` is stopped, and the TAP user data register holds 0 while
-``trst_n`` is low. An AXI access that needs the core while only ``rst_n`` is
-asserted waits for the core. The interface specification, section 3, gives
-the port values and release times.
+response ready of a fabric channel is 0 while its tile is in reset, the AXI
+ready outputs are 0 while the AXI domain is in reset or ``aclk`` is stopped,
+and the TAP user data register holds 0 while ``trst_n`` is low. An AXI access
+that needs the core while only ``rst_n`` is asserted waits for the core. The
+interface specification, section 3, gives the port values and release times.
 
-After any core reset, the top issues no START for 1,024 cycles, the longest
-time that the fabric may take to answer. A response that was in the fabric
-when the reset came therefore reaches its tile while no run is active, and
-the tile drops it because its tag is not outstanding. The run generation in
-the tag is a second guard against stale responses after ``rst_n`` alone.
-
-5. Modes
-========
+5. Modes and scan
+=================
 
 Three modes are timed, with fixed names.
 
@@ -193,6 +199,16 @@ divider bypassed no mode would otherwise time the capture paths, so
 ``shift`` leaves ``scan_en`` free and times shift and capture paths together
 at 10 ns.
 
+The tile's 7,734 flip-flops form 8 chains of 966 or 967 flip-flops, stitched
+by location after the first global placement. The kit's scan flip-flop has
+only an inverted output, which drives the next scan input, so the data is
+inverted at every stage of a chain. At the top, chain c runs from
+``scan_in[c]`` through ``u_tile0``, ``u_tile1``, ``u_tile2``, ``u_tile3``,
+``u_tile7``, ``u_tile6``, ``u_tile5`` and ``u_tile4``, then through the
+top's own flip-flops to ``scan_out[c]``. The order follows the two rows of
+tiles as a snake, so that no link crosses the die. The TAP user data register
+and the SRAMs are not in the chains.
+
 6. Tile
 =======
 
@@ -202,22 +218,24 @@ at 10 ns.
 The tile is arranged from its north edge inward. Its units are listed in the
 order of the data flow.
 
-=============================  ============================================================================  =============================================
-unit                           function                                                                      main storage
-=============================  ============================================================================  =============================================
-configuration port             takes the program broadcast for this ``tile_id``                              control registers
-thread sequencers (4)          up to 16 operations each, program counter, 16-bit LFSR, 7-bit skew counter    4 x 16 program words, rows clock gated
-issue arbiter and fabric port  round robin over eligible threads, request and response registers, tag table  128-bit request, 72-bit response, 64 tag bits
-outcome capture                pass-number check, places each load byte in the tuple                         64-bit tuple
-classifier                     ``ALLOWED_ENTRIES`` masked entries, lowest match wins, no match is forbidden  one clock gate per 32-bit field of an entry
-bin counters                   32 saturating 32-bit bins and 3 status counters, read-and-clear drain         1,120 flip-flops
-=============================  ============================================================================  =============================================
+=============================  =========================================================================================  =============================================
+unit                           function                                                                                   main storage
+=============================  =========================================================================================  =============================================
+configuration port             takes the program broadcast for this ``tile_id``                                           control registers
+thread sequencers (4)          up to 16 operations each, program counter, 16-bit LFSR, 7-bit skew counter                 4 x 16 program words, one clock gate per word
+issue arbiter and fabric port  round robin over eligible threads, request and response registers, tag table               128-bit request, 72-bit response, 64 tag bits
+outcome capture                pass-number check, places each load byte in the tuple                                      64-bit tuple
+classifier                     32 masked entries, lowest match wins, no match is forbidden                                one clock gate per 32-bit field of an entry
+bin counters                   32 saturating 32-bit bins sharing one incrementer, 3 event counters, read-and-clear drain  1,120 flip-flops, one clock gate per bin
+=============================  =========================================================================================  =============================================
 
 A CAM entry of 134 bits is written in 32-bit words. With one clock gate per
 field, no field needs a hold multiplexer, which saves about 100 multiplexers
 per entry against a single gate per entry. The entries change only by
 configuration, so the classifier's switching comes from the compare trees
-and the pipeline registers.
+and the pipeline registers. At most one bin counts in a cycle, so the 32
+bins share one saturating incrementer, and each bin is clocked only when it
+counts, is drained or is reset.
 
 6.2 Fixed latencies
 -------------------
@@ -226,15 +244,17 @@ Two latencies are fixed. A skew counter that expires in cycle t puts its
 request into the fabric port register at the end of cycle t when its thread
 wins arbitration and the register is free. The zero detect of the counter
 feeds the arbiter, and the grant loads the register in the same cycle. A
+zero skew is found without the skew adder, which stays off this path. A
 thread that loses arbitration or meets backpressure waits and counts a slip.
 
 The last response of an iteration reaches its bin counter within 5 cycles of
 entering the tile. The five stages are the input register, the tuple update,
 the CAM compare, the match reduction with bin selection, and the counter
 update. An iteration ends when every thread has retired its last operation,
-the tag table is empty and the counter has been written. The sequencers
-restart in the cycle in which the counter is written, and a tag is
-therefore free before it is issued again.
+the tag table is empty and the counter has been written. With the last
+response at the tile port in cycle t, the counter is written at the end of
+cycle t + 4 and the first operations of the next iteration are current in
+cycle t + 5, so a tag is always free before it is issued again.
 
 6.3 Throughput
 --------------
@@ -266,19 +286,20 @@ and the sign-off goal is at most 25.
 
 The units of the top are listed below.
 
-=============================  ================================================================================================================
+=============================  ====================================================================================================================
 unit                           function
-=============================  ================================================================================================================
+=============================  ====================================================================================================================
 spine attach stage             one module for all eight tiles, one register stage on each wide interface, bit order equal to the tile pin order
 fabric port stage              one register stage on each fabric channel at the block edge
-core reset pipeline            three stages, one tap per tile, attach stage and channel
-program broadcast              AXI ``CONFIG`` writes and run commands to one tile or all
-histogram accumulator          sums one bin over eight tiles and updates the SRAM word
+reset unit                     synchronizers, the three-stage core reset pipeline with one tap per tile, the divider hold and the AXI reset stretch
+program broadcast              run words, feedback bias and AXI ``CONFIG`` writes to one tile or all, in that priority
+run control                    START and STOP, run end, quiet time, drain scheduling
+histogram accumulator          sums one bin over eight tiles, updates the SRAM word, holds the tile totals
 skew-feedback controller       after each periodic drain picks the least-seen allowed bin and broadcasts its bias
-AXI4-Lite slave and registers  32-bit data, ``aclk`` domain
+AXI4-Lite slave and registers  32-bit data, one transaction at a time, ``aclk`` domain
 MBIST controller               March C- on all four SRAMs in parallel at ``clk`` speed
 TAP user data register         MBIST start and result, ``tck`` domain
-=============================  ================================================================================================================
+=============================  ====================================================================================================================
 
 7.2 Spine stages
 ----------------
@@ -290,11 +311,53 @@ cycle, which stretches an iteration from 25 to 36 cycles. A single register
 with ready passed through chains the ``fab_`` ready input, which arrives at
 470 ps, combinationally to the tile pin, where it would arrive near 700 ps
 against the 330 ps budget. A tile takes a response in any cycle out of
-reset, so the response stages are single registers, and their ready is a
-flip-flop held at 1 outside reset. Both choices keep the round trip at 2
-cycles each way.
+reset, so the response stages are single registers, and the channel's ready
+is a flip-flop that is 1 outside reset. Both choices keep the round trip at 2
+cycles each way. Both entries of a skid buffer are clock gated.
 
-7.3 Histogram
+7.3 Run control
+---------------
+
+Run control issues a START recorded in the AXI registers when the core and
+the AXI domain are out of reset, the quiet time has passed, no run is active,
+all tiles are idle, the histogram is idle, and no CLEAR or MBIST is pending
+or active. Issuing a START advances the generation and sends the RUN start
+word to all tiles.
+
+The quiet time is 1,024 cycles, the longest time that the fabric may take to
+answer, counted from the cycle in which the core leaves reset. A response
+that was in the fabric when a core reset came therefore reaches its tile
+while no run is active, and the tile drops it because its tag is not
+outstanding. The quiet time carries this protection alone. The run
+generation in the tag is a second guard: the fabric port model passes with
+the generation compare removed while the quiet time holds, and fails
+without the quiet time even with the generation (section 12.1).
+
+The tiles' busy status reaches run control 6 cycles after a START is issued:
+2 cycles for the RUN word to reach the tiles, 3 in the tile until
+``sts_busy`` rises, and 1 in the attach stage. Run control therefore ignores
+the tiles' idle status for 8 cycles after issuing a START. Without this
+hold-off it would take an idle status sampled before the START reached the
+tiles, end the run at once and issue the next START to busy tiles, which
+the tile does not support.
+
+A run ends when all tiles are idle after the hold-off. Run control then
+requests the final drain and sets done when its last histogram write has
+been made. While the run is active and ``DRAIN_INTERVAL`` is not 0, a timer
+loaded with ``DRAIN_INTERVAL`` at START, and again when a periodic drain has
+ended with its feedback pass, requests periodic drains. The timer runs only
+while no drain is requested or in progress. A periodic drain therefore never
+falls due during a feedback pass, which would read a mix of two drains. Each
+drain carries the first-drain flag captured when it is granted, so a final
+drain that follows a periodic one closely adds to it.
+
+Indices 32 to 34 of every drain are added to the tile totals behind
+``TILE_ITER``, ``TILE_DROP`` and ``TILE_SLIP``, and the first drain of a run
+writes them. Because a drain reads and clears index 32, a final drain alone
+would give only the iterations since the previous drain, so ``TILE_ITER``
+accumulates over the drains of a run like the other two.
+
+7.4 Histogram
 -------------
 
 The histogram holds 64 tests by 32 bins of 32-bit saturating counts in four
@@ -309,13 +372,37 @@ word address      ``{test[5:0], bin[4:3]}``
 half of the word  ``bin[0]``, the even bin in [31:0] and the odd bin in [63:32]
 ================  =============================================================
 
-A word holds two adjacent bins, and the macro has one port and no write mask.
-The accumulator therefore holds the even bin's sum for one cycle and updates
-each word once, with one read and one write for the pair. Updating the bins
-one by one would let the odd bin read the word before the even bin's write
-and then overwrite it, losing 16 of 32 bins at every drain. A drain of 32
-bins occupies each bank 2 cycles in 8, which leaves room for feedback and
-AXI reads.
+The accumulator serves one operation at a time, in the order of priority
+below. An operation that waits for another never sees part of it, so a
+``HIST`` read returns a count from before or after a drain, never a partial
+sum. The durations run from the grant to the last SRAM access.
+
+========  ====================================  ============================================================  ======
+priority  operation                             SRAM accesses                                                 cycles
+========  ====================================  ============================================================  ======
+1         CLEAR of a test row                   16 writes, four banks at once                                 4
+2         drain of 35 indices                   16 reads and 16 writes, no reads in the first drain of a run  44
+2         feedback pass after a periodic drain  16 reads, bank by bank                                        19
+3         MBIST, only with no run active        March C- on all banks                                         2,564
+4         ``HIST`` read                         1 read                                                        4
+========  ====================================  ============================================================  ======
+
+The counts of the eight tiles are registered at the accumulator, reduced in
+carry-save form and added, and the sum saturates at 2^32 - 1. A word holds
+two adjacent bins, and the macro has one port and no write mask. The
+accumulator therefore holds the even bin's sum for one cycle and updates
+each word once, reading it and writing it 3 cycles later with both halves.
+Updating the bins one by one would let the odd bin read the word before the
+even bin's write and then overwrite it, losing 16 of 32 bins at every drain.
+Two pairs of one bank must start at least 4 cycles apart, or a read and a
+write meet in one cycle. Pairs start every 2 cycles in consecutive banks, so
+one bank takes a new pair every 8 cycles. A change of the drain order or of
+the bank mapping must keep this spacing.
+
+The feedback pass starts only after the drain's last histogram write. The
+last index takes about 5 cycles from the drain sequencer to its SRAM write,
+so a pass started with the last drain request would read a word before the
+drain writes it.
 
 The first drain of a run writes its sums instead of adding them, and CLEAR
 writes 0 to a test's row, so the histogram never adds onto power-up contents
@@ -324,16 +411,18 @@ the macro ORs each write into the old word, so simulation uses the project's
 own model of the macro, a single-port memory that returns the old word after
 each access and can hold one stuck bit on request.
 
-7.4 MBIST
+7.5 MBIST
 ---------
 
 The MBIST controller runs March C- on the four SRAMs in parallel, with the
 elements w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and r0 on words of
 all zeros and all ones. That is 10 accesses per word and 2,560 cycles for 256
-words. Each SRAM has its own fail flag. The fail flags are final one cycle
-before done, and only the synchronized done lets the user data register
-capture them. MBIST starts only when no run, drain or CLEAR is active, and
-functional access to the SRAMs waits while it runs.
+words. With the registered SRAM request and three cycles in which the last
+reads return, done is set 2,564 cycles after MBIST is granted. Each SRAM has
+its own fail flag. The fail flags are final one cycle before done, and only
+the synchronized done lets the user data register capture them. MBIST starts
+only when no run, drain or CLEAR is active or pending, and functional access
+to the SRAMs waits while it runs.
 
 8. Floorplan
 ============
@@ -341,44 +430,67 @@ functional access to the SRAMs waits while it runs.
 8.1 Tile
 --------
 
-The tile is a 2.2:1 rectangle at 58% utilization. Its outline follows from
-the cell count as below, with an average cell of 0.157 um² (28% flip-flops
-at 0.29 um² and logic near 0.10 um²).
+The tile is a 2.2:1 rectangle at 58% utilization. The flow sizes its core
+from the cell area of the netlist after the scan swap, with 3% added for the
+port buffers, taps and repair that placement brings, at 58% utilization. The
+die adds a margin of 1.08 um all round, and its height is rounded up to whole
+rows of 0.27 um. At 32 entries this gives the outline below (run
+``tile-place-scan-trees``).
 
-===================  =============================
-quantity             value at the estimate
-===================  =============================
-cells placed         24,000
-cell area            3,770 um²
-outline area at 58%  6,500 um²
-outline at 2.2:1     about 120 by 54 um (200 rows)
-===================  =============================
+==============================  ==============================
+quantity                        value
+==============================  ==============================
+cells placed                    21,093
+core                            127.332 by 56.700 um, 210 rows
+die                             129.492 by 58.860 um
+aspect                          2.2000
+utilization of the placed core  58.44%
+==============================  ==============================
 
-The outline is recomputed from the measured count of the first synthesis.
+The clock tree and routing add buffers, so the routed tile holds 22,353
+cells at 61.3% (run ``tile-route-first``).
+
 All 335 signal pins sit on the north edge, in the order of the attach stage
 from west to east: clock, reset and strap (5), configuration (49), fabric
 request (130), fabric response (74), drain (40), status (19) and scan (18).
-The pins are on M5, or on M3 where an M5 strap takes the place. At 120 um
-this is one pin every 0.36 um, against 0.096 um for two M5 tracks.
+The pins alternate between M3 and M5, and an M5 pin that would stand on a
+strap takes the nearest M3 track. At 129.5 um this is one pin every 0.39 um.
 The interface specification, section 5, lists the pins in this order.
 
-The units are arranged from the edge inward. A band along the north edge
-holds the port registers. The sequencers and the arbiter stand behind the
-request pins, the capture unit and the CAM behind the response pins, and the
-bin counters behind the drain pins. The CAM stays out of the edge band, so
-that straps added over it never take the tracks that the edge needs.
+The units are arranged from the edge inward. A band of 3.24 um along the
+north edge holds the port registers. The sequencers and the arbiter stand
+behind the request pins, the capture unit and the CAM behind the response
+pins, and the bin counters behind the drain pins. The CAM stays out of the
+edge band, so that straps added over it never take the tracks that the edge
+needs.
 
 8.2 Top
 -------
 
-The top places the tiles in two rows of four, with channels of at most
-10 um between them. The bottom row stands at R0 and the top row at MX, so
-every tile faces the horizontal spine between the rows with the same pin
-order from left to right. Each attach stage sits in front of its tile.
-Tiles 0, 1, 4 and 5 reach the fabric ports at the west end of the spine, and
-tiles 2, 3, 6 and 7 at the east end. At the estimate the block is about 510
-by 170 um (four tiles and three channels across, two tiles and the spine
-high).
+The top places the tiles in two rows of four. The bottom row stands at R0
+and the top row at MX, so every tile faces the horizontal spine between the
+rows with the same pin order from left to right. Each attach stage is fenced
+in front of its tile, except its drain and status registers, which the
+histogram and run control read for all eight tiles at the centre of the
+spine. Tiles 0, 1, 4 and 5 reach the fabric ports at the west end of the
+spine, and tiles 2, 3, 6 and 7 at the east end.
+
+The die follows from the tile outline, as below. The tile pitch across a row
+is the largest multiple of 0.144 um, the common pitch of the M3 and M5
+tracks, that keeps the channel at 10 um or less, so every tile's pins fall
+on the top's tracks.
+
+========================================  =====================
+quantity                                  value
+========================================  =====================
+tile                                      129.492 by 58.860 um
+tile pitch across a row                   139.392 um
+channel between tiles                     9.900 um
+spine height, 230 rows                    62.100 um
+margins, x and y                          1.296 um and 1.350 um
+die width, four tiles and three channels  550.260 um
+die height, two tiles and the spine       182.520 um
+========================================  =====================
 
 The spine height follows from the pins at its ends, as below. The top has no
 horizontal routing layer free over a tile, so the end pins use M4 and M6 at
@@ -395,14 +507,14 @@ spine height at its ends                                                 at leas
 =======================================================================  ==============
 
 The AXI, TAP, clock, reset and scan ports (158) therefore enter through the
-centre channels, from the north and south edges on M5 and M7. A 10 um channel
-holds 182 pins per edge at two tracks a pin, so the AXI ports (128) can use
-the north edge and the other 30 the south edge. The pin plan is checked for
-pitch before the first global route.
+centre channels, from the north and south edges on M5 and M7. A 9.9 um
+channel holds about 180 pins per edge at two tracks a pin, so the AXI ports
+(128) can use the north edge and the other 30 the south edge.
 
 The four SRAMs stand upright in the middle of the spine, 42 um tall, two on
-each side of the accumulator. Their pins are on the west edge at R0, so the
-two west of the accumulator are placed MY and the two east at R0, and all
+each side of the accumulator with a gap of 30 um between the inner pair and
+6 um between the SRAMs of a pair. Their pins are on the west edge at R0, so
+the two west of the accumulator are placed MY and the two east at R0, and all
 pin edges face the accumulator.
 
 9. Power grid and IR drop
@@ -413,15 +525,15 @@ pin edges face the accumulator.
 
 The power grid uses the layers below.
 
-=====  ==============  =======================================================================
+=====  ==============  =====================================================================================================================
 level  layers          use
-=====  ==============  =======================================================================
+=====  ==============  =====================================================================================================================
 tile   M1, M2          standard-cell rails
 tile   M5, M6          straps, the M6 straps being the tile's supply pins
 top    M1, M2, M5, M6  rails and straps of the spine, with M5 and M6 straps crossing the SRAMs
 top    M7              straps over the tiles and the spine
-top    M8, M9          mesh fed from a 50 um bump array alternating VDD and VSS
-=====  ==============  =======================================================================
+top    M8, M9          mesh fed from a 50 um bump array alternating VDD and VSS, the M9 straps under the bumps being the block's supply pins
+=====  ==============  =====================================================================================================================
 
 Inside the top, a tile's M6 straps are fed only where the M7 straps cross
 them, so the tile's own analysis takes those crossings as its sources. The
@@ -477,54 +589,71 @@ at SS, 0.63 V and 100 C, and hold is also checked at FF.
 11.1 Tile
 ---------
 
-The cell estimate per tile unit at 24 entries, before repair buffers, is
-given below.
+The first synthesis of the tile at 24 and 32 entries, with the hierarchy
+kept, is compared below with the estimate made at 24 entries (run
+``tile-entries-trial``). The counts are before the scan swap, port buffers
+and repair.
 
-============================================  ==========  ======
-unit                                          flip-flops  cells
-============================================  ==========  ======
-CAM storage and compare                       3,600       7,200
-bin counters and drain                        1,120       2,400
-sequencers                                    1,500       3,600
-arbiter, fabric port, capture, configuration  600         1,500
-total before buffers                          6,820       14,700
-============================================  ==========  ======
+=====================================================  ====================  ==========  ==========
+unit                                                   estimate, 24 entries  24 entries  32 entries
+=====================================================  ====================  ==========  ==========
+CAM storage and compare                                7,200                 6,926       9,195
+bin counters and drain                                 2,400                 4,068       4,119
+sequencers and LFSRs                                   3,600                 3,522       3,519
+fabric port, configuration, control, capture, arbiter  1,500                 2,891       2,888
+clock gates                                                                  216         256
+total                                                  14,700                17,623      19,977
+flip-flops                                             6,820                 6,655       7,735
+=====================================================  ====================  ==========  ==========
 
-Repair and clock buffers add 25 to 40%, which gives 18,400 to 20,600 cells at
-24 entries. An entry holds 134 bits with its compare and write logic, about
-400 placed cells, so 32 entries give 21,600 to 23,800 cells. The entry count
-moves the size most and does not change the throughput. ``ALLOWED_ENTRIES``
-is set once so that the placed tile comes nearest 24,000 cells, and the
-estimate is corrected where the range of 16 to 32 cannot reach it.
-
-The value chosen and the measured cell counts are set from the first
-synthesis and recorded with that run in runs/. The tile outline and the top
-die follow from them.
+The bin counters came to 1,700 cells more than estimated, with their
+saturation and read-and-clear logic, and the control units to 1,400 more.
+Each entry adds about 290 cells and 135 flip-flops, nearly all in the CAM,
+against the 400 placed cells estimated. The flat synthesis of the flow gives
+19,348 cells at 32 entries, and placement brings them to 21,093 cells (run
+``tile-place-scan-trees``), which the clock tree and routing raise to 22,353
+(run ``tile-route-first``). Even at the top of its range the tile therefore
+stays 12% under the requirement's estimate of 24,000 cells.
+``ALLOWED_ENTRIES`` is set to 32, the count nearest the estimate, and the
+tile's estimate is corrected to the placed 21,093 cells.
 
 11.2 Top
 --------
 
-The top's own logic is estimated below.
+The first synthesis of the top's own logic, with the tiles as black boxes and
+the hierarchy kept, is listed below (run ``top-synth-first``).
 
-============================================  ==========  ====================
-unit                                          flip-flops  cells before buffers
-============================================  ==========  ====================
-attach and fabric port stages, 770 per tile   6,200       9,500
-registers, accumulator, feedback, MBIST, TAP  2,000       5,000
-total                                         8,200       14,500
-============================================  ==========  ====================
+====================================================  =========  ======
+unit                                                  instances  cells
+====================================================  =========  ======
+attach stage                                          8          7,944
+fabric port stage                                     8          6,456
+histogram accumulator                                 1          6,127
+AXI registers                                         1          1,846
+MBIST, feedback, AXI slave, run control and the rest             2,142
+total                                                            24,515
+====================================================  =========  ======
 
-With 25 to 40% of buffers this gives 18,100 to 20,300 cells placed, above
-the requirement's estimate of 14,000, because the skid buffers double the
-request stages. The first synthesis records the measured count.
+The flat synthesis gives 23,986 cells, 8,601 of them flip-flops, and
+placement with port buffers and taps brings them to 38,726 cells (run
+``top-place-final``). That is well above the requirement's estimate of
+14,000 cells, for two reasons. The spine stages with their skid buffers hold
+about 6,000 flip-flops, and the kit's small flip-flop has only an inverted
+output, so each flip-flop brings an inverter. The top's estimate is corrected
+to the placed 38,726 cells.
 
-11.3 SLVT share
----------------
+11.3 Block and SLVT share
+-------------------------
 
-SLVT cells may make up at most 25% of the cells of each partition. The
-project's own check counts them on the routed netlist of the tile and of the
-top, together with the cells placed, utilization, channel width, clock skew
-and insertion delay.
+Eight placed tiles and the top's own cells come to 207,470 cells, against the
+requirement's 206,000. The unique cells are 59,819 against 38,000, because
+the top is larger and the tile smaller than estimated.
+
+SLVT cells may make up at most 25% of the cells of each partition. The first
+placements use none, in the tile (run ``tile-place-first``) and in the top
+(run ``top-place-final``). The project's own check counts them on the routed
+netlist of the tile and of the top, together with the cells placed,
+utilization, channel width, clock skew and insertion delay.
 
 12. Verification
 ================
@@ -532,12 +661,92 @@ and insertion delay.
 12.1 Models
 -----------
 
-A Python reference model gives the expected bins and histogram for the
-testbench's cases. Two Murphi models check the fabric-port protocol (tags,
-out-of-order responses, fences, backpressure, the iteration hold and a reset
-message) and the classify, count and drain pipeline with the single-port
-SRAM, cycle by cycle, for ownership, data, order and deadlock. ``make model``
-runs them outside CI.
+A Python reference model gives the expected bins, histogram and tile totals
+for the testbench's cases and writes the classifier case files. Two Murphi
+models, checked with rumur, cover the protocols whose ordering the design
+depends on. They check data, ownership of tags,
+order and deadlock, and that an iteration and every access can still
+complete. ``make model`` runs them outside CI, in about 65 s with 4 threads,
+including one run of each with a fix switched off.
+
++------------------+----------------------------------------+--------------------------------+-----------+-------+
+| model            | covers                                 | size                           | states    | time  |
++==================+========================================+================================+===========+=======+
+| fabric port      | messages between one tile, the fabric  | 2 threads with 5 operations    | 15,681    | < 1 s |
+|                  | and the top's run control. The fabric  | (store, fence and load, and    |           |       |
+|                  | answers in any order and may hold the  | load and store), 4 fabric      |           |       |
+|                  | request register full. Run commands    | messages, 2-bit generation, 2  |           |       |
+|                  | pass a two-entry queue. A core reset   | core resets and 1 AXI reset    |           |       |
+|                  | clears the tile while the fabric keeps |                                |           |       |
+|                  | its messages.                          |                                |           |       |
++------------------+----------------------------------------+--------------------------------+-----------+-------+
+| classify and     | cycle by cycle, the 5-cycle            | 1 tile, 4 bins in 2 words of 1 | 389,932   | 40 s  |
+| drain            | classification with the iteration      | bank, 3 CAM entries, 2-bit     |           |       |
+|                  | hold, a drain that meets an increment, | tuple, counts saturating at 2, |           |       |
+|                  | the drain sequencer, tile sum,         | 3 iterations per run           |           |       |
+|                  | even-bin hold and one single-port bank |                                |           |       |
+|                  | that returns the old word              |                                |           |       |
++------------------+----------------------------------------+--------------------------------+-----------+-------+
+
+The models leave out skew, round-robin arbitration and slip counting (any
+issue order is allowed instead), more than one tile (the sum of eight tiles
+and its saturation are checked in the reference model), the full count of
+bins, words and banks, indices 32 to 34, CLEAR, MBIST and the attach-stage
+registers on the drain path, which only add delay. The drain model has no
+core reset and at most three iterations per run, because without that bound
+its liveness check ran past five minutes.
+
+Each fix that the models forced is switched off once by ``make model``, which
+requires the counterexample below. The testbench run in the last column
+repeats the case on the RTL.
+
++----------------------+--------------------------------------+--------------------------------+----------------------+
+| fix switched off     | counterexample                       | decision                       | testbench run        |
++======================+======================================+================================+======================+
+| quiet time           | A load is outstanding at a core      | no START for 1,024 cycles      | ``+test=reset_core`` |
+|                      | reset, the AXI reset clears the      | after a core reset, the        |                      |
+|                      | generation, and the next run issues  | generation being a second      |                      |
+|                      | the same tag while the old response  | guard (section 7.3)            |                      |
+|                      | is in the fabric. With the core      |                                |                      |
+|                      | reset alone the generation repeats   |                                |                      |
+|                      | at the fourth start.                 |                                |                      |
++----------------------+--------------------------------------+--------------------------------+----------------------+
+| START hold-off       | Run control takes an idle status     | tile idle ignored for 8 cycles | ``+test=classify``   |
+|                      | sampled before the RUN start reached | after a START is issued        |                      |
+|                      | the tile, ends the run at once, and  | (section 7.3)                  |                      |
+|                      | a second START reaches a busy tile.  |                                |                      |
++----------------------+--------------------------------------+--------------------------------+----------------------+
+| even-bin hold        | In the first drain of a run the odd  | one read and one write per     | ``+test=histogram``  |
+|                      | bin's write replaces the even bin    | pair of bins (section 7.4)     |                      |
+|                      | written the cycle before, so the     |                                |                      |
+|                      | even count is lost.                  |                                |                      |
++----------------------+--------------------------------------+--------------------------------+----------------------+
+| feedback after the   | A feedback pass started with the     | feedback starts after the      | ``+test=histogram``  |
+| last write           | last drain request reads word 1      | drain's last histogram write   |                      |
+|                      | before the drain writes it.          | (section 7.4)                  |                      |
++----------------------+--------------------------------------+--------------------------------+----------------------+
+
+The models also fixed the rules below.
+
+* Two pairs of bins in one bank must start far enough apart that no read
+  meets a write. With no gap the model's bank sees two accesses in one
+  cycle.
+* A drain that reads and clears a bin keeps an increment of the same cycle
+  for the next drain. A variant that drops it fails the count check in the
+  first drain that meets an increment.
+* The next drain waits until the feedback pass of the previous one has read
+  every word. The drain model first found a pass reading words of two
+  drains.
+* A RUN stop word that reaches an idle tile is ignored. A RUN start word that
+  reaches a busy tile is a fault of the top, which the hold-off prevents.
+* An iteration whose classification is in flight when STOP arrives is still
+  counted, and the tile then goes idle.
+* A core reset clears the tile's request register and the request stages of
+  its channel. A request already taken by the fabric stays there and is
+  answered.
+
+The reference model accumulates ``TILE_ITER`` over the drains of a run, as
+section 7.3 states.
 
 12.2 Testbench runs
 -------------------
@@ -552,7 +761,9 @@ runs are listed below.
 +================================+================================================================+
 | ``+test=classify``             | CAM cases (lowest match, masks, forbidden to bin 31, invalid   |
 |                                | entries), entry words written in random order, drains, AXI     |
-|                                | read of all 32 bins against the expected counts                |
+|                                | read of all 32 bins against the expected counts, STATUS polled |
+|                                | at once after START, a second START held pending, and          |
+|                                | ``TILE_ITER`` equal to ``ITER_LIMIT``                          |
 +--------------------------------+----------------------------------------------------------------+
 | ``+test=throughput``           | zero skew, 8 loads and 4 stores per tile, fabric latency 4,    |
 |                                | prints ``FIGURE iteration_cycles N``, the longest interval     |
@@ -568,8 +779,9 @@ runs are listed below.
 |                                | stretches of ``fab_req_ready`` low without loss or duplication |
 +--------------------------------+----------------------------------------------------------------+
 | ``+test=histogram``            | first drain writes, CLEAR of a row, one test number run twice, |
-|                                | back-to-back drains, feedback choice and bias broadcast, AXI   |
-|                                | reads during drains                                            |
+|                                | back-to-back drains, feedback choice and bias broadcast with   |
+|                                | the least count in the last pair written, AXI reads during     |
+|                                | drains                                                         |
 +--------------------------------+----------------------------------------------------------------+
 | ``+test=stale``                | store-buffering test with fabric memory holding values of an   |
 |                                | earlier pass, read as the initial value 0                      |
@@ -603,7 +815,8 @@ mutants. The MBIST runs also start the final netlist from all ones, and the
 histogram run starts it from a random state. A four-state reset simulation
 checks that no control output is unknown after reset. A scan shift
 simulation shifts a pattern through each chain at the shift clock and
-compares it at ``scan_out``.
+compares it at ``scan_out``, inverted when the chain holds an odd number of
+flip-flops (section 5).
 
 12.4 Sign-off
 -------------
