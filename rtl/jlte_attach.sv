@@ -20,7 +20,6 @@ module jlte_attach (
   input  logic [71:0]  spine_rsp_data,
   input  logic         spine_drn_req,
   input  logic [5:0]   spine_drn_index,
-  output logic         spine_drn_valid,
   output logic [31:0]  spine_drn_data,
   output logic         spine_busy,
   output logic         spine_forbidden,
@@ -38,7 +37,6 @@ module jlte_attach (
   output logic [71:0]  frsp_data,
   output logic         drn_req,
   output logic [5:0]   drn_index,
-  input  logic         drn_valid,
   input  logic [31:0]  drn_data,
   input  logic         sts_busy,
   input  logic         sts_forbidden
@@ -103,16 +101,15 @@ module jlte_attach (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drn_req         <= 1'b0;
-      spine_drn_valid <= 1'b0;
+      drn_req <= 1'b0;
     end else begin
-      drn_req         <= spine_drn_req;
-      spine_drn_valid <= drn_valid;
+      drn_req <= spine_drn_req;
     end
   end
 
-  // The histogram takes the count only in the cycle after drn_valid, so the
-  // count register loads in every cycle.
+  // The histogram times the answer from its own copy of the request, so the
+  // tile's drn_valid is not carried and the count register loads in every
+  // cycle.
   always_ff @(posedge clk) begin
     drn_index      <= spine_drn_index;
     spine_drn_data <= drn_data;

@@ -42,7 +42,6 @@ module jlte_histogram
   // Tile drain ports through the attach stages
   output logic                   drn_req,
   output logic [5:0]             drn_index,
-  input  logic [TILES-1:0]       tile_drn_valid,
   input  logic [TILES-1:0][31:0] tile_drn_data,
 
   // Feedback read stream
@@ -86,6 +85,7 @@ module jlte_histogram
   logic                        grant_clear;
   logic                        grant_mbist;
   logic                        grant_read;
+  logic [3:0]                  request_delay;
   logic                        beat;
   logic                        drain_finished;
   logic                        feedback_finished;
@@ -99,7 +99,11 @@ module jlte_histogram
   logic [34:0]                 carry_bits;
   logic [34:0]                 carry_sum_next;
   logic [34:0]                 carry_bits_next;
-  logic [34:0]                 total;
+  logic [16:0]                 low_total;
+  logic [34:16]                high_sum;
+  logic [34:16]                high_bits;
+  logic [34:16]                high_total;
+  logic                        saturated;
   logic [31:0]                 count;
   logic                        valid_a;
   logic                        valid_b;
@@ -153,16 +157,23 @@ module jlte_histogram
   assign grant_read  = op == OP_IDLE && !clear_pending && !drain_req && !grant_mbist && read_req;
   assign mbist_grant = grant_mbist;
 
-  assign beat              = op == OP_DRAIN && (&tile_drn_valid);
   assign clear_last        = op == OP_CLEAR && step[1:0] == 2'd3;
   assign drain_finished    = op == OP_DRAIN
                           && beats == 6'(DRAIN_BEATS)
                           && !(valid_in || valid_a || valid_b || pair_valid || hold_valid || merge_valid);
   assign feedback_finished = op == OP_FEEDBACK && read_word_valid && returns == 4'd15;
 
-  assign drain_done   = (drain_finished && !op_feedback) || feedback_finished;
   assign drain_active = op == OP_DRAIN;
   assign idle         = op == OP_IDLE;
+
+  // Registered, so that run control reloads its drain timer from a flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_done <= 1'b0;
+    end else begin
+      drain_done <= (drain_finished && !op_feedback) || feedback_finished;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -267,6 +278,20 @@ module jlte_histogram
     drn_index <= step;
   end
 
+  // The tiles answer in lock step, 4 cycles after a request leaves here: the
+  // attach stage, the tile's 2-cycle drain latency and the attach stage back.
+  // The beat comes from this local copy of the request rather than from the
+  // valid flops of eight attach stages spread along the spine.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_delay <= 4'd0;
+    end else begin
+      request_delay <= {request_delay[2:0], drn_req};
+    end
+  end
+
+  assign beat = request_delay[3];
+
   // The tiles answer every index, in order, so the beats are counted here
   always_ff @(posedge clk) begin
     if (op != OP_DRAIN) begin
@@ -287,8 +312,10 @@ module jlte_histogram
     index_in   <= beats;
   end
 
-  // Stage A reduces the eight counts to two rows in carry-save form, stage B
-  // adds the rows. A 35-bit sum cannot overflow.
+  // Stage A reduces the eight counts to two rows in carry-save form. Stage B
+  // adds the low 16 bits of the rows and registers the carry, and the pair
+  // stage adds the high bits and saturates on those above 31. A 35-bit sum
+  // cannot overflow.
   always_comb begin
     logic [34:0] row_sum [6];
     logic [34:0] row_carry [6];
@@ -311,12 +338,16 @@ module jlte_histogram
   always_ff @(posedge clk) begin
     carry_sum  <= carry_sum_next;
     carry_bits <= carry_bits_next;
-    total      <= carry_sum + carry_bits;
+    low_total  <= {1'b0, carry_sum[15:0]} + {1'b0, carry_bits[15:0]};
+    high_sum   <= carry_sum[34:16];
+    high_bits  <= carry_bits[34:16];
     bin_a      <= index_in[4:0];
     bin_b      <= bin_a;
   end
 
-  assign count = (|total[34:32]) ? 32'hFFFF_FFFF : total[31:0];
+  assign high_total = high_sum + high_bits + 19'(low_total[16]);
+  assign saturated  = |high_total[34:32];
+  assign count      = saturated ? 32'hFFFF_FFFF : {high_total[31:16], low_total[15:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

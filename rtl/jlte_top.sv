@@ -88,7 +88,6 @@ module jlte_top
   logic [TILES-1:0][127:0]      spine_req_data;
   logic [TILES-1:0]             spine_rsp_valid;
   logic [TILES-1:0][71:0]       spine_rsp_data;
-  logic [TILES-1:0]             tile_drn_valid;
   logic [TILES-1:0][31:0]       tile_drn_data;
   logic [TILES-1:0]             tile_busy;
   logic [TILES-1:0]             tile_forbidden;
@@ -106,15 +105,16 @@ module jlte_top
   logic [TILES-1:0][71:0]       tile_frsp_data;
   logic [TILES-1:0]             tile_drn_req;
   logic [TILES-1:0][5:0]        tile_drn_index;
-  logic [TILES-1:0]             tile_drn_out_valid;
   logic [TILES-1:0][31:0]       tile_drn_out_data;
   logic [TILES-1:0]             tile_sts_busy;
   logic [TILES-1:0]             tile_sts_forbidden;
   logic [TILES:0][7:0]          scan_chain;
 
   // Tile outputs that the top does not use. frsp_ready is 1 in every cycle
-  // out of reset, and the testbench reads the status outputs at the tile.
+  // out of reset, drn_valid follows each drain request after a fixed
+  // latency, and the testbench reads the status outputs at the tile.
   logic [TILES-1:0]             unused_frsp_ready;
+  logic [TILES-1:0]             unused_drn_valid;
   logic [TILES-1:0]             unused_sts_dropped;
   logic [TILES-1:0][15:0]       unused_sts_iteration;
   logic [9:0]                   unused_inputs;
@@ -427,7 +427,6 @@ module jlte_top
     .idle           (histogram_idle),
     .drn_req        (drn_req),
     .drn_index      (drn_index),
-    .tile_drn_valid (tile_drn_valid),
     .tile_drn_data  (tile_drn_data),
     .feedback_valid (feedback_valid),
     .feedback_pair  (feedback_pair),
@@ -559,6 +558,9 @@ module jlte_top
   // Scan chains, stitched by the flow
   // ---------------------------------------------------------------------------
 
+  // The tiles are linked along the bottom row from west to east and back
+  // along the top row from east to west (0, 1, 2, 3, 7, 6, 5, 4), so that no
+  // link crosses the die.
   assign scan_chain[0] = scan_in;
   assign scan_out      = scan_chain[TILES];
 
@@ -582,7 +584,6 @@ module jlte_top
     .spine_rsp_data  (spine_rsp_data[0]),
     .spine_drn_req   (drn_req),
     .spine_drn_index (drn_index),
-    .spine_drn_valid (tile_drn_valid[0]),
     .spine_drn_data  (tile_drn_data[0]),
     .spine_busy      (tile_busy[0]),
     .spine_forbidden (tile_forbidden[0]),
@@ -598,7 +599,6 @@ module jlte_top
     .frsp_data       (tile_frsp_data[0]),
     .drn_req         (tile_drn_req[0]),
     .drn_index       (tile_drn_index[0]),
-    .drn_valid       (tile_drn_out_valid[0]),
     .drn_data        (tile_drn_out_data[0]),
     .sts_busy        (tile_sts_busy[0]),
     .sts_forbidden   (tile_sts_forbidden[0])
@@ -621,7 +621,7 @@ module jlte_top
     .frsp_data     (tile_frsp_data[0]),
     .drn_req       (tile_drn_req[0]),
     .drn_index     (tile_drn_index[0]),
-    .drn_valid     (tile_drn_out_valid[0]),
+    .drn_valid     (unused_drn_valid[0]),
     .drn_data      (tile_drn_out_data[0]),
     .sts_busy      (tile_sts_busy[0]),
     .sts_forbidden (tile_sts_forbidden[0]),
@@ -671,7 +671,6 @@ module jlte_top
     .spine_rsp_data  (spine_rsp_data[1]),
     .spine_drn_req   (drn_req),
     .spine_drn_index (drn_index),
-    .spine_drn_valid (tile_drn_valid[1]),
     .spine_drn_data  (tile_drn_data[1]),
     .spine_busy      (tile_busy[1]),
     .spine_forbidden (tile_forbidden[1]),
@@ -687,7 +686,6 @@ module jlte_top
     .frsp_data       (tile_frsp_data[1]),
     .drn_req         (tile_drn_req[1]),
     .drn_index       (tile_drn_index[1]),
-    .drn_valid       (tile_drn_out_valid[1]),
     .drn_data        (tile_drn_out_data[1]),
     .sts_busy        (tile_sts_busy[1]),
     .sts_forbidden   (tile_sts_forbidden[1])
@@ -710,7 +708,7 @@ module jlte_top
     .frsp_data     (tile_frsp_data[1]),
     .drn_req       (tile_drn_req[1]),
     .drn_index     (tile_drn_index[1]),
-    .drn_valid     (tile_drn_out_valid[1]),
+    .drn_valid     (unused_drn_valid[1]),
     .drn_data      (tile_drn_out_data[1]),
     .sts_busy      (tile_sts_busy[1]),
     .sts_forbidden (tile_sts_forbidden[1]),
@@ -760,7 +758,6 @@ module jlte_top
     .spine_rsp_data  (spine_rsp_data[2]),
     .spine_drn_req   (drn_req),
     .spine_drn_index (drn_index),
-    .spine_drn_valid (tile_drn_valid[2]),
     .spine_drn_data  (tile_drn_data[2]),
     .spine_busy      (tile_busy[2]),
     .spine_forbidden (tile_forbidden[2]),
@@ -776,7 +773,6 @@ module jlte_top
     .frsp_data       (tile_frsp_data[2]),
     .drn_req         (tile_drn_req[2]),
     .drn_index       (tile_drn_index[2]),
-    .drn_valid       (tile_drn_out_valid[2]),
     .drn_data        (tile_drn_out_data[2]),
     .sts_busy        (tile_sts_busy[2]),
     .sts_forbidden   (tile_sts_forbidden[2])
@@ -799,7 +795,7 @@ module jlte_top
     .frsp_data     (tile_frsp_data[2]),
     .drn_req       (tile_drn_req[2]),
     .drn_index     (tile_drn_index[2]),
-    .drn_valid     (tile_drn_out_valid[2]),
+    .drn_valid     (unused_drn_valid[2]),
     .drn_data      (tile_drn_out_data[2]),
     .sts_busy      (tile_sts_busy[2]),
     .sts_forbidden (tile_sts_forbidden[2]),
@@ -849,7 +845,6 @@ module jlte_top
     .spine_rsp_data  (spine_rsp_data[3]),
     .spine_drn_req   (drn_req),
     .spine_drn_index (drn_index),
-    .spine_drn_valid (tile_drn_valid[3]),
     .spine_drn_data  (tile_drn_data[3]),
     .spine_busy      (tile_busy[3]),
     .spine_forbidden (tile_forbidden[3]),
@@ -865,7 +860,6 @@ module jlte_top
     .frsp_data       (tile_frsp_data[3]),
     .drn_req         (tile_drn_req[3]),
     .drn_index       (tile_drn_index[3]),
-    .drn_valid       (tile_drn_out_valid[3]),
     .drn_data        (tile_drn_out_data[3]),
     .sts_busy        (tile_sts_busy[3]),
     .sts_forbidden   (tile_sts_forbidden[3])
@@ -888,7 +882,7 @@ module jlte_top
     .frsp_data     (tile_frsp_data[3]),
     .drn_req       (tile_drn_req[3]),
     .drn_index     (tile_drn_index[3]),
-    .drn_valid     (tile_drn_out_valid[3]),
+    .drn_valid     (unused_drn_valid[3]),
     .drn_data      (tile_drn_out_data[3]),
     .sts_busy      (tile_sts_busy[3]),
     .sts_forbidden (tile_sts_forbidden[3]),
@@ -938,7 +932,6 @@ module jlte_top
     .spine_rsp_data  (spine_rsp_data[4]),
     .spine_drn_req   (drn_req),
     .spine_drn_index (drn_index),
-    .spine_drn_valid (tile_drn_valid[4]),
     .spine_drn_data  (tile_drn_data[4]),
     .spine_busy      (tile_busy[4]),
     .spine_forbidden (tile_forbidden[4]),
@@ -954,7 +947,6 @@ module jlte_top
     .frsp_data       (tile_frsp_data[4]),
     .drn_req         (tile_drn_req[4]),
     .drn_index       (tile_drn_index[4]),
-    .drn_valid       (tile_drn_out_valid[4]),
     .drn_data        (tile_drn_out_data[4]),
     .sts_busy        (tile_sts_busy[4]),
     .sts_forbidden   (tile_sts_forbidden[4])
@@ -977,7 +969,7 @@ module jlte_top
     .frsp_data     (tile_frsp_data[4]),
     .drn_req       (tile_drn_req[4]),
     .drn_index     (tile_drn_index[4]),
-    .drn_valid     (tile_drn_out_valid[4]),
+    .drn_valid     (unused_drn_valid[4]),
     .drn_data      (tile_drn_out_data[4]),
     .sts_busy      (tile_sts_busy[4]),
     .sts_forbidden (tile_sts_forbidden[4]),
@@ -985,8 +977,8 @@ module jlte_top
     .sts_iteration (unused_sts_iteration[4]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_chain[4]),
-    .scan_out      (scan_chain[5])
+    .scan_in       (scan_chain[7]),
+    .scan_out      (scan_chain[8])
   );
 
   jlte_fabport u_fabport4 (
@@ -1027,7 +1019,6 @@ module jlte_top
     .spine_rsp_data  (spine_rsp_data[5]),
     .spine_drn_req   (drn_req),
     .spine_drn_index (drn_index),
-    .spine_drn_valid (tile_drn_valid[5]),
     .spine_drn_data  (tile_drn_data[5]),
     .spine_busy      (tile_busy[5]),
     .spine_forbidden (tile_forbidden[5]),
@@ -1043,7 +1034,6 @@ module jlte_top
     .frsp_data       (tile_frsp_data[5]),
     .drn_req         (tile_drn_req[5]),
     .drn_index       (tile_drn_index[5]),
-    .drn_valid       (tile_drn_out_valid[5]),
     .drn_data        (tile_drn_out_data[5]),
     .sts_busy        (tile_sts_busy[5]),
     .sts_forbidden   (tile_sts_forbidden[5])
@@ -1066,7 +1056,7 @@ module jlte_top
     .frsp_data     (tile_frsp_data[5]),
     .drn_req       (tile_drn_req[5]),
     .drn_index     (tile_drn_index[5]),
-    .drn_valid     (tile_drn_out_valid[5]),
+    .drn_valid     (unused_drn_valid[5]),
     .drn_data      (tile_drn_out_data[5]),
     .sts_busy      (tile_sts_busy[5]),
     .sts_forbidden (tile_sts_forbidden[5]),
@@ -1074,8 +1064,8 @@ module jlte_top
     .sts_iteration (unused_sts_iteration[5]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_chain[5]),
-    .scan_out      (scan_chain[6])
+    .scan_in       (scan_chain[6]),
+    .scan_out      (scan_chain[7])
   );
 
   jlte_fabport u_fabport5 (
@@ -1116,7 +1106,6 @@ module jlte_top
     .spine_rsp_data  (spine_rsp_data[6]),
     .spine_drn_req   (drn_req),
     .spine_drn_index (drn_index),
-    .spine_drn_valid (tile_drn_valid[6]),
     .spine_drn_data  (tile_drn_data[6]),
     .spine_busy      (tile_busy[6]),
     .spine_forbidden (tile_forbidden[6]),
@@ -1132,7 +1121,6 @@ module jlte_top
     .frsp_data       (tile_frsp_data[6]),
     .drn_req         (tile_drn_req[6]),
     .drn_index       (tile_drn_index[6]),
-    .drn_valid       (tile_drn_out_valid[6]),
     .drn_data        (tile_drn_out_data[6]),
     .sts_busy        (tile_sts_busy[6]),
     .sts_forbidden   (tile_sts_forbidden[6])
@@ -1155,7 +1143,7 @@ module jlte_top
     .frsp_data     (tile_frsp_data[6]),
     .drn_req       (tile_drn_req[6]),
     .drn_index     (tile_drn_index[6]),
-    .drn_valid     (tile_drn_out_valid[6]),
+    .drn_valid     (unused_drn_valid[6]),
     .drn_data      (tile_drn_out_data[6]),
     .sts_busy      (tile_sts_busy[6]),
     .sts_forbidden (tile_sts_forbidden[6]),
@@ -1163,8 +1151,8 @@ module jlte_top
     .sts_iteration (unused_sts_iteration[6]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_chain[6]),
-    .scan_out      (scan_chain[7])
+    .scan_in       (scan_chain[5]),
+    .scan_out      (scan_chain[6])
   );
 
   jlte_fabport u_fabport6 (
@@ -1205,7 +1193,6 @@ module jlte_top
     .spine_rsp_data  (spine_rsp_data[7]),
     .spine_drn_req   (drn_req),
     .spine_drn_index (drn_index),
-    .spine_drn_valid (tile_drn_valid[7]),
     .spine_drn_data  (tile_drn_data[7]),
     .spine_busy      (tile_busy[7]),
     .spine_forbidden (tile_forbidden[7]),
@@ -1221,7 +1208,6 @@ module jlte_top
     .frsp_data       (tile_frsp_data[7]),
     .drn_req         (tile_drn_req[7]),
     .drn_index       (tile_drn_index[7]),
-    .drn_valid       (tile_drn_out_valid[7]),
     .drn_data        (tile_drn_out_data[7]),
     .sts_busy        (tile_sts_busy[7]),
     .sts_forbidden   (tile_sts_forbidden[7])
@@ -1244,7 +1230,7 @@ module jlte_top
     .frsp_data     (tile_frsp_data[7]),
     .drn_req       (tile_drn_req[7]),
     .drn_index     (tile_drn_index[7]),
-    .drn_valid     (tile_drn_out_valid[7]),
+    .drn_valid     (unused_drn_valid[7]),
     .drn_data      (tile_drn_out_data[7]),
     .sts_busy      (tile_sts_busy[7]),
     .sts_forbidden (tile_sts_forbidden[7]),
@@ -1252,8 +1238,8 @@ module jlte_top
     .sts_iteration (unused_sts_iteration[7]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_chain[7]),
-    .scan_out      (scan_chain[8])
+    .scan_in       (scan_chain[4]),
+    .scan_out      (scan_chain[5])
   );
 
   jlte_fabport u_fabport7 (
