@@ -24,9 +24,16 @@ DESIGN_JSON   := designs/$(BLOCK).json
 RTL_FILES     ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FUNC_SDC      := constraints/$(BLOCK)_func.sdc
 FLOW_DIR      := flow/$(BLOCK)
-COMMON_TCL    := $(sort $(wildcard flow/common/*.tcl))
+COMMON_TCL    := $(filter-out flow/common/views.tcl,$(sort $(wildcard flow/common/*.tcl)))
 BLOCK_TCL     := $(sort $(wildcard $(FLOW_DIR)/*.tcl))
-SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
+
+# A stage is redone when its own script, the shared scripts, the block's
+# settings and helper scripts or the constraints change, and never for a
+# change in another stage's script.
+STAGE_NAMES   := floorplan place cts grt route final
+stage_tcl      = $(COMMON_TCL) \
+                 $(filter-out $(foreach stage,$(filter-out $(1),$(STAGE_NAMES)),$(FLOW_DIR)/$(stage).tcl),$(BLOCK_TCL))
+SDC_FILES     := $(filter-out constraints/$(BLOCK)_views.sdc,$(sort $(wildcard constraints/$(BLOCK)_*.sdc) constraints/margins.sdc))
 
 # ==============================================================================
 # Kit
@@ -67,10 +74,15 @@ STAMPS        := $(BUILD)/stamps
 REPORTS       := $(BUILD)/reports
 LOGS          := $(BUILD)/logs
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts grt route final gds
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place:     $(BUILD)/3_place.odb
+cts:       $(BUILD)/4_cts.odb
+grt:       $(BUILD)/5_grt.odb
+route:     $(BUILD)/6_route.odb
+final:     $(BUILD)/7_final.odb
+gds:       $(BUILD)/$(BLOCK).gds
 
 $(STAMPS)/synth: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk -- \
@@ -86,7 +98,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth
 	    $(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
-	@$(STAMP) $@ $< $(COMMON_TCL) $(BLOCK_TCL) $(SDC_FILES) -- \
+	@$(STAMP) $@ $< $(call stage_tcl,floorplan) $(SDC_FILES) -- \
 	    "$(KIT_LIBS_SS)" "$(KIT_LEFS)" "$(DONT_USE_KIT)"
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
@@ -95,13 +107,103 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 	    $(PNR_RUN) $(FLOW_DIR)/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 
 $(STAMPS)/place: $(BUILD)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(COMMON_TCL) $(BLOCK_TCL) $(SDC_FILES) -- \
+	@$(STAMP) $@ $< $(call stage_tcl,place) $(SDC_FILES) -- \
 	    "$(KIT_LIBS_SS)" "$(KIT_LEFS)" "$(DONT_USE_KIT)"
 
 $(BUILD)/3_place.odb: $(STAMPS)/place
 	@mkdir -p $(REPORTS) $(LOGS)
 	KIT_LIBS="$(KIT_LIBS_SS)" KIT_DONT_USE="$(DONT_USE_KIT)" \
 	    $(PNR_RUN) $(FLOW_DIR)/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+# From the clock tree on, each stage times both corners in one session.
+STAGE_ENV      = KIT_LIBS="$(KIT_LIBS_SS)" KIT_LIBS_FAST="$(KIT_LIBS_FF)" KIT_DONT_USE="$(DONT_USE_KIT)"
+
+$(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(call stage_tcl,cts) $(SDC_FILES) -- \
+	    "$(KIT_LIBS_SS)" "$(KIT_LIBS_FF)" "$(KIT_LEFS)" "$(DONT_USE_KIT)"
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(STAGE_ENV) $(PNR_RUN) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+$(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(call stage_tcl,grt) $(SDC_FILES) -- \
+	    "$(KIT_LIBS_SS)" "$(KIT_LIBS_FF)" "$(KIT_LEFS)" "$(DONT_USE_KIT)"
+
+$(BUILD)/5_grt.odb: $(STAMPS)/grt
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(STAGE_ENV) $(PNR_RUN) $(FLOW_DIR)/grt.tcl 2>&1 | tee $(LOGS)/5_grt.log
+
+$(STAMPS)/route: $(BUILD)/5_grt.odb FORCE
+	@$(STAMP) $@ $< $(call stage_tcl,route) $(SDC_FILES) -- \
+	    "$(KIT_LIBS_SS)" "$(KIT_LIBS_FF)" "$(KIT_LEFS)" "$(DONT_USE_KIT)"
+
+$(BUILD)/6_route.odb: $(STAMPS)/route
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(STAGE_ENV) $(PNR_RUN) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/6_route.log
+
+$(STAMPS)/final: $(BUILD)/6_route.odb FORCE
+	@$(STAMP) $@ $< $(call stage_tcl,final) $(SDC_FILES) -- \
+	    "$(KIT_LIBS_SS)" "$(KIT_LIBS_FF)" "$(KIT_LEFS)" "$(DONT_USE_KIT)"
+
+$(BUILD)/7_final.odb: $(STAMPS)/final
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(STAGE_ENV) $(PNR_RUN) $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOGS)/7_final.log
+
+# The GDS merge: the final DEF with the cells' layouts, streamed by KLayout
+# with the platform's layer map.
+KIT_GDS       := $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/$(BLOCK).gds: $(BUILD)/7_final.odb scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py \
+	    -rd source=$(BUILD)/7_final.def -rd gds=$@ -rd top=$(BLOCK) \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" 2>&1 | tee $(LOGS)/7_gds.log
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+# The abstract and one timing view per corner, each corner in a session of
+# its own, from the latest stage database that exists. The views are written
+# as that database stands and never rebuild it, so that the top can start on
+# a placed tile.
+VIEW_STAGES   := 3_place 4_cts 5_grt 6_route 7_final
+VIEW_DB        = $(lastword $(wildcard $(foreach stage,$(VIEW_STAGES),$(BUILD)/$(stage).odb)))
+VIEWS         := $(BUILD)/views
+
+.PHONY: views
+views:
+	@test -n "$(VIEW_DB)" || { echo "views: no stage database in $(BUILD)"; exit 1; }
+	@mkdir -p $(VIEWS) $(LOGS)
+	rm -f $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK)_SS.lib $(VIEWS)/$(BLOCK)_FF.lib
+	VIEW_DB=$(VIEW_DB) VIEW_CORNER=SS VIEW_LEF=1 KIT_LIBS="$(KIT_LIBS_SS)" KIT_DONT_USE="$(DONT_USE_KIT)" \
+	    $(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(LOGS)/views_SS.log
+	VIEW_DB=$(VIEW_DB) VIEW_CORNER=FF VIEW_LEF=0 KIT_LIBS="$(KIT_LIBS_FF)" KIT_DONT_USE="$(DONT_USE_KIT)" \
+	    $(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(LOGS)/views_FF.log
+	@for view in $(BLOCK).lef $(BLOCK)_SS.lib $(BLOCK)_FF.lib; do \
+	    test -s $(VIEWS)/$$view || { echo "views: $(VIEWS)/$$view not written"; exit 1; }; \
+	done
+
+# The routed block with every hand-off file: database, DEF, netlist, SPEF,
+# SDC and GDS, then the views from the final database.
+.PHONY: handoff
+handoff: $(BUILD)/$(BLOCK).gds
+	$(MAKE) BLOCK=$(BLOCK) views
+
+# ==============================================================================
+# Layout picture
+# ==============================================================================
+# Drawn by OpenROAD from the final DEF, since the router draws no pictures.
+PICTURE       := doc/images/$(BLOCK).png
+PICTURE_WIDTH := 800
+
+.PHONY: picture
+picture: $(PICTURE)
+
+$(PICTURE): $(BUILD)/7_final.odb scripts/layout_image.tcl
+	@mkdir -p $(dir $@)
+	IMAGE_DEF=$(BUILD)/7_final.def IMAGE_PNG=$@ IMAGE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit scripts/layout_image.tcl 2>&1 | tail -3
 
 # ==============================================================================
 # Flow checks
@@ -144,6 +246,18 @@ $(CHECKS)/equiv.ok: $(BUILD)/3_place.odb $(STAMPS)/synth tools/equiv.sh scripts/
 	EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_RUN) $(BUILD)/equiv $(BLOCK) $(BUILD)/3_place.v \
 	    $(BUILD)/1_synth.stages "$(KIT_LIBS_SS)" "$(RTL_FILES)" "$(PARAMETERS)" \
 	    "$(CLOCKS_$(BLOCK))" "$(SCAN_OUTPUTS)" 2>&1 | tee $(CHECKS)/equiv.log
+	@touch $@
+
+.PHONY: report-clock
+report-clock: $(CHECKS)/clock.ok
+
+# Clock report of the latest stage with a tree.
+CLOCK_DB       = $(lastword $(wildcard $(foreach stage,$(filter-out 3_place,$(VIEW_STAGES)),$(BUILD)/$(stage).odb)))
+
+$(CHECKS)/clock.ok: FORCE
+	@test -n "$(CLOCK_DB)" || { echo "report-clock: no stage with a clock tree in $(BUILD)"; exit 1; }
+	@mkdir -p $(CHECKS) $(REPORTS)
+	CHECK_DB=$(CLOCK_DB) $(STAGE_ENV) $(PNR_RUN) scripts/report_clock.tcl 2>&1 | tee $(CHECKS)/clock.log
 	@touch $@
 
 CLOCKS_jlte_tile := clk

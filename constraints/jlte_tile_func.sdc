@@ -19,4 +19,5 @@ set_case_analysis 0 [get_ports scan_en]
 # Margins and ports
 # ==============================================================================
 source constraints/margins.sdc
+source constraints/jlte_tile_drive.sdc
 source constraints/jlte_tile_ports.sdc

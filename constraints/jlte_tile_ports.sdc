@@ -1,16 +1,7 @@
 # ------------------------------------------------------------------------------
-# jlte_tile_ports.sdc  Tile ports facing the spine attach stage
+# jlte_tile_ports.sdc  Tile port budgets facing the spine attach stage
 # ------------------------------------------------------------------------------
 
-# ==============================================================================
-# Electrical environment
-# ==============================================================================
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
-
-# ==============================================================================
-# Port budgets
-# ==============================================================================
 # The attach stage registers every wide interface, so each side of the tile
 # edge gets the same share of the core clock, counted from the mean clock
 # arrival at the tile's registers.

@@ -18,4 +18,5 @@ set_case_analysis 1 [get_ports test_mode]
 # Margins and ports
 # ==============================================================================
 source constraints/margins.sdc
+source constraints/jlte_tile_drive.sdc
 source constraints/jlte_tile_ports.sdc

@@ -5,3 +5,14 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 4,tile-early-signoff,placement,,,,,,4188.2,21093
 5,tile-place-reset-path,placement,10.3,0.0,19.3,0.0987,,4393.2,23708
 6,tile-place-scan-trees,placement,40.0,0.0,18.4,0.0987,,4188.2,21093
+7,top-synth-first,synthesis,,,,,,6535.7,23986
+8,top-place-first,placement,-399.3,-68625.2,34.7,0.0970,,,
+9,top-place-drain-free,placement,-395.3,-6757.4,35.7,0.0970,,,
+10,top-place-final,placement,15.9,0.0,24.2,0.0953,,5930.1,38726
+11,top-early-signoff,synthesis,,,,,,6535.7,23986
+12,tile-views-placed,placement,2.0,0.0,20.6,0.0960,,4186.3,21101
+13,tile-cts-first,clock tree,32.0,0.0,6.9,,,4391.4,22010
+14,tile-route-first,detailed route,40.7,0.0,6.3,0,0,4418.0,22353
+15,tile-signoff-first,sign-off,48.6,0.0,5.6,0,0,4418.0,22353
+16,tile-hold-margin,detailed route,41.3,0.0,8.9,0,0,4453.0,22807
+17,tile-signoff-second,sign-off,50.9,0.0,8.7,0,0,4453.0,22807

@@ -95,3 +95,58 @@ proc guide_output_net {inst} {
     }
     return NULL
 }
+
+# ==============================================================================
+# Clock gates
+# ==============================================================================
+# Moves every clock gate whose name matches a pattern onto the median of the
+# registers that it clocks, in the row and on the site nearest to it.
+# Detailed placement then legalizes. Returns the gate count and the mean
+# distance moved in um.
+proc place_gates_at_registers {patterns} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set rows  [$block getRows]
+    set moved 0
+    set total 0.0
+    foreach inst [$block getInsts] {
+        set gclk [$inst findITerm GCLK]
+        if {$gclk eq "NULL" || ![scan_name_matches [$inst getName] $patterns]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [[$gclk getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {![llength $xs]} {
+            continue
+        }
+        set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+        set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+
+        set best ""
+        foreach row $rows {
+            set distance [expr {abs([lindex [$row getOrigin] 1] - $y)}]
+            if {$best eq "" || $distance < $nearest} {
+                set best $row
+                set nearest $distance
+            }
+        }
+        lassign [$best getOrigin] row_x row_y
+        set site [$best getSpacing]
+        set x [expr {$row_x + int(round(double($x - $row_x) / $site)) * $site}]
+        set x [expr {min(max($x, $row_x), [[$best getBBox] xMax] - [[$inst getMaster] getWidth])}]
+
+        lassign [$inst getLocation] old_x old_y
+        set total [expr {$total + double(abs($x - $old_x) + abs($row_y - $old_y)) / $dbu}]
+        $inst setOrient [$best getOrient]
+        $inst setLocation $x $row_y
+        incr moved
+    }
+    return [list $moved [expr {$moved ? $total / $moved : 0.0}]]
+}

@@ -1,0 +1,59 @@
+# ------------------------------------------------------------------------------
+# cts.tcl  Tile clock tree, timing repair and detailed placement
+# ------------------------------------------------------------------------------
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+source flow/common/guide.tcl
+source flow/common/report.tcl
+source flow/jlte_tile/setup.tcl
+
+load_stage_scenes 3_place.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ==============================================================================
+# Clock gates
+# ==============================================================================
+# Placement leaves each gate near its enable logic, up to 35 um from the
+# registers that it clocks. On the median of its registers, the branch behind
+# the gate stays short and its tree shallow.
+lassign [place_gates_at_registers $clock_gates] gate_count gate_move
+puts [format "cts: %d clock gates moved by %.1f um on average" $gate_count $gate_move]
+detailed_placement
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+clock_tree_synthesis \
+    -root_buf      $clock_root_buffer \
+    -buf_list      $clock_buffers \
+    -max_skew      $clock_max_skew \
+    -max_sink_slew $clock_sink_slew
+set_propagated_clock [all_clocks]
+
+set ::clock_tree_built 1
+read_mode_constraints
+estimate_parasitics -placement
+report_stage_timing 4_cts.tree
+
+# ==============================================================================
+# Timing repair
+# ==============================================================================
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# ==============================================================================
+# Detailed placement
+# ==============================================================================
+detailed_placement
+check_placement -verbose
+
+# ==============================================================================
+# Reports and database
+# ==============================================================================
+estimate_parasitics -placement
+report_stage_timing 4_cts
+report_clock_skew > [report_file 4_cts.skew.rpt]
+save_stage 4_cts
