@@ -1,0 +1,1462 @@
+// -----------------------------------------------------------------------------
+// tb_jlte.sv  Self-checking testbench of jlte_top
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module tb_jlte;
+
+  // ===========================================================================
+  // Register map
+  // ===========================================================================
+  localparam logic [19:0] REG_ID             = 20'h00000;
+  localparam logic [19:0] REG_CONTROL        = 20'h00004;
+  localparam logic [19:0] REG_STATUS         = 20'h00008;
+  localparam logic [19:0] REG_TEST           = 20'h0000C;
+  localparam logic [19:0] REG_RUN_NUMBER     = 20'h00010;
+  localparam logic [19:0] REG_DRAIN_INTERVAL = 20'h00014;
+  localparam logic [19:0] REG_FB_CONTROL     = 20'h00018;
+  localparam logic [19:0] REG_FB_MASK        = 20'h0001C;
+  localparam logic [19:0] REG_FB_LAST        = 20'h00020;
+  localparam logic [19:0] REG_FB_BIAS        = 20'h00080;
+  localparam logic [19:0] REG_TILE_ITER      = 20'h00100;
+  localparam logic [19:0] REG_TILE_DROP      = 20'h00104;
+  localparam logic [19:0] REG_TILE_SLIP      = 20'h00108;
+  localparam logic [19:0] REG_HIST           = 20'h08000;
+  localparam logic [19:0] REG_CONFIG         = 20'h40000;
+
+  localparam logic [31:0] ID_VALUE  = 32'h4A4C5445;
+  localparam logic [31:0] CMD_START = 32'h1;
+  localparam logic [31:0] CMD_STOP  = 32'h2;
+  localparam logic [31:0] CMD_CLEAR = 32'h4;
+
+  localparam int CFG_LENGTH  = 12'h040;
+  localparam int CFG_SEED    = 12'h044;
+  localparam int CFG_BIAS    = 12'h048;
+  localparam int CFG_BASE_LO = 12'h049;
+  localparam int CFG_BASE_HI = 12'h04A;
+  localparam int CFG_ITER    = 12'h04B;
+  localparam int CFG_CAM     = 12'h100;
+  localparam int ALL_TILES   = 8;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam logic [1:0] LOAD  = 2'd0;
+  localparam logic [1:0] STORE = 2'd1;
+  localparam logic [1:0] FENCE = 2'd2;
+
+  localparam int STATUS_RUNNING  = 8;
+  localparam int STATUS_PENDING  = 9;
+  localparam int STATUS_DRAIN    = 10;
+  localparam int STATUS_CLEAR    = 11;
+  localparam int STATUS_DONE     = 12;
+  localparam int STATUS_ABORTED  = 13;
+  localparam int STATUS_MBIST    = 24;
+
+  // core reset lengths and settling, in clk cycles
+  localparam int RESET_CYCLES   = 16;
+  localparam int RESET_SETTLE   = 8;
+  localparam int READY_SETTLE   = 10;
+  localparam int QUIET_CYCLES   = 1024;
+
+  // ===========================================================================
+  // Clocks, resets and the design
+  // ===========================================================================
+  real         period_ns = 0.943;
+  logic        clk       = 1'b0;
+  logic        rst_n     = 1'b1;
+  logic        arst_n    = 1'b1;
+  logic        trst_n    = 1'b1;
+  logic        scan_en   = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_in   = 8'h0;
+  wire  [7:0]  scan_out;
+  wire         aclk_phase;
+  wire         tck;
+
+  wire  [7:0]    fab_req_valid;
+  wire  [7:0]    fab_req_ready;
+  wire  [1023:0] fab_req_data;
+  wire  [7:0]    fab_rsp_valid;
+  wire  [7:0]    fab_rsp_ready;
+  wire  [575:0]  fab_rsp_data;
+
+  wire         axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_bvalid, axi_bready;
+  wire         axi_arvalid, axi_arready, axi_rvalid, axi_rready;
+  wire  [19:0] axi_awaddr, axi_araddr;
+  wire  [2:0]  axi_awprot, axi_arprot;
+  wire  [31:0] axi_wdata, axi_rdata;
+  wire  [3:0]  axi_wstrb;
+  wire  [1:0]  axi_bresp, axi_rresp;
+
+  wire         tap_sel, tap_capture, tap_shift, tap_update, tap_tdi, tap_tdo;
+
+  // The resets fall just after time 0, so that an asynchronous clear sees
+  // its edge, and before the first clock edge.
+  initial begin
+    #0.1ns;
+    {rst_n, arst_n, trst_n} = 3'b000;
+  end
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) ;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  jlte_top dut (
+    .clk           (clk),
+    .tck           (tck),
+    .rst_n         (rst_n),
+    .arst_n        (arst_n),
+    .trst_n        (trst_n),
+    .aclk_phase    (aclk_phase),
+    .fab_req_valid (fab_req_valid),
+    .fab_req_ready (fab_req_ready),
+    .fab_req_data  (fab_req_data),
+    .fab_rsp_valid (fab_rsp_valid),
+    .fab_rsp_ready (fab_rsp_ready),
+    .fab_rsp_data  (fab_rsp_data),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awprot    (axi_awprot),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_arprot    (axi_arprot),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .tap_sel       (tap_sel),
+    .tap_capture   (tap_capture),
+    .tap_shift     (tap_shift),
+    .tap_update    (tap_update),
+    .tap_tdi       (tap_tdi),
+    .tap_tdo       (tap_tdo),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  jlte_fabric_model u_fabric (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .req_valid  (fab_req_valid),
+    .req_ready  (fab_req_ready),
+    .req_data   (fab_req_data),
+    .rsp_valid  (fab_rsp_valid),
+    .rsp_ready  (fab_rsp_ready),
+    .rsp_data   (fab_rsp_data)
+  );
+
+  jlte_axi_master u_axi (
+    .clk        (clk),
+    .aclk_phase (aclk_phase),
+    .arst_n     (arst_n),
+    .awvalid    (axi_awvalid),
+    .awready    (axi_awready),
+    .awaddr     (axi_awaddr),
+    .awprot     (axi_awprot),
+    .wvalid     (axi_wvalid),
+    .wready     (axi_wready),
+    .wdata      (axi_wdata),
+    .wstrb      (axi_wstrb),
+    .bvalid     (axi_bvalid),
+    .bready     (axi_bready),
+    .bresp      (axi_bresp),
+    .arvalid    (axi_arvalid),
+    .arready    (axi_arready),
+    .araddr     (axi_araddr),
+    .arprot     (axi_arprot),
+    .rvalid     (axi_rvalid),
+    .rready     (axi_rready),
+    .rdata      (axi_rdata),
+    .rresp      (axi_rresp)
+  );
+
+  jlte_tap_driver u_tap (
+    .tck         (tck),
+    .tap_sel     (tap_sel),
+    .tap_capture (tap_capture),
+    .tap_shift   (tap_shift),
+    .tap_update  (tap_update),
+    .tap_tdi     (tap_tdi),
+    .tap_tdo     (tap_tdo)
+  );
+
+  jlte_scoreboard u_score ();
+
+  // ===========================================================================
+  // Bench state
+  // ===========================================================================
+  string       test_name     = "classify";
+  int          seed          = 1;
+  longint      cycle         = 0;
+  longint      max_cycles    = 400000;
+  int          errors        = 0;
+  logic [1:0]  generation    = 2'd0;
+  longint      core_release  = 0;
+  int          drop_base     [0:7];
+
+  // program image, identical in every tile
+  logic [1:0]  prog_kind  [0:3][0:15];
+  logic [2:0]  prog_slot  [0:3][0:15];
+  logic [2:0]  prog_byte  [0:3][0:15];
+  logic [7:0]  prog_value [0:3][0:15];
+  logic [5:0]  prog_mask  [0:3][0:15];
+  int          prog_length[0:3];
+  logic [3:0]  prog_bias  [0:3];
+  logic [15:0] prog_seed  [0:3];
+
+  // case file image
+  logic [31:0] case_words [0:4095];
+
+  initial begin
+    for (int k = 0; k < 8; k++)
+      drop_base[k] = 0;
+    for (int i = 0; i < 4096; i++)
+      case_words[i] = 32'hDEAD_BEEF;
+    program_clear();
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR %0t: %s", $time, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE  %0t: %s", $time, message);
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // ===========================================================================
+  // Port monitors
+  // ===========================================================================
+  int     core_low      = 0;
+  int     core_high     = 0;
+  int     core_low_last = 0;
+  int     both_free     = 0;
+  int     both_low      = 0;
+  logic   last_phase    = 1'b0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run %s passed %0d cycles", test_name, max_cycles));
+      finish();
+    end
+
+    if (rst_n) begin
+      if (core_high == 0)
+        core_low_last = core_low;
+      core_high++;
+      core_low = 0;
+    end else begin
+      core_low++;
+      core_high = 0;
+    end
+
+    // no fabric transfer while a channel is in reset
+    if (core_low >= RESET_SETTLE) begin
+      assert (fab_rsp_ready == 8'h00)
+        else fail($sformatf("fab_rsp_ready %02x in core reset", fab_rsp_ready));
+      assert (fab_req_valid == 8'h00)
+        else fail($sformatf("fab_req_valid %02x in core reset", fab_req_valid));
+    end
+    if (core_high >= 1 && core_high <= 2 && core_low_last >= RESET_SETTLE)
+      assert (fab_rsp_ready == 8'h00)
+        else fail($sformatf("fab_rsp_ready %02x in the cycle after rst_n rose", fab_rsp_ready));
+
+    // responses accepted in every cycle out of reset
+    if (core_high >= READY_SETTLE && !test_mode)
+      assert (fab_rsp_ready == 8'hFF)
+        else fail($sformatf("fab_rsp_ready %02x out of reset", fab_rsp_ready));
+
+    // aclk runs unless both core and AXI resets are asserted
+    both_free = (!rst_n && !arst_n) ? 0 : both_free + 1;
+    both_low = (!rst_n && !arst_n) ? both_low + 1 : 0;
+    if (both_low > RESET_SETTLE)
+      assert (aclk_phase == 1'b0)
+        else fail("aclk_phase 1 while rst_n and arst_n are both asserted");
+    if (both_free > RESET_SETTLE)
+      assert (aclk_phase != last_phase)
+        else fail("aclk_phase did not alternate");
+    last_phase = aclk_phase;
+  end
+
+  // ===========================================================================
+  // Register access
+  // ===========================================================================
+  task automatic axi_write(logic [19:0] address, logic [31:0] data,
+                           logic [1:0] expected = OKAY, logic [3:0] strobe = 4'hF);
+    logic [1:0] result;
+    u_axi.write(address, data, strobe, result);
+    if (result !== expected)
+      fail($sformatf("write %05x = %08x: response %b, expected %b", address, data, result, expected));
+  endtask
+
+  task automatic axi_read(logic [19:0] address, output logic [31:0] data,
+                          input logic [1:0] expected = OKAY);
+    logic [1:0] result;
+    u_axi.read(address, data, result);
+    if (result !== expected)
+      fail($sformatf("read %05x: response %b, expected %b", address, result, expected));
+  endtask
+
+  task automatic expect_read(logic [19:0] address, logic [31:0] expected, string what,
+                             logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    axi_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: read %05x gives %08x, expected %08x", what, address, data & mask,
+                     expected & mask));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    axi_read(REG_STATUS, status);
+  endtask
+
+  task automatic cfg(int select, int address, logic [31:0] data);
+    axi_write(REG_CONFIG + 20'(select << 14) + 20'(address << 2), data);
+  endtask
+
+  // ===========================================================================
+  // Program image
+  // ===========================================================================
+  function automatic void program_clear();
+    for (int t = 0; t < 4; t++) begin
+      prog_length[t] = 0;
+      prog_bias[t] = 4'h0;
+      prog_seed[t] = 16'(t + 1);
+      for (int o = 0; o < 16; o++) begin
+        prog_kind[t][o] = LOAD;
+        prog_slot[t][o] = 3'd0;
+        prog_byte[t][o] = 3'd0;
+        prog_value[t][o] = 8'd0;
+        prog_mask[t][o] = 6'd0;
+      end
+    end
+  endfunction
+
+  function automatic void op(int thread, logic [1:0] kind, logic [2:0] slot, logic [2:0] tuple_byte = 3'd0,
+                             logic [7:0] value = 8'd0, logic [5:0] mask = 6'd0);
+    int index = prog_length[thread];
+    prog_kind[thread][index] = kind;
+    prog_slot[thread][index] = slot;
+    prog_byte[thread][index] = tuple_byte;
+    prog_value[thread][index] = value;
+    prog_mask[thread][index] = mask;
+    prog_length[thread]++;
+  endfunction
+
+  task automatic write_program();
+    for (int t = 0; t < 4; t++) begin
+      for (int o = 0; o < prog_length[t]; o++) begin
+        cfg(ALL_TILES, t * 16 + o, {10'h0, prog_mask[t][o], prog_value[t][o], prog_byte[t][o],
+                                    prog_slot[t][o], prog_kind[t][o]});
+        u_fabric.set_op(t, o, prog_kind[t][o], prog_slot[t][o], prog_byte[t][o],
+                        prog_value[t][o], prog_mask[t][o]);
+      end
+      cfg(ALL_TILES, CFG_LENGTH + t, prog_length[t]);
+      cfg(ALL_TILES, CFG_SEED + t, prog_seed[t]);
+      u_fabric.length[t] = prog_length[t];
+      u_fabric.bias[t] = int'(prog_bias[t]);
+    end
+    cfg(ALL_TILES, CFG_BIAS, {prog_bias[3], prog_bias[2], prog_bias[1], prog_bias[0]});
+  endtask
+
+  task automatic write_bases(bit spread);
+    logic [47:0] base;
+    for (int k = 0; k < 8; k++) begin
+      if (!spread)
+        base = 48'h0000_1000_0000;
+      else if (k == 7)
+        base = 48'hFFFF_FFFF_FF00;
+      else
+        base = {16'($urandom), $urandom} & 48'hFFFF_FFFF_FFF8;
+      cfg(k, CFG_BASE_LO, base[31:0]);
+      cfg(k, CFG_BASE_HI, {16'h0, base[47:32]});
+      u_fabric.base[k] = base;
+    end
+  endtask
+
+  task automatic write_iteration_limit(int limit);
+    cfg(ALL_TILES, CFG_ITER, limit);
+  endtask
+
+  task automatic cam_entry(int entry, logic [63:0] value, logic [63:0] mask, logic [4:0] bin,
+                           bit valid = 1'b1);
+    logic [31:0] words [0:4];
+    words[0] = value[31:0];
+    words[1] = value[63:32];
+    words[2] = mask[31:0];
+    words[3] = mask[63:32];
+    words[4] = {26'h0, valid, bin};
+    for (int f = 0; f < 5; f++) begin
+      cfg(ALL_TILES, CFG_CAM + entry * 8 + f, words[f]);
+      u_score.cam_field(entry, f, words[f]);
+    end
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+  // Resets change on the falling clock edge and are held for the specification's
+  // minimum: 16 clk cycles for rst_n and arst_n, 20 ns for trst_n.
+  function automatic int tap_reset_cycles();
+    int count = $rtoi(20.0 / period_ns) + 1;
+    return (count < 4) ? 4 : count;
+  endfunction
+
+  function automatic void core_reset_effects();
+    u_fabric.clear_run();
+    u_score.cam_reset();
+    program_clear();
+    for (int t = 0; t < 4; t++) begin
+      u_fabric.length[t] = 0;
+      u_fabric.bias[t] = 0;
+    end
+    for (int k = 0; k < 8; k++)
+      u_fabric.base[k] = 48'h0;
+  endfunction
+
+  task automatic pulse_resets(bit core, bit axi, bit tap);
+    int length = tap ? ((tap_reset_cycles() > RESET_CYCLES) ? tap_reset_cycles() : RESET_CYCLES)
+                     : RESET_CYCLES;
+    @(negedge clk);
+    if (core) rst_n = 1'b0;
+    if (axi)  arst_n = 1'b0;
+    if (tap)  trst_n = 1'b0;
+    if (core)
+      core_reset_effects();
+    if (axi)
+      generation = 2'd0;
+    for (int n = 0; n < length; n++) begin
+      @(negedge clk);
+      if (core && n == RESET_CYCLES - 1) begin
+        rst_n = 1'b1;
+        core_release = u_fabric.cycle;
+        for (int k = 0; k < 8; k++)
+          drop_base[k] = u_fabric.dropped_total[k];
+      end
+      if (axi && n == RESET_CYCLES - 1)  arst_n = 1'b1;
+      if (tap && n == length - 1)        trst_n = 1'b1;
+    end
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    arst_n = 1'b0;
+    trst_n = 1'b0;
+    cycles(4);
+    pulse_resets(1'b1, 1'b1, 1'b1);
+    cycles(8);
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+  logic [11:0] run_number = 12'h0;
+  int          run_test   = 0;
+
+  task automatic start_run(int test, logic [11:0] number, int drain_interval = 0);
+    run_test = test;
+    run_number = number;
+    axi_write(REG_TEST, test);
+    axi_write(REG_RUN_NUMBER, number);
+    axi_write(REG_DRAIN_INTERVAL, drain_interval);
+    generation = generation + 2'd1;
+    u_fabric.generation = generation;
+    u_fabric.pass = {number, 12'h0};
+    u_fabric.clear_run();
+    u_score.clear_run();
+    axi_write(REG_CONTROL, CMD_START);
+  endtask
+
+  task automatic wait_done(int limit_cycles, output logic [31:0] status);
+    longint deadline = cycle + limit_cycles;
+    do begin
+      cycles(16);
+      read_status(status);
+      if (cycle > deadline) begin
+        fail($sformatf("run on test %0d not done after %0d cycles, status %08x",
+                       run_test, limit_cycles, status));
+        return;
+      end
+    end while (!status[STATUS_DONE] || status[STATUS_RUNNING] || status[STATUS_PENDING] ||
+               status[STATUS_DRAIN] || status[7:0] != 8'h00);
+  endtask
+
+  task automatic check_row(int test, string what);
+    logic [31:0] data;
+    if (!u_score.row_known[test]) begin
+      fail($sformatf("%s: bench has no expected contents for row %0d", what, test));
+      return;
+    end
+    for (int b = 0; b < 32; b++) begin
+      axi_read(REG_HIST + 20'(test * 128 + b * 4), data);
+      if (data !== u_score.hist[test][b])
+        fail($sformatf("%s: HIST[%0d][%0d] = %0d, expected %0d", what, test, b, data,
+                       u_score.hist[test][b]));
+    end
+  endtask
+
+  // Bins 0, 12 and 31 only, for the short runs after a reset
+  task automatic check_bins(int test, string what);
+    logic [31:0] data;
+    int          picks [3] = '{0, 12, 31};
+    foreach (picks[n]) begin
+      axi_read(REG_HIST + 20'(test * 128 + picks[n] * 4), data);
+      if (data !== u_score.hist[test][picks[n]])
+        fail($sformatf("%s: HIST[%0d][%0d] = %0d, expected %0d", what, test, picks[n], data,
+                       u_score.hist[test][picks[n]]));
+    end
+  endtask
+
+  // Waits for the run's end and checks every tile against the scoreboard.
+  task automatic finish_run(int limit, bit stopped = 1'b0, int timeout = 100000,
+                            bit check_slips = 1'b0, bit expect_slips = 1'b0, bit quick = 1'b0);
+    logic [31:0] status;
+    logic [31:0] data;
+    int          iterations [0:7];
+
+    wait_done(timeout, status);
+    if (status[15:14] !== generation)
+      fail($sformatf("STATUS generation %0d, expected %0d", status[15:14], generation));
+
+    for (int k = 0; k < 8; k++) begin
+      if (quick && k != 0 && k != 7) begin
+        iterations[k] = stopped ? u_fabric.cur_iter[k] : limit;
+        u_fabric.check_complete(k, limit);
+        for (int i = 0; i < iterations[k] && i < 1024; i++)
+          u_score.count(k, u_fabric.tuple_seen[k][i]);
+        drop_base[k] = u_fabric.dropped_total[k];
+        continue;
+      end
+      axi_read(REG_TILE_ITER + 20'(16 * k), data);
+      iterations[k] = int'(data);
+      if (!stopped && data != limit)
+        fail($sformatf("TILE_ITER[%0d] = %0d, expected %0d", k, data, limit));
+      if (stopped) begin
+        if (u_fabric.cur_iter[k] != iterations[k] && u_fabric.cur_iter[k] != iterations[k] - 1)
+          fail($sformatf("tile %0d classified %0d iterations but issued %0d", k, iterations[k],
+                         u_fabric.cur_iter[k] + 1));
+      end else begin
+        u_fabric.check_complete(k, limit);
+      end
+      if (u_fabric.run_outstanding[k] != 0)
+        fail($sformatf("tile %0d idle with %0d requests unanswered", k, u_fabric.run_outstanding[k]));
+      for (int i = 0; i < iterations[k] && i < 1024; i++)
+        u_score.count(k, u_fabric.tuple_seen[k][i]);
+
+      axi_read(REG_TILE_DROP + 20'(16 * k), data);
+      if (data != u_fabric.dropped_total[k] - drop_base[k])
+        fail($sformatf("TILE_DROP[%0d] = %0d, expected %0d", k, data,
+                       u_fabric.dropped_total[k] - drop_base[k]));
+      drop_base[k] = u_fabric.dropped_total[k];
+
+      if (quick && !check_slips)
+        continue;
+      axi_read(REG_TILE_SLIP + 20'(16 * k), data);
+      if (check_slips && expect_slips && data == 0)
+        fail($sformatf("TILE_SLIP[%0d] = 0 with threads contending", k));
+      if (check_slips && !expect_slips && data != 0)
+        fail($sformatf("TILE_SLIP[%0d] = %0d with one thread", k, data));
+    end
+
+    if (status[23:16] !== u_score.forbidden_flags())
+      fail($sformatf("STATUS forbidden flags %02x, expected %02x", status[23:16],
+                     u_score.forbidden_flags()));
+    u_score.finish_run(run_test);
+    if (quick)
+      check_bins(run_test, $sformatf("test %0d", run_test));
+    else
+      check_row(run_test, $sformatf("test %0d", run_test));
+  endtask
+
+  task automatic default_fabric();
+    u_fabric.latency = 4;
+    if ($value$plusargs("fab_latency=%d", u_fabric.latency)) ;
+    u_fabric.latency_spread = 0;
+    u_fabric.random_order = 1'b0;
+    u_fabric.stretch_pct = 0;
+    u_fabric.slow_thread = -1;
+    u_fabric.slow_extra = 0;
+    u_fabric.tuple_mode = 1'b0;
+    u_fabric.check_skew = 1'b1;
+    u_fabric.allow_partial = 1'b0;
+  endtask
+
+  // ===========================================================================
+  // Programs
+  // ===========================================================================
+  // Store buffering on slots 0 and 1, with two observer threads
+  task automatic program_store_buffering(bit with_stores = 1'b1, bit send = 1'b1);
+    program_clear();
+    if (with_stores) op(0, STORE, 3'd0, 3'd0, 8'h01);
+    op(0, LOAD, 3'd1, 3'd0);
+    if (with_stores) op(1, STORE, 3'd1, 3'd0, 8'h01);
+    op(1, LOAD, 3'd0, 3'd1);
+    op(2, LOAD, 3'd0, 3'd2);
+    op(2, LOAD, 3'd1, 3'd3);
+    op(3, LOAD, 3'd1, 3'd4);
+    op(3, LOAD, 3'd0, 3'd5);
+    if (send)
+      write_program();
+  endtask
+
+  // Four allowed store-buffering outcomes over bytes 0 and 1; the rest is forbidden
+  task automatic cam_store_buffering();
+    cam_entry(0, 64'h0101, 64'hFFFF, 5'd1);
+    cam_entry(1, 64'h0100, 64'hFFFF, 5'd2);
+    cam_entry(2, 64'h0001, 64'hFFFF, 5'd3);
+    cam_entry(3, 64'h0000_0000_0101_0000, 64'h0000_0000_FFFF_0000, 5'd7, 1'b0);
+  endtask
+
+  // ===========================================================================
+  // Run: classify
+  // ===========================================================================
+  task automatic classify_case(string path, int test, int drain_interval);
+    int entries;
+    int iterations;
+    int position;
+    int order [$];
+    int pick;
+    int entry;
+    int field;
+    int forbidden;
+    logic [31:0] word;
+    logic [63:0] tuple;
+    logic [5:0]  result;
+    longint      reference [0:31];
+
+    for (int i = 0; i < 4096; i++)
+      case_words[i] = 32'hDEAD_BEEF;
+    $readmemh(path, case_words);
+    entries = int'(case_words[0]);
+    iterations = int'(case_words[1]);
+    if (case_words[0] === 32'hDEAD_BEEF || entries > 16 || iterations > 512 || iterations == 0) begin
+      fail($sformatf("case file %s missing or malformed", path));
+      return;
+    end
+    note($sformatf("case %s: %0d entries, %0d iterations", path, entries, iterations));
+
+    // entries in random word order; stale entries of an earlier case are invalidated
+    for (int e = 0; e < 16; e++)
+      if (u_score.cam_valid[e] && e >= entries) begin
+        cfg(ALL_TILES, CFG_CAM + e * 8 + 4, 32'h0);
+        u_score.cam_field(e, 4, 32'h0);
+      end
+    for (int n = 0; n < entries * 5; n++)
+      order.push_back(n);
+    while (order.size() > 0) begin
+      pick = $urandom_range(order.size() - 1);
+      entry = order[pick] / 5;
+      field = order[pick] % 5;
+      order.delete(pick);
+      word = case_words[2 + entry * 5 + field];
+      cfg(ALL_TILES, CFG_CAM + entry * 8 + field, word);
+      u_score.cam_field(entry, field, word);
+    end
+
+    // tuples, and the bench's own classification of them against the case file
+    position = 2 + entries * 5;
+    for (int b = 0; b < 32; b++)
+      reference[b] = 0;
+    forbidden = 0;
+    for (int i = 0; i < iterations; i++) begin
+      tuple = {case_words[position + 2 * i + 1], case_words[position + 2 * i]};
+      u_fabric.case_tuple[i] = tuple;
+      result = u_score.classify(tuple);
+      reference[result[4:0]]++;
+      if (result[5])
+        forbidden++;
+    end
+    position += 2 * iterations;
+    for (int b = 0; b < 32; b++)
+      if (reference[b] != longint'(case_words[position + b]))
+        fail($sformatf("case %s: bin %0d expected %0d by the case file, %0d by the reference",
+                       path, b, case_words[position + b], reference[b]));
+    if (forbidden != int'(case_words[position + 32]))
+      fail($sformatf("case %s: %0d forbidden by the case file, %0d by the reference",
+                     path, case_words[position + 32], forbidden));
+
+    write_iteration_limit(iterations);
+    start_run(test, 12'(test + 12'h100), drain_interval);
+    finish_run(iterations, 1'b0, 200000);
+
+    // histogram row is eight times the case's counts
+    for (int b = 0; b < 32; b++)
+      if (u_score.hist[test][b] != 8 * case_words[position + b])
+        fail($sformatf("case %s: tiles classified bin %0d %0d times, case file says %0d per tile",
+                       path, b, u_score.hist[test][b], case_words[position + b]));
+  endtask
+
+  task automatic run_classify();
+    string basic_path  = "tests/cases/classify_basic.memh";
+    string random_path = "tests/cases/classify_random.memh";
+    if ($value$plusargs("case_basic=%s", basic_path)) ;
+    if ($value$plusargs("case_random=%s", random_path)) ;
+
+    power_up();
+    default_fabric();
+    u_fabric.tuple_mode = 1'b1;
+    program_clear();
+    for (int t = 0; t < 4; t++) begin
+      op(t, LOAD, 3'(2 * t), 3'(2 * t));
+      op(t, LOAD, 3'(2 * t + 1), 3'(2 * t + 1));
+    end
+    write_program();
+    write_bases(1'b1);
+
+    classify_case(basic_path, 1, 0);
+    classify_case(random_path, 2, 48);
+  endtask
+
+  // ===========================================================================
+  // Run: throughput
+  // ===========================================================================
+  task automatic run_throughput();
+    longint longest = 0;
+    int     limit   = 40;
+
+    power_up();
+    default_fabric();
+    program_clear();
+    for (int t = 0; t < 4; t++) begin
+      op(t, STORE, 3'(t), 3'd0, 8'(t + 1));
+      op(t, LOAD, 3'((t + 1) % 4), 3'(2 * t));
+      op(t, LOAD, 3'((t + 2) % 4), 3'(2 * t + 1));
+    end
+    write_program();
+    write_bases(1'b1);
+    cam_entry(0, 64'h0403_0201_0302_0104, 64'hFFFF_FFFF_FFFF_FFFF, 5'd3);
+    cam_entry(1, 64'h0000_0000_0000_0000, 64'h0000_0000_0000_FFFF, 5'd4);
+    cam_entry(2, 64'h0, 64'h0, 5'd5);
+    write_iteration_limit(limit);
+    start_run(3, 12'h003);
+    finish_run(limit, 1'b0, 100000, 1'b1, 1'b1);
+
+    for (int k = 0; k < 8; k++)
+      if (u_fabric.max_iteration_interval(k) > longest)
+        longest = u_fabric.max_iteration_interval(k);
+    $display("FIGURE iteration_cycles %0d", longest);
+    if (longest > 25 || longest == 0)
+      fail($sformatf("longest interval between iteration starts is %0d cycles, limit 25", longest));
+  endtask
+
+  // ===========================================================================
+  // Run: virus
+  // ===========================================================================
+  task automatic run_virus();
+    int limit = 24;
+    logic [63:0] value;
+    logic [63:0] mask;
+
+    power_up();
+    default_fabric();
+    program_clear();
+    for (int t = 0; t < 4; t++) begin
+      prog_seed[t] = 16'($urandom);
+      for (int o = 0; o < 16; o++)
+        if (o == 3 || o == 11)
+          op(t, LOAD, 3'($urandom), 3'(2 * t + (o == 11)), 8'h0, 6'h01);
+        else
+          op(t, STORE, 3'($urandom), 3'd0, 8'($urandom), 6'h01);
+    end
+    write_program();
+    write_bases(1'b1);
+    for (int e = 0; e < 15; e++) begin
+      value = {$urandom, $urandom};
+      mask = {$urandom, $urandom} & {$urandom, $urandom};
+      cam_entry(e, value, mask, 5'(e));
+    end
+    cam_entry(15, 64'h0, 64'h0, 5'd20);
+    for (int b = 0; b < 32; b++)
+      axi_write(REG_FB_BIAS + 20'(4 * b), 32'h0);
+    axi_write(REG_FB_MASK, 32'hFFFF_FFFF);
+    axi_write(REG_FB_CONTROL, 32'h1);
+    write_iteration_limit(limit);
+
+    start_run(4, 12'h004, 1);
+    $display("FIGURE virus_start_ns %0d", longint'($realtime));
+    finish_run(limit, 1'b0, 100000);
+    $display("FIGURE virus_end_ns %0d", longint'($realtime));
+  endtask
+
+  // ===========================================================================
+  // Run: ordering
+  // ===========================================================================
+  task automatic run_ordering();
+    int          limit = 24;
+    logic [31:0] status;
+    logic [31:0] data;
+
+    power_up();
+    default_fabric();
+    u_fabric.random_order = 1'b1;
+    u_fabric.latency_spread = 12;
+    u_fabric.stretch_pct = 20;
+    u_fabric.check_skew = 1'b0;
+    u_fabric.slow_thread = 3;
+    u_fabric.slow_kind = 2;
+    u_fabric.slow_extra = 40;
+
+    program_clear();
+    op(0, STORE, 3'd0, 3'd0, 8'h01);
+    op(0, FENCE, 3'd0);
+    op(0, LOAD, 3'd1, 3'd0);
+    op(1, STORE, 3'd1, 3'd0, 8'h01);
+    op(1, FENCE, 3'd0);
+    op(1, LOAD, 3'd0, 3'd1);
+    op(2, LOAD, 3'd0, 3'd2, 8'h0, 6'h07);
+    op(2, LOAD, 3'd1, 3'd3, 8'h0, 6'h07);
+    op(2, STORE, 3'd2, 3'd0, 8'h05, 6'h07);
+    op(2, FENCE, 3'd0);
+    op(2, LOAD, 3'd2, 3'd4);
+    op(3, LOAD, 3'd2, 3'd5);
+    op(3, FENCE, 3'd0);
+    op(3, FENCE, 3'd0);
+    op(3, STORE, 3'd3, 3'd0, 8'h09);
+    op(3, LOAD, 3'd3, 3'd6);
+    prog_bias[3] = 4'hF;
+    write_program();
+    write_bases(1'b1);
+    cam_store_buffering();
+    write_iteration_limit(limit);
+
+    // responses that no tile issued: another generation, and an op index past the program
+    start_run(5, 12'h005);
+    cycles(200);
+    for (int k = 0; k < 8; k++) begin
+      u_fabric.inject(k, {generation + 2'd2, 2'd0, 4'd0}, 64'h0);
+      u_fabric.inject(k, {generation, 2'd3, 4'd15}, {u_fabric.pass, 40'h1});
+    end
+    finish_run(limit, 1'b0, 200000);
+
+    // stopped run: the unfinished iteration is not classified
+    u_fabric.check_skew = 1'b1;
+    u_fabric.stretch_pct = 0;
+    write_iteration_limit(0);
+    start_run(6, 12'h006);
+    u_fabric.allow_partial = 1'b1;
+    cycles(1500);
+    axi_write(REG_CONTROL, CMD_STOP);
+    finish_run(0, 1'b1, 20000);
+    u_fabric.allow_partial = 1'b0;
+  endtask
+
+  // ===========================================================================
+  // Run: histogram
+  // ===========================================================================
+  task automatic run_histogram();
+    logic [31:0] status;
+    logic [31:0] data;
+    int          reader_errors = 0;
+    bit          reading = 1'b1;
+
+    power_up();
+    default_fabric();
+
+    // registers
+    expect_read(REG_ID, ID_VALUE, "ID");
+    axi_write(REG_TEST, 32'h0000_002A);
+    expect_read(REG_TEST, 32'h2A, "TEST", 32'h3F);
+    axi_write(REG_TEST, 32'h0000_0011, OKAY, 4'h0);
+    expect_read(REG_TEST, 32'h2A, "TEST after a write without strobes", 32'h3F);
+    axi_write(REG_RUN_NUMBER, 32'h0000_0ABC);
+    expect_read(REG_RUN_NUMBER, 32'hABC, "RUN_NUMBER", 32'hFFF);
+    axi_write(REG_DRAIN_INTERVAL, 32'h0000_1234);
+    expect_read(REG_DRAIN_INTERVAL, 32'h1234, "DRAIN_INTERVAL", 32'hFFFF);
+    axi_write(REG_FB_MASK, 32'h8421_0F0F);
+    expect_read(REG_FB_MASK, 32'h8421_0F0F, "FB_MASK");
+    axi_write(REG_FB_BIAS + 20'h7C, 32'h0000_5A5A);
+    expect_read(REG_FB_BIAS + 20'h7C, 32'h5A5A, "FB_BIAS[31]", 32'hFFFF);
+    axi_write(REG_ID, 32'h1, SLVERR);
+    axi_write(REG_STATUS, 32'h1, SLVERR);
+    axi_read(REG_CONTROL, data, SLVERR);
+    axi_read(REG_CONFIG, data, SLVERR);
+    axi_read(20'h00040, data, SLVERR);
+    if (data !== 32'h0)
+      fail($sformatf("unmapped read returns %08x", data));
+    axi_write(20'h00044, 32'h1, SLVERR);
+    axi_write(REG_CONFIG + 20'(9 << 14) + 20'(CFG_BIAS << 2), 32'h0, SLVERR);
+    axi_write(REG_CONFIG + 20'(ALL_TILES << 14) + 20'(12'h04C << 2), 32'h1, SLVERR);
+
+    // a write and a read waiting together: the write is served first
+    u_axi.random_skew = 1'b0;
+    fork
+      axi_write(REG_TEST, 32'h0000_0015);
+      expect_read(REG_TEST, 32'h15, "TEST read beside its write", 32'h3F);
+    join
+    u_axi.random_skew = 1'b1;
+
+    program_store_buffering();
+    write_bases(1'b0);
+    cam_store_buffering();
+    write_iteration_limit(16);
+
+    note("histogram: CLEAR");
+
+    // CLEAR of a row after power-up
+    axi_write(REG_TEST, 32'd5);
+    axi_write(REG_CONTROL, CMD_CLEAR);
+    do begin
+      cycles(8);
+      read_status(status);
+    end while (status[STATUS_CLEAR]);
+    u_score.clear_row(5);
+    check_row(5, "row 5 after CLEAR");
+
+    note("histogram: runs");
+
+    // row 3 by a run with a final drain only
+    start_run(3, 12'h031);
+    finish_run(16);
+
+    // row 5 with back-to-back drains while row 3 is read
+    write_iteration_limit(40);
+    start_run(5, 12'h051, 1);
+    fork
+      begin
+        int b = 0;
+        while (reading) begin
+          axi_read(REG_HIST + 20'(3 * 128 + b * 4), data);
+          if (data !== u_score.hist[3][b]) begin
+            fail($sformatf("HIST[3][%0d] read during drains gives %0d, expected %0d", b, data,
+                           u_score.hist[3][b]));
+          end
+          b = (b + 7) % 32;
+          cycles(4);
+        end
+      end
+      begin
+        finish_run(40);
+        reading = 1'b0;
+      end
+    join
+
+    // the same test again without CLEAR: its first drain writes
+    write_iteration_limit(12);
+    start_run(5, 12'h052, 30);
+    finish_run(12);
+    check_row(3, "row 3 after runs on row 5");
+
+    note("histogram: feedback");
+
+    // feedback: bin 2 takes every tuple, bin 9 none, so feedback chooses bin 9
+    // and broadcasts its bias, which holds back thread 3
+    cam_entry(0, 64'h0, 64'h0, 5'd2);
+    cam_entry(1, 64'h0, 64'h0, 5'd9, 1'b0);
+    cam_entry(2, 64'h0, 64'h0, 5'd9, 1'b0);
+    for (int b = 0; b < 32; b++)
+      axi_write(REG_FB_BIAS + 20'(4 * b), 32'h0);
+    axi_write(REG_FB_BIAS + 20'(4 * 9), 32'h0000_F000);
+    axi_write(REG_FB_MASK, (32'h1 << 2) | (32'h1 << 9));
+    axi_write(REG_FB_CONTROL, 32'h1);
+    u_fabric.check_skew = 1'b0;
+    write_iteration_limit(30);
+    start_run(6, 12'h061, 150);
+    finish_run(30);
+    expect_read(REG_FB_LAST, 32'h0000_0109, "FB_LAST", 32'h0000_011F);
+    for (int k = 0; k < 8; k++) begin
+      if (u_fabric.thread_gap[k][1][3] >= 16)
+        fail($sformatf("tile %0d thread 3 held %0d cycles before any feedback", k,
+                       u_fabric.thread_gap[k][1][3]));
+      if (u_fabric.thread_gap[k][29][3] < 16)
+        fail($sformatf("tile %0d thread 3 started %0d cycles into the last iteration, bias 15 expected",
+                       k, u_fabric.thread_gap[k][29][3]));
+    end
+    axi_write(REG_FB_CONTROL, 32'h0);
+    check_row(3, "row 3 at the end");
+    check_row(5, "row 5 at the end");
+  endtask
+
+  // ===========================================================================
+  // Run: stale
+  // ===========================================================================
+  task automatic run_stale();
+    logic [23:0] old_pass = 24'h0AA000;
+    int          limit    = 20;
+    logic [47:0] base     = 48'h0000_1000_0000;
+
+    power_up();
+    default_fabric();
+    write_bases(1'b0);
+
+    // loads only, every location written by an older pass: every tuple is zero
+    for (int k = 0; k < 8; k++)
+      for (int i = 0; i < limit; i++)
+        for (int s = 0; s < 4; s++)
+          u_fabric.preload(k, base + 48'(i * 64 + s * 8), {old_pass, 32'h0, 8'(s + 1)});
+    program_store_buffering(1'b0);
+    cam_entry(0, 64'h0, 64'hFFFF_FFFF_FFFF_FFFF, 5'd4);
+    cam_entry(1, 64'h0101, 64'hFFFF, 5'd5);
+    write_iteration_limit(limit);
+    start_run(8, 12'h0AB);
+    finish_run(limit);
+    if (u_score.hist[8][4] != 8 * limit)
+      fail($sformatf("stale values counted: bin 4 has %0d of %0d", u_score.hist[8][4], 8 * limit));
+
+    // the same locations in the pass that wrote them read as written
+    start_run(9, 12'h0AA);
+    finish_run(limit);
+    if (u_score.hist[9][4] != 0)
+      fail($sformatf("current-pass values read as initial: bin 4 has %0d", u_score.hist[9][4]));
+
+    // store buffering over memory left by the two runs above
+    program_store_buffering(1'b1);
+    cam_entry(0, 64'h0101, 64'hFFFF, 5'd1);
+    cam_entry(1, 64'h0100, 64'hFFFF, 5'd2);
+    cam_entry(2, 64'h0001, 64'hFFFF, 5'd3);
+    u_fabric.random_order = 1'b1;
+    u_fabric.latency_spread = 8;
+    start_run(10, 12'h0AC);
+    finish_run(limit);
+    start_run(11, 12'h0AD);
+    finish_run(limit);
+  endtask
+
+  // ===========================================================================
+  // Run: reset_core
+  // ===========================================================================
+  // Short program after a core reset: thread 0 stores, fences and loads back
+  // one slot, and only that value is allowed. A stale response taken for the
+  // load would carry an old pass number, read as 0 and count as forbidden.
+  // The base stays at its reset value, 0, and no entry but 0 is valid.
+  task automatic program_after_reset(int limit = 3);
+    program_clear();
+    op(0, STORE, 3'd2, 3'd0, 8'h5A);
+    op(0, FENCE, 3'd0);
+    op(0, LOAD, 3'd2, 3'd0);
+    write_program();
+    cam_entry(0, 64'h5A, 64'hFF, 5'd12);
+    write_iteration_limit(limit);
+  endtask
+
+  // Store buffering with a trailing store of thread 3 that the fabric answers
+  // late, and a per-tile bias of thread 0, so that the tiles drift apart and
+  // one core reset lands at a different cycle of the iteration in each tile.
+  task automatic program_drifting();
+    default_fabric();
+    u_fabric.random_order = 1'b1;
+    u_fabric.latency_spread = 4;
+    u_fabric.slow_thread = 3;
+    u_fabric.slow_kind = 2;
+    u_fabric.slow_extra = 12;
+    u_fabric.check_skew = 1'b0;
+    program_store_buffering(1'b1, 1'b0);
+    op(3, STORE, 3'd3, 3'd0, 8'h33);
+    write_program();
+    for (int k = 1; k < 8; k++)
+      cfg(k, CFG_BIAS, {12'h0, 4'(2 * k)});
+    write_iteration_limit(0);
+  endtask
+
+  task automatic run_reset_core();
+    int          span    = 32;
+    int          resets  = 0;
+    int          limit   = 16;
+    int          covered = 0;
+    bit          hit     [0:255];
+    int          offset;
+    int          fresh;
+    longint      waited;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0]  result;
+    bit          hist_done;
+
+    if ($value$plusargs("reset_span=%d", span)) ;
+    for (int n = 0; n < 256; n++)
+      hit[n] = 1'b0;
+    power_up();
+    default_fabric();
+    program_after_reset();
+    start_run(1, 12'h101);
+    finish_run(3, 1'b0, 20000, 1'b1, 1'b0);
+
+    while (covered < span && resets < limit) begin
+      program_drifting();
+      start_run(2, 12'(12'h200 + resets));
+
+      // reset when enough tiles stand at cycles of their iteration not yet
+      // covered; the demand drops the longer no such cycle comes
+      waited = 0;
+      forever begin
+        bit seen [0:255];
+        @(posedge clk);
+        waited++;
+        fresh = 0;
+        for (int n = 0; n < span; n++)
+          seen[n] = 1'b0;
+        for (int k = 0; k < 8; k++) begin
+          offset = int'(u_fabric.cycle - u_fabric.iter_start[k][u_fabric.cur_iter[k] & 1023]);
+          if (u_fabric.cur_iter[k] >= 1 && offset < span && !hit[offset] && !seen[offset]) begin
+            seen[offset] = 1'b1;
+            fresh++;
+          end
+        end
+        if (fresh > 0 && (fresh >= 4 - waited / 60 || fresh >= span - covered))
+          break;
+        if (waited > 600)
+          break;
+      end
+      for (int k = 0; k < 8; k++) begin
+        offset = int'(u_fabric.cycle - u_fabric.iter_start[k][u_fabric.cur_iter[k] & 1023]);
+        if (u_fabric.cur_iter[k] >= 1 && offset < span && !hit[offset]) begin
+          hit[offset] = 1'b1;
+          covered++;
+        end
+      end
+      resets++;
+
+      // rst_n alone; a histogram read issued inside the reset completes after it
+      hist_done = 1'b0;
+      fork
+        pulse_resets(1'b1, 1'b0, 1'b0);
+        begin
+          cycles(4);
+          u_axi.read(REG_HIST + 20'(1 * 128 + 12 * 4), data, result);
+          if (result !== OKAY || data !== u_score.hist[1][12])
+            fail($sformatf("HIST read across a core reset: %b %0d, expected %0d", result, data,
+                           u_score.hist[1][12]));
+          hist_done = 1'b1;
+        end
+      join
+      u_score.forget_row(2);
+
+      // access in the first cycle after the reset, then a start inside the quiet time
+      read_status(status);
+      if (!status[STATUS_ABORTED])
+        fail($sformatf("STATUS %08x does not show the aborted run", status));
+      default_fabric();
+      program_after_reset();
+      start_run(2, 12'(12'h300 + resets));
+      while (u_fabric.first_request[0] < 0 && u_fabric.cycle < core_release + 3 * QUIET_CYCLES)
+        @(posedge clk);
+      for (int k = 0; k < 8; k++)
+        if (u_fabric.first_request[k] < core_release + QUIET_CYCLES)
+          fail($sformatf("tile %0d issued %0d cycles after the core reset, quiet time is %0d", k,
+                         u_fabric.first_request[k] - core_release, QUIET_CYCLES));
+      finish_run(3, 1'b0, 20000, 1'b0, 1'b0, 1'b1);
+      if (!hist_done)
+        fail("HIST read issued in the core reset never completed");
+      for (int k = 0; k < 8; k++)
+        if (u_fabric.pending_count(k) != 0)
+          fail($sformatf("fabric still holds %0d responses for tile %0d", u_fabric.pending_count(k), k));
+    end
+    note($sformatf("core resets: %0d, iteration cycles covered: %0d of %0d", resets, covered, span));
+    if (covered < span)
+      fail($sformatf("core resets covered %0d of the first %0d cycles of an iteration", covered, span));
+    check_row(1, "row 1 after the core resets");
+    check_row(2, "row 2 after the core resets");
+  endtask
+
+  // ===========================================================================
+  // Run: reset_axi
+  // ===========================================================================
+  task automatic run_reset_axi();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [1:0]  result;
+    int          requests_before;
+    int          limit = 40;
+
+    power_up();
+    default_fabric();
+    program_store_buffering();
+    write_bases(1'b0);
+    cam_store_buffering();
+    write_iteration_limit(limit);
+    axi_write(REG_FB_MASK, 32'h0000_00F0);
+    start_run(4, 12'h044, 64);
+    while (u_fabric.cur_iter[0] < 3)
+      @(posedge clk);
+
+    // arst_n alone with a write in flight; traffic goes on
+    requests_before = u_fabric.requests_seen[0];
+    fork
+      begin
+        u_axi.write(REG_RUN_NUMBER, 32'h777, 4'hF, result);
+      end
+      begin
+        cycles(3);
+        pulse_resets(1'b0, 1'b1, 1'b0);
+      end
+    join
+    if (u_fabric.requests_seen[0] == requests_before && u_fabric.responses_done[0] == 0)
+      fail("fabric traffic stopped during the AXI reset");
+
+    // access in the first cycle after the reset
+    expect_read(REG_ID, ID_VALUE, "ID after AXI reset");
+    expect_read(REG_RUN_NUMBER, 32'h0, "RUN_NUMBER after AXI reset", 32'hFFF);
+    expect_read(REG_TEST, 32'h0, "TEST after AXI reset", 32'h3F);
+    expect_read(REG_DRAIN_INTERVAL, 32'h0, "DRAIN_INTERVAL after AXI reset", 32'hFFFF);
+    expect_read(REG_FB_MASK, 32'h0, "FB_MASK after AXI reset");
+    read_status(status);
+    if (status[15:14] != 2'd0)
+      fail($sformatf("generation %0d after AXI reset", status[15:14]));
+
+    // the running test continues to its end and its final drain
+    do begin
+      cycles(32);
+      read_status(status);
+    end while (status[7:0] != 8'h00 || status[STATUS_RUNNING] || status[STATUS_DRAIN]);
+    for (int k = 0; k < 8; k++) begin
+      u_fabric.check_complete(k, limit);
+      for (int i = 0; i < limit; i++)
+        u_score.count(k, u_fabric.tuple_seen[k][i]);
+      drop_base[k] = u_fabric.dropped_total[k];
+    end
+    u_score.finish_run(4);
+    check_row(4, "row 4 of the run across the AXI reset");
+
+    // a new run after the AXI reset
+    start_run(6, 12'h066);
+    finish_run(limit);
+  endtask
+
+  // ===========================================================================
+  // Run: reset_all
+  // ===========================================================================
+  // Each case asserts resets while a CONFIG write crosses into the core, then
+  // checks an access in the first cycle after and a short run. Mode 0 is all
+  // three resets together, 1 rst_n alone, 2 arst_n alone, and trst_n alone is
+  // placed inside the quiet time of mode 0, where it costs no run of its own.
+  task automatic reset_case(int mode, int offset);
+    bit          core = (mode == 0 || mode == 1);
+    bit          axi  = (mode == 0 || mode == 2);
+    bit          tap  = (mode == 0);
+    logic [1:0]  result;
+    logic [7:0]  dr;
+    int          limit = 3;
+
+    fork
+      u_axi.write(REG_CONFIG + 20'(ALL_TILES << 14) + 20'(CFG_ITER << 2), limit, 4'hF, result);
+      begin
+        cycles(offset);
+        pulse_resets(core, axi, tap);
+      end
+    join
+    if (!axi && result !== OKAY)
+      fail($sformatf("CONFIG write across reset mode %0d offset %0d: response %b", mode, offset, result));
+
+    expect_read(REG_ID, ID_VALUE, $sformatf("ID after reset mode %0d offset %0d", mode, offset));
+    if (core)
+      program_after_reset(limit);
+    else
+      write_iteration_limit(limit);
+    start_run(13, 12'(12'h400 + mode * 32 + offset));
+
+    if (tap) begin
+      u_tap.scan(8'h00, 1'b1, dr);
+      if (dr !== 8'h00)
+        fail($sformatf("TAP register captures %02x after all resets", dr));
+      fork
+        u_axi.write(REG_CONFIG + 20'(ALL_TILES << 14) + 20'(CFG_ITER << 2), limit, 4'hF, result);
+        begin
+          cycles(offset);
+          pulse_resets(1'b0, 1'b0, 1'b1);
+        end
+      join
+      if (result !== OKAY)
+        fail($sformatf("CONFIG write across trst_n at offset %0d: response %b", offset, result));
+      u_tap.scan(8'h00, 1'b1, dr);
+      if (dr !== 8'h00)
+        fail($sformatf("TAP register captures %02x after trst_n", dr));
+    end
+    finish_run(limit, 1'b0, 20000, 1'b0, 1'b0, 1'b1);
+  endtask
+
+  task automatic run_reset_all();
+    int span = 12;
+    if ($value$plusargs("reset_span=%d", span)) ;
+
+    // random start: resets land in the middle of random traffic
+    power_up();
+    default_fabric();
+    u_fabric.random_order = 1'b1;
+    u_fabric.latency_spread = 20;
+    program_store_buffering();
+    write_bases(1'b1);
+    cam_store_buffering();
+    write_iteration_limit(0);
+    start_run(12, 12'h3FF, 40);
+    cycles(300 + $urandom_range(200));
+    pulse_resets(1'b1, 1'b1, 1'b1);
+    u_score.forget_row(12);
+    default_fabric();
+    program_after_reset();
+    start_run(13, 12'h3FE);
+    finish_run(3, 1'b0, 20000);
+
+    for (int offset = 0; offset < span; offset++)
+      for (int mode = 0; mode < 3; mode++)
+        reset_case(mode, offset);
+  endtask
+
+  // ===========================================================================
+  // Runs: mbist and mbist_fail
+  // ===========================================================================
+  task automatic mbist_start(output logic [7:0] dr);
+    u_tap.scan(8'h00, 1'b1, dr);
+    u_tap.scan(8'h01, 1'b1, dr);
+  endtask
+
+  task automatic mbist_wait(output logic [7:0] dr);
+    longint deadline = cycle + 60000;
+    do begin
+      cycles(500);
+      u_tap.scan(8'h01, 1'b0, dr);
+    end while (!dr[0] && cycle < deadline);
+    if (!dr[0])
+      fail($sformatf("MBIST not done, TAP register %02x", dr));
+  endtask
+
+  task automatic run_mbist(bit expect_fail);
+    logic [7:0]  dr;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [1:0]  result;
+    int          stuck_bank = 2;
+    bit          read_done;
+
+    if ($value$plusargs("sram_stuck_bank=%d", stuck_bank)) ;
+    power_up();
+    default_fabric();
+    program_store_buffering();
+    write_bases(1'b0);
+    cam_store_buffering();
+    write_iteration_limit(8);
+    if (!expect_fail) begin
+      start_run(9, 12'h099);
+      finish_run(8);
+    end
+
+    // trst_n held low with TCK stopped keeps MBIST off
+    u_tap.running = 1'b0;
+    @(negedge clk);
+    trst_n = 1'b0;
+    for (int n = 0; n < 3; n++) begin
+      cycles(400);
+      read_status(status);
+      if (status[STATUS_MBIST])
+        fail("MBIST active with trst_n low and TCK stopped");
+    end
+    trst_n = 1'b1;
+    u_tap.running = 1'b1;
+    cycles(100);
+    read_status(status);
+    if (status[STATUS_MBIST])
+      fail("MBIST active after trst_n without a request");
+    if (!expect_fail)
+      check_row(9, "row 9 before MBIST");
+
+    // MBIST through the TAP user register; a histogram read waits for it
+    mbist_start(dr);
+    if (dr[0])
+      fail($sformatf("TAP register shows done %02x before MBIST", dr));
+    read_status(status);
+    if (!status[STATUS_MBIST])
+      fail($sformatf("STATUS %08x does not show MBIST active", status));
+    read_done = 1'b0;
+    fork
+      begin
+        u_axi.read(REG_HIST + 20'(9 * 128), data, result);
+        if (!expect_fail && (result !== OKAY || data !== 32'h0))
+          fail($sformatf("HIST read during MBIST gives %b %0d, expected 0", result, data));
+        read_done = 1'b1;
+      end
+      mbist_wait(dr);
+    join
+    if (dr[7:4] !== (expect_fail ? 4'(1 << stuck_bank) : 4'h0))
+      fail($sformatf("MBIST fail bits %04b", dr[7:4]));
+    if (dr[1])
+      fail("MBIST still running with done set");
+    note($sformatf("MBIST done, TAP register %02x", dr));
+    if (expect_fail)
+      return;
+
+    u_score.clear_all();
+    check_row(9, "row 9 after MBIST");
+    check_row(0, "row 0 after MBIST");
+    check_row(63, "row 63 after MBIST");
+
+    // the request bit held across a core reset starts nothing
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    for (int n = 0; n < 4; n++) begin
+      cycles(100);
+      read_status(status);
+      if (status[STATUS_MBIST])
+        fail("MBIST started again by a core reset");
+    end
+
+    // a second MBIST by writing 0 then 1, then a run
+    mbist_start(dr);
+    mbist_wait(dr);
+    if (dr[7:4] !== 4'h0)
+      fail($sformatf("second MBIST fail bits %04b", dr[7:4]));
+    program_after_reset();
+    start_run(20, 12'h120);
+    finish_run(3);
+    check_row(9, "row 9 after the second MBIST");
+  endtask
+
+  // ===========================================================================
+  // Sequencer
+  // ===========================================================================
+  function automatic void finish();
+    errors += u_fabric.errors + u_axi.errors;
+    $display("tb_jlte: %0d cycles", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  initial begin
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("seed=%d", seed)) ;
+    if ($value$plusargs("max_cycles=%d", max_cycles)) ;
+    void'($urandom(seed));
+    $display("tb_jlte: test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "classify":    run_classify();
+      "throughput":  run_throughput();
+      "virus":       run_virus();
+      "ordering":    run_ordering();
+      "histogram":   run_histogram();
+      "stale":       run_stale();
+      "reset_core":  run_reset_core();
+      "reset_axi":   run_reset_axi();
+      "reset_all":   run_reset_all();
+      "mbist":       run_mbist(1'b0);
+      "mbist_fail":  run_mbist(1'b1);
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    cycles(20);
+    finish();
+  end
+
+endmodule
