@@ -50,6 +50,7 @@ kit_libs       = $(foreach vt,$(KIT_VTS), \
                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 KIT_LIBS_SS   := $(strip $(call kit_libs,SS))
+KIT_LIBS_TT   := $(strip $(call kit_libs,TT))
 KIT_LIBS_FF   := $(strip $(call kit_libs,FF))
 KIT_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -175,12 +176,14 @@ VIEWS         := $(BUILD)/views
 views:
 	@test -n "$(VIEW_DB)" || { echo "views: no stage database in $(BUILD)"; exit 1; }
 	@mkdir -p $(VIEWS) $(LOGS)
-	rm -f $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK)_SS.lib $(VIEWS)/$(BLOCK)_FF.lib
+	rm -f $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK)_SS.lib $(VIEWS)/$(BLOCK)_TT.lib $(VIEWS)/$(BLOCK)_FF.lib
 	VIEW_DB=$(VIEW_DB) VIEW_CORNER=SS VIEW_LEF=1 KIT_LIBS="$(KIT_LIBS_SS)" KIT_DONT_USE="$(DONT_USE_KIT)" \
 	    $(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(LOGS)/views_SS.log
+	VIEW_DB=$(VIEW_DB) VIEW_CORNER=TT VIEW_LEF=0 KIT_LIBS="$(KIT_LIBS_TT)" KIT_DONT_USE="$(DONT_USE_KIT)" \
+	    $(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(LOGS)/views_TT.log
 	VIEW_DB=$(VIEW_DB) VIEW_CORNER=FF VIEW_LEF=0 KIT_LIBS="$(KIT_LIBS_FF)" KIT_DONT_USE="$(DONT_USE_KIT)" \
 	    $(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(LOGS)/views_FF.log
-	@for view in $(BLOCK).lef $(BLOCK)_SS.lib $(BLOCK)_FF.lib; do \
+	@for view in $(BLOCK).lef $(BLOCK)_SS.lib $(BLOCK)_TT.lib $(BLOCK)_FF.lib; do \
 	    test -s $(VIEWS)/$$view || { echo "views: $(VIEWS)/$$view not written"; exit 1; }; \
 	done
 
