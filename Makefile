@@ -6,7 +6,7 @@ SHELL         := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .PHONY: FORCE
-.DEFAULT_GOAL := ci-flow
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 -include mk/*.mk

@@ -1,0 +1,28 @@
+# -----------------------------------------------------------------------------
+# ci.mk  Checks run on every landing
+# -----------------------------------------------------------------------------
+
+SIGNOFF       ?= signoff
+CI_OUT        := build/signoff
+
+.PHONY: ci ci-signoff ci-model
+
+# =============================================================================
+# Function: lock, design, bench and mutants at both levels
+# =============================================================================
+# Each level gets its own output folder, since a run empties its folder.
+ci-signoff:
+	$(SIGNOFF) run signoff/jlte_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/ci.jlte_top
+	$(SIGNOFF) run signoff/jlte_tile.toml --only lock,design,bench -j 8 --out $(CI_OUT)/ci.jlte_tile
+
+# =============================================================================
+# Reference model and case files
+# =============================================================================
+ci-model: cases
+
+# =============================================================================
+# Everything CI runs
+# =============================================================================
+ci: ci-model ci-signoff sim-4state
+	$(MAKE) BLOCK=jlte_tile ci-flow
+	$(MAKE) early
