@@ -11,9 +11,11 @@ CI_OUT        := build/signoff
 # Function: lock, design, bench and mutants at both levels
 # =============================================================================
 # Each level gets its own output folder, since a run empties its folder.
+# The tile is tested where it stands in the top's bench, so its bench runs
+# once, at the top.
 ci-signoff:
 	$(SIGNOFF) run signoff/jlte_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/ci.jlte_top
-	$(SIGNOFF) run signoff/jlte_tile.toml --only lock,design,bench -j 8 --out $(CI_OUT)/ci.jlte_tile
+	$(SIGNOFF) run signoff/jlte_tile.toml --only lock,design -j 8 --out $(CI_OUT)/ci.jlte_tile
 
 # =============================================================================
 # Reference model and case files
@@ -25,4 +27,5 @@ ci-model: cases
 # =============================================================================
 ci: ci-model ci-signoff sim-4state
 	$(MAKE) BLOCK=jlte_tile ci-flow
+	$(MAKE) BLOCK=jlte_tile views
 	$(MAKE) early
