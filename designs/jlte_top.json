@@ -72,7 +72,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/jlte_ref.py",
-  "macros": ["fakeram_256x64"],
+  "macros": ["fakeram_256x64", "jlte_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/jlte_top/setup.tcl", "sdc": ["constraints/jlte_top_func.sdc"]},
   "goal": {"figure": "area", "claimed": null},
