@@ -16,3 +16,7 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 15,tile-signoff-first,sign-off,48.6,0.0,5.6,0,0,4418.0,22353
 16,tile-hold-margin,detailed route,41.3,0.0,8.9,0,0,4453.0,22807
 17,tile-signoff-second,sign-off,50.9,0.0,8.7,0,0,4453.0,22807
+18,top-cts-first,clock tree,16.3,0.0,10.0,,,5815.4,38435
+19,top-route-first,detailed route,39.3,0.0,4.3,3,0,6154.3,42610
+20,top-signoff-first,sign-off,46.8,0.0,1.9,3,16,6154.3,42610
+21,top-signoff-second,sign-off,36.7,0.0,2.9,2,12,6123.5,42183

@@ -13,8 +13,8 @@ tile_views = "build/jlte_tile/views"
 
 [files]
 synth = "build/jlte_top/1_synth.v"
-def   = "build/jlte_top/6_final.def"
-gds   = "build/jlte_top/6_final.gds"
+def   = "build/jlte_top/7_final.def"
+gds   = "build/jlte_top/7_final.gds"
 
 # ==============================================================================
 # Modes
@@ -97,7 +97,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "jlte_tile"
 lef  = "$tile_views/jlte_tile.lef"
-gds  = "build/jlte_tile/6_final.gds"
+gds  = "build/jlte_tile/jlte_tile.gds"
 lib  = { slow = "$tile_views/jlte_tile_SS.lib", typical = "$tile_views/jlte_tile_TT.lib", fast = "$tile_views/jlte_tile_FF.lib" }
 
 # ==============================================================================
@@ -108,6 +108,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's flops are swapped for scan flops after the floorplan and stitched by location ahead of the tiles' chains after global placement"
+
+# ==============================================================================
+# Structure
+# ==============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot", "axi_arprot"]
+reason = "registers are 32-bit words, so the byte address bits 1 and 0 are ignored, and the slave ignores the protection bits"
 
 # ==============================================================================
 # Crossings
@@ -147,41 +155,101 @@ reason = "asynchronous clear of the TAP user data register, which 1149.1 require
 # ==============================================================================
 # Power sources
 # ==============================================================================
-# Three feed points for each bump of the 50 um array, on its own net's M9
-# strap across the middle of the pad. The floorplan places the bumps and
-# prints these points.
+# Three feed points across the middle of each bump's 16 um pad, on every
+# M9 strap of its own net whose centre lies under the pad. The floorplan
+# places the bumps and prints these points.
 [power]
 sources.VDD = [
-    ["M9", 48.530, 85.260], ["M9", 48.530, 91.260], ["M9", 48.530, 97.260],
-    ["M9", 98.530, 35.260], ["M9", 98.530, 41.260], ["M9", 98.530, 47.260],
-    ["M9", 98.530, 135.260], ["M9", 98.530, 141.260], ["M9", 98.530, 147.260],
-    ["M9", 148.530, 85.260], ["M9", 148.530, 91.260], ["M9", 148.530, 97.260],
-    ["M9", 198.530, 35.260], ["M9", 198.530, 41.260], ["M9", 198.530, 47.260],
-    ["M9", 198.530, 135.260], ["M9", 198.530, 141.260], ["M9", 198.530, 147.260],
-    ["M9", 248.530, 85.260], ["M9", 248.530, 91.260], ["M9", 248.530, 97.260],
-    ["M9", 298.530, 35.260], ["M9", 298.530, 41.260], ["M9", 298.530, 47.260],
-    ["M9", 298.530, 135.260], ["M9", 298.530, 141.260], ["M9", 298.530, 147.260],
-    ["M9", 348.530, 85.260], ["M9", 348.530, 91.260], ["M9", 348.530, 97.260],
-    ["M9", 398.530, 35.260], ["M9", 398.530, 41.260], ["M9", 398.530, 47.260],
-    ["M9", 398.530, 135.260], ["M9", 398.530, 141.260], ["M9", 398.530, 147.260],
-    ["M9", 448.530, 85.260], ["M9", 448.530, 91.260], ["M9", 448.530, 97.260],
-    ["M9", 498.530, 35.260], ["M9", 498.530, 41.260], ["M9", 498.530, 47.260],
-    ["M9", 498.530, 135.260], ["M9", 498.530, 141.260], ["M9", 498.530, 147.260],
+    ["M9", 42.380, 85.260], ["M9", 42.380, 91.260], ["M9", 42.380, 97.260],
+    ["M9", 48.630, 85.260], ["M9", 48.630, 91.260], ["M9", 48.630, 97.260],
+    ["M9", 54.880, 85.260], ["M9", 54.880, 91.260], ["M9", 54.880, 97.260],
+    ["M9", 92.380, 35.260], ["M9", 92.380, 41.260], ["M9", 92.380, 47.260],
+    ["M9", 92.380, 135.260], ["M9", 92.380, 141.260], ["M9", 92.380, 147.260],
+    ["M9", 98.630, 35.260], ["M9", 98.630, 41.260], ["M9", 98.630, 47.260],
+    ["M9", 98.630, 135.260], ["M9", 98.630, 141.260], ["M9", 98.630, 147.260],
+    ["M9", 104.880, 35.260], ["M9", 104.880, 41.260], ["M9", 104.880, 47.260],
+    ["M9", 104.880, 135.260], ["M9", 104.880, 141.260], ["M9", 104.880, 147.260],
+    ["M9", 142.380, 85.260], ["M9", 142.380, 91.260], ["M9", 142.380, 97.260],
+    ["M9", 148.630, 85.260], ["M9", 148.630, 91.260], ["M9", 148.630, 97.260],
+    ["M9", 154.880, 85.260], ["M9", 154.880, 91.260], ["M9", 154.880, 97.260],
+    ["M9", 192.380, 35.260], ["M9", 192.380, 41.260], ["M9", 192.380, 47.260],
+    ["M9", 192.380, 135.260], ["M9", 192.380, 141.260], ["M9", 192.380, 147.260],
+    ["M9", 198.630, 35.260], ["M9", 198.630, 41.260], ["M9", 198.630, 47.260],
+    ["M9", 198.630, 135.260], ["M9", 198.630, 141.260], ["M9", 198.630, 147.260],
+    ["M9", 204.880, 35.260], ["M9", 204.880, 41.260], ["M9", 204.880, 47.260],
+    ["M9", 204.880, 135.260], ["M9", 204.880, 141.260], ["M9", 204.880, 147.260],
+    ["M9", 242.380, 85.260], ["M9", 242.380, 91.260], ["M9", 242.380, 97.260],
+    ["M9", 248.630, 85.260], ["M9", 248.630, 91.260], ["M9", 248.630, 97.260],
+    ["M9", 254.880, 85.260], ["M9", 254.880, 91.260], ["M9", 254.880, 97.260],
+    ["M9", 292.380, 35.260], ["M9", 292.380, 41.260], ["M9", 292.380, 47.260],
+    ["M9", 292.380, 135.260], ["M9", 292.380, 141.260], ["M9", 292.380, 147.260],
+    ["M9", 298.630, 35.260], ["M9", 298.630, 41.260], ["M9", 298.630, 47.260],
+    ["M9", 298.630, 135.260], ["M9", 298.630, 141.260], ["M9", 298.630, 147.260],
+    ["M9", 304.880, 35.260], ["M9", 304.880, 41.260], ["M9", 304.880, 47.260],
+    ["M9", 304.880, 135.260], ["M9", 304.880, 141.260], ["M9", 304.880, 147.260],
+    ["M9", 342.380, 85.260], ["M9", 342.380, 91.260], ["M9", 342.380, 97.260],
+    ["M9", 348.630, 85.260], ["M9", 348.630, 91.260], ["M9", 348.630, 97.260],
+    ["M9", 354.880, 85.260], ["M9", 354.880, 91.260], ["M9", 354.880, 97.260],
+    ["M9", 392.380, 35.260], ["M9", 392.380, 41.260], ["M9", 392.380, 47.260],
+    ["M9", 392.380, 135.260], ["M9", 392.380, 141.260], ["M9", 392.380, 147.260],
+    ["M9", 398.630, 35.260], ["M9", 398.630, 41.260], ["M9", 398.630, 47.260],
+    ["M9", 398.630, 135.260], ["M9", 398.630, 141.260], ["M9", 398.630, 147.260],
+    ["M9", 404.880, 35.260], ["M9", 404.880, 41.260], ["M9", 404.880, 47.260],
+    ["M9", 404.880, 135.260], ["M9", 404.880, 141.260], ["M9", 404.880, 147.260],
+    ["M9", 442.380, 85.260], ["M9", 442.380, 91.260], ["M9", 442.380, 97.260],
+    ["M9", 448.630, 85.260], ["M9", 448.630, 91.260], ["M9", 448.630, 97.260],
+    ["M9", 454.880, 85.260], ["M9", 454.880, 91.260], ["M9", 454.880, 97.260],
+    ["M9", 492.380, 35.260], ["M9", 492.380, 41.260], ["M9", 492.380, 47.260],
+    ["M9", 492.380, 135.260], ["M9", 492.380, 141.260], ["M9", 492.380, 147.260],
+    ["M9", 498.630, 35.260], ["M9", 498.630, 41.260], ["M9", 498.630, 47.260],
+    ["M9", 498.630, 135.260], ["M9", 498.630, 141.260], ["M9", 498.630, 147.260],
+    ["M9", 504.880, 35.260], ["M9", 504.880, 41.260], ["M9", 504.880, 47.260],
+    ["M9", 504.880, 135.260], ["M9", 504.880, 141.260], ["M9", 504.880, 147.260],
 ]
 sources.VSS = [
-    ["M9", 51.730, 35.260], ["M9", 51.730, 41.260], ["M9", 51.730, 47.260],
-    ["M9", 51.730, 135.260], ["M9", 51.730, 141.260], ["M9", 51.730, 147.260],
-    ["M9", 101.730, 85.260], ["M9", 101.730, 91.260], ["M9", 101.730, 97.260],
-    ["M9", 151.730, 35.260], ["M9", 151.730, 41.260], ["M9", 151.730, 47.260],
-    ["M9", 151.730, 135.260], ["M9", 151.730, 141.260], ["M9", 151.730, 147.260],
-    ["M9", 201.730, 85.260], ["M9", 201.730, 91.260], ["M9", 201.730, 97.260],
-    ["M9", 251.730, 35.260], ["M9", 251.730, 41.260], ["M9", 251.730, 47.260],
-    ["M9", 251.730, 135.260], ["M9", 251.730, 141.260], ["M9", 251.730, 147.260],
-    ["M9", 301.730, 85.260], ["M9", 301.730, 91.260], ["M9", 301.730, 97.260],
-    ["M9", 351.730, 35.260], ["M9", 351.730, 41.260], ["M9", 351.730, 47.260],
-    ["M9", 351.730, 135.260], ["M9", 351.730, 141.260], ["M9", 351.730, 147.260],
-    ["M9", 401.730, 85.260], ["M9", 401.730, 91.260], ["M9", 401.730, 97.260],
-    ["M9", 451.730, 35.260], ["M9", 451.730, 41.260], ["M9", 451.730, 47.260],
-    ["M9", 451.730, 135.260], ["M9", 451.730, 141.260], ["M9", 451.730, 147.260],
-    ["M9", 501.730, 85.260], ["M9", 501.730, 91.260], ["M9", 501.730, 97.260],
+    ["M9", 45.380, 35.260], ["M9", 45.380, 41.260], ["M9", 45.380, 47.260],
+    ["M9", 45.380, 135.260], ["M9", 45.380, 141.260], ["M9", 45.380, 147.260],
+    ["M9", 51.630, 35.260], ["M9", 51.630, 41.260], ["M9", 51.630, 47.260],
+    ["M9", 51.630, 135.260], ["M9", 51.630, 141.260], ["M9", 51.630, 147.260],
+    ["M9", 57.880, 35.260], ["M9", 57.880, 41.260], ["M9", 57.880, 47.260],
+    ["M9", 57.880, 135.260], ["M9", 57.880, 141.260], ["M9", 57.880, 147.260],
+    ["M9", 95.380, 85.260], ["M9", 95.380, 91.260], ["M9", 95.380, 97.260],
+    ["M9", 101.630, 85.260], ["M9", 101.630, 91.260], ["M9", 101.630, 97.260],
+    ["M9", 107.880, 85.260], ["M9", 107.880, 91.260], ["M9", 107.880, 97.260],
+    ["M9", 145.380, 35.260], ["M9", 145.380, 41.260], ["M9", 145.380, 47.260],
+    ["M9", 145.380, 135.260], ["M9", 145.380, 141.260], ["M9", 145.380, 147.260],
+    ["M9", 151.630, 35.260], ["M9", 151.630, 41.260], ["M9", 151.630, 47.260],
+    ["M9", 151.630, 135.260], ["M9", 151.630, 141.260], ["M9", 151.630, 147.260],
+    ["M9", 157.880, 35.260], ["M9", 157.880, 41.260], ["M9", 157.880, 47.260],
+    ["M9", 157.880, 135.260], ["M9", 157.880, 141.260], ["M9", 157.880, 147.260],
+    ["M9", 195.380, 85.260], ["M9", 195.380, 91.260], ["M9", 195.380, 97.260],
+    ["M9", 201.630, 85.260], ["M9", 201.630, 91.260], ["M9", 201.630, 97.260],
+    ["M9", 207.880, 85.260], ["M9", 207.880, 91.260], ["M9", 207.880, 97.260],
+    ["M9", 245.380, 35.260], ["M9", 245.380, 41.260], ["M9", 245.380, 47.260],
+    ["M9", 245.380, 135.260], ["M9", 245.380, 141.260], ["M9", 245.380, 147.260],
+    ["M9", 251.630, 35.260], ["M9", 251.630, 41.260], ["M9", 251.630, 47.260],
+    ["M9", 251.630, 135.260], ["M9", 251.630, 141.260], ["M9", 251.630, 147.260],
+    ["M9", 257.880, 35.260], ["M9", 257.880, 41.260], ["M9", 257.880, 47.260],
+    ["M9", 257.880, 135.260], ["M9", 257.880, 141.260], ["M9", 257.880, 147.260],
+    ["M9", 295.380, 85.260], ["M9", 295.380, 91.260], ["M9", 295.380, 97.260],
+    ["M9", 301.630, 85.260], ["M9", 301.630, 91.260], ["M9", 301.630, 97.260],
+    ["M9", 307.880, 85.260], ["M9", 307.880, 91.260], ["M9", 307.880, 97.260],
+    ["M9", 345.380, 35.260], ["M9", 345.380, 41.260], ["M9", 345.380, 47.260],
+    ["M9", 345.380, 135.260], ["M9", 345.380, 141.260], ["M9", 345.380, 147.260],
+    ["M9", 351.630, 35.260], ["M9", 351.630, 41.260], ["M9", 351.630, 47.260],
+    ["M9", 351.630, 135.260], ["M9", 351.630, 141.260], ["M9", 351.630, 147.260],
+    ["M9", 357.880, 35.260], ["M9", 357.880, 41.260], ["M9", 357.880, 47.260],
+    ["M9", 357.880, 135.260], ["M9", 357.880, 141.260], ["M9", 357.880, 147.260],
+    ["M9", 395.380, 85.260], ["M9", 395.380, 91.260], ["M9", 395.380, 97.260],
+    ["M9", 401.630, 85.260], ["M9", 401.630, 91.260], ["M9", 401.630, 97.260],
+    ["M9", 407.880, 85.260], ["M9", 407.880, 91.260], ["M9", 407.880, 97.260],
+    ["M9", 445.380, 35.260], ["M9", 445.380, 41.260], ["M9", 445.380, 47.260],
+    ["M9", 445.380, 135.260], ["M9", 445.380, 141.260], ["M9", 445.380, 147.260],
+    ["M9", 451.630, 35.260], ["M9", 451.630, 41.260], ["M9", 451.630, 47.260],
+    ["M9", 451.630, 135.260], ["M9", 451.630, 141.260], ["M9", 451.630, 147.260],
+    ["M9", 457.880, 35.260], ["M9", 457.880, 41.260], ["M9", 457.880, 47.260],
+    ["M9", 457.880, 135.260], ["M9", 457.880, 141.260], ["M9", 457.880, 147.260],
+    ["M9", 495.380, 85.260], ["M9", 495.380, 91.260], ["M9", 495.380, 97.260],
+    ["M9", 501.630, 85.260], ["M9", 501.630, 91.260], ["M9", 501.630, 97.260],
+    ["M9", 507.880, 85.260], ["M9", 507.880, 91.260], ["M9", 507.880, 97.260],
 ]

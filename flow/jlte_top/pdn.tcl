@@ -111,13 +111,22 @@ foreach obstruction $tile_blocks {
     odb::dbObstruction_destroy $obstruction
 }
 
-# Feed points of each bump for sign-off: three points on its own net's M9
-# strap, across the middle of a 16 um pad.
+# Feed points of each bump for sign-off: three points across the middle of
+# the pad on each of its own net's M9 straps whose centre lies under the
+# pad.
+set pair_pitch [dict get $strap_m9 pitch]
 set feed_shift [expr {([dict get $strap_m9 width] + [dict get $strap_m9 spacing]) / 2.0}]
 foreach bump [bump_array] {
     lassign $bump net x y
-    set strap_x [expr {$net eq "VDD" ? $x - $feed_shift : $x + $feed_shift}]
-    foreach dy {-6 0 6} {
-        puts [format "pdn: source %s M9 %.3f %.3f" $net $strap_x [expr {$y + $dy}]]
+    set first [expr {$net eq "VDD" ? $x - $feed_shift : $x + $feed_shift}]
+    set reach [expr {int(ceil($bump_pad / $pair_pitch))}]
+    for {set k -$reach} {$k <= $reach} {incr k} {
+        set strap_x [expr {$first + $k * $pair_pitch}]
+        if {abs($strap_x - $x) > $bump_pad / 2.0} {
+            continue
+        }
+        foreach dy {-6 0 6} {
+            puts [format "pdn: source %s M9 %.3f %.3f" $net $strap_x [expr {$y + $dy}]]
+        }
     }
 }

@@ -20,7 +20,7 @@ global_placement -timing_driven -density $place_density
 # ==============================================================================
 # Scan chains
 # ==============================================================================
-set lengths [stitch_top_chains $scan_chains $scan_column u_tile7]
+set lengths [stitch_top_chains $scan_chains $scan_column $scan_last_tile]
 puts "place: top scan chains of [join $lengths {, }] flops behind the tiles"
 
 # ==============================================================================

@@ -6,9 +6,9 @@
 # port scan_out[c]. The top's scan flops are put between the last tile and
 # that port, so that no tile pin changes its driver. The flops are cut into
 # horizontal slices of the spine, one per chain, and each slice is ordered
-# from east to west in columns, up and down in turn, so that a chain starts
-# next to the last tile's scan pins at the east end and its hops stay short.
-# Returns the chain lengths.
+# in columns, up and down in turn, from the end of the spine nearer the last
+# tile's scan pins, so that a chain starts next to them and its hops stay
+# short. Returns the chain lengths.
 proc stitch_top_chains {chains column_width last_tile} {
     set block  [ord::get_db_block]
     set column [ord::microns_to_dbu $column_width]
@@ -31,6 +31,8 @@ proc stitch_top_chains {chains column_width last_tile} {
     }
     set flops [lsort -integer -decreasing -index 1 $flops]
     set east  [tcl::mathfunc::max {*}[lmap flop $flops {lindex $flop 0}]]
+    set west  [tcl::mathfunc::min {*}[lmap flop $flops {lindex $flop 0}]]
+    set from_west [expr {[[$tile getBBox] xCenter] - $west < $east - [[$tile getBBox] xCenter]}]
 
     set lengths {}
     for {set c 0} {$c < $chains} {incr c} {
@@ -41,7 +43,7 @@ proc stitch_top_chains {chains column_width last_tile} {
         set slice {}
         foreach flop [lrange $flops [expr {$c * $count / $chains}] [expr {($c + 1) * $count / $chains - 1}]] {
             lassign $flop x y inst
-            set strip [expr {($east - $x) / $column}]
+            set strip [expr {($from_west ? $x - $west : $east - $x) / $column}]
             lappend slice [list $strip [expr {$strip % 2 ? -$y : $y}] $inst]
         }
         set slice [lsort -integer -index 1 $slice]

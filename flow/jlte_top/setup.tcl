@@ -73,21 +73,26 @@ set axi_ports            {axi_aw* axi_w* axi_b* axi_ar* axi_r*}
 # straps over tiles and spine, which join the tiles' M6 supply pins where
 # they cross; an M8 and M9 mesh under the bump array. M5 to M7 cross the
 # SRAMs, whose supply pins are M4 bars. Widths, spacings, pitches and
-# offsets in um.
+# offsets in um. M7 to M9 have 0.4 ohm a square at sign-off, so the mesh
+# carries the SRAM cluster's 32 mW sideways from its one bump of each net:
+# with 1.6 um straps every 25 um on M8 and M9 it dropped 24.8 mV there.
+# Both now run at the layers' largest width of 2 um, a pair every 6.25 um,
+# which keeps every bump over a pair.
 set strap_m5             {width 0.120 spacing 0.120 pitch 4.32  offset 1.08}
 set strap_m6             {width 0.288 spacing 0.192 pitch 4.32  offset 1.08}
 set strap_m7             {width 0.544 spacing 0.480 pitch 10.80 offset 2.16}
-set strap_m8             {width 1.600 spacing 1.600 pitch 25.00 offset 3.00}
-set strap_m9             {width 1.600 spacing 1.600 pitch 25.00 offset 3.00}
+set strap_m8             {width 2.000 spacing 1.000 pitch 6.25  offset 3.00}
+set strap_m9             {width 2.000 spacing 1.000 pitch 6.25  offset 3.00}
 
 # Via cuts on M6 to M7 and M8 to M9 are spread to the deck's cut spacing.
 set cut_pitch_m6_m7      0.078
 set cut_pitch_m8_m9      0.114
 
-# Bumps, 50 um apart and alternating VDD and VSS. The array is aligned so
-# that a VDD and a VSS bump stand over the SRAM cluster, either side of its
-# centre.
+# Bumps, 50 um apart and alternating VDD and VSS, with pads 16 um wide. The
+# array is aligned so that a VDD and a VSS bump stand over the SRAM cluster,
+# either side of its centre.
 set bump_pitch           50.0
+set bump_pad             16.0
 
 # The kit cells on which the modes set clocks and case analysis keep their
 # names and pins through repair.
@@ -109,3 +114,76 @@ set place_density        0.60
 set scan_chains          8
 set scan_column          2.16
 set scan_skip            {*_sync.* u_tap_dr.* u_clkdiv.*}
+
+# The chains run through the tiles in a snake, 0 to 3 along the bottom row
+# and 7 to 4 back along the top, so the top's flops follow tile 4 at the
+# west end.
+set scan_last_tile       u_tile4
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+# The stages from the clock tree on time MBIST mode beside functional and
+# shift mode, at both corners, since only MBIST reaches the SRAM pins from
+# the MBIST controller.
+set block_mbist_sdc      constraints/jlte_top_mbist.sdc
+
+proc read_top_modes {} {
+    read_mode_constraints
+    read_sdc -mode mbist $::block_mbist_sdc
+    set_mode func
+}
+
+proc load_top_scenes {odb} {
+    load_stage_scenes $odb
+    read_sdc -mode mbist $::block_mbist_sdc
+    define_scene mbist_slow -mode mbist -liberty $::env(KIT_LIBS)
+    define_scene mbist_fast -mode mbist -liberty $::env(KIT_LIBS_FAST)
+    set_mode func
+}
+
+# ==============================================================================
+# Clock tree and timing repair
+# ==============================================================================
+# The tree is built of large LVT buffers, its wires estimated on M6, which
+# carries the long runs along the spine. The builder balances the tiles'
+# clock pins against the insertion delay of their timing views. The SRAMs'
+# clock pins are taken off the clock before the tree and joined to the leaf
+# net of the nearest register group after it, so that they are clocked with
+# the histogram's flops rather than on the tiles' early macro tree. Skew and
+# sink slew are in ps at the slow corner. The hold margin after the tree
+# covers the reading of flat timing across the tile boundary; on global
+# routes a smaller one mends only what the wires took. Hold repair pads only
+# the ends that miss its margin: left to keep slack in hand as well, it put
+# 3,500 buffers on global routes where 45 ends missed.
+set clock_gates          {*u_gate.u_cell *_gate.u_cell}
+set clock_wire_layer     M6
+set clock_buffers        {BUFx12f_ASAP7_75t_L}
+set clock_root_buffer    BUFx16f_ASAP7_75t_L
+set clock_max_skew       30
+set clock_sink_slew      70
+set sram_clock_pin       clk
+set divider_flop         {u_clkdiv.divide$_DFF_P_}
+set divider_buffer_cell  BUFx4f_ASAP7_75t_L
+set hold_margin          10
+set hold_margin_routed   4
+
+# ==============================================================================
+# Global route
+# ==============================================================================
+# Share of each layer's tracks kept from the global router, M2 half for pin
+# access beside the rails as in the tile. The first route at 0.25 on M4 and
+# 0.15 on M6 left its last overflow on those layers in the bands of attach
+# registers along the tiles' pin edges, where the horizontal layers carry
+# the spine's wires while M3, M5 and M7 stayed under 10% used.
+set grt_adjustments      {M2 0.50 M3 0.30 M4 0.20 M5 0.15 M6 0.10 M7 0.15}
+
+# ==============================================================================
+# Detailed route
+# ==============================================================================
+set route_time_limit     3600
+
+# ==============================================================================
+# Fill
+# ==============================================================================
+set fill_cells           {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,55 @@
+# ------------------------------------------------------------------------------
+# grt.tcl  Top global route, repair on routes and antenna check
+# ------------------------------------------------------------------------------
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/common/report.tcl
+source flow/jlte_top/setup.tcl
+
+set ::clock_tree_built 1
+load_top_scenes 4_cts.odb
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_touch [get_cells $mode_cells]
+foreach {layer adjustment} $grt_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ==============================================================================
+# Global route
+# ==============================================================================
+# Signals stay on M2 to M7; M8 and M9 carry only the supply mesh.
+global_route \
+    -congestion_report_file [report_file 5_grt.congestion.rpt] \
+    -verbose
+estimate_parasitics -global_routing
+report_stage_timing 5_grt.route
+
+# ==============================================================================
+# Repair on global routes
+# ==============================================================================
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin_routed -hold_missed_only
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# ==============================================================================
+# Antennas
+# ==============================================================================
+# The kit states no antenna rules and has no diode cell. The check stays, so
+# that a technology LEF with rules shows its violations here.
+set antenna_violations [check_antennas -report_file [report_file 5_grt.antenna.rpt]]
+if {$antenna_violations > 0} {
+    error "grt: $antenna_violations antenna violations and no diode cell to repair them"
+}
+
+# ==============================================================================
+# Reports and database
+# ==============================================================================
+estimate_parasitics -global_routing
+report_stage_timing 5_grt
+write_guides [stage_file 5_grt.guide]
+save_stage 5_grt

@@ -1,0 +1,60 @@
+# ------------------------------------------------------------------------------
+# route.tcl  Top detailed route on M2 to M7
+# ------------------------------------------------------------------------------
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/common/report.tcl
+source flow/jlte_top/setup.tcl
+
+set ::clock_tree_built 1
+load_top_scenes 5_grt.odb
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ==============================================================================
+# Detailed route
+# ==============================================================================
+# M1 takes only the wires into cell pins, and no signal goes above M7. A
+# route that has not converged within the time limit stops with its
+# violations left, and the stage fails.
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer    $top_layer \
+    -droute_time_limit    $route_time_limit \
+    -output_drc           [report_file 6_route.drc.rpt] \
+    -verbose 1
+
+# Repair on extracted wires: the first route lost 6 ps of hold at FF
+# against its global routes, on ends that repair had left just over the
+# margin.
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing \
+    -hold_margin  $hold_margin_routed \
+    -hold_args    {-hold_missed_only} \
+    -extract_args [list -ext_model_file $extraction_rules] \
+    -route_args   [list -droute_time_limit $route_time_limit]
+
+# The router's own check counts the violations left, one marker a line of
+# its report. The database of a failed route is kept apart for diagnosis.
+set drc_report [report_file 6_route.check.rpt]
+file delete $drc_report
+detailed_route -check_only -output_drc $drc_report
+if {![file exists $drc_report]} {
+    error "route: the router's check wrote no report"
+}
+set channel [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+puts "route: $violations violations"
+if {$violations > 0} {
+    write_db [stage_file 6_route.failed.odb]
+    error "route: $violations violations left after detailed route"
+}
+save_stage 6_route
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_stage_timing 6_route
