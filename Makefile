@@ -24,14 +24,15 @@ DESIGN_JSON   := designs/$(BLOCK).json
 RTL_FILES     ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FUNC_SDC      := constraints/$(BLOCK)_func.sdc
 FLOW_DIR      := flow/$(BLOCK)
-COMMON_TCL    := $(filter-out flow/common/views.tcl,$(sort $(wildcard flow/common/*.tcl)))
+COMMON_TCL    := $(filter-out flow/common/views.tcl flow/common/abstract.tcl,$(sort $(wildcard flow/common/*.tcl)))
 BLOCK_TCL     := $(sort $(wildcard $(FLOW_DIR)/*.tcl))
+KIT_TCL        = $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # A stage is redone when its own script, the shared scripts, the block's
-# settings and helper scripts or the constraints change, and never for a
-# change in another stage's script.
+# settings and helper scripts, the kit's scripts that the stages source or
+# the constraints change, and never for a change in another stage's script.
 STAGE_NAMES   := floorplan place cts grt route final
-stage_tcl      = $(COMMON_TCL) \
+stage_tcl      = $(COMMON_TCL) $(KIT_TCL) \
                  $(filter-out $(foreach stage,$(filter-out $(1),$(STAGE_NAMES)),$(FLOW_DIR)/$(stage).tcl),$(BLOCK_TCL))
 SDC_FILES     := $(filter-out constraints/$(BLOCK)_views.sdc,$(sort $(wildcard constraints/$(BLOCK)_*.sdc) constraints/margins.sdc))
 
@@ -83,7 +84,6 @@ cts:       $(BUILD)/4_cts.odb
 grt:       $(BUILD)/5_grt.odb
 route:     $(BUILD)/6_route.odb
 final:     $(BUILD)/7_final.odb
-gds:       $(BUILD)/$(BLOCK).gds
 
 $(STAMPS)/synth: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk -- \
@@ -152,14 +152,21 @@ $(BUILD)/7_final.odb: $(STAMPS)/final
 	$(STAGE_ENV) $(PNR_RUN) $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOGS)/7_final.log
 
 # The GDS merge: the final DEF with the cells' layouts, streamed by KLayout
-# with the platform's layer map.
+# with the platform's layer map. The top's merge also takes the tiles' GDS,
+# so its own target in mk/top.mk serves there.
 KIT_GDS       := $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+ifeq ($(BLOCK),jlte_top)
+gds: top-gds
+else
+gds: $(BUILD)/$(BLOCK).gds
 
 $(BUILD)/$(BLOCK).gds: $(BUILD)/7_final.odb scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py \
 	    -rd source=$(BUILD)/7_final.def -rd gds=$@ -rd top=$(BLOCK) \
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" 2>&1 | tee $(LOGS)/7_gds.log
+endif
 
 # ==============================================================================
 # Hand-off views
@@ -190,23 +197,29 @@ views:
 # The routed block with every hand-off file: database, DEF, netlist, SPEF,
 # SDC and GDS, then the views from the final database.
 .PHONY: handoff
-handoff: $(BUILD)/$(BLOCK).gds
+handoff: gds
 	$(MAKE) BLOCK=$(BLOCK) views
 
 # ==============================================================================
 # Layout picture
 # ==============================================================================
 # Drawn by OpenROAD from the final DEF, since the router draws no pictures.
+# The top's picture also needs the tile's abstract and the SRAM's LEF, which
+# its own target in mk/signoff.mk reads.
 PICTURE       := doc/images/$(BLOCK).png
 PICTURE_WIDTH := 800
 
 .PHONY: picture
+ifeq ($(BLOCK),jlte_top)
+picture: top-readme-picture
+else
 picture: $(PICTURE)
 
 $(PICTURE): $(BUILD)/7_final.odb scripts/layout_image.tcl
 	@mkdir -p $(dir $@)
 	IMAGE_DEF=$(BUILD)/7_final.def IMAGE_PNG=$@ IMAGE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/layout_image.tcl 2>&1 | tail -3
+endif
 
 # ==============================================================================
 # Flow checks
@@ -224,7 +237,7 @@ check-floorplan: $(CHECKS)/floorplan.ok
 report-cells: $(CHECKS)/cells.ok
 equiv: $(CHECKS)/equiv.ok
 
-$(CHECKS)/flow_%.ok: $(BUILD)/3_place.odb scripts/check_flow.tcl tools/log_faults.txt $(SDC_FILES)
+$(CHECKS)/flow_%.ok: $(BUILD)/3_place.odb scripts/check_flow.tcl $(COMMON_TCL) tools/log_faults.txt $(SDC_FILES)
 	@mkdir -p $(CHECKS)
 	CHECK_DB=$< CHECK_SDC=constraints/$(BLOCK)_$*.sdc KIT_LIBS="$(KIT_LIBS_SS)" KIT_DONT_USE="$(DONT_USE_KIT)" \
 	    $(PNR_RUN) scripts/check_flow.tcl > $(CHECKS)/flow_$*.log 2>&1 \
@@ -232,13 +245,14 @@ $(CHECKS)/flow_%.ok: $(BUILD)/3_place.odb scripts/check_flow.tcl tools/log_fault
 	scripts/check_log.sh $(CHECKS)/flow_$*.log tools/log_faults.txt
 	@touch $@
 
-$(CHECKS)/floorplan.ok: $(BUILD)/3_place.odb scripts/check_floorplan.tcl $(BLOCK_TCL)
+$(CHECKS)/floorplan.ok: $(BUILD)/3_place.odb scripts/check_floorplan.tcl $(COMMON_TCL) $(BLOCK_TCL) \
+                        flow/jlte_tile/pin_order.tcl
 	@mkdir -p $(CHECKS)
 	CHECK_DB=$< KIT_LIBS="$(KIT_LIBS_SS)" KIT_DONT_USE="$(DONT_USE_KIT)" \
 	    $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan.log
 	@touch $@
 
-$(CHECKS)/cells.ok: $(BUILD)/3_place.odb scripts/report_cells.tcl
+$(CHECKS)/cells.ok: $(BUILD)/3_place.odb scripts/report_cells.tcl flow/common/kit.tcl
 	@mkdir -p $(CHECKS)
 	CHECK_DB=$< KIT_LIBS="$(KIT_LIBS_SS)" KIT_DONT_USE="$(DONT_USE_KIT)" \
 	    $(PNR_RUN) scripts/report_cells.tcl 2>&1 | tee $(CHECKS)/cells.log

@@ -15,6 +15,7 @@ all:
 	$(MAKE) BLOCK=jlte_tile handoff
 	$(MAKE) BLOCK=jlte_tile picture
 	$(MAKE) BLOCK=jlte_top top-gds top-picture
+	$(MAKE) top-readme-picture
 
 # =============================================================================
 # Sign-off command, one level at a time
@@ -46,3 +47,19 @@ signoff: all
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+# =============================================================================
+# Picture of the whole block
+# =============================================================================
+# The top's DEF is drawn with the tile's abstract and the SRAM's LEF, so the
+# tiles show as outlines with their pins.
+TOP_PICTURE   := doc/images/jlte_top.png
+
+.PHONY: top-readme-picture
+top-readme-picture: $(TOP_PICTURE)
+
+$(TOP_PICTURE): build/jlte_top/7_final.odb scripts/layout_image.tcl
+	@mkdir -p $(dir $@)
+	IMAGE_DEF=build/jlte_top/7_final.def IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	KIT_LEFS="$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef build/jlte_tile/views/jlte_tile.lef" \
+	    openroad -no_init -no_splash -exit scripts/layout_image.tcl 2>&1 | tail -3

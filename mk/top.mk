@@ -46,7 +46,7 @@ top-image: $(TOP_BUILD)/image.png
 top-clock-report: $(TOP_BUILD)/checks/top_clock.ok
 
 $(TOP_BUILD)/checks/top_floorplan.ok: $(TOP_BUILD)/3_place.odb scripts/check_top_floorplan.tcl \
-                                      $(wildcard flow/jlte_top/*.tcl)
+                                      flow/common/kit.tcl flow/common/scan.tcl $(wildcard flow/jlte_top/*.tcl)
 	@mkdir -p $(dir $@)
 	CHECK_DB=$< KIT_LIBS="$(KIT_LIBS_SS)" KIT_DONT_USE="$(DONT_USE_KIT)" \
 	    $(PNR_RUN) scripts/check_top_floorplan.tcl 2>&1 | tee $(dir $@)top_floorplan.log

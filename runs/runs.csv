@@ -20,3 +20,6 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 19,top-route-first,detailed route,39.3,0.0,4.3,3,0,6154.3,42610
 20,top-signoff-first,sign-off,46.8,0.0,1.9,3,16,6154.3,42610
 21,top-signoff-second,sign-off,36.7,0.0,2.9,2,12,6123.5,42183
+22,top-abstract-keepout,detailed route,23.5,0.0,4.8,2,0,6015.9,41203
+23,tile-signoff-third,sign-off,50.9,0.0,8.7,0,0,4453.0,22807
+24,top-signoff-third,sign-off,30.7,0.0,1.7,2,0,6015.9,41203

@@ -41,5 +41,5 @@ puts [format "views: %s at %s, setup %.1f ps, hold %.1f ps" $stage $corner [wors
 set top [[ord::get_db_block] getName]
 write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
 if {$::env(VIEW_LEF) eq "1"} {
-    write_abstract_lef $views/$top.lef
+    source flow/common/abstract.tcl
 }
