@@ -37,7 +37,7 @@ KIT_CELL_MODELS := $(foreach group,AO INVBUF SIMPLE,-v $(KIT_CELL_DIR)/asap7sc7p
 # ==============================================================================
 # Every run gets the clock period last, as sign-off adds it.
 BENCH_RUNS      := classify throughput virus ordering histogram stale \
-                   reset_core reset_axi reset_all mbist mbist_fail
+                   reset_core reset_axi reset_all mbist mbist_fail program
 BENCH_ARGS_mbist_fail := +sram_stuck_bank=2 +sram_stuck_bit=5
 bench_args       = +test=$(1) $(BENCH_ARGS_$(1)) +period_ns=$(BENCH_PERIOD_NS)
 

@@ -48,6 +48,7 @@ module jlte_fabric_model #(
   logic [5:0]  op_mask  [0:3][0:15];
   int          length   [0:3];
   int          bias     [0:3];
+  logic [15:0] seed     [0:3];
   logic [47:0] base     [0:CHANNELS-1];
   logic [63:0] case_tuple [0:MAX_ITER-1];
 
@@ -68,8 +69,14 @@ module jlte_fabric_model #(
   bit          entry_bogus  [0:CHANNELS-1][0:255];
   int          order_queue  [CHANNELS][$];
 
+  // requests taken around a core reset, answered in order and never judged
+  logic [7:0]  stale_tag    [CHANNELS][$];
+  longint      stale_due    [CHANNELS][$];
+
   // presented response per channel
   bit          presenting   [0:CHANNELS-1];
+  bit          present_stale[0:CHANNELS-1];
+  logic [63:0] present_word [0:CHANNELS-1];
   logic [7:0]  present_tag  [0:CHANNELS-1];
   int          stretch_left [0:CHANNELS-1];
 
@@ -95,6 +102,27 @@ module jlte_fabric_model #(
   longint      first_request     [0:CHANNELS-1];
   longint      last_request      [0:CHANNELS-1];
 
+  // ---------------------------------------------------------------------------
+  // Issue timing, predicted from the program, the seeds and the responses
+  // ---------------------------------------------------------------------------
+  // Cycles are the tile's: a request granted in cycle g is taken here in
+  // g + 3, and a response taken here in m is at the tile port in m + 2.
+  localparam int REQUEST_DELAY  = 3;
+  localparam int FENCE_CLEAR    = 4;
+  localparam int RESTART_DELAY  = 4;
+  localparam int LAUNCH_DELAY   = 3;
+
+  bit          timing_known      [0:CHANNELS-1];
+  longint      timing_origin     [0:CHANNELS-1];
+  int          timing_checked    [0:CHANNELS-1];
+  longint      slips_expected    [0:CHANNELS-1];
+  longint      grant_cycle       [0:CHANNELS-1][0:255];
+  int          thread_op         [0:CHANNELS-1][0:3];
+  longint      thread_current    [0:CHANNELS-1][0:3];
+  longint      thread_last_rsp   [0:CHANNELS-1][0:3];
+  longint      lfsr_index        [0:CHANNELS-1][0:3];
+  logic [15:0] lfsr_state        [0:CHANNELS-1][0:3];
+
   initial begin
     if ($value$plusargs("fab_latency=%d", latency)) ;
     if ($test$plusargs("fab_trace"))
@@ -102,6 +130,8 @@ module jlte_fabric_model #(
     for (int k = 0; k < CHANNELS; k++) begin
       base[k] = 48'h0;
       presenting[k] = 1'b0;
+      present_stale[k] = 1'b0;
+      present_word[k] = 64'h0;
       present_tag[k] = 8'h0;
       stretch_left[k] = 0;
       dropped_total[k] = 0;
@@ -111,6 +141,7 @@ module jlte_fabric_model #(
     for (int t = 0; t < 4; t++) begin
       length[t] = 0;
       bias[t] = 0;
+      seed[t] = 16'h1;
       for (int o = 0; o < 16; o++) begin
         op_kind[t][o] = 2'd0;
         op_slot[t][o] = 3'd0;
@@ -144,6 +175,12 @@ module jlte_fabric_model #(
       bogus_accepted[k] = 0;
       first_request[k] = -1;
       last_request[k] = -1;
+      timing_known[k] = 1'b0;
+      timing_origin[k] = -1;
+      timing_checked[k] = 0;
+      slips_expected[k] = 0;
+      for (int c = 0; c < 256; c++)
+        grant_cycle[k][c] = -1;
       for (int t = 0; t < 4; t++) begin
         thread_last_op[k][t] = -1;
         thread_last_cycle[k][t] = 0;
@@ -193,7 +230,7 @@ module jlte_fabric_model #(
   endfunction
 
   function automatic int pending_count(int channel);
-    return order_queue[channel].size();
+    return order_queue[channel].size() + stale_tag[channel].size();
   endfunction
 
   // A response with a tag that was never issued; the caller picks a tag that
@@ -238,6 +275,126 @@ module jlte_fabric_model #(
     return longest;
   endfunction
 
+  // Slips of the run, when every request of the run was timed exactly
+  function automatic bit slips_known(int channel);
+    return timing_known[channel] && timing_checked[channel] == requests_seen[channel];
+  endfunction
+
+  // Skew of an operation that becomes current in cycle C: the LFSR holds the
+  // seed in the cycle after START and shifts once per cycle from there.
+  function automatic int skew_at(int k, int thread, int op, longint current);
+    longint index = current - timing_origin[k];
+    if (index < lfsr_index[k][thread]) begin
+      lfsr_index[k][thread] = 0;
+      lfsr_state[k][thread] = (seed[thread] == 16'h0) ? 16'h1 : seed[thread];
+    end
+    while (lfsr_index[k][thread] < index) begin
+      lfsr_state[k][thread] = {lfsr_state[k][thread][14:0],
+                               lfsr_state[k][thread][15] ^ lfsr_state[k][thread][13] ^
+                               lfsr_state[k][thread][12] ^ lfsr_state[k][thread][10]};
+      lfsr_index[k][thread]++;
+    end
+    return bias[thread] + int'(lfsr_state[k][thread][5:0] & op_mask[thread][op]);
+  endfunction
+
+  // Retires the fences ahead of op 'upto' of a thread. A fence completes in
+  // the first cycle after its skew in which its thread has nothing outstanding.
+  function automatic void walk_fences(int k, int thread, int upto);
+    longint ready;
+    longint clear;
+    while (thread_op[k][thread] < upto && thread_op[k][thread] < 16 &&
+           op_kind[thread][thread_op[k][thread]] >= 2'd2) begin
+      ready = thread_current[k][thread] +
+              longint'(skew_at(k, thread, thread_op[k][thread], thread_current[k][thread]));
+      clear = (thread_last_rsp[k][thread] < 0) ? ready :
+              thread_last_rsp[k][thread] + longint'(FENCE_CLEAR);
+      thread_current[k][thread] = ((ready > clear) ? ready : clear) + 1;
+      thread_op[k][thread]++;
+    end
+  endfunction
+
+  // First request of a run: the thread whose first load or store became
+  // eligible earliest was granted in that cycle, which fixes the cycle after
+  // START. Leading fences complete after their skew, with nothing outstanding.
+  function automatic void timing_begin(int k, longint granted);
+    longint least = -1;
+    longint eligible;
+    int     first;
+    timing_origin[k] = 0;
+    for (int t = 0; t < 4; t++) begin
+      lfsr_index[k][t] = 0;
+      lfsr_state[k][t] = (seed[t] == 16'h0) ? 16'h1 : seed[t];
+      thread_op[k][t] = 0;
+      thread_current[k][t] = 0;
+      thread_last_rsp[k][t] = -1;
+      first = 0;
+      while (first < length[t] && first < 16 && op_kind[t][first] >= 2'd2)
+        first++;
+      if (first >= length[t] || first >= 16)
+        continue;
+      walk_fences(k, t, first);
+      eligible = thread_current[k][t] + longint'(skew_at(k, t, first, thread_current[k][t]));
+      if (least < 0 || eligible < least)
+        least = eligible;
+    end
+    timing_known[k] = (least >= 0) && stretch_pct == 0;
+    timing_origin[k] = granted - least;
+    for (int t = 0; t < 4; t++) begin
+      lfsr_index[k][t] = 0;
+      lfsr_state[k][t] = (seed[t] == 16'h0) ? 16'h1 : seed[t];
+      thread_op[k][t] = 0;
+      thread_current[k][t] = timing_origin[k];
+      thread_last_rsp[k][t] = -1;
+    end
+  endfunction
+
+  // A new iteration starts 4 cycles after the launch of the last one's
+  // classification, which waits for the last response and every thread.
+  function automatic void timing_restart(int k, int previous);
+    longint launch;
+    if (previous < 0 || previous >= MAX_ITER || iter_last_rsp[k][previous] < 0) begin
+      timing_known[k] = 1'b0;
+      return;
+    end
+    launch = iter_last_rsp[k][previous] + longint'(LAUNCH_DELAY);
+    for (int t = 0; t < 4; t++) begin
+      if (length[t] == 0)
+        continue;
+      walk_fences(k, t, length[t]);
+      if (thread_current[k][t] > launch)
+        launch = thread_current[k][t];
+    end
+    for (int t = 0; t < 4; t++) begin
+      thread_op[k][t] = 0;
+      thread_current[k][t] = launch + longint'(RESTART_DELAY);
+      thread_last_rsp[k][t] = -1;
+    end
+  endfunction
+
+  // An eligible operation is granted in its first cycle in which no other
+  // thread is; each cycle that it waits is one slip.
+  function automatic void timing_check(int k, int thread, int op, longint granted, string where);
+    longint eligible;
+    walk_fences(k, thread, op);
+    eligible = thread_current[k][thread] +
+               longint'(skew_at(k, thread, op, thread_current[k][thread]));
+    if (granted < eligible) begin
+      fail($sformatf("%s: granted in cycle %0d, %0d cycles before its skew expires (op current in %0d)",
+                     where, granted, eligible - granted, thread_current[k][thread]));
+    end else begin
+      for (longint c = eligible; c < granted && c > granted - 256; c++)
+        if (grant_cycle[k][c % 256] != c) begin
+          fail($sformatf("%s: eligible from cycle %0d but not granted in cycle %0d, when no thread was",
+                         where, eligible, c));
+          break;
+        end
+      slips_expected[k] += granted - eligible;
+    end
+    thread_op[k][thread] = op + 1;
+    thread_current[k][thread] = granted + 1;
+    timing_checked[k]++;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Request acceptance and checks
   // ---------------------------------------------------------------------------
@@ -251,26 +408,14 @@ module jlte_fabric_model #(
     logic [47:0] offset     = address - base[k];
     int          iter       = int'(offset[21:6]);
     int          extra      = 0;
-    int          skew_floor = 0;
     string       where      = $sformatf("channel %0d tag %02x", k, tag);
 
-    // A request taken in the cycles before a core reset reaches the channel
-    // belongs to no run; it is answered and its response counts as stale.
+    // A request taken in the cycles around a core reset belongs to no run and
+    // is not judged: at power-up the channel may show any word before the
+    // reset arrives, one tag several times. Each is answered once, as stale.
     if (reset_window > 0) begin
-      if (entry_busy[k][tag]) begin
-        fail($sformatf("%s: tag reissued while its response is outstanding", where));
-        return;
-      end
-      entry_busy[k][tag] = 1'b1;
-      entry_kind[k][tag] = kind;
-      entry_addr[k][tag] = address;
-      entry_store[k][tag] = store_data;
-      entry_data[k][tag] = 64'h0;
-      entry_due[k][tag] = cycle + longint'(latency - 1);
-      entry_iter[k][tag] = -1;
-      entry_run[k][tag] = -1;
-      entry_bogus[k][tag] = 1'b0;
-      order_queue[k].push_back(int'(tag));
+      stale_tag[k].push_back(tag);
+      stale_due[k].push_back(cycle + longint'(latency - 1));
       return;
     end
 
@@ -319,6 +464,10 @@ module jlte_fabric_model #(
       if (run_outstanding[k] != 0)
         fail($sformatf("%s: iteration %0d starts with %0d responses of the last outstanding",
                        where, iter, run_outstanding[k]));
+      if (cur_iter[k] < 0)
+        timing_begin(k, cycle - longint'(REQUEST_DELAY));
+      else if (timing_known[k])
+        timing_restart(k, cur_iter[k]);
       cur_iter[k] = iter;
       iter_requests[k] = 0;
       for (int t = 0; t < 4; t++) begin
@@ -337,17 +486,15 @@ module jlte_fabric_model #(
       fail($sformatf("%s: op %0d after op %0d of the same iteration", where, op,
                      thread_last_op[k][thread]));
     for (int o = thread_last_op[k][thread] + 1; o <= op && o < 16; o++) begin
-      skew_floor += bias[thread];
       if (o < op && op_kind[thread][o] >= 2'd2 && thread_outstanding[k][thread] != 0)
         fail($sformatf("%s: op %0d issued past the fence at op %0d with %0d responses outstanding",
                        where, op, o, thread_outstanding[k][thread]));
       if (o < op && op_kind[thread][o] < 2'd2)
         fail($sformatf("%s: op %0d issued, op %0d of the thread skipped", where, op, o));
     end
-    if (thread_started[k][thread] && check_skew &&
-        cycle - thread_last_cycle[k][thread] < longint'(skew_floor))
-      fail($sformatf("%s: %0d cycles after the last op of the thread, skew is at least %0d",
-                     where, cycle - thread_last_cycle[k][thread], skew_floor));
+    if (check_skew && timing_known[k] && op < 16)
+      timing_check(k, thread, op, cycle - longint'(REQUEST_DELAY), where);
+    grant_cycle[k][(cycle - longint'(REQUEST_DELAY)) % 256] = cycle - longint'(REQUEST_DELAY);
     if (!thread_started[k][thread] && iter > 0 && iter < MAX_ITER &&
         iter_last_rsp[k][iter-1] >= 0)
       thread_gap[k][iter][thread] = int'(cycle - iter_last_rsp[k][iter-1]);
@@ -385,8 +532,14 @@ module jlte_fabric_model #(
     logic [63:0] word = entry_data[k][tag];
     logic [7:0]  seen;
 
-    entry_busy[k][tag] = 1'b0;
     presenting[k] = 1'b0;
+    if (present_stale[k]) begin
+      present_stale[k] = 1'b0;
+      stale_accepted[k]++;
+      dropped_total[k]++;
+      return;
+    end
+    entry_busy[k][tag] = 1'b0;
     if (entry_bogus[k][tag]) begin
       bogus_accepted[k]++;
       dropped_total[k]++;
@@ -400,6 +553,7 @@ module jlte_fabric_model #(
     responses_done[k]++;
     run_outstanding[k]--;
     thread_outstanding[k][thread]--;
+    thread_last_rsp[k][thread] = cycle;
     if (iter >= 0 && iter < MAX_ITER) begin
       iter_last_rsp[k][iter] = cycle;
       if (entry_kind[k][tag] == 2'b01) begin
@@ -418,6 +572,14 @@ module jlte_fabric_model #(
     int thread;
     int op;
 
+    if (stale_tag[k].size() > 0 && stale_due[k][0] <= cycle) begin
+      presenting[k] = 1'b1;
+      present_stale[k] = 1'b1;
+      present_tag[k] = stale_tag[k].pop_front();
+      present_word[k] = {pass ^ 24'h800001, $urandom, 8'($urandom)};
+      void'(stale_due[k].pop_front());
+      return;
+    end
     if (order_queue[k].size() == 0)
       return;
     if (!random_order) begin
@@ -490,6 +652,8 @@ module jlte_fabric_model #(
         else if (req_data[128*k +: 128] != last_req_data[128*k +: 128])
           fail($sformatf("channel %0d request data changed before ready", k));
       end
+      if (!req_ready[k] && reset_window == 0)
+        timing_known[k] = 1'b0;
       if (req_valid[k] && req_ready[k]) begin
         if (trace)
           $display("fab %0d ch %0d req tag %02x kind %0d addr %012x window %0d", cycle, k,
@@ -515,8 +679,12 @@ module jlte_fabric_model #(
 
     for (int k = 0; k < CHANNELS; k++) begin
       rsp_valid_next[k] = presenting[k];
-      rsp_data_next[72*k +: 72] = presenting[k] ?
-                                  {entry_data[k][present_tag[k]], present_tag[k]} : 72'h0;
+      if (!presenting[k])
+        rsp_data_next[72*k +: 72] = 72'h0;
+      else if (present_stale[k])
+        rsp_data_next[72*k +: 72] = {present_word[k], present_tag[k]};
+      else
+        rsp_data_next[72*k +: 72] = {entry_data[k][present_tag[k]], present_tag[k]};
       if (stretch_left[k] > 0) begin
         stretch_left[k]--;
         req_ready_next[k] = 1'b0;

@@ -18,6 +18,9 @@ module jlte_scoreboard;
   logic [4:0]  cam_bin   [0:ENTRIES-1];
   bit          cam_valid [0:ENTRIES-1];
 
+  // entries that the tile holds; words for entries above are ignored
+  int          entries   = ENTRIES;
+
   // ---------------------------------------------------------------------------
   // Expected histogram; a row is known after a clear, MBIST or a whole run
   // ---------------------------------------------------------------------------
@@ -64,7 +67,7 @@ module jlte_scoreboard;
 
   // Returns {forbidden, bin}; the lowest matching valid entry wins.
   function automatic logic [5:0] classify(logic [63:0] tuple);
-    for (int e = 0; e < ENTRIES; e++)
+    for (int e = 0; e < entries && e < ENTRIES; e++)
       if (cam_valid[e] && ((tuple ^ cam_value[e]) & cam_mask[e]) == 64'h0)
         return {1'b0, cam_bin[e]};
     return {1'b1, 5'd31};

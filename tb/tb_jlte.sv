@@ -377,6 +377,7 @@ module tb_jlte;
       cfg(ALL_TILES, CFG_SEED + t, prog_seed[t]);
       u_fabric.length[t] = prog_length[t];
       u_fabric.bias[t] = int'(prog_bias[t]);
+      u_fabric.seed[t] = prog_seed[t];
     end
     cfg(ALL_TILES, CFG_BIAS, {prog_bias[3], prog_bias[2], prog_bias[1], prog_bias[0]});
   endtask
@@ -431,6 +432,7 @@ module tb_jlte;
     for (int t = 0; t < 4; t++) begin
       u_fabric.length[t] = 0;
       u_fabric.bias[t] = 0;
+      u_fabric.seed[t] = 16'h0;
     end
     for (int k = 0; k < 8; k++)
       u_fabric.base[k] = 48'h0;
@@ -537,6 +539,8 @@ module tb_jlte;
     int          iterations [0:7];
 
     wait_done(timeout, status);
+    note($sformatf("test %0d: issue timing checked on %0d of %0d requests of tile 0", run_test,
+                   u_fabric.timing_checked[0], u_fabric.requests_seen[0]));
     if (status[15:14] !== generation)
       fail($sformatf("STATUS generation %0d, expected %0d", status[15:14], generation));
 
@@ -571,9 +575,12 @@ module tb_jlte;
                        u_fabric.dropped_total[k] - drop_base[k]));
       drop_base[k] = u_fabric.dropped_total[k];
 
-      if (quick && !check_slips)
+      if (quick && !check_slips && !u_fabric.slips_known(k))
         continue;
       axi_read(REG_TILE_SLIP + 20'(16 * k), data);
+      if (!stopped && u_fabric.slips_known(k) && longint'(data) != u_fabric.slips_expected[k])
+        fail($sformatf("TILE_SLIP[%0d] = %0d, expected %0d from the issue timing", k, data,
+                       u_fabric.slips_expected[k]));
       if (check_slips && expect_slips && data == 0)
         fail($sformatf("TILE_SLIP[%0d] = 0 with threads contending", k));
       if (check_slips && !expect_slips && data != 0)
@@ -727,6 +734,107 @@ module tb_jlte;
 
     classify_case(basic_path, 1, 0);
     classify_case(random_path, 2, 48);
+    classify_entries(7);
+  endtask
+
+  // Every CAM entry of the tile, written in random word order and followed by
+  // writes to the ignored field addresses and to aliases of the entry
+  // addresses. Each entry gets its exact value, a tuple that differs only in
+  // bits that it does not compare, and tuples that differ in one compared bit
+  // of either half, which it must not match.
+  task automatic classify_entries(int test);
+    int          entries = u_score.ENTRIES;
+    int          order [$];
+    int          pick;
+    int          count = 0;
+    int          bit_low;
+    int          bit_high;
+    logic [63:0] value [0:31];
+    logic [63:0] mask  [0:31];
+    logic [63:0] tuples [$];
+    logic [31:0] word;
+    logic [11:0] alias_high [4] = '{12'h200, 12'h400, 12'h800, 12'hE00};
+
+    if ($value$plusargs("cam_entries=%d", entries)) ;
+    u_score.entries = entries;
+    note($sformatf("classify: %0d CAM entries", entries));
+
+    for (int e = 0; e < u_score.ENTRIES; e++) begin
+      value[e] = {$urandom, $urandom};
+      mask[e] = {$urandom, $urandom};
+      mask[e][$urandom_range(31)] = 1'b0;
+      mask[e][32 + $urandom_range(31)] = 1'b0;
+      mask[e][$urandom_range(31)] = 1'b1;
+      mask[e][32 + $urandom_range(31)] = 1'b1;
+    end
+    for (int n = 0; n < u_score.ENTRIES * 5; n++)
+      order.push_back(n);
+    while (order.size() > 0) begin
+      int e;
+      int f;
+      pick = $urandom_range(order.size() - 1);
+      e = order[pick] / 5;
+      f = order[pick] % 5;
+      order.delete(pick);
+      case (f)
+        0: word = value[e][31:0];
+        1: word = value[e][63:32];
+        2: word = mask[e][31:0];
+        3: word = mask[e][63:32];
+        default: word = {26'h0, 1'b1, 5'(e)};
+      endcase
+      cfg(ALL_TILES, CFG_CAM + e * 8 + f, word);
+      u_score.cam_field(e, f, word);
+    end
+
+    // ignored addresses, which must change no entry
+    for (int e = 0; e < u_score.ENTRIES; e++) begin
+      cfg(ALL_TILES, CFG_CAM + e * 8 + 5 + $urandom_range(2), $urandom);
+      for (int f = 0; f < 5; f++)
+        cfg(ALL_TILES, alias_high[$urandom_range(3)] + e * 8 + f, $urandom);
+    end
+    for (int a = 12'h04D; a < 12'h100; a += 1 + $urandom_range(6))
+      cfg(ALL_TILES, a, $urandom);
+
+    // exact, unmasked flips, and one masked flip in each half
+    for (int e = 0; e < u_score.ENTRIES; e++) begin
+      tuples.push_back(value[e]);
+      do bit_low = $urandom_range(31); while (mask[e][bit_low]);
+      do bit_high = 32 + $urandom_range(31); while (mask[e][bit_high]);
+      tuples.push_back(value[e] ^ (64'h1 << bit_low) ^ (64'h1 << bit_high));
+      do bit_low = $urandom_range(31); while (!mask[e][bit_low]);
+      do bit_high = 32 + $urandom_range(31); while (!mask[e][bit_high]);
+      tuples.push_back(value[e] ^ (64'h1 << bit_low));
+      tuples.push_back(value[e] ^ (64'h1 << bit_high));
+    end
+    while (tuples.size() > 0) begin
+      pick = $urandom_range(tuples.size() - 1);
+      u_fabric.case_tuple[count++] = tuples[pick];
+      tuples.delete(pick);
+    end
+
+    write_iteration_limit(count);
+    start_run(test, 12'(test + 12'h100));
+    finish_run(count, 1'b0, 200000);
+    for (int e = 0; e < entries && e < 31; e++)
+      if (u_score.hist[test][e] < 8 * 2)
+        fail($sformatf("entry %0d matched %0d tuples on eight tiles, at least 16 expected", e,
+                       u_score.hist[test][e]));
+
+    // rst_n clears every counter: a run that has counted in every bin is cut
+    // by a core reset, and the next run's first drain must hold its own counts
+    for (int e = 0; e < u_score.ENTRIES; e++)
+      u_fabric.case_tuple[e] = value[e];
+    write_iteration_limit(0);
+    start_run(test + 1, 12'(test + 12'h101));
+    while (u_fabric.cur_iter[0] < u_score.ENTRIES + 2)
+      @(posedge clk);
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    u_score.forget_row(test + 1);
+    default_fabric();
+    program_after_reset();
+    start_run(test + 1, 12'(test + 12'h102));
+    finish_run(3, 1'b0, 20000);
   endtask
 
   // ===========================================================================
@@ -888,6 +996,12 @@ module tb_jlte;
     expect_read(REG_FB_MASK, 32'h8421_0F0F, "FB_MASK");
     axi_write(REG_FB_BIAS + 20'h7C, 32'h0000_5A5A);
     expect_read(REG_FB_BIAS + 20'h7C, 32'h5A5A, "FB_BIAS[31]", 32'hFFFF);
+    axi_write(REG_FB_CONTROL, 32'h1);
+    expect_read(REG_FB_CONTROL, 32'h1, "FB_CONTROL", 32'h1);
+    axi_write(REG_FB_CONTROL, 32'h0);
+    axi_write(REG_FB_BIAS + 20'h04, 32'h0000_0001);
+    expect_read(REG_FB_CONTROL, 32'h0, "FB_CONTROL after other writes", 32'h1);
+    axi_write(REG_FB_BIAS + 20'h04, 32'h0);
     axi_write(REG_ID, 32'h1, SLVERR);
     axi_write(REG_STATUS, 32'h1, SLVERR);
     axi_read(REG_CONTROL, data, SLVERR);
@@ -1031,6 +1145,153 @@ module tb_jlte;
     finish_run(limit);
     start_run(11, 12'h0AD);
     finish_run(limit);
+  endtask
+
+  // ===========================================================================
+  // Run: program
+  // ===========================================================================
+  // Program images that give every thread each kind of operation at each
+  // index, with random slots, values, skew masks, seeds and biases, and
+  // lengths of 8 to 16, the longest written as 16 to 31. The eight loads of an
+  // image name the eight tuple bytes once each and read slots that the fabric
+  // holds in the current pass, while the stores write the other four slots, so
+  // every iteration gives one tuple that only entry 0 matches.
+  task automatic run_program();
+    int          images  = 8;
+    int          limit   = 3;
+    int          length  [0:3];
+    bit          covered [0:3][0:15];
+    int          load_at [0:3][0:15];
+    logic [2:0]  slots   [0:7];
+    logic [7:0]  held    [0:7];
+    logic [63:0] tuple;
+    logic [11:0] number;
+    int          candidates [$];
+    int          uncovered;
+    int          pick;
+    int          swap;
+    logic [2:0]  slot;
+
+    if ($value$plusargs("images=%d", images)) ;
+    for (int t = 0; t < 4; t++)
+      for (int o = 0; o < 16; o++)
+        covered[t][o] = 1'b0;
+    power_up();
+    default_fabric();
+    write_bases(1'b1);
+
+    for (int image = 0; image < images; image++) begin
+      program_clear();
+      for (int t = 0; t < 4; t++) begin
+        length[t] = (image % 2 == 1) ? 8 + $urandom_range(7) : 16;
+        prog_seed[t] = 16'($urandom);
+        prog_bias[t] = 4'($urandom_range(5));
+        for (int o = 0; o < 16; o++)
+          load_at[t][o] = -1;
+      end
+
+      // slots 0 to 3 of the shuffle are read, 4 to 7 written
+      for (int n = 0; n < 8; n++)
+        slots[n] = 3'(n);
+      for (int n = 7; n > 0; n--) begin
+        swap = $urandom_range(n);
+        slot = slots[n];
+        slots[n] = slots[swap];
+        slots[swap] = slot;
+      end
+
+      // one load per tuple byte, at an operation not yet loaded where possible
+      candidates.delete();
+      for (int t = 0; t < 4; t++)
+        for (int o = 0; o < length[t]; o++)
+          if (!covered[t][o])
+            candidates.push_back(t * 16 + o);
+      uncovered = candidates.size();
+      for (int t = 0; t < 4; t++)
+        for (int o = 0; o < length[t]; o++)
+          if (covered[t][o])
+            candidates.push_back(t * 16 + o);
+      for (int b = 0; b < 8; b++) begin
+        pick = (uncovered > 0) ? $urandom_range(uncovered - 1)
+                               : $urandom_range(candidates.size() - 1);
+        load_at[candidates[pick] / 16][candidates[pick] % 16] = b;
+        covered[candidates[pick] / 16][candidates[pick] % 16] = 1'b1;
+        candidates.delete(pick);
+        if (uncovered > 0)
+          uncovered--;
+      end
+
+      tuple = 64'h0;
+      for (int n = 0; n < 4; n++)
+        held[n] = 8'($urandom);
+      for (int t = 0; t < 4; t++)
+        for (int o = 0; o < length[t]; o++) begin
+          logic [5:0] mask = ($urandom_range(3) == 0) ? 6'($urandom) : 6'($urandom_range(7));
+          if (load_at[t][o] >= 0) begin
+            pick = $urandom_range(3);
+            op(t, LOAD, slots[pick], 3'(load_at[t][o]), 8'($urandom), mask);
+            tuple[8 * load_at[t][o] +: 8] = held[pick];
+          end else begin
+            case ((image + 3 * t + o) % 6)
+              0:       op(t, FENCE, 3'($urandom), 3'($urandom), 8'($urandom), mask);
+              1:       op(t, 2'd3, 3'($urandom), 3'($urandom), 8'($urandom), mask);
+              default: op(t, STORE, slots[4 + $urandom_range(3)], 3'($urandom), 8'($urandom), mask);
+            endcase
+          end
+        end
+      write_program();
+      if ($test$plusargs("program_trace"))
+        for (int t = 0; t < 4; t++)
+          for (int o = 0; o < length[t]; o++)
+            note($sformatf("image %0d thread %0d op %0d: kind %0d slot %0d byte %0d mask %02x bias %0d seed %04x",
+                           image, t, o, prog_kind[t][o], prog_slot[t][o], prog_byte[t][o],
+                           prog_mask[t][o], prog_bias[t], prog_seed[t]));
+      for (int t = 0; t < 4; t++)
+        if (length[t] == 16)
+          cfg(ALL_TILES, CFG_LENGTH + t, 16 + $urandom_range(15));
+      cam_entry(0, tuple, 64'hFFFF_FFFF_FFFF_FFFF, 5'd12);
+      write_iteration_limit(limit);
+
+      // the read slots hold the current pass in every iteration of every tile
+      number = 12'(12'h500 + image);
+      for (int k = 0; k < 8; k++)
+        for (int i = 0; i < limit; i++)
+          for (int n = 0; n < 4; n++)
+            u_fabric.preload(k, u_fabric.base[k] + 48'(i * 64 + slots[n] * 8),
+                             {number, 12'h0, 32'h0, held[n]});
+      start_run(14 + image % 2, number);
+      finish_run(limit, 1'b0, 50000, 1'b0, 1'b0, 1'b1);
+      for (int k = 0; k < 8; k++)
+        for (int i = 0; i < limit; i++)
+          if (u_fabric.tuple_seen[k][i] !== tuple)
+            fail($sformatf("image %0d: fabric gave tile %0d the tuple %016x in iteration %0d, expected %016x",
+                           image, k, u_fabric.tuple_seen[k][i], i, tuple));
+      if (u_score.hist[14 + image % 2][12] != 8 * limit)
+        fail($sformatf("image %0d: %0d of %0d iterations matched the expected tuple", image,
+                       u_score.hist[14 + image % 2][12], 8 * limit));
+    end
+
+    uncovered = 0;
+    for (int t = 0; t < 4; t++)
+      for (int o = 0; o < 16; o++)
+        if (!covered[t][o])
+          uncovered++;
+    note($sformatf("program: %0d of 64 operations were loads in some image", 64 - uncovered));
+
+    // rst_n clears every program word: after it only the lengths are written,
+    // so each thread issues 16 loads of slot 0 into byte 0
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    for (int t = 0; t < 4; t++) begin
+      for (int o = 0; o < 16; o++)
+        u_fabric.set_op(t, o, LOAD, 3'd0, 3'd0, 8'd0, 6'd0);
+      prog_length[t] = 16;
+      u_fabric.length[t] = 16;
+      cfg(ALL_TILES, CFG_LENGTH + t, 16);
+    end
+    cam_entry(0, 64'h0, 64'hFFFF_FFFF_FFFF_FF00, 5'd12);
+    write_iteration_limit(1);
+    start_run(16, 12'h5F0);
+    finish_run(1, 1'b0, 20000, 1'b0, 1'b0, 1'b1);
   endtask
 
   // ===========================================================================
@@ -1325,6 +1586,8 @@ module tb_jlte;
     do begin
       cycles(500);
       u_tap.scan(8'h01, 1'b0, dr);
+      if (!dr[0] && !dr[1])
+        fail($sformatf("TAP register %02x shows MBIST neither running nor done", dr));
     end while (!dr[0] && cycle < deadline);
     if (!dr[0])
       fail($sformatf("MBIST not done, TAP register %02x", dr));
@@ -1417,6 +1680,14 @@ module tb_jlte;
     start_run(20, 12'h120);
     finish_run(3);
     check_row(9, "row 9 after the second MBIST");
+
+    // trst_n clears the update register, so a 1 written after it requests MBIST
+    pulse_resets(1'b0, 1'b0, 1'b1);
+    u_tap.scan(8'h01, 1'b1, dr);
+    cycles(40);
+    read_status(status);
+    if (!status[STATUS_MBIST])
+      fail($sformatf("STATUS %08x: a 1 written after trst_n did not start MBIST", status));
   endtask
 
   // ===========================================================================
@@ -1453,6 +1724,7 @@ module tb_jlte;
       "reset_all":   run_reset_all();
       "mbist":       run_mbist(1'b0);
       "mbist_fail":  run_mbist(1'b1);
+      "program":     run_program();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(20);
