@@ -7,11 +7,18 @@ the requirements showed the faults listed below. The table gives each
 failing case, its severity, the fix that the specification now contains and
 the test or run that covers it. Cases R1 to R12 come from the first review
 and S1 to S3 from a second review of the corrected architecture. Cases M1 to
-M4 were found by the Murphi models and the reference model. Section numbers refer to the Jonkoping-LTE
-specification unless the interface specification is named.
+M4 were found by the Murphi models and the reference model. Case W1 is a
+weakness found later by reasoning, which is not fixed. Section numbers refer
+to the Jonkoping-LTE specification unless the interface specification is
+named.
 
-The covering column says what has run. The testbench runs are written but
-have no recorded result yet, so each is marked as not run yet.
+The covering column says what has run. Every testbench run named there
+passes in Verilator and in the four-state simulator. At the top's third
+sign-off (run ``top-signoff-third``) the testbench passed all 15 items, the
+gate-level simulation all 22 items on the synthesized and the final netlist,
+and coverage, and 93.3% of the mutants were caught. The tile's fourth whole
+run passed every check, with 27 of 30 mutants and 20 of 20 control mutants
+caught (run ``tile-signoff-fourth``).
 
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | case | failing case                             | severity | fix or reason for none                   | covering test or run               |
@@ -21,45 +28,47 @@ have no recorded result yet, so each is marked as not run yet.
 |      | Drained in consecutive cycles, the odd   |          | one read and one write per pair. Two     | switched off gives the             |
 |      | bin reads the word before the even bin's |          | pairs of one bank start at least 4       | counterexample of a lost even      |
 |      | write and then overwrites it, so every   |          | cycles apart (section 7.4).              | count. Bench runs ``histogram``    |
-|      | drain loses 16 of 32 bins.               |          |                                          | and ``classify``: not run yet.     |
+|      | drain loses 16 of 32 bins.               |          |                                          | and ``classify`` pass.             |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | R2   | The iteration ended on its eighth load.  | serious  | An iteration ends when every thread has  | The fabric port model passes: no   |
 |      | A trailing store skewed by 30 cycles had |          | retired its last operation, the tag      | tag is issued while a message with |
 |      | not issued, or a store response delayed  |          | table is empty and the counter is        | it is in the fabric, and no fence  |
 |      | by 40 cycles was still outstanding when  |          | written, and the final drain waits until | is released early. Bench run       |
-|      | the restart issued its tag again. The    |          | every tile is idle (section 6.2). With   | ``ordering``: not run yet.         |
+|      | the restart issued its tag again. The    |          | every tile is idle (section 6.2). With   | ``ordering`` passes.               |
 |      | old response was credited to the new     |          | zero skew an iteration still takes 25    |                                    |
 |      | request and could release a fence early, |          | cycles.                                  |                                    |
 |      | and the final drain charged in-flight    |          |                                          |                                    |
 |      | counts to the next test.                 |          |                                          |                                    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
-| R3   | A single-register spine stage with ready | serious  | Every request stage is a two-entry skid  | The placed top meets setup at SS   |
-|      | from its own state passes one request    |          | buffer with ready from a flip-flop, and  | with ideal clocks, +15.9 ps (run   |
-|      | every second cycle, which makes an       |          | the response stages are single registers | ``top-place-final``). Clock tree   |
-|      | iteration 36 cycles long. With ready     |          | with ready at 1 outside reset (section   | and routing of the top: not run    |
-|      | passed through, the ``fab_`` ready input |          | 7.2). The top's size rises (section      | yet. Bench runs ``throughput`` and |
-|      | reaches the tile pin near 700 ps against |          | 11.2).                                   | ``ordering``: not run yet.         |
+| R3   | A single-register spine stage with ready | serious  | Every request stage is a two-entry skid  | Bench run ``throughput`` gives an  |
+|      | from its own state passes one request    |          | buffer with ready from a flip-flop, and  | iteration every 25 cycles, and     |
+|      | every second cycle, which makes an       |          | the response stages are single registers | ``ordering`` passes. The routed    |
+|      | iteration 36 cycles long. With ready     |          | with ready at 1 outside reset (section   | top meets setup at SS by +30.7 ps  |
+|      | passed through, the ``fab_`` ready input |          | 7.2). The top's size rises (section      | and hold at FF by +1.7 ps (run     |
+|      | reaches the tile pin near 700 ps against |          | 11.2).                                   | ``top-signoff-third``).            |
 |      | its 330 ps budget.                       |          |                                          |                                    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | R4   | ``rst_n`` alone while the fabric holds a | serious  | The tag carries a 2-bit run generation   | The fabric port model with two     |
 |      | response for tag 0. The spine took       |          | from the AXI domain, which ``rst_n``     | core resets passes. Bench run      |
-|      | responses for a tile still in reset, and |          | does not clear. A tile drops and counts  | ``reset_core``: not run yet.       |
+|      | responses for a tile still in reset, and |          | does not clear. A tile drops and counts  | ``reset_core`` passes.             |
 |      | after the restart thread 0 took the      |          | every response whose tag is not          |                                    |
 |      | stale response as the value of its new   |          | outstanding or whose generation is old.  |                                    |
 |      | tag 0, which can classify as forbidden.  |          | The attach stage and channel leave reset |                                    |
 |      |                                          |          | with their tile (section 4).             |                                    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
-| R5   | A TAP user register bit that powers up   | serious  | ``trst_n`` clears the register           | Bench run ``mbist`` on the final   |
-|      | as a set MBIST request stays set while   |          | asynchronously, its flip-flops stay out  | netlist from all ones with ``tck`` |
-|      | ``trst_n`` is low with ``tck`` stopped.  |          | of scan, and a ``clk``-synchronized copy | stopped and ``trst_n`` low: not    |
-|      | MBIST then starts by itself after        |          | of ``trst_n`` holds MBIST off (section   | run yet.                           |
-|      | ``rst_n`` and overwrites the histogram.  |          | 4).                                      |                                    |
+| R5   | A TAP user register bit that powers up   | serious  | ``trst_n`` clears the register           | Bench run ``mbist``, with ``tck``  |
+|      | as a set MBIST request stays set while   |          | asynchronously, its flip-flops stay out  | stopped and ``trst_n`` low, passes |
+|      | ``trst_n`` is low with ``tck`` stopped.  |          | of scan, and a ``clk``-synchronized copy | on the synthesized and the final   |
+|      | MBIST then starts by itself after        |          | of ``trst_n`` holds MBIST off (section   | netlist from three random starts   |
+|      | ``rst_n`` and overwrites the histogram.  |          | 4).                                      | and from all ones (run             |
+|      |                                          |          |                                          | ``top-signoff-third``).            |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
-| R6   | Nothing cleared the histogram. The first | serious  | The first drain of a run writes its      | Bench run ``histogram`` on the     |
-|      | drain after power-up, or of a reused     |          | sums, CLEAR writes a row to 0, and the   | netlist from a random start,       |
-|      | test number, added onto old contents,    |          | contents after power-up, each reset and  | running one test number twice: not |
-|      | and feedback chose its bin from them.    |          | MBIST are specified (interface           | run yet.                           |
-|      |                                          |          | specification, section 11.3).            |                                    |
+| R6   | Nothing cleared the histogram. The first | serious  | The first drain of a run writes its      | Bench run ``histogram``, which     |
+|      | drain after power-up, or of a reused     |          | sums, CLEAR writes a row to 0, and the   | runs one test number twice, passes |
+|      | test number, added onto old contents,    |          | contents after power-up, each reset and  | on the synthesized and the final   |
+|      | and feedback chose its bin from them.    |          | MBIST are specified (interface           | netlist from three random starts   |
+|      |                                          |          | specification, section 11.3).            | and from all ones (run             |
+|      |                                          |          |                                          | ``top-signoff-third``).            |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | R7   | A 134-bit CAM entry written in 32-bit    | minor    | One clock gate per 32-bit field (section | The first synthesis has 5 clock    |
 |      | words behind one clock gate needs hold   |          | 6.1).                                    | gates per entry and 9,195 CAM      |
@@ -67,13 +76,13 @@ have no recorded result yet, so each is marked as not run yet.
 |      |                                          |          |                                          | ``tile-entries-trial`` and         |
 |      |                                          |          |                                          | ``tile-cts-first``). Bench run     |
 |      |                                          |          |                                          | ``classify`` with entry words      |
-|      |                                          |          |                                          | written in random order: not run   |
-|      |                                          |          |                                          | yet.                               |
+|      |                                          |          |                                          | written in random order passes.    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | R8   | The MBIST result crosses from ``clk`` to | minor    | The fail bits are final one cycle before | The clock-domain crossing check    |
-|      | ``tck``, and a capture could take done   |          | done, and only the synchronized done     | with the held word listed as       |
-|      | with fail bits still changing.           |          | lets the register capture them (section  | qualified, and bench run           |
-|      |                                          |          | 7.5).                                    | ``mbist_fail``: not run yet.       |
+|      | ``tck``, and a capture could take done   |          | done, and only the synchronized done     | passes with the held word listed   |
+|      | with fail bits still changing.           |          | lets the register capture them (section  | as qualified, and bench run        |
+|      |                                          |          | 7.5).                                    | ``mbist_fail`` passes (run         |
+|      |                                          |          |                                          | ``top-signoff-third``).            |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | R9   | With the divider bypassed by             | minor    | Capture is applied at the shift clock,   | The tile meets both modes at SS    |
 |      | ``test_mode``, no mode timed the scan    |          | and ``shift`` leaves ``scan_en`` free so | and FF through the clock tree and  |
@@ -82,35 +91,57 @@ have no recorded result yet, so each is marked as not run yet.
 |      |                                          |          |                                          | placed top has +766 ps in          |
 |      |                                          |          |                                          | ``shift`` (run                     |
 |      |                                          |          |                                          | ``top-place-final``). Sign-off     |
-|      |                                          |          |                                          | timing: not run yet.               |
+|      |                                          |          |                                          | timing passes in both modes at     |
+|      |                                          |          |                                          | both levels, with ``shift`` hold   |
+|      |                                          |          |                                          | at FF +2.6 ps in the top (runs     |
+|      |                                          |          |                                          | ``tile-signoff-third`` and         |
+|      |                                          |          |                                          | ``top-signoff-third``).            |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
-| R10  | The IR split gave budget where the drop  | minor    | 0.5% to the tile and 1.9% to the top     | Power and IR runs at both levels   |
-|      | is not, and the SRAM cluster is the      |          | from the bumps, at SS. A VDD and a VSS   | with the bumps as sources, with    |
-|      | densest load.                            |          | bump stand over the SRAM cluster, M5 to  | the SRAM cluster's drop before and |
-|      |                                          |          | M7 straps cross the macros, and the      | after: not run yet.                |
-|      |                                          |          | tile's analysis is fed at the M7         |                                    |
-|      |                                          |          | crossings (section 9).                   |                                    |
+| R10  | The IR split gave budget where the drop  | minor    | 0.5% to the tile and 1.9% to the top     | At the virus load the drop on VDD  |
+|      | is not, and the SRAM cluster is the      |          | from the bumps, at SS. A VDD and a VSS   | and VSS is 0.22% and 0.28% in the  |
+|      | densest load.                            |          | bump stand over the SRAM cluster, M5 to  | tile (run ``tile-signoff-third``)  |
+|      |                                          |          | M7 straps cross the macros, and the      | and 1.41% and 1.24% in the top     |
+|      |                                          |          | tile's analysis is fed at the M7         | (run ``top-signoff-third``), 1.63% |
+|      |                                          |          | crossings. The M8 and M9 mesh runs at    | and 1.52% together against 2.4%.   |
+|      |                                          |          | its largest width (section 9).           | Widening the M8 and M9 mesh took   |
+|      |                                          |          |                                          | the SRAM cluster's drop from 3.94% |
+|      |                                          |          |                                          | to 1.36% of VDD (run               |
+|      |                                          |          |                                          | ``top-signoff-first``). The top's  |
+|      |                                          |          |                                          | figures and the sums rest on the 5 |
+|      |                                          |          |                                          | mW SRAM figure and are estimates.  |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | R11  | The tile's cell estimate and its outline | minor    | The first synthesis set                  | The first synthesis gives 19,348   |
 |      | described different tiles. At 24 entries |          | ``ALLOWED_ENTRIES`` to 32, the outline   | cells at 32 entries (run           |
 |      | the unit estimate gives 18,400 to 20,600 |          | and die follow from it, and the estimate | ``tile-entries-trial``). The       |
-|      | cells, not 24,000.                       |          | is corrected to the placed 21,093 cells, | floorplan check missed once on CAM |
-|      |                                          |          | since the range cannot reach 24,000      | registers in the edge band and one |
-|      |                                          |          | (sections 8.1 and 11.1).                 | pin out of order, then passed (run |
+|      | cells, not 24,000.                       |          | is corrected to the 22,807 cells of the  | floorplan check missed once on CAM |
+|      |                                          |          | routed tile, since the range cannot      | registers in the edge band and one |
+|      |                                          |          | reach 24,000 (sections 8.1 and 11.1).    | pin out of order, then passed (run |
 |      |                                          |          |                                          | ``tile-place-band-leak``). The     |
 |      |                                          |          |                                          | placed tile is 2.2000 at 58.44%    |
-|      |                                          |          |                                          | (run ``tile-place-scan-trees``).   |
+|      |                                          |          |                                          | (run ``tile-place-scan-trees``),   |
+|      |                                          |          |                                          | and the routed tile holds 22,807   |
+|      |                                          |          |                                          | cells at 62.1% (runs               |
+|      |                                          |          |                                          | ``tile-hold-margin`` and           |
+|      |                                          |          |                                          | ``tile-signoff-third``).           |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
-| R12  | Each spine end carries 816 ``fab_``      | minor    | Spine ends of 62.1 um, and the AXI, TAP, | The floorplan check of the placed  |
-|      | pins, and about 1,000 where the AXI and  |          | clock, reset and scan ports through the  | top passes, and fails on a copy    |
-|      | TAP ports enter, which a 52 um end       |          | centre channels (section 8.2).           | with a tile and an SRAM turned and |
-|      | cannot hold at two tracks a pin on M4    |          |                                          | a tile moved (run                  |
-|      | and M6.                                  |          |                                          | ``top-floorplan-checks``). Global  |
-|      |                                          |          |                                          | route of the top with overflow and |
-|      |                                          |          |                                          | pin pitch at both ends: not run    |
-|      |                                          |          |                                          | yet.                               |
+| R12  | Each spine end carries 816 ``fab_``      | minor    | Spine ends of 62.1 um, and the AXI, TAP, | The floorplan check, which holds   |
+|      | pins, and about 1,000 where the AXI and  |          | clock, reset and scan ports through the  | the pins of each edge two tracks   |
+|      | TAP ports enter, which a 52 um end       |          | centre channels (section 8.2).           | apart, passes on the placed top    |
+|      | cannot hold at two tracks a pin on M4    |          |                                          | and fails on a copy with a tile    |
+|      | and M6.                                  |          |                                          | and an SRAM turned and a tile      |
+|      |                                          |          |                                          | moved (run                         |
+|      |                                          |          |                                          | ``top-floorplan-checks``). The top |
+|      |                                          |          |                                          | routes with 2 gcell edges over the |
+|      |                                          |          |                                          | adjusted capacity, all with free   |
+|      |                                          |          |                                          | tracks, and no router violation,   |
+|      |                                          |          |                                          | and sign-off's routing check finds |
+|      |                                          |          |                                          | no marker once the tile abstract   |
+|      |                                          |          |                                          | keeps its obstructions clear of    |
+|      |                                          |          |                                          | the pins (runs                     |
+|      |                                          |          |                                          | ``top-abstract-keepout`` and       |
+|      |                                          |          |                                          | ``top-signoff-third``).            |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
-| S1   | Store buffering, with thread 0 writing x | serious  | Stores carry a pass number made of the   | Bench run ``stale``: not run yet.  |
+| S1   | Store buffering, with thread 0 writing x | serious  | Stores carry a pass number made of the   | Bench run ``stale`` passes.        |
 |      | then reading y and thread 1 writing y    |          | run number and the wrap count, and a     |                                    |
 |      | then reading x. The forbidden result     |          | load carrying another pass number reads  |                                    |
 |      | (0,0) needs x and y at 0. After an       |          | as the initial value 0. Software gives   |                                    |
@@ -124,8 +155,8 @@ have no recorded result yet, so each is marked as not run yet.
 |      | reaches synchronous-reset flip-flops at  |          | are synchronized in ``clk`` without an   | reset at its minimum length at     |
 |      | any point of the cycle, untimed. Falling |          | asynchronous clear, ``aclk`` keeps       | every cycle of an AXI-to-core      |
 |      | 100 ps before an edge during a histogram |          | running during either reset alone, and   | transfer from a random start, and  |
-|      | write, it clears some address bits while |          | the minimum lengths cover the            | the four-state reset simulation:   |
-|      | the write enable stays 1, so a count     |          | synchronizers (section 4).               | not run yet.                       |
+|      | write, it clears some address bits while |          | the minimum lengths cover the            | the four-state reset simulation    |
+|      | the write enable stays 1, so a count     |          | synchronizers (section 4).               | pass.                              |
 |      | lands in another test's row, and         |          |                                          |                                    |
 |      | metastable flip-flops feed the running   |          |                                          |                                    |
 |      | ``aclk`` domain. ``arst_n`` alone does   |          |                                          |                                    |
@@ -136,14 +167,14 @@ have no recorded result yet, so each is marked as not run yet.
 |      | the fabric still holds a load. The next  |          | after any core reset, START requires     | cases as counterexamples, and      |
 |      | run uses generation 1 again, the old     |          | every tile idle with an empty tag table, | passes with it even without the    |
 |      | response matches operation 0 and shifts  |          | and the generation stays as a second     | generation compare. Bench run      |
-|      | every later tuple. After ``rst_n`` alone |          | guard (section 7.3).                     | ``reset_core``: not run yet.       |
+|      | every later tuple. After ``rst_n`` alone |          | guard (section 7.3).                     | ``reset_core`` passes.             |
 |      | the 2-bit generation repeats at the      |          |                                          |                                    |
 |      | fourth start.                            |          |                                          |                                    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | M1   | The tiles' busy status reaches run       | serious  | Run control ignores the tiles' idle      | The fabric port model with the     |
 |      | control 6 cycles after a START is        |          | status for 8 cycles after issuing a      | hold-off switched off gives the    |
 |      | issued. Run control takes an idle status |          | START (section 7.3). A RUN start to a    | counterexample. Bench run          |
-|      | sampled before the RUN start reached the |          | busy tile is not supported.              | ``classify``: not run yet.         |
+|      | sampled before the RUN start reached the |          | busy tile is not supported.              | ``classify`` passes.               |
 |      | tiles, ends the run at once with done    |          |                                          |                                    |
 |      | set early, and the next START reaches    |          |                                          |                                    |
 |      | busy tiles.                              |          |                                          |                                    |
@@ -152,18 +183,33 @@ have no recorded result yet, so each is marked as not run yet.
 |      | drain request. The last index needs      |          | drain's last histogram write (section    | the fix switched off gives the     |
 |      | about 5 cycles to its SRAM write, so the |          | 7.4).                                    | counterexample. Bench run          |
 |      | pass read word 1 before the drain wrote  |          |                                          | ``histogram`` with the least count |
-|      | it and could pick another bin.           |          |                                          | in the last pair written: not run  |
-|      |                                          |          |                                          | yet.                               |
+|      | it and could pick another bin.           |          |                                          | in the last pair written passes.   |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | M3   | A periodic drain that falls due during a | minor    | The drain interval restarts when the     | The classify and drain model       |
 |      | feedback pass lets the pass read words   |          | feedback pass has ended, so a periodic   | passes with the rule and first     |
 |      | of two drains.                           |          | drain never falls due during one         | found the case as an assertion.    |
 |      |                                          |          | (section 7.3).                           | Bench run ``histogram`` with       |
-|      |                                          |          |                                          | back-to-back drains: not run yet.  |
+|      |                                          |          |                                          | back-to-back drains passes.        |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | M4   | ``TILE_ITER`` taken from the final drain | minor    | ``TILE_ITER`` accumulates over the       | The reference model accumulates    |
 |      | alone holds only the iterations since    |          | drains of a run, like ``TILE_DROP`` and  | it. Bench run ``classify``         |
-|      | the previous periodic drain, because     |          | ``TILE_SLIP`` (section 7.3).             | compares it with ``ITER_LIMIT``:   |
-|      | every drain clears index 32.             |          |                                          | not run yet.                       |
+|      | the previous periodic drain, because     |          | ``TILE_SLIP`` (section 7.3).             | compares it with ``ITER_LIMIT``    |
+|      | every drain clears index 32.             |          |                                          | and passes.                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| W1   | The two-stage synchronizer that carries  | minor    | Proposed: clear the synchronizer with    | None yet. The weakness stays       |
+|      | MBIST running and done into ``tck``      |          | ``trst_n``. Not made, because the        | listed here as open.               |
+|      | (``jlte_tap_dr``) has no reset. After    |          | weakness was found after the top's       |                                    |
+|      | ``trst_n`` with ``tck`` stopped it still |          | layout had passed sign-off.              |                                    |
+|      | holds done from before the reset, while  |          |                                          |                                    |
+|      | the MBIST controller itself is reset, so |          |                                          |                                    |
+|      | the first capture can show that done. A  |          |                                          |                                    |
+|      | second capture shows the true state.     |          |                                          |                                    |
+|      | Behind an IEEE Std 1149.1 controller,    |          |                                          |                                    |
+|      | the instruction scan that must select    |          |                                          |                                    |
+|      | the register after a TAP reset gives the |          |                                          |                                    |
+|      | synchronizer more than two ``tck`` edges |          |                                          |                                    |
+|      | before the first capture, so only ports  |          |                                          |                                    |
+|      | driven directly, as in the testbench,    |          |                                          |                                    |
+|      | see the stale done.                      |          |                                          |                                    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 

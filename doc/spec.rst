@@ -36,14 +36,14 @@ specification.
 ===================
 
 The design is built in two levels. The constraints, scripts and sign-off
-configurations use the names below. The cell counts are placed figures of
-the runs named in section 11.
+configurations use the names below. The cell counts are those placed in the
+routed layouts, from the runs named in section 11.
 
 ========================  =============  ==========================================  =============================  =================================
 level                     module         instances                                   routing layers                 cells placed
 ========================  =============  ==========================================  =============================  =================================
-tile, hardened partition  ``jlte_tile``  ``u_tile0`` to ``u_tile7`` in ``jlte_top``  M1 to M6                       21,093
-top                       ``jlte_top``   the block                                   M1 to M7, M8 and M9 for power  38,726 of its own, and four SRAMs
+tile, hardened partition  ``jlte_tile``  ``u_tile0`` to ``u_tile7`` in ``jlte_top``  M1 to M6                       22,807
+top                       ``jlte_top``   the block                                   M1 to M7, M8 and M9 for power  41,203 of its own, and four SRAMs
 ========================  =============  ==========================================  =============================  =================================
 
 The tile is instantiated eight times without parameter overrides and takes
@@ -83,6 +83,28 @@ divider stops ``aclk`` only after the core and the AXI resets have both been
 asserted for 4 ``clk`` cycles (section 4). The clock enters the top at the
 centre of the spine and the tree is balanced to the attach stages against
 the insertion delay that the tile views give.
+
+The clock trees of the routed levels measure as below at SS. The tile's
+figures come from its clock report (``make report-clock``) after the rebuild
+with the larger hold margin (run ``tile-hold-margin``), and the top's from
+its clock report (``make BLOCK=jlte_top top-clock-report``) on the final
+database of the top. A tile's latency in the top is the arrival at its clock
+pin plus the tile's own insertion delay.
+
+=====  ========  ======================================  ============================  =========================================
+level  clock     register latency, least, mean and most  spread of the port registers  macros after the register mean
+=====  ========  ======================================  ============================  =========================================
+tile   ``clk``   184.1, 190.9 and 198.9 ps               8.0 ps                        none
+top    ``clk``   200.1, 406.3 and 420.3 ps               14.9 ps                       tiles 9.7 to 22.7 ps, SRAMs 6.9 to 9.2 ps
+top    ``aclk``  469.2, 475.6 and 481.9 ps               3.0 ps                        none
+=====  ========  ======================================  ============================  =========================================
+
+The tile's skew is 14.8 ps at SS and 13.4 ps at FF. Its tree was first built
+to 17.3 ps of skew and 201.0 ps of insertion delay (run ``tile-cts-first``).
+The earliest ``clk`` registers of the top arrive about 200 ps before the
+mean, and their cause was not analysed. Timing with propagated clocks
+includes them. Sign-off reads a port skew of 15.4 ps at the top against its
+limit of 47.2 ps (run ``top-signoff-third``).
 
 Each crossing of ``tck`` uses a synchronizer or a held word, as listed
 below. The clock-domain crossing check of sign-off lists the held word as
@@ -199,15 +221,16 @@ divider bypassed no mode would otherwise time the capture paths, so
 ``shift`` leaves ``scan_en`` free and times shift and capture paths together
 at 10 ns.
 
-The tile's 7,734 flip-flops form 8 chains of 966 or 967 flip-flops, stitched
+The tile's 7,735 flip-flops form 8 chains of 966 or 967 flip-flops, stitched
 by location after the first global placement. The kit's scan flip-flop has
 only an inverted output, which drives the next scan input, so the data is
 inverted at every stage of a chain. At the top, chain c runs from
 ``scan_in[c]`` through ``u_tile0``, ``u_tile1``, ``u_tile2``, ``u_tile3``,
 ``u_tile7``, ``u_tile6``, ``u_tile5`` and ``u_tile4``, then through the
 top's own flip-flops to ``scan_out[c]``. The order follows the two rows of
-tiles as a snake, so that no link crosses the die. The TAP user data register
-and the SRAMs are not in the chains.
+tiles as a snake, so that no link crosses the die. A chain of the top holds
+8,802 to 8,811 flip-flops, 1,074 or 1,075 of them the top's own. The TAP user
+data register and the SRAMs are not in the chains.
 
 6. Tile
 =======
@@ -447,8 +470,9 @@ aspect                          2.2000
 utilization of the placed core  58.44%
 ==============================  ==============================
 
-The clock tree and routing add buffers, so the routed tile holds 22,353
-cells at 61.3% (run ``tile-route-first``).
+The clock tree, hold repair and routing add buffers, so the routed tile
+holds 22,807 cells at 62.1% (runs ``tile-hold-margin`` and
+``tile-signoff-third``).
 
 All 335 signal pins sit on the north edge, in the order of the attach stage
 from west to east: clock, reset and strap (5), configuration (49), fabric
@@ -540,7 +564,8 @@ them, so the tile's own analysis takes those crossings as its sources. The
 four SRAMs put 20 mW into about 2,800 um² (estimate), several times the
 power density of the tiles. The bump array is therefore aligned so that one
 VDD and one VSS bump stand over the SRAM cluster, and M5 to M7 straps cross
-the macros, which block M1 to M4.
+the macros, which block M1 to M4. The M8 and M9 straps run at their largest
+width of 2 um, a pair every 6.25 um, so that every bump stands over a pair.
 
 9.2 IR budget
 -------------
@@ -563,6 +588,25 @@ The top takes most of the budget because its thin M9 and the 50 um bump
 spacing carry most of the drop, while no cell of a tile is far from an M7
 crossing. The IR figures of the top rest on the SRAM power of 5 mW per
 macro accessed every cycle and are estimates.
+
+Sign-off measured the drops below at the virus load (runs
+``tile-signoff-third`` and ``top-signoff-third``). The top's run counts each
+tile at the 2.67 mW of the tile's own virus run, and the whole block at
+59.9 mW (estimate).
+
+====  =====  =============  =============  =======================
+rail  tile   top, estimate  sum, estimate  limit at the virus load
+====  =====  =============  =============  =======================
+VDD   0.22%  1.41%          1.63%          2.4%
+VSS   0.28%  1.24%          1.52%          2.4%
+====  =====  =============  =============  =======================
+
+The worst drop of the top lies at the SRAM cluster. With the first, narrower
+M8 and M9 mesh it was 3.94% on VDD, against 1.36% after the mesh was
+widened (run ``top-signoff-first``). Note that the sign-off limits add the
+5 mW to the SRAM view's own power of about 3 mW, so sign-off counts about
+8 mW per SRAM, more than the specification's 5 mW. The top's drop figures
+are therefore on the high side.
 
 10. Port budgets
 ================
@@ -611,11 +655,11 @@ saturation and read-and-clear logic, and the control units to 1,400 more.
 Each entry adds about 290 cells and 135 flip-flops, nearly all in the CAM,
 against the 400 placed cells estimated. The flat synthesis of the flow gives
 19,348 cells at 32 entries, and placement brings them to 21,093 cells (run
-``tile-place-scan-trees``), which the clock tree and routing raise to 22,353
-(run ``tile-route-first``). Even at the top of its range the tile therefore
-stays 12% under the requirement's estimate of 24,000 cells.
-``ALLOWED_ENTRIES`` is set to 32, the count nearest the estimate, and the
-tile's estimate is corrected to the placed 21,093 cells.
+``tile-place-scan-trees``), which the clock tree, hold repair and routing
+raise to 22,807 (run ``tile-hold-margin``). Even at the top of its range the
+routed tile therefore stays 5% under the requirement's estimate of 24,000
+cells. ``ALLOWED_ENTRIES`` is set to 32, the count nearest the estimate, and
+the tile's estimate is corrected to the 22,807 cells of the routed tile.
 
 11.2 Top
 --------
@@ -636,18 +680,20 @@ total                                                            24,515
 
 The flat synthesis gives 23,986 cells, 8,601 of them flip-flops, and
 placement with port buffers and taps brings them to 38,726 cells (run
-``top-place-final``). That is well above the requirement's estimate of
-14,000 cells, for two reasons. The spine stages with their skid buffers hold
-about 6,000 flip-flops, and the kit's small flip-flop has only an inverted
-output, so each flip-flop brings an inverter. The top's estimate is corrected
-to the placed 38,726 cells.
+``top-place-final``). The clock trees, hold repair and routing raise them to
+41,203 cells and 6,015.9 um² of cell area (run ``top-signoff-third``). That
+is well above the requirement's estimate of 14,000 cells, for two reasons.
+The spine stages with their skid buffers hold about 6,000 flip-flops, and
+the kit's small flip-flop has only an inverted output, so each flip-flop
+brings an inverter. The top's estimate is corrected to the 41,203 cells of
+the routed top.
 
 11.3 Block and SLVT share
 -------------------------
 
-Eight placed tiles and the top's own cells come to 207,470 cells, against the
-requirement's 206,000. The unique cells are 59,819 against 38,000, because
-the top is larger and the tile smaller than estimated.
+Eight routed tiles and the top's own cells come to 223,659 cells, against
+the requirement's 206,000. The unique cells are 64,010 against 38,000,
+because the top is larger and the tile smaller than estimated.
 
 SLVT cells may make up at most 25% of the cells of each partition. The first
 placements use none, in the tile (run ``tile-place-first``) and in the top
@@ -810,13 +856,21 @@ runs are listed below.
 12.3 Netlist and other simulations
 ----------------------------------
 
-Sign-off runs the testbench on the RTL and on the netlists, with coverage and
-mutants. The MBIST runs also start the final netlist from all ones, and the
-histogram run starts it from a random state. A four-state reset simulation
-checks that no control output is unknown after reset. A scan shift
-simulation shifts a pattern through each chain at the shift clock and
-compares it at ``scan_out``, inverted when the chain holds an odd number of
-flip-flops (section 5).
+Sign-off runs the testbench on the RTL, with coverage and mutants, and runs
+every testbench run on the synthesized and on the final netlist from three
+random start states and from all ones. A four-state reset simulation checks
+that no control output is unknown after reset. A scan shift simulation
+shifts a pattern through each chain at the shift clock and compares it at
+``scan_out``, inverted when the chain holds an odd number of flip-flops
+(section 5).
+
+Every testbench run passes in Verilator and in the four-state simulator, and
+so does the four-state reset simulation. ``make scan-sim`` passes on all 8
+chains of the routed tile and of the routed top, where the tiles carry the
+tile's routed netlist. Flat timing of the top, with the tile's netlist and
+parasitics under each of the eight instances, gives +23.5 ps of setup at SS
+and +4.8 ps of hold at FF (runs ``top-abstract-keepout`` and
+``top-signoff-third``).
 
 12.4 Sign-off
 -------------
@@ -828,4 +882,37 @@ port budgets, electrical rules, layout, the power grid and static IR drop,
 DRC and LVS. ``make signoff`` rebuilds both levels from a clean checkout and
 runs them. A check that has not run, or that fails, stays on the pending
 list of the sign-off configuration with its figure.
+
+The latest results are listed below. The tile's figures come from its
+fourth whole run (run ``tile-signoff-fourth``), and the top's from its third
+whole run (run ``top-signoff-third``).
+
+============================  =================================  ====================================
+check                         tile                               top
+============================  =================================  ====================================
+testbench items               14 of 14                           15 of 15
+gate-level simulation items   22 of 22                           22 of 22
+line coverage                 100% (332 of 332)                  99.6% (1,108 of 1,112)
+branch coverage               99.2% (127 of 128)                 98.9% (452 of 457)
+mutants caught                27 of 30 (90%)                     28 of 30 (93.3%)
+control-logic mutants caught  20 of 20 (100%)                    15 of 20 (75%)
+setup slack at SS             +50.9 ps                           +30.7 ps
+hold slack at FF              +8.7 ps                            +1.7 ps
+verdict of the whole run      PASS                               OPEN, waiting for the tile's verdict
+============================  =================================  ====================================
+
+The tile's third whole run failed at the testbench run ``mbist`` because the
+testbench was being edited while the run read it. Its fourth run, on the
+same GDS, passed every check. The top's levels check counts the tile only
+when the tile's own whole run passes, so the top's third run stayed open on
+that check.
+
+12.5 RTL freeze
+---------------
+
+The RTL is frozen at commit af16646 ("Pipeline the histogram sum, time the
+drain beat locally and snake the scan chain"), the last commit that changed
+the RTL. Line and branch coverage are at least 90% at both levels in the
+sign-off runs of section 12.4. A later change to the RTL needs a reason from a run record, a review
+or a failing test, and the reason is recorded with the change.
 

@@ -8,13 +8,13 @@ CI_OUT        := build/signoff
 .PHONY: ci ci-signoff ci-model
 
 # =============================================================================
-# Function: lock, design, bench and mutants at both levels
+# Function: lock, design, bench, coverage and mutants
 # =============================================================================
 # Each level gets its own output folder, since a run empties its folder.
 # The tile is tested where it stands in the top's bench, so its bench runs
 # once, at the top.
 ci-signoff:
-	$(SIGNOFF) run signoff/jlte_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/ci.jlte_top
+	$(SIGNOFF) run signoff/jlte_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ci.jlte_top
 	$(SIGNOFF) run signoff/jlte_tile.toml --only lock,design -j 8 --out $(CI_OUT)/ci.jlte_tile
 
 # =============================================================================
