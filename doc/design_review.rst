@@ -16,7 +16,8 @@ The covering column says what has run. Every testbench run named there
 passes in Verilator and in the four-state simulator. At the top's third
 sign-off (run ``top-signoff-third``) the testbench passed all 15 items, the
 gate-level simulation all 22 items on the synthesized and the final netlist,
-and coverage, and 93.3% of the mutants were caught. The tile's fourth whole
+and coverage, and 93.3% of the mutants were caught; its fourth whole run
+passed every check (run ``top-signoff-fourth``). The tile's fourth whole
 run passed every check, with 27 of 30 mutants and 20 of 20 control mutants
 caught (run ``tile-signoff-fourth``).
 

@@ -884,8 +884,8 @@ runs them. A check that has not run, or that fails, stays on the pending
 list of the sign-off configuration with its figure.
 
 The latest results are listed below. The tile's figures come from its
-fourth whole run (run ``tile-signoff-fourth``), and the top's from its third
-whole run (run ``top-signoff-third``).
+fourth whole run (run ``tile-signoff-fourth``), and the top's from its fourth
+whole run (run ``top-signoff-fourth``).
 
 ============================  =================================  ====================================
 check                         tile                               top
@@ -895,17 +895,17 @@ gate-level simulation items   22 of 22                           22 of 22
 line coverage                 100% (332 of 332)                  99.6% (1,108 of 1,112)
 branch coverage               99.2% (127 of 128)                 98.9% (452 of 457)
 mutants caught                27 of 30 (90%)                     28 of 30 (93.3%)
-control-logic mutants caught  20 of 20 (100%)                    15 of 20 (75%)
+control-logic mutants caught  20 of 20 (100%)                    16 of 20 (80%)
 setup slack at SS             +50.9 ps                           +30.7 ps
 hold slack at FF              +8.7 ps                            +1.7 ps
-verdict of the whole run      PASS                               OPEN, waiting for the tile's verdict
+verdict of the whole run      PASS                               PASS
 ============================  =================================  ====================================
 
 The tile's third whole run failed at the testbench run ``mbist`` because the
 testbench was being edited while the run read it. Its fourth run, on the
 same GDS, passed every check. The top's levels check counts the tile only
 when the tile's own whole run passes, so the top's third run stayed open on
-that check.
+that check, and its fourth run passed every check.
 
 12.5 RTL freeze
 ---------------
