@@ -67,7 +67,8 @@
       "+test=reset_axi",
       "+test=reset_all",
       "+test=mbist",
-      "+test=mbist_fail +sram_stuck_bank=2 +sram_stuck_bit=5"
+      "+test=mbist_fail +sram_stuck_bank=2 +sram_stuck_bit=5",
+      "+test=program"
     ]
   },
   "spec": "doc/interface.rst",

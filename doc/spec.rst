@@ -852,6 +852,11 @@ runs are listed below.
 |                                | +sram_stuck_bit=5``), MBIST reports SRAM 2 failed and the      |
 |                                | others passed                                                  |
 +--------------------------------+----------------------------------------------------------------+
+| ``+test=program``              | random program images that give every thread loads, stores,    |
+|                                | fences and kind 3 at each operation index with random slots,   |
+|                                | values, skew masks, seeds and biases, exact tuples and issue   |
+|                                | cycles, and every program word cleared by a core reset         |
++--------------------------------+----------------------------------------------------------------+
 
 12.3 Netlist and other simulations
 ----------------------------------

@@ -72,8 +72,9 @@ Known weaknesses, none of which fails a check:
   flip-flop is one of them, clocked from the trunk on purpose so that
   `aclk` follows `clk` closely; the others were not analysed. The port
   registers lie within 15.8 ps of their mean and every timing check passes.
-- The testbench run `+test=program` is run by `make sim` but is not yet in
-  the sign-off list of runs.
+- The testbench run `+test=program` joined the sign-off list of runs after
+  the two whole runs above; the bench's own check of the twelve runs passes
+  (16 of 16 items), but no whole run has been made with it yet.
 
 ## 3. Building and testing
 
