@@ -32,3 +32,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at the specification's 58% utilization, fixed at RTL freeze:
+# 129.492 x 58.860 um, 2.2:1, pins on the north edge
+[[goal]]
+figure = "die_area_um2"
+max = 7622.0
