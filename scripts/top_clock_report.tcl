@@ -5,8 +5,10 @@
 # both corners of functional mode. A register's latency is the mean of its
 # early and late arrival of the rising edge. A tile's latency is the arrival
 # at its clock pin plus the insertion delay that its timing view gives for
-# the slew there. A register or pin without a propagated arrival, a view
-# without an insertion delay, or a figure over its limit fails the run.
+# the slew there. The divider flop is reported on its own line, since it
+# hangs on the trunk on purpose. A register or pin without a propagated
+# arrival, a view without an insertion delay, or a figure over its limit
+# fails the run.
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/jlte_top/setup.tcl
@@ -127,7 +129,14 @@ foreach pin [all_registers -clock_pins] {
     if {$clock eq ""} {
         error "top_clock_report: no clock reaches [get_full_name $pin]"
     }
+    if {[get_full_name $cell] eq $divider_flop} {
+        set divider_pin [get_full_name $pin]
+        continue
+    }
     dict lappend register_pins $clock [get_full_name $pin]
+}
+if {![info exists divider_pin]} {
+    error "top_clock_report: no clock pin of the divider flop $divider_flop"
 }
 foreach clock $clocks {
     if {![dict exists $register_pins $clock]} {
@@ -165,7 +174,8 @@ foreach port [all_outputs] {
 # ==============================================================================
 set lines  {}
 set misses {}
-set core_mean {}
+set core_mean  {}
+set clock_mean {}
 foreach scene {slow fast} {
     foreach clock $clocks {
         set period  [get_property [get_clocks $clock] period]
@@ -177,6 +187,7 @@ foreach scene {slow fast} {
         }
         set values [dict values $latencies]
         set average [mean $values]
+        dict set clock_mean $scene $clock $average
         if {$clock eq "clk"} {
             dict set core_mean $scene $average
         }
@@ -205,9 +216,25 @@ foreach scene {slow fast} {
 }
 
 # ==============================================================================
+# Divider and aclk against the core clock
+# ==============================================================================
+# The divider flop hangs on the clk trunk, ahead of the leaves, so that the
+# mean of aclk's registers meets that of clk's. Its own latency is therefore
+# no skew of the tree, and aclk's offset is held to the tiles' limit.
+set core_limit [expr {max($spread_share * [get_property [get_clocks clk] period], $spread_floor)}]
+foreach scene {slow fast} {
+    lassign [rise_arrival [get_pins $divider_pin] clk $scene] early late
+    set offset [expr {[dict get $clock_mean $scene aclk] - [dict get $core_mean $scene]}]
+    lappend lines [format "%-16s %-4s pin %6.1f  aclk mean %6.1f  from the core mean %+6.1f" \
+        divider $scene [expr {($early + $late) / 2.0}] [dict get $clock_mean $scene aclk] $offset]
+    if {abs($offset) > $core_limit} {
+        lappend misses [format "aclk %s: mean latency %.1f ps from the core mean, over %.1f" $scene $offset $core_limit]
+    }
+}
+
+# ==============================================================================
 # Tiles and SRAMs against the core clock
 # ==============================================================================
-set core_limit [expr {max($spread_share * [get_property [get_clocks clk] period], $spread_floor)}]
 foreach scene {slow fast} {
     set table [view_insertion [file join $::env(TILE_VIEWS) [dict get $views $scene]]]
     foreach inst [$block getInsts] {
