@@ -207,9 +207,12 @@ if {![info exists ::env(TOP_CTS_REPAIR)]} {
     set best_offset $offset
     set best_net [$divider_pin getNet]
     # The trunk's levels lie some 40 ps apart and the flop's new wire shifts
-    # them, so the choice is made again from where the first one landed.
-    for {set round 0} {$round < 3 && abs($offset) > 15.0} {incr round} {
-        set target [expr {[late_rise [get_pins $divider_flop/CLK]] - $offset}]
+    # them, so the choice is made again from where the first one landed. The
+    # target is an arrival at a trunk driver, so it counts from the driver of
+    # the buffer's present net and leaves the wire to the buffer out.
+    for {set round 0} {$round < 4 && abs($offset) > 15.0} {incr round} {
+        set driver [stage_driver [$divider_pin getNet]]
+        set target [expr {[late_rise [get_pins [$driver getName]/Y]] - $offset}]
         set trunk ""
         foreach entry $trunk_nets {
             lassign $entry pin net
