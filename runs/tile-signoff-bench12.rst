@@ -33,5 +33,5 @@ new outline goal differ.
 
 The three mutants that survived the fourth run (the reset value of LENGTH
 and two kind bits in the sequencer's program compare) are caught by
-``+test=program``, which loads and reads back every program word and runs
-programs whose loads and stores sit at every word position.
+``+test=program``, whose program images give every thread each kind of
+operation at each index, with lengths of 8 to 16 written also as 16 to 31.
