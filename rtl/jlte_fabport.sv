@@ -2,36 +2,40 @@
 // jlte_fabport.sv  Fabric port stage of one tile channel
 // -----------------------------------------------------------------------------
 
-module jlte_fabport (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         rst_next_n,
-  input  logic         test_mode,
+module jlte_fabport
+  import jlte_top_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            rst_next_n,
+  input  logic            test_mode,
 
   // Spine side
-  input  logic         up_valid,
-  output logic         up_ready,
-  input  logic [127:0] up_data,
-  output logic         down_valid,
-  output logic [71:0]  down_data,
+  input  logic            up_valid,
+  output logic            up_ready,
+  input  spine_request_t  up_data,
+  output logic            down_valid,
+  output spine_response_t down_data,
 
   // Fabric side
-  output logic         fab_req_valid,
-  input  logic         fab_req_ready,
-  output logic [127:0] fab_req_data,
-  input  logic         fab_rsp_valid,
-  output logic         fab_rsp_ready,
-  input  logic [71:0]  fab_rsp_data
+  output logic            fab_req_valid,
+  input  logic            fab_req_ready,
+  output logic [127:0]    fab_req_data,
+  input  logic            fab_rsp_valid,
+  output logic            fab_rsp_ready,
+  input  logic [71:0]     fab_rsp_data
 );
 
-  logic response_clk;
+  spine_request_t request;
+  logic           response_clk;
+  logic [31:0]    unused_response_bits;
 
   // ---------------------------------------------------------------------------
   // Request
   // ---------------------------------------------------------------------------
 
   jlte_skid #(
-    .WIDTH (128)
+    .WIDTH (SPINE_REQUEST_WIDTH)
   ) u_request (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -41,8 +45,11 @@ module jlte_fabport (
     .in_data   (up_data),
     .out_valid (fab_req_valid),
     .out_ready (fab_req_ready),
-    .out_data  (fab_req_data)
+    .out_data  (request)
   );
+
+  // Bits [15:10] and [103:72] of the request format are driven 0
+  assign fab_req_data = request_word(request);
 
   // ---------------------------------------------------------------------------
   // Response
@@ -70,8 +77,11 @@ module jlte_fabport (
     .gated_clk (response_clk)
   );
 
+  // Data bits [39:8] of a response are not carried
+  assign unused_response_bits = fab_rsp_data[47:16];
+
   always_ff @(posedge response_clk) begin
-    down_data <= fab_rsp_data;
+    down_data <= response_fields(fab_rsp_data);
   end
 
 endmodule

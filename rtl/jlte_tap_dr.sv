@@ -30,12 +30,16 @@ module jlte_tap_dr (
   // Status into tck
   // ---------------------------------------------------------------------------
 
-  jlte_sync2 #(
+  // trst_n also resets the MBIST controller, so the synchronizer is cleared
+  // with it. Otherwise, with tck stopped, it would keep a done from before
+  // the reset for the first capture.
+  jlte_sync2_clear #(
     .WIDTH (2)
   ) u_status_sync (
-    .clk (tck),
-    .d   ({mbist_active, mbist_done}),
-    .q   ({running_sync, done_sync})
+    .clk     (tck),
+    .clear_n (trst_n),
+    .d       ({mbist_active, mbist_done}),
+    .q       ({running_sync, done_sync})
   );
 
   // The fail flags cross as a held word. They are final one cycle before

@@ -85,9 +85,9 @@ module jlte_top
   // Spine, per tile
   logic [TILES-1:0]             spine_req_valid;
   logic [TILES-1:0]             spine_req_ready;
-  logic [TILES-1:0][127:0]      spine_req_data;
+  spine_request_t [TILES-1:0]   spine_req_data;
   logic [TILES-1:0]             spine_rsp_valid;
-  logic [TILES-1:0][71:0]       spine_rsp_data;
+  spine_response_t [TILES-1:0]  spine_rsp_data;
   logic [TILES-1:0][31:0]       tile_drn_data;
   logic [TILES-1:0]             tile_busy;
   logic [TILES-1:0]             tile_forbidden;

@@ -45,6 +45,54 @@ package jlte_top_pkg;
   localparam int CONTROL_CLEAR = 2;
 
   // ---------------------------------------------------------------------------
+  // Fabric words in the spine
+  // ---------------------------------------------------------------------------
+
+  // The spine stages carry only the fields that the tile drives or reads.
+  // Request bits [15:10] and [103:72] are always 0, and the tile ignores
+  // response bits [47:16].
+  localparam int SPINE_REQUEST_WIDTH  = jlte_pkg::TAG_WIDTH + 2 + jlte_pkg::ADDRESS_WIDTH + 8
+                                        + jlte_pkg::PASS_WIDTH;
+  localparam int SPINE_RESPONSE_WIDTH = jlte_pkg::TAG_WIDTH + 8 + jlte_pkg::PASS_WIDTH;
+
+  typedef logic [jlte_pkg::REQUEST_WIDTH-1:0]  request_word_t;
+  typedef logic [jlte_pkg::RESPONSE_WIDTH-1:0] response_word_t;
+  typedef logic [SPINE_REQUEST_WIDTH-1:0]      spine_request_t;
+  typedef logic [SPINE_RESPONSE_WIDTH-1:0]     spine_response_t;
+
+  function automatic spine_request_t request_fields(input request_word_t word);
+    return {word[jlte_pkg::REQ_PASS_LSB    +: jlte_pkg::PASS_WIDTH],
+            word[jlte_pkg::REQ_VALUE_LSB   +: 8],
+            word[jlte_pkg::REQ_ADDRESS_LSB +: jlte_pkg::ADDRESS_WIDTH],
+            word[jlte_pkg::REQ_KIND_LSB    +: 2],
+            word[jlte_pkg::REQ_TAG_LSB     +: jlte_pkg::TAG_WIDTH]};
+  endfunction
+
+  function automatic request_word_t request_word(input spine_request_t fields);
+    request_word_t word = '0;
+    {word[jlte_pkg::REQ_PASS_LSB    +: jlte_pkg::PASS_WIDTH],
+     word[jlte_pkg::REQ_VALUE_LSB   +: 8],
+     word[jlte_pkg::REQ_ADDRESS_LSB +: jlte_pkg::ADDRESS_WIDTH],
+     word[jlte_pkg::REQ_KIND_LSB    +: 2],
+     word[jlte_pkg::REQ_TAG_LSB     +: jlte_pkg::TAG_WIDTH]} = fields;
+    return word;
+  endfunction
+
+  function automatic spine_response_t response_fields(input response_word_t word);
+    return {word[jlte_pkg::RSP_PASS_LSB  +: jlte_pkg::PASS_WIDTH],
+            word[jlte_pkg::RSP_VALUE_LSB +: 8],
+            word[jlte_pkg::RSP_TAG_LSB   +: jlte_pkg::TAG_WIDTH]};
+  endfunction
+
+  function automatic response_word_t response_word(input spine_response_t fields);
+    response_word_t word = '0;
+    {word[jlte_pkg::RSP_PASS_LSB  +: jlte_pkg::PASS_WIDTH],
+     word[jlte_pkg::RSP_VALUE_LSB +: 8],
+     word[jlte_pkg::RSP_TAG_LSB   +: jlte_pkg::TAG_WIDTH]} = fields;
+    return word;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Saturating 32-bit addition
   // ---------------------------------------------------------------------------
 
