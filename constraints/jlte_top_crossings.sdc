@@ -34,7 +34,7 @@ set_false_path -hold -from [get_clocks tck] -to $tck_to_clk
 # ==============================================================================
 # clk into TCK
 # ==============================================================================
-# MBIST running and done, through jlte_sync2
+# MBIST running and done, through jlte_sync2_clear
 set clk_to_tck [get_cells u_tap_dr.u_status_sync.first_stage*]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $clk_to_tck
 set_false_path -hold -from [get_clocks clk] -to $clk_to_tck

@@ -34,7 +34,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # ==============================================================================
-# Margins, ports, crossings and tile pins
+# Margins, ports and crossings
 # ==============================================================================
 # The scan ports carry no data in this mode, so the outside keeps only a
 # nominal 50 ps of the period.
@@ -43,4 +43,3 @@ set scan_delay 50
 source constraints/margins.sdc
 source constraints/jlte_top_ports.sdc
 source constraints/jlte_top_crossings.sdc
-source constraints/jlte_top_tiles.sdc

@@ -22,7 +22,7 @@ create_clock -name tck -period 40000 [get_ports tck]
 set_case_analysis 1 [get_ports test_mode]
 
 # ==============================================================================
-# Margins, ports, crossings and tile pins
+# Margins, ports and crossings
 # ==============================================================================
 # The tester's scan ports get half the shift period, as the TAP's do.
 set axi_clock  clk
@@ -30,4 +30,3 @@ set scan_delay 5000
 source constraints/margins.sdc
 source constraints/jlte_top_ports.sdc
 source constraints/jlte_top_crossings.sdc
-source constraints/jlte_top_tiles.sdc
