@@ -22,6 +22,7 @@
     "files": [
       "rtl/jlte_top_pkg.sv",
       "rtl/jlte_sync2.sv",
+      "rtl/jlte_sync2_clear.sv",
       "rtl/jlte_rstsync.sv",
       "rtl/jlte_clkdiv.sv",
       "rtl/jlte_sram.sv",
