@@ -630,6 +630,7 @@ module jlte_fabric_model #(
   logic [CHANNELS-1:0]     last_req_valid = '0;
   logic [CHANNELS-1:0]     last_req_ready = '0;
   logic [128*CHANNELS-1:0] last_req_data  = '0;
+  logic [CHANNELS-1:0][31:0] ignored_bits = '0;
 
   initial begin
     req_ready = '0;
@@ -685,6 +686,14 @@ module jlte_fabric_model #(
         rsp_data_next[72*k +: 72] = {present_word[k], present_tag[k]};
       else
         rsp_data_next[72*k +: 72] = {entry_data[k][present_tag[k]], present_tag[k]};
+
+      // data bits [39:8] are ignored by the block, so each response carries
+      // random ones there, held while it waits for ready
+      if (!rsp_valid[k] || rsp_ready[k])
+        ignored_bits[k] = $urandom;
+      if (presenting[k])
+        rsp_data_next[72*k+16 +: 32] = ignored_bits[k];
+
       if (stretch_left[k] > 0) begin
         stretch_left[k]--;
         req_ready_next[k] = 1'b0;

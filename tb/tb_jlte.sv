@@ -1676,6 +1676,15 @@ module tb_jlte;
     mbist_wait(dr);
     if (dr[7:4] !== 4'h0)
       fail($sformatf("second MBIST fail bits %04b", dr[7:4]));
+
+    // trst_n with TCK stopped after done: the first capture shows MBIST idle
+    u_tap.running = 1'b0;
+    pulse_resets(1'b0, 1'b0, 1'b1);
+    cycles(4);
+    u_tap.running = 1'b1;
+    u_tap.scan(8'h00, 1'b0, dr);
+    if (dr !== 8'h00)
+      fail($sformatf("first capture after trst_n with TCK stopped gives %02x, expected 00", dr));
     program_after_reset();
     start_run(20, 12'h120);
     finish_run(3);
