@@ -8,9 +8,9 @@ failing case, its severity, the fix that the specification now contains and
 the test or run that covers it. Cases R1 to R12 come from the first review
 and S1 to S3 from a second review of the corrected architecture. Cases M1 to
 M4 were found by the Murphi models and the reference model. Case W1 is a
-weakness found later by reasoning, which is not fixed. Section numbers refer
-to the Jonkoping-LTE specification unless the interface specification is
-named.
+weakness found later by reasoning and fixed after the RTL freeze. Section
+numbers refer to the Jonkoping-LTE specification unless the interface
+specification is named.
 
 The covering column says what has run. Every testbench run named there
 passes in Verilator and in the four-state simulator. At the top's third
@@ -197,14 +197,14 @@ caught (run ``tile-signoff-fourth``).
 |      | the previous periodic drain, because     |          | ``TILE_SLIP`` (section 7.3).             | compares it with ``ITER_LIMIT``    |
 |      | every drain clears index 32.             |          |                                          | and passes.                        |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
-| W1   | The two-stage synchronizer that carries  | minor    | Proposed: clear the synchronizer with    | None yet. The weakness stays       |
-|      | MBIST running and done into ``tck``      |          | ``trst_n``. Not made, because the        | listed here as open.               |
-|      | (``jlte_tap_dr``) has no reset. After    |          | weakness was found after the top's       |                                    |
-|      | ``trst_n`` with ``tck`` stopped it still |          | layout had passed sign-off.              |                                    |
-|      | holds done from before the reset, while  |          |                                          |                                    |
-|      | the MBIST controller itself is reset, so |          |                                          |                                    |
-|      | the first capture can show that done. A  |          |                                          |                                    |
-|      | second capture shows the true state.     |          |                                          |                                    |
+| W1   | The two-stage synchronizer that carries  | minor    | ``trst_n`` clears the synchronizer       | Bench run ``mbist`` asserts        |
+|      | MBIST running and done into ``tck``      |          | asynchronously, like the data register   | ``trst_n`` with ``tck`` stopped    |
+|      | (``jlte_tap_dr``) has no reset. After    |          | (``jlte_sync2_clear``, section 4). The   | after MBIST is done and checks     |
+|      | ``trst_n`` with ``tck`` stopped it still |          | change was made after the RTL freeze     | that the first capture reads 0. It |
+|      | holds done from before the reset, while  |          | and is recorded in section 12.5.         | fails on the frozen RTL with a     |
+|      | the MBIST controller itself is reset, so |          |                                          | capture of 01 and passes on the    |
+|      | the first capture can show that done. A  |          |                                          | fixed RTL (run                     |
+|      | second capture shows the true state.     |          |                                          | ``top-spine-fields``).             |
 |      | Behind an IEEE Std 1149.1 controller,    |          |                                          |                                    |
 |      | the instruction scan that must select    |          |                                          |                                    |
 |      | the register after a TAP reset gives the |          |                                          |                                    |

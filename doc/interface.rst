@@ -251,6 +251,16 @@ bits    field  value
 [71:8]  data   the 64-bit word at the address for a load, ignored for a store
 ======  =====  ==============================================================
 
+The block carries only the fields that the tile drives or reads. The bits
+that it does not carry are listed below for channel k (0 to 7).
+
+================  ==================================================  ==================
+port              bits                                                value at the port
+================  ==================================================  ==================
+``fab_req_data``  [128k+15:128k+10] and [128k+103:128k+72]            0 in every cycle
+``fab_rsp_data``  [72k+47:72k+16], response data bits [39:8]          ignored
+================  ==================================================  ==================
+
 The generation is the run generation loaded at START (section 11.1). The
 thread and operation index name the program word that issued the request,
 so a tile has at most 64 requests outstanding and each tag is outstanding at

@@ -52,15 +52,16 @@ its number from the strapped input ``tile_id``. Its one sizing parameter is
 to 32, the top of its range of 16 to 32 (section 11.1). SRAMs, clock gates,
 the clock divider and synchronizers sit behind the wrappers listed below.
 
-================  ====================================================================================
-wrapper           contents
-================  ====================================================================================
-``jlte_sram``     one ``fakeram_256x64`` and the MBIST port multiplexer
-``jlte_clkgate``  one ``ICGx1_ASAP7_75t_R``, its test enable tied to ``test_mode``
-``jlte_clkdiv``   divide-by-2 of ``clk`` making ``aclk`` and ``aclk_phase``, bypassed by ``test_mode``
-``jlte_sync2``    two-stage synchronizer of plain flip-flops without reset
-``jlte_rstsync``  reset synchronizer of both edges, without asynchronous clear
-================  ====================================================================================
+====================  ====================================================================================
+wrapper               contents
+====================  ====================================================================================
+``jlte_sram``         one ``fakeram_256x64`` and the MBIST port multiplexer
+``jlte_clkgate``      one ``ICGx1_ASAP7_75t_R``, its test enable tied to ``test_mode``
+``jlte_clkdiv``       divide-by-2 of ``clk`` making ``aclk`` and ``aclk_phase``, bypassed by ``test_mode``
+``jlte_sync2``        two-stage synchronizer of plain flip-flops without reset
+``jlte_sync2_clear``  two-stage synchronizer of flip-flops with asynchronous clear
+``jlte_rstsync``      reset synchronizer of both edges, without asynchronous clear
+====================  ====================================================================================
 
 3. Clocks
 =========
@@ -115,7 +116,7 @@ from                   to       signals                                method
 =====================  =======  =====================================  ===================================================================================
 ``tck``                ``clk``  MBIST request (update register bit 0)  ``jlte_sync2``, then edge detection
 ``trst_n``             ``clk``  MBIST controller reset                 ``jlte_rstsync``
-``clk``                ``tck``  MBIST running and done                 ``jlte_sync2``
+``clk``                ``tck``  MBIST running and done                 ``jlte_sync2_clear``, cleared by ``trst_n``
 ``clk``                ``tck``  four MBIST fail flags                  held word, final one cycle before done and captured only with the synchronized done
 ``rst_n``, ``arst_n``  ``clk``  core and AXI-domain resets             ``jlte_rstsync``
 =====================  =======  =====================================  ===================================================================================
@@ -155,10 +156,14 @@ The TAP user data register follows IEEE Std 1149.1 and is cleared by
 ``trst_n`` asynchronously, so it clears with ``tck`` stopped. Its
 flip-flops stay out of the scan chains. A ``clk``-synchronized copy of
 ``trst_n`` holds the MBIST controller in reset, so MBIST cannot start while
-the TAP is in reset, whatever state the register powered up in. The release
+the TAP is in reset, whatever state the register powered up in. The
+synchronizer that carries MBIST running and done into ``tck`` is cleared by
+``trst_n`` as well, because the MBIST controller behind it is reset too.
+Without the clear, with ``tck`` stopped, it would keep a done from before
+the reset, and the first capture after it would show that done. The release
 of ``trst_n`` needs no recovery margin against ``tck``, because the register
 holds its value while the TAP controller keeps ``tap_sel`` at 0 after a TAP
-reset.
+reset, and the synchronizer settles within two ``tck`` edges.
 
 The following table gives what each reset alone clears and keeps, and its
 minimum length.
@@ -176,7 +181,8 @@ minimum length.
 |            | the run generation among them      | test with its final drain          | cycles         |
 +------------+------------------------------------+------------------------------------+----------------+
 | ``trst_n`` | the TAP user data and update       | the core and the AXI slave         | 20 ns          |
-|            | registers, and through the         |                                    |                |
+|            | registers, the MBIST status        |                                    |                |
+|            | synchronizer, and through the      |                                    |                |
 |            | synchronized copy the MBIST        |                                    |                |
 |            | controller                         |                                    |                |
 +------------+------------------------------------+------------------------------------+----------------+
@@ -337,6 +343,24 @@ against the 330 ps budget. A tile takes a response in any cycle out of
 reset, so the response stages are single registers, and the channel's ready
 is a flip-flop that is 1 outside reset. Both choices keep the round trip at 2
 cycles each way. Both entries of a skid buffer are clock gated.
+
+The stages carry only the fields that the tile drives or reads, packed by
+functions of ``jlte_top_pkg``. Their widths are given below.
+
+=========  ==================================================  ====================
+word       fields carried                                      bits of the format
+=========  ==================================================  ====================
+request    tag, kind, address, value byte, pass number         90 of 128
+response   tag, value byte, pass number                        40 of 72
+=========  ==================================================  ====================
+
+The tile ties request bits [15:10] and [103:72] to 0, and the fabric port
+stage drives them at 0 on ``fab_req_data`` through tie cells. The tile
+reads none of the response data bits [39:8], so the fabric port stage
+leaves them unread at ``fab_rsp_data``, and the attach stage ties the
+tile's pins for them to 0. The tile's output pins of the zero request bits
+load nothing. The Jonkoping-LTE interface specification, section 6.1,
+lists the bits per channel.
 
 7.3 Run control
 ---------------
@@ -688,6 +712,11 @@ the kit's small flip-flop has only an inverted output, so each flip-flop
 brings an inverter. The top's estimate is corrected to the 41,203 cells of
 the routed top.
 
+Narrowing the spine stages to the used fields (section 7.2) takes the flat
+synthesis from 24,022 cells and 8,618 flip-flops to 20,313 cells and 6,890
+flip-flops (run ``top-spine-fields``). The layout figures above predate
+that change.
+
 11.3 Block and SLVT share
 -------------------------
 
@@ -846,7 +875,8 @@ runs are listed below.
 +--------------------------------+----------------------------------------------------------------+
 | ``+test=mbist``                | MBIST through the TAP user data register passes on all four    |
 |                                | SRAMs and leaves the histogram 0, ``trst_n`` low with ``tck``  |
-|                                | stopped keeps MBIST off                                        |
+|                                | stopped keeps MBIST off, and after a done a ``trst_n`` pulse   |
+|                                | with ``tck`` stopped gives a first capture of 0                |
 +--------------------------------+----------------------------------------------------------------+
 | ``+test=mbist_fail``           | with a stuck bit in SRAM 2 (``+sram_stuck_bank=2               |
 |                                | +sram_stuck_bit=5``), MBIST reports SRAM 2 failed and the      |
@@ -920,4 +950,22 @@ drain beat locally and snake the scan chain"), the last commit that changed
 the RTL. Line and branch coverage are at least 90% at both levels in the
 sign-off runs of section 12.4. A later change to the RTL needs a reason from a run record, a review
 or a failing test, and the reason is recorded with the change.
+
+The changes made after the freeze are listed below. Neither changes the
+tile.
+
++-----------------------------------+----------------------------------------+--------------------------------------+
+| change                            | reason                                 | run                                  |
++===================================+========================================+======================================+
+| The spine stages carry 90 request | 1,728 of the top's 8,618 synthesized   | ``top-spine-fields``, and every      |
+| bits and 40 response bits instead | flip-flops held the request's constant | testbench run passes                 |
+| of 128 and 72 (section 7.2).      | bits or response bits that the tile    |                                      |
+|                                   | never reads, so they served no         |                                      |
+|                                   | function.                              |                                      |
++-----------------------------------+----------------------------------------+--------------------------------------+
+| ``trst_n`` clears the MBIST       | Design review case W1. The first       | ``top-spine-fields``, testbench run  |
+| status synchronizer through       | capture after ``trst_n`` with ``tck``  | ``+test=mbist``, which fails on the  |
+| ``jlte_sync2_clear`` (section 4). | stopped showed a done from before the  | frozen RTL                           |
+|                                   | reset.                                 |                                      |
++-----------------------------------+----------------------------------------+--------------------------------------+
 
