@@ -37,6 +37,13 @@ foreach region [[ord::get_db_block] getRegions] {
     }
 }
 
+# Tie cells
+# Synthesis leaves one low tie cell for the zero request bits of every
+# channel and the tiles' unread response pins. Each load gets a tie cell of
+# its own beside it, ahead of repair, which would otherwise buffer that net
+# across the die.
+repair_tie_fanout
+
 # Case analysis is lifted during repair, so that scan enable and test mode
 # get buffer trees; repair leaves nets held constant with all their loads.
 estimate_parasitics -placement
