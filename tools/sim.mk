@@ -15,3 +15,12 @@ SIM_4STATE_FLAGS    := --threads $(SIM_4STATE_THREADS) --build-threads $(SIM_4ST
 SIM_4STATE_FILES    := -f
 SIM_4STATE_TOP      := --top
 SIM_4STATE_SEED     := --seed
+
+# ==============================================================================
+# Activity dump
+# ==============================================================================
+# A run for switching activity dumps every net of the design as VCD. Its
+# registers start at 0 rather than unknown, so that the flops that no reset
+# or load reaches before the window toggle as they would in silicon.
+SIM_4STATE_VCD        := -vcd
+SIM_4STATE_ZERO_START := --x-initial 0
