@@ -169,36 +169,48 @@ $(BUILD)/$(BLOCK).gds: $(BUILD)/7_final.odb scripts/stream_gds.py
 endif
 
 # ==============================================================================
-# Hand-off views
+# Views
 # ==============================================================================
 # The abstract and one timing view per corner, each corner in a session of
 # its own, from the latest stage database that exists. The views are written
 # as that database stands and never rebuild it, so that the top can start on
-# a placed tile.
+# a placed tile. A corner's view is written again when its database, its
+# scripts, the constraints or the libraries change.
 VIEW_STAGES   := 3_place 4_cts 5_grt 6_route 7_final
 VIEW_DB        = $(lastword $(wildcard $(foreach stage,$(VIEW_STAGES),$(BUILD)/$(stage).odb)))
 VIEWS         := $(BUILD)/views
+VIEW_SDC      := constraints/$(BLOCK)_views.sdc
+VIEW_CORNERS  := SS TT FF
+VIEW_FILES    := $(VIEWS)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).lib)
 
 .PHONY: views
-views:
-	@test -n "$(VIEW_DB)" || { echo "views: no stage database in $(BUILD)"; exit 1; }
-	@mkdir -p $(VIEWS) $(LOGS)
-	rm -f $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK)_SS.lib $(VIEWS)/$(BLOCK)_TT.lib $(VIEWS)/$(BLOCK)_FF.lib
-	VIEW_DB=$(VIEW_DB) VIEW_CORNER=SS VIEW_LEF=1 KIT_LIBS="$(KIT_LIBS_SS)" KIT_DONT_USE="$(DONT_USE_KIT)" \
-	    $(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(LOGS)/views_SS.log
-	VIEW_DB=$(VIEW_DB) VIEW_CORNER=TT VIEW_LEF=0 KIT_LIBS="$(KIT_LIBS_TT)" KIT_DONT_USE="$(DONT_USE_KIT)" \
-	    $(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(LOGS)/views_TT.log
-	VIEW_DB=$(VIEW_DB) VIEW_CORNER=FF VIEW_LEF=0 KIT_LIBS="$(KIT_LIBS_FF)" KIT_DONT_USE="$(DONT_USE_KIT)" \
-	    $(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(LOGS)/views_FF.log
-	@for view in $(BLOCK).lef $(BLOCK)_SS.lib $(BLOCK)_TT.lib $(BLOCK)_FF.lib; do \
-	    test -s $(VIEWS)/$$view || { echo "views: $(VIEWS)/$$view not written"; exit 1; }; \
-	done
+views: $(VIEW_FILES)
 
-# The routed block with every hand-off file: database, DEF, netlist, SPEF,
-# SDC and GDS, then the views from the final database.
-.PHONY: handoff
-handoff: gds
-	$(MAKE) BLOCK=$(BLOCK) views
+$(STAMPS)/views_%: FORCE
+	@test -n "$(VIEW_DB)" || { echo "views: no stage database in $(BUILD)"; exit 1; }
+	@$(STAMP) $@ $(VIEW_DB) flow/common/views.tcl flow/common/abstract.tcl $(VIEW_SDC) $(SDC_FILES) \
+	    $(KIT_LIBS_$*) -- "$(KIT_LEFS)" "$(DONT_USE_KIT)"
+
+# $(1) corner, $(2) 1 where the session also writes the abstract
+define write_view
+@mkdir -p $(VIEWS) $(LOGS)
+rm -f $(VIEWS)/$(BLOCK)_$(1).lib $(if $(filter 1,$(2)),$(VIEWS)/$(BLOCK).lef)
+VIEW_DB=$(VIEW_DB) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=$(1) VIEW_LEF=$(2) \
+KIT_LIBS="$(KIT_LIBS_$(1))" KIT_DONT_USE="$(DONT_USE_KIT)" \
+    $(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(LOGS)/views_$(1).log
+@for view in $(BLOCK)_$(1).lib $(if $(filter 1,$(2)),$(BLOCK).lef); do \
+    test -s $(VIEWS)/$$view || { echo "views: $(VIEWS)/$$view not written"; exit 1; }; \
+done
+endef
+
+$(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK)_SS.lib &: $(STAMPS)/views_SS
+	$(call write_view,SS,1)
+
+$(VIEWS)/$(BLOCK)_TT.lib: $(STAMPS)/views_TT
+	$(call write_view,TT,0)
+
+$(VIEWS)/$(BLOCK)_FF.lib: $(STAMPS)/views_FF
+	$(call write_view,FF,0)
 
 # ==============================================================================
 # Layout picture

@@ -31,6 +31,15 @@ TOP_TIMED       = $(foreach stage,cts grt route final,$(TOP_BUILD)/stamps/$(stag
 $(TOP_TIMED): private KIT_LIBS_SS += $(TILE_VIEWS)/jlte_tile_SS.lib
 $(TOP_TIMED): private KIT_LIBS_FF += $(SRAM_LIB) $(TILE_VIEWS)/jlte_tile_FF.lib
 
+# The top's own views read the SRAM's view and the tile's view of their
+# corner. The SRAM's typical view serves every corner.
+$(TOP_BUILD)/stamps/views_SS $(TOP_BUILD)/views/jlte_top.lef \
+$(TOP_BUILD)/views/jlte_top_SS.lib: private KIT_LIBS_SS += $(TILE_VIEWS)/jlte_tile_SS.lib
+$(TOP_BUILD)/stamps/views_TT \
+$(TOP_BUILD)/views/jlte_top_TT.lib: private KIT_LIBS_TT += $(SRAM_LIB) $(TILE_VIEWS)/jlte_tile_TT.lib
+$(TOP_BUILD)/stamps/views_FF \
+$(TOP_BUILD)/views/jlte_top_FF.lib: private KIT_LIBS_FF += $(SRAM_LIB) $(TILE_VIEWS)/jlte_tile_FF.lib
+
 # The floorplan is redone when the tile's views change. They come from
 # make BLOCK=jlte_tile views.
 $(TOP_BUILD)/stamps/tile_views: FORCE

@@ -23,7 +23,7 @@ set_kit_rules
 # arrival, so the SDC is read with the tree marked as built.
 set stage_number [scan $stage %d]
 set ::clock_tree_built [expr {$stage_number >= 4}]
-read_sdc $block_views_sdc
+read_sdc $::env(VIEW_SDC)
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
