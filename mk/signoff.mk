@@ -12,7 +12,7 @@ SIGNOFF_JOBS  ?= 8
 # =============================================================================
 # The tile comes first: the top reads its views and merges its GDS.
 all:
-	$(MAKE) BLOCK=jlte_tile handoff
+	$(MAKE) BLOCK=jlte_tile gds views
 	$(MAKE) BLOCK=jlte_tile picture
 	$(MAKE) BLOCK=jlte_top top-gds top-picture
 	$(MAKE) top-readme-picture
