@@ -16,26 +16,104 @@ floorplan and power grid in the Jonkoping-LTE specification.
 2. Hand-off views
 =================
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``, with one folder per level. The views are listed below.
+``make handoff`` builds both levels through their own targets, from a clean
+checkout where needed, and gathers the views of each level in
+``build/handoff/jlte_tile/`` and ``build/handoff/jlte_top/``. The views are
+generated and never committed. The target fails, and names the file, when
+any view of the tables below is missing or empty. The corners are SS
+(0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-=====================================  ===========================  ==============================================
-view                                   levels                       corners or modes
-=====================================  ===========================  ==============================================
-GDS, merged with the tiles and macros  ``jlte_top``                 none
-LEF abstract                           ``jlte_tile``, ``jlte_top``  none
-Liberty timing view                    ``jlte_tile``, ``jlte_top``  SS 0.63 V 100 C, FF
-routed netlist                         ``jlte_tile``, ``jlte_top``  none
-SPEF                                   ``jlte_tile``, ``jlte_top``  SS, FF
-SDC                                    ``jlte_tile``, ``jlte_top``  ``func``, ``shift``, and ``mbist`` for the top
-pin order                              ``jlte_tile``                none
-virus activity                         ``jlte_top``                 ``+test=virus``
-IR drop maps                           ``jlte_tile``, ``jlte_top``  SS at the virus load, estimates
-=====================================  ===========================  ==============================================
+The tile's views are listed below, with paths under ``build/handoff/``.
 
-The IR maps rest on an SRAM power of 5 mW per macro accessed every cycle, so
-they are estimates. The virus activity comes from the testbench run
-``+test=virus``, which every tile drives at full rate.
+======================================  ===============================  ===============  ==========================================
+file                                    make target                      corner or mode   rests on
+======================================  ===============================  ===============  ==========================================
+``jlte_tile/jlte_tile.gds``             ``BLOCK=jlte_tile gds``          none             routed tile and the cells' layouts
+``jlte_tile/jlte_tile.lef``             ``BLOCK=jlte_tile views``        none             routed tile
+``jlte_tile/jlte_tile_SS.lib``          ``BLOCK=jlte_tile views``        SS               routed tile and its extraction
+``jlte_tile/jlte_tile_TT.lib``          ``BLOCK=jlte_tile views``        TT               routed tile and its extraction
+``jlte_tile/jlte_tile_FF.lib``          ``BLOCK=jlte_tile views``        FF               routed tile and its extraction
+``jlte_tile/jlte_tile.v``               ``BLOCK=jlte_tile final``        none             routed tile, without fill and taps
+``jlte_tile/jlte_tile_SS.spef``         ``BLOCK=jlte_tile final``        SS               the final stage's one extraction
+``jlte_tile/jlte_tile_TT.spef``         ``BLOCK=jlte_tile final``        TT               the final stage's one extraction
+``jlte_tile/jlte_tile_FF.spef``         ``BLOCK=jlte_tile final``        FF               the final stage's one extraction
+``jlte_tile/jlte_tile_func.sdc``        ``BLOCK=jlte_tile final``        ``func``         routed clock tree
+``jlte_tile/jlte_tile_shift.sdc``       ``BLOCK=jlte_tile final``        ``shift``        routed clock tree
+``jlte_tile/jlte_tile_pin_order.txt``   ``handoff``                      none             the pin order of the floorplan scripts
+``jlte_tile/jlte_tile_virus.saif``      ``handoff``                      virus window     tile 0 in the virus run of both netlists
+``jlte_tile/jlte_tile_ir_VDD.png``      IR hot-spot script               SS, ``func``     the tile's sign-off run
+``jlte_tile/jlte_tile_ir_VSS.png``      IR hot-spot script               SS, ``func``     the tile's sign-off run
+======================================  ===============================  ===============  ==========================================
+
+The top's views are listed below, with paths under ``build/handoff/``.
+
+======================================  ===============================  ===============  ==========================================
+file                                    make target                      corner or mode   rests on
+======================================  ===============================  ===============  ==========================================
+``jlte_top/jlte_top.gds``               ``BLOCK=jlte_top gds``           none             routed top, the tile's GDS, SRAM abstract
+``jlte_top/jlte_top.lef``               ``BLOCK=jlte_top views``         none             routed top
+``jlte_top/jlte_top_SS.lib``            ``BLOCK=jlte_top views``         SS               tile's SS model, typical-only SRAM view
+``jlte_top/jlte_top_TT.lib``            ``BLOCK=jlte_top views``         TT               tile's TT model, typical SRAM view
+``jlte_top/jlte_top_FF.lib``            ``BLOCK=jlte_top views``         FF               tile's FF model, typical-only SRAM view
+``jlte_top/jlte_top.v``                 ``handoff``                      none             routed top, without fill and taps
+``jlte_top/jlte_top_SS.spef``           ``BLOCK=jlte_top final``         SS               the final stage's one extraction
+``jlte_top/jlte_top_TT.spef``           ``BLOCK=jlte_top final``         TT               the final stage's one extraction
+``jlte_top/jlte_top_FF.spef``           ``BLOCK=jlte_top final``         FF               the final stage's one extraction
+``jlte_top/jlte_top_func.sdc``          ``BLOCK=jlte_top final``         ``func``         routed clock tree
+``jlte_top/jlte_top_shift.sdc``         ``BLOCK=jlte_top final``         ``shift``        routed clock tree
+``jlte_top/jlte_top_mbist.sdc``         ``BLOCK=jlte_top final``         ``mbist``        routed clock tree
+``jlte_top/jlte_top_virus.saif``        ``handoff``                      virus window     the virus run of both netlists
+``jlte_top/jlte_top_ir_VDD.png``        IR hot-spot script               SS, ``func``     SRAM power figure, estimate
+``jlte_top/jlte_top_ir_VSS.png``        IR hot-spot script               SS, ``func``     SRAM power figure, estimate
+======================================  ===============================  ===============  ==========================================
+
+Each timing model is written in a session with its corner alone loaded,
+because with several corners loaded every model would get the slow
+clock-to-output delays. The views' constraints set no driving cell, which
+the model would count into every arc, so the chip's own drivers apply. The
+tile's model keeps the arcs of every mode. The top's model holds
+``test_mode`` at 0, so that ``aclk`` is the divided clock, and keeps the
+scan ports' arcs, timed at the core clock. The ``axi_`` arcs refer to
+``clk``, since ``aclk`` is made inside the block. Each session prints its own
+worst slack, which is no sign-off figure. In the run of ``make handoff`` the
+top's FF session showed the ``axi_`` inputs' hold short by up to 8.5 ps with
+an ideal driver and the budget's minimum delay of 0, which sign-off meets
+with its buffer driver. The FF model's hold arcs carry that requirement.
+
+The top's models rest on the tile's models of the same corner, not on the
+tile's netlist, so paths inside the tiles are not in them. The kit has a
+typical view only of ``fakeram_256x64``, which serves SS and FF under a
+derate of 10% instead of the 5% of on-chip variation. No path from or to a
+port of the top passes an SRAM (``report_checks`` in the SS session of the
+top), so no arc of the top's models carries SRAM delay. The paths through
+the SRAMs inside the top, which the SS and FF models stand for, were timed
+with the typical view alone, so their margins at SS and FF are estimates.
+
+The kit has one set of extraction rules, so the final stage extracts each
+level once and reads the same file for every corner. The three SPEF files
+of a level are therefore identical, and a tool reads each one for its
+corner. The SDC files are written by the final stage with the port budgets
+resolved against the routed clock tree. The top's netlist leaves out the
+fill and tap cells, which have no pins, as the tile's does.
+
+The activity files hold the virus run (``+test=virus``) of the testbench on
+both routed netlists, simulated in four states from the cells' Liberty
+functions with every register starting at 0. They cover the virus window
+from ``virus_start_ns`` to ``virus_end_ns`` as the testbench prints them
+(3,459 to 6,263 ns in the run of ``make handoff``), in which every tile
+issues and accepts at full rate. The top's file is read with the scope
+``tb_jlte/dut`` and the tile's with ``tb_jlte/dut/u_tile0``. Read back by
+OpenSTA's ``read_saif`` onto the hand-off netlists, the top's file annotated
+all 905,197 pins of the top and the tile's all 99,330 pins of the tile. Sign-off's power
+check averages the whole run from reset, so the power of this window is
+higher than the sign-off figure.
+
+The IR maps are drawn by the IR hot-spot script from the voltage tables of
+each level's sign-off run, at 1.25 times the virus power, and committed in
+``doc/images`` as ``ir_<level>_<net>.png``. The top's power counts each SRAM
+at 5 mW, the specification's figure for an SRAM accessed every cycle, so
+the top's maps and drop figures are estimates. ``make handoff`` fails while
+a map is not committed.
 
 3. Tile abstract and pin order
 ==============================

@@ -94,7 +94,7 @@ Other targets:
 |---|---|
 | `make` (`make all`) | builds both levels from RTL to GDS, with the tile's views and the pictures |
 | `make signoff` | `make all`, then the whole sign-off of the tile and of the top, and the project's own checks |
-| `make BLOCK=jlte_tile handoff` | the tile's GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC |
+| `make handoff` | both levels' hand-off views in `build/handoff`: GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC, pin order, virus activity and IR maps |
 | `make sim` | every bench run in Verilator |
 | `make sim-4state` | the four-state reset simulation |
 | `make scan-sim` | scan shift through every chain of both levels |
