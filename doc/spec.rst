@@ -608,6 +608,42 @@ widened (run ``top-signoff-first``). Note that the sign-off limits add the
 8 mW per SRAM, more than the specification's 5 mW. The top's drop figures
 are therefore on the high side.
 
+9.3 Hot spots
+-------------
+
+A hot spot is a place where the drop of one level stands out from the rest
+of that level and takes a large part of its share. Each level's die is cut
+into squares of 10 um from its origin, and the drop of a square on a rail is
+the largest drop of any cell in it. A square is hot on a rail when its drop
+is at least twice the median drop of the level's squares on that rail, and at
+least half the level's share. Hot squares that touch at a side or a corner
+form one hot spot. Every hot spot must be cleared.
+
+The least drop of a hot square is given below, at the virus load.
+
+=====  =====  =================  ==================================
+level  share  half of the share  twice the median
+=====  =====  =================  ==================================
+tile   0.5%   1.58 mV            from the run, about 1.1 to 1.5 mV
+top    1.9%   5.99 mV            from the run, about 1.9 to 2.3 mV
+=====  =====  =================  ==================================
+
+The square of 10 um is close to the 10.8 um pitch of the M7 straps that feed
+a tile, and spans two to three pitches of the 4.32 um M5 and M6 straps, so it
+holds about one cell of the feeding mesh. On a rail between two straps, an
+even load gives its largest drop at mid-span, 1.5 times the mean drop of the
+span, and the straps add a slope toward the feeds. An evenly loaded level
+therefore stays within about twice its median square, and a square above
+that draws more current than its neighbours or lacks grid. The half of the
+share keeps out squares that would still meet the share at twice their
+current, because the analysis is static, leaves glitch power out, and takes
+the SRAM power as an estimate.
+
+``make ir-hotspots BLOCK=jlte_tile`` and ``BLOCK=jlte_top`` list the hot
+spots of a whole sign-off run with the cells that draw the current there
+(``scripts/ir_hotspots.py``), and fail while one remains. The top's run also
+adds each tile's worst drop to the top's drop at that tile, per rail.
+
 10. Port budgets
 ================
 
