@@ -122,16 +122,3 @@ $(TOP_BUILD)/routed.png: $(TOP_BUILD)/7_final.odb scripts/top_image.tcl
 	    openroad -no_init -no_splash -exit scripts/top_image.tcl > $(TOP_BUILD)/logs/routed_image.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/logs/routed_image.log; exit 1; }
 	@test -s $@ || { echo "top-picture: no picture written"; tail -5 $(TOP_BUILD)/logs/routed_image.log; exit 1; }
-
-# ==============================================================================
-# IR hot spots
-# ==============================================================================
-# From the voltage tables of the top's whole sign-off run, against the top's
-# share of the drop.
-TOP_SIGNOFF      ?= build/signoff/jlte_top.full
-
-.PHONY: top-ir-hotspots
-top-ir-hotspots:
-	@mkdir -p $(TOP_BUILD)/reports
-	python3 scripts/top_ir_hotspots.py $(TOP_SIGNOFF) --limits signoff/jlte_top.limits.toml \
-	    --report $(TOP_BUILD)/reports/ir_hotspots.rpt

@@ -1,0 +1,50 @@
+# ------------------------------------------------------------------------------
+# ir.mk  IR hot spots and drop maps of both levels
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# Hot spots
+# ==============================================================================
+# From the voltage tables of a level's whole sign-off run, against its share
+# of the drop. At the top the report also adds the tile's own drop.
+IR_RUN         ?= build/signoff/$(BLOCK)
+IR_TILE_RUN    ?= build/signoff/jlte_tile
+IR_TOP_RUN     ?= build/signoff/jlte_top
+IR_SUM          = $(if $(filter jlte_top,$(BLOCK)),--tile $(IR_TILE_RUN) --tile-limits signoff/jlte_tile.limits.toml)
+
+.PHONY: ir-hotspots tile-ir-hotspots top-ir-hotspots
+ir-hotspots:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/ir_hotspots.py $(IR_RUN) --limits signoff/$(BLOCK).limits.toml $(IR_SUM) \
+	    --report $(BUILD)/reports/ir_hotspots.rpt
+
+tile-ir-hotspots:
+	$(MAKE) BLOCK=jlte_tile ir-hotspots
+
+top-ir-hotspots:
+	$(MAKE) BLOCK=jlte_top ir-hotspots
+
+# ==============================================================================
+# Maps
+# ==============================================================================
+# Both rails of both levels, from the same runs. The system Python carries
+# the imaging library. The top's maps rest on the SRAM power figure and are
+# marked as estimates.
+MAP_PYTHON     ?= /usr/bin/python3
+IR_TILE_MAPS    = doc/images/ir_tile_vdd.png doc/images/ir_tile_vss.png
+IR_TOP_MAPS     = doc/images/ir_top_vdd.png doc/images/ir_top_vss.png
+IR_ESTIMATE    := ESTIMATE: SRAM power from the 5 mW figure on a typical-only view
+rail            = $(if $(filter vdd,$(1)),VDD,VSS)
+
+.PHONY: ir-maps
+ir-maps: $(IR_TILE_MAPS) $(IR_TOP_MAPS)
+
+doc/images/ir_tile_%.png: FORCE
+	$(MAP_PYTHON) scripts/ir_map.py $(IR_TILE_RUN) $(call rail,$*) $@ \
+	    --limits signoff/jlte_tile.limits.toml --scale 3 --bin 1 \
+	    --title "jlte_tile $(call rail,$*), static drop at the virus load"
+
+doc/images/ir_top_%.png: FORCE
+	$(MAP_PYTHON) scripts/ir_map.py $(IR_TOP_RUN) $(call rail,$*) $@ \
+	    --limits signoff/jlte_top.limits.toml --scale 1 --bin 2 \
+	    --title "jlte_top $(call rail,$*), static drop at the virus load" --estimate "$(IR_ESTIMATE)"
