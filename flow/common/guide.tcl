@@ -150,3 +150,112 @@ proc place_gates_at_registers {patterns} {
     }
     return [list $moved [expr {$moved ? $total / $moved : 0.0}]]
 }
+
+# ==============================================================================
+# Cells on the straps
+# ==============================================================================
+# Moves every cell whose name matches a pattern, within its row, so that its
+# centre lies between the nearest VDD and VSS straps of the given layer. Its
+# rail current then enters the via stacks there instead of running along the
+# thin rails. A cell that would overlap a fixed cell or one already moved
+# stays where it is. The moved cells are left FIRM for detailed placement.
+# Returns the cells moved, the cells left, and the mean move in um.
+proc place_cells_on_straps {patterns layer} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+
+    set straps {}
+    foreach name {VDD VSS} {
+        set xs {}
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq $layer && [$box getDY] > [$box getDX]} {
+                    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+            }
+        }
+        dict set straps $name [lsort -integer -unique $xs]
+    }
+    set pairs {}
+    foreach x [dict get $straps VDD] {
+        set nearest ""
+        foreach other [dict get $straps VSS] {
+            if {$nearest eq "" || abs($other - $x) < abs($nearest - $x)} {
+                set nearest $other
+            }
+        }
+        lappend pairs [expr {($x + $nearest) / 2}]
+    }
+    if {![llength $pairs]} {
+        error "place_cells_on_straps: no $layer straps of VDD and VSS"
+    }
+
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed]} {
+            set box [$inst getBBox]
+            dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+
+    set moved 0
+    set left  0
+    set total 0.0
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || ![scan_name_matches [$inst getName] $patterns]} {
+            continue
+        }
+        set row [strap_row $block $inst]
+        lassign [$row getOrigin] row_x row_y
+        set site  [$row getSpacing]
+        set width [[$inst getMaster] getWidth]
+        lassign [$inst getLocation] old_x old_y
+        set centre [expr {$old_x + $width / 2}]
+        set best [lindex $pairs 0]
+        foreach pair $pairs {
+            if {abs($pair - $centre) < abs($best - $centre)} {
+                set best $pair
+            }
+        }
+        set x [expr {$row_x + int(round(double($best - $width / 2 - $row_x) / $site)) * $site}]
+        set x [expr {min(max($x, $row_x), [[$row getBBox] xMax] - $width)}]
+
+        set free 1
+        if {[dict exists $taken $old_y]} {
+            foreach span [dict get $taken $old_y] {
+                if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                    set free 0
+                    break
+                }
+            }
+        }
+        if {!$free} {
+            incr left
+            continue
+        }
+        dict lappend taken $old_y [list $x [expr {$x + $width}]]
+        set total [expr {$total + double(abs($x - $old_x)) / $dbu}]
+        $inst setLocation $x $old_y
+        $inst setPlacementStatus FIRM
+        incr moved
+    }
+    return [list $moved $left [expr {$moved ? $total / $moved : 0.0}]]
+}
+
+proc strap_row {block inst} {
+    lassign [$inst getLocation] x y
+    foreach row [$block getRows] {
+        if {[lindex [$row getOrigin] 1] == $y} {
+            return $row
+        }
+    }
+    error "strap_row: [$inst getName] lies on no row"
+}
+
+proc release_firm_cells {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}

@@ -45,9 +45,21 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
 # ==============================================================================
+# Clock buffers on the straps
+# ==============================================================================
+# Two clock buffers stacked on one VSS rail, 1.2 um from the nearest M5
+# straps, made the tile's worst static drop. Each buffer of the tree is
+# centred on an M5 strap pair, where its current leaves the thin rails at
+# once.
+lassign [place_cells_on_straps $clock_tree_cells M5] strap_count strap_left strap_move
+puts [format "cts: %d clock buffers centred on M5 straps, moved by %.2f um on average, %d left in place" \
+          $strap_count $strap_move $strap_left]
+
+# ==============================================================================
 # Detailed placement
 # ==============================================================================
 detailed_placement
+release_firm_cells
 check_placement -verbose
 
 # ==============================================================================

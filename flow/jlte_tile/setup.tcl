@@ -64,6 +64,7 @@ set scan_band            2.16
 # flat timing at the top reads hold inside a block worse than the block
 # alone, and the 1 ps that routing takes from it.
 set clock_gates          {*u_gate.u_cell}
+set clock_tree_cells     {clkbuf_*}
 set clock_wire_layer     M5
 set clock_buffers        {BUFx12f_ASAP7_75t_L}
 set clock_root_buffer    BUFx16f_ASAP7_75t_L
