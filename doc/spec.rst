@@ -644,6 +644,46 @@ spots of a whole sign-off run with the cells that draw the current there
 (``scripts/ir_hotspots.py``), and fail while one remains. The top's run also
 adds each tile's worst drop to the top's drop at that tile, per rail.
 
+9.4 Hot spots found
+-------------------
+
+The fourth whole sign-off runs of both levels hold the hot spots below (runs
+``tile-signoff-fourth`` and ``top-signoff-fourth``, record
+``ir-hotspots-first``). The top's figures are estimates.
+
+=====  ====  ====================  =======  ========  ====================================================
+level  rail  square, x and y (um)  drop mV  of share  cells there
+=====  ====  ====================  =======  ========  ====================================================
+tile   VSS   10-20, 10-20          1.74     55%       two stacked clock buffers (63% of the power), flops
+top    VDD   290-300, 90-100       8.88     74%       ``u_sram2``
+top    VDD   320-330, 90-100       8.21     69%       ``u_sram3``
+top    VDD   220-230, 90-100       6.92     58%       ``u_sram0``
+top    VDD   310-330, 110-120      6.12     51%       clock buffers and logic above ``u_sram3``
+top    VDD   250-260, 90-100       6.09     51%       ``u_sram1``
+top    VSS   250-260, 90-100       7.82     65%       ``u_sram1``
+top    VSS   220-230, 90-100       7.59     63%       ``u_sram0``
+top    VSS   320-330, 90-100       6.00     50%       ``u_sram3``
+=====  ====  ====================  =======  ========  ====================================================
+
+The tile's hot spot was cleared by centring every clock buffer on an M5
+strap pair (run ``tile-ir-clock-straps``), which takes no track from the
+pin edge. The CAM's worst square, at 1.41 mV on VSS before and 0.69 mV
+after, was never hot. The SRAM cluster stays hot at the top. Moving the bump
+rows by half a pitch, so that every SRAM has a bump of each net within
+about 25 um, lowered the worst drop to 7.84 mV on VDD and 6.85 mV on VSS and
+cleared the clock buffers above ``u_sram3``, but left all four SRAMs hot
+(run ``top-ir-bump-rows``).
+
+The maps below show the largest drop in each square of 1 um (tile) or 2 um
+(top), on a scale from no drop to the level's share. They are drawn by
+``scripts/ir_map.py`` (``make ir-maps``), the tile's from run
+``tile-ir-clock-straps`` and the top's from run ``top-signoff-fourth``.
+
+.. image:: images/ir_tile_vdd.png
+.. image:: images/ir_tile_vss.png
+.. image:: images/ir_top_vdd.png
+.. image:: images/ir_top_vss.png
+
 10. Port budgets
 ================
 
