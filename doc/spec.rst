@@ -672,7 +672,9 @@ after, was never hot. The SRAM cluster stays hot at the top. Moving the bump
 rows by half a pitch, so that every SRAM has a bump of each net within
 about 25 um, lowered the worst drop to 7.84 mV on VDD and 6.85 mV on VSS and
 cleared the clock buffers above ``u_sram3``, but left all four SRAMs hot
-(run ``top-ir-bump-rows``).
+(run ``top-ir-bump-rows``). With each SRAM at the specification's 5 mW in
+all, instead of the 8 mW that the locked limits give, the same layout had
+no hot spot (5.06 mV on VDD, 4.40 mV on VSS, estimate).
 
 The maps below show the largest drop in each square of 1 um (tile) or 2 um
 (top), on a scale from no drop to the level's share. They are drawn by
