@@ -632,6 +632,84 @@ widened (run ``top-signoff-first``). Note that the sign-off limits add the
 8 mW per SRAM, more than the specification's 5 mW. The top's drop figures
 are therefore on the high side.
 
+9.3 Hot spots
+-------------
+
+A hot spot is a place where the drop of one level stands out from the rest
+of that level and takes a large part of its share. Each level's die is cut
+into squares of 10 um from its origin, and the drop of a square on a rail is
+the largest drop of any cell in it. A square is hot on a rail when its drop
+is at least twice the median drop of the level's squares on that rail, and at
+least half the level's share. Hot squares that touch at a side or a corner
+form one hot spot. Every hot spot must be cleared.
+
+The least drop of a hot square is given below, at the virus load.
+
+=====  =====  =================  ==================================
+level  share  half of the share  twice the median
+=====  =====  =================  ==================================
+tile   0.5%   1.58 mV            from the run, about 1.1 to 1.5 mV
+top    1.9%   5.99 mV            from the run, about 1.9 to 2.3 mV
+=====  =====  =================  ==================================
+
+The square of 10 um is close to the 10.8 um pitch of the M7 straps that feed
+a tile, and spans two to three pitches of the 4.32 um M5 and M6 straps, so it
+holds about one cell of the feeding mesh. On a rail between two straps, an
+even load gives its largest drop at mid-span, 1.5 times the mean drop of the
+span, and the straps add a slope toward the feeds. An evenly loaded level
+therefore stays within about twice its median square, and a square above
+that draws more current than its neighbours or lacks grid. The half of the
+share keeps out squares that would still meet the share at twice their
+current, because the analysis is static, leaves glitch power out, and takes
+the SRAM power as an estimate.
+
+``make ir-hotspots BLOCK=jlte_tile`` and ``BLOCK=jlte_top`` list the hot
+spots of a whole sign-off run with the cells that draw the current there
+(``scripts/ir_hotspots.py``), and fail while one remains. The top's run also
+adds each tile's worst drop to the top's drop at that tile, per rail.
+
+9.4 Hot spots found
+-------------------
+
+The fourth whole sign-off runs of both levels hold the hot spots below (runs
+``tile-signoff-fourth`` and ``top-signoff-fourth``, record
+``ir-hotspots-first``). The top's figures are estimates.
+
+=====  ====  ====================  =======  ========  ====================================================
+level  rail  square, x and y (um)  drop mV  of share  cells there
+=====  ====  ====================  =======  ========  ====================================================
+tile   VSS   10-20, 10-20          1.74     55%       two stacked clock buffers (63% of the power), flops
+top    VDD   290-300, 90-100       8.88     74%       ``u_sram2``
+top    VDD   320-330, 90-100       8.21     69%       ``u_sram3``
+top    VDD   220-230, 90-100       6.92     58%       ``u_sram0``
+top    VDD   310-330, 110-120      6.12     51%       clock buffers and logic above ``u_sram3``
+top    VDD   250-260, 90-100       6.09     51%       ``u_sram1``
+top    VSS   250-260, 90-100       7.82     65%       ``u_sram1``
+top    VSS   220-230, 90-100       7.59     63%       ``u_sram0``
+top    VSS   320-330, 90-100       6.00     50%       ``u_sram3``
+=====  ====  ====================  =======  ========  ====================================================
+
+The tile's hot spot was cleared by centring every clock buffer on an M5
+strap pair (run ``tile-ir-clock-straps``), which takes no track from the
+pin edge. The CAM's worst square, at 1.41 mV on VSS before and 0.69 mV
+after, was never hot. The SRAM cluster stays hot at the top. Moving the bump
+rows by half a pitch, so that every SRAM has a bump of each net within
+about 25 um, lowered the worst drop to 7.84 mV on VDD and 6.85 mV on VSS and
+cleared the clock buffers above ``u_sram3``, but left all four SRAMs hot
+(run ``top-ir-bump-rows``). With each SRAM at the specification's 5 mW in
+all, instead of the 8 mW that the locked limits give, the same layout had
+no hot spot (5.06 mV on VDD, 4.40 mV on VSS, estimate).
+
+The maps below show the largest drop in each square of 1 um (tile) or 2 um
+(top), on a scale from no drop to the level's share. They are drawn by
+``scripts/ir_map.py`` (``make ir-maps``), the tile's from run
+``tile-ir-clock-straps`` and the top's from run ``top-signoff-fourth``.
+
+.. image:: images/ir_tile_vdd.png
+.. image:: images/ir_tile_vss.png
+.. image:: images/ir_top_vdd.png
+.. image:: images/ir_top_vss.png
+
 10. Port budgets
 ================
 

@@ -27,3 +27,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 26,top-signoff-fourth,sign-off,30.7,0.0,1.7,2,0,6015.9,41203
 27,tile-signoff-bench12,sign-off,50.9,0.0,8.7,0,0,4453.0,22807
 28,top-spine-fields,synthesis,,,,,,5914.0,20313
+29,tile-ir-clock-straps,detailed route,48.6,0.0,9.0,0,0,4449.5,22891
