@@ -26,7 +26,10 @@ foreach line [split [read $channel] \n] {
 close $channel
 
 # A window is clear of the keep-out only with a margin of half the
-# layer's spacing, since a corner on the keep-out's edge still counts.
+# layer's spacing, since a corner on the keep-out's edge still counts. Beside
+# the pin it also spans one track pitch more, so that a via landing on the
+# pin has room for its enclosure: with the bare keep-out, the top's router
+# left spacing markers at pins that it reached by a via.
 proc pin_window {layer box} {
     global keepout
     set spacing [$layer getSpacing]
@@ -36,7 +39,8 @@ proc pin_window {layer box} {
         set beside $spacing
         set along  $spacing
     }
-    set beside [expr {$beside + ($spacing + 1) / 2}]
+    set pitch  [expr {[$layer getDirection] eq "VERTICAL" ? [$layer getPitchX] : [$layer getPitchY]}]
+    set beside [expr {$beside + $pitch + ($spacing + 1) / 2}]
     set along  [expr {$along + ($spacing + 1) / 2}]
     if {[$layer getDirection] eq "VERTICAL"} {
         return [list [expr {[$box xMin] - $beside}] [expr {[$box yMin] - $along}] \
