@@ -28,3 +28,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 27,tile-signoff-bench12,sign-off,50.9,0.0,8.7,0,0,4453.0,22807
 28,top-spine-fields,synthesis,,,,,,5914.0,20313
 29,tile-ir-clock-straps,detailed route,48.6,0.0,9.0,0,0,4449.5,22891
+30,top-spine-layout,sign-off,47.7,0.0,4.3,0,0,4955.9,30221
