@@ -491,6 +491,8 @@ module tb_jlte;
     axi_write(REG_CONTROL, CMD_START);
   endtask
 
+  // Done means that the final drain has written the row, so the first STATUS
+  // that shows it must show no run, no drain and idle tiles as well.
   task automatic wait_done(int limit_cycles, output logic [31:0] status);
     longint deadline = cycle + limit_cycles;
     do begin
@@ -501,8 +503,9 @@ module tb_jlte;
                        run_test, limit_cycles, status));
         return;
       end
-    end while (!status[STATUS_DONE] || status[STATUS_RUNNING] || status[STATUS_PENDING] ||
-               status[STATUS_DRAIN] || status[7:0] != 8'h00);
+    end while (!status[STATUS_DONE] || status[STATUS_PENDING]);
+    if (status[STATUS_RUNNING] || status[STATUS_DRAIN] || status[7:0] != 8'h00)
+      fail($sformatf("STATUS %08x shows done before the run and its final drain have ended", status));
   endtask
 
   task automatic check_row(int test, string what);
@@ -734,13 +737,48 @@ module tb_jlte;
 
     classify_case(basic_path, 1, 0);
     classify_case(random_path, 2, 48);
+    classify_sweep(3);
     classify_entries(7);
+  endtask
+
+  // Every entry holds one value with all 64 bits compared, and each tuple but
+  // the last differs from it in one bit, so only the last may match. An entry
+  // that ignores a compared bit, or holds it inverted, takes a count from bin
+  // 31. The second pass holds the complement, so every value bit is checked
+  // at both levels.
+  task automatic classify_sweep(int test);
+    logic [63:0] value = {$urandom, $urandom};
+    int          count = 65;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int e = 0; e < u_score.ENTRIES; e++) begin
+        if (pass == 0) begin
+          cam_entry(e, value, 64'hFFFF_FFFF_FFFF_FFFF, 5'(e % 31));
+        end else begin
+          for (int f = 0; f < 2; f++) begin
+            cfg(ALL_TILES, CFG_CAM + e * 8 + f, value[32 * f +: 32]);
+            u_score.cam_field(e, f, value[32 * f +: 32]);
+          end
+        end
+      end
+      for (int b = 0; b < 64; b++)
+        u_fabric.case_tuple[b] = value ^ (64'h1 << b);
+      u_fabric.case_tuple[64] = value;
+
+      write_iteration_limit(count);
+      start_run(test + pass, 12'(test + pass + 12'h100));
+      finish_run(count, 1'b0, 100000, 1'b0, 1'b0, 1'b1);
+      if (u_score.hist[test + pass][31] != 8 * (count - 1))
+        fail($sformatf("sweep pass %0d: %0d of %0d one-bit flips counted as forbidden", pass,
+                       u_score.hist[test + pass][31], 8 * (count - 1)));
+      value = ~value;
+    end
   endtask
 
   // Every CAM entry of the tile, written in random word order and followed by
   // writes to the ignored field addresses and to aliases of the entry
-  // addresses. Each entry gets its exact value, a tuple that differs only in
-  // bits that it does not compare, and tuples that differ in one compared bit
+  // addresses. Each entry gets its exact value, a tuple that differs in every
+  // bit that it does not compare, and tuples that differ in one compared bit
   // of either half, which it must not match.
   task automatic classify_entries(int test);
     int          entries = u_score.ENTRIES;
@@ -796,12 +834,10 @@ module tb_jlte;
     for (int a = 12'h04D; a < 12'h100; a += 1 + $urandom_range(6))
       cfg(ALL_TILES, a, $urandom);
 
-    // exact, unmasked flips, and one masked flip in each half
+    // exact, all unmasked bits flipped, and one masked flip in each half
     for (int e = 0; e < u_score.ENTRIES; e++) begin
       tuples.push_back(value[e]);
-      do bit_low = $urandom_range(31); while (mask[e][bit_low]);
-      do bit_high = 32 + $urandom_range(31); while (mask[e][bit_high]);
-      tuples.push_back(value[e] ^ (64'h1 << bit_low) ^ (64'h1 << bit_high));
+      tuples.push_back(value[e] ^ ~mask[e]);
       do bit_low = $urandom_range(31); while (!mask[e][bit_low]);
       do bit_high = 32 + $urandom_range(31); while (!mask[e][bit_high]);
       tuples.push_back(value[e] ^ (64'h1 << bit_low));
