@@ -792,6 +792,8 @@ module tb_jlte;
     logic [63:0] tuples [$];
     logic [31:0] word;
     logic [11:0] alias_high [4] = '{12'h200, 12'h400, 12'h800, 12'hE00};
+    int          last_entry [0:4];
+    int          other;
 
     if ($value$plusargs("cam_entries=%d", entries)) ;
     u_score.entries = entries;
@@ -823,6 +825,7 @@ module tb_jlte;
       endcase
       cfg(ALL_TILES, CFG_CAM + e * 8 + f, word);
       u_score.cam_field(e, f, word);
+      last_entry[f] = e;
     end
 
     // ignored addresses, which must change no entry
@@ -856,6 +859,33 @@ module tb_jlte;
       if (u_score.hist[test][e] < 8 * 2)
         fail($sformatf("entry %0d matched %0d tuples on eight tiles, at least 16 expected", e,
                        u_score.hist[test][e]));
+
+    // A write must change its own entry alone. One entry that wrote no field
+    // last above gets new words, and every entry is matched again with its
+    // unmasked bits flipped, so each entry has seen a write to another entry
+    // come last in one of the two runs.
+    do
+      other = $urandom_range(entries - 1);
+    while (other == last_entry[0] || other == last_entry[1] || other == last_entry[2] ||
+           other == last_entry[3] || other == last_entry[4]);
+    value[other] = {$urandom, $urandom};
+    mask[other] = {$urandom, $urandom} | 64'h0000_0001_0000_0001;
+    for (int f = 0; f < 5; f++) begin
+      case (f)
+        0: word = value[other][31:0];
+        1: word = value[other][63:32];
+        2: word = mask[other][31:0];
+        3: word = mask[other][63:32];
+        default: word = {26'h0, 1'b1, 5'((other + 1) % 31)};
+      endcase
+      cfg(ALL_TILES, CFG_CAM + other * 8 + f, word);
+      u_score.cam_field(other, f, word);
+    end
+    for (int e = 0; e < entries; e++)
+      u_fabric.case_tuple[e] = value[e] ^ ~mask[e];
+    write_iteration_limit(entries);
+    start_run(test + 2, 12'(test + 12'h110));
+    finish_run(entries, 1'b0, 100000);
 
     // rst_n clears every counter: a run that has counted in every bin is cut
     // by a core reset, and the next run's first drain must hold its own counts
