@@ -809,7 +809,11 @@ runs are listed below.
 |                                | entries), entry words written in random order, drains, AXI     |
 |                                | read of all 32 bins against the expected counts, STATUS polled |
 |                                | at once after START, a second START held pending, and          |
-|                                | ``TILE_ITER`` equal to ``ITER_LIMIT``                          |
+|                                | ``TILE_ITER`` equal to ``ITER_LIMIT``. A sweep gives all       |
+|                                | entries one value with every bit compared and flips one tuple  |
+|                                | bit at a time, in both polarities. Each entry is matched with  |
+|                                | all its uncompared bits flipped, once after the random-order   |
+|                                | writes and once after another entry is rewritten               |
 +--------------------------------+----------------------------------------------------------------+
 | ``+test=throughput``           | zero skew, 8 loads and 4 stores per tile, fabric latency 4,    |
 |                                | prints ``FIGURE iteration_cycles N``, the longest interval     |
@@ -858,6 +862,10 @@ runs are listed below.
 |                                | cycles, and every program word cleared by a core reset         |
 +--------------------------------+----------------------------------------------------------------+
 
+Every run that waits for the end of a run checks the first ``STATUS`` read
+that shows done. Done follows the final drain's last histogram write, so
+that read must show no run, no drain and no busy tile.
+
 12.3 Netlist and other simulations
 ----------------------------------
 
@@ -877,7 +885,68 @@ parasitics under each of the eight instances, gives +23.5 ps of setup at SS
 and +4.8 ps of hold at FF (runs ``top-abstract-keepout`` and
 ``top-signoff-third``).
 
-12.4 Sign-off
+12.4 Surviving mutants
+----------------------
+
+Each mutant that survived a sign-off run was answered by a sharper check of
+specified behaviour, or shown to change no output. With the testbench of
+section 12.2 the mutants check catches 30 of 30 mutants and 20 of 20 control
+mutants in the tile, and 29 of 30 and 18 of 20 in the top (run
+``mutants-sharper``). The table below lists each survivor with the run, or
+the reason, that now answers it. Mutant numbers are those of the sign-off
+command's draw at each level.
+
++-------------------------------------------+-------------------------------------------------------------+
+| mutant                                    | answer                                                      |
++===========================================+=============================================================+
+| tile 17, ``jlte_cfg_port.sv:118``, bit 3  | ``+test=program``, whose images use lengths of 8 to 16 and  |
+| of ``LENGTH`` stuck at 0                  | check every tuple                                           |
++-------------------------------------------+-------------------------------------------------------------+
+| tile 18, ``jlte_sequencer.sv:68``, load   | ``+test=program``, which places a load at every operation   |
+| compare of thread 2 word 8                | index of every thread                                       |
++-------------------------------------------+-------------------------------------------------------------+
+| tile 24, ``jlte_sequencer.sv:63``, kind   | ``+test=program``, which places a fence and kind 3 at every |
+| bit 1 of thread 0 word 4 stuck at 0       | operation index and checks each issue cycle                 |
++-------------------------------------------+-------------------------------------------------------------+
+| tile 108, ``jlte_cam.sv:50``, entry       | ``+test=classify``: after the random-order writes one entry |
+| compare of entry 19 field 2 stuck at 1    | that wrote no field last is rewritten, and every entry is   |
+|                                           | matched again                                               |
++-------------------------------------------+-------------------------------------------------------------+
+| top 1, ``jlte_cam.sv:80``, tile 0 entry 5 | ``+test=classify``, the sweep of one-bit flips against      |
+| mask bit 57 stuck at 0                    | entries that compare every bit                              |
++-------------------------------------------+-------------------------------------------------------------+
+| top 99, ``jlte_sequencer.sv:54``, reset   | ``+test=program``, whose last run after a core reset        |
+| term of tile 6 thread 1 word 5's gate     | expects every program word to be 0                          |
++-------------------------------------------+-------------------------------------------------------------+
+| top 107, ``jlte_histogram.sv:170``,       | Every run: the first ``STATUS`` read that shows done must   |
+| ``drain_done`` stuck at 1                 | show no drain                                               |
++-------------------------------------------+-------------------------------------------------------------+
+| top 95, ``jlte_run_control.sv:207``, bit  | Changes no output. The timer holds its value only outside   |
+| 4 of the drain timer's hold value stuck   | an active run, where it is not read and START reloads it,   |
+| at 0                                      | or at 0, or while a periodic drain is requested or in       |
+|                                           | flight. A drain is requested when the timer is at most 1,   |
+|                                           | and the decrement of that cycle leaves it at 0 until the    |
+|                                           | drain's end reloads it, so every value held in a run is 0.  |
++-------------------------------------------+-------------------------------------------------------------+
+| top 101, ``jlte_feedback.sv:97``,         | Changes no output. A feedback pass reads its 16 words in 16 |
+| ``best_bin`` loaded in every cycle        | consecutive cycles, pair 0 first, and at pair 0 the search  |
+|                                           | ignores ``best_bin``. A value loaded in a cycle without a   |
+|                                           | word is therefore never read.                               |
++-------------------------------------------+-------------------------------------------------------------+
+| top 12, ``jlte_clkgate.sv:12``, clock of  | Not caught. The field loads at the falling edge of its      |
+| tile 2 entry 17 field 3's gate inverted   | write cycle instead of the rising edge after it, so only a  |
+|                                           | compare in that same cycle sees the new word. The tile's    |
+|                                           | port timing of section 8 of the interface specification     |
+|                                           | would show it, but the testbench sees the tile only through |
+|                                           | the top, where the latency of a ``CONFIG`` write is not     |
+|                                           | specified and a change during a run may meet a              |
+|                                           | classification half old and half new.                       |
++-------------------------------------------+-------------------------------------------------------------+
+
+The last case is a weakness of the testbench: no run checks the cycle in
+which a configuration word takes effect at the tile's own port.
+
+12.5 Sign-off
 -------------
 
 Each level has its own sign-off configuration with the limits of this
@@ -912,12 +981,12 @@ same GDS, passed every check. The top's levels check counts the tile only
 when the tile's own whole run passes, so the top's third run stayed open on
 that check, and its fourth run passed every check.
 
-12.5 RTL freeze
+12.6 RTL freeze
 ---------------
 
 The RTL is frozen at commit af16646 ("Pipeline the histogram sum, time the
 drain beat locally and snake the scan chain"), the last commit that changed
 the RTL. Line and branch coverage are at least 90% at both levels in the
-sign-off runs of section 12.4. A later change to the RTL needs a reason from a run record, a review
+sign-off runs of section 12.5. A later change to the RTL needs a reason from a run record, a review
 or a failing test, and the reason is recorded with the change.
 

@@ -25,3 +25,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 24,top-signoff-third,sign-off,30.7,0.0,1.7,2,0,6015.9,41203
 25,tile-signoff-fourth,sign-off,50.9,0.0,8.7,0,0,4453.0,22807
 26,top-signoff-fourth,sign-off,30.7,0.0,1.7,2,0,6015.9,41203
+27,mutants-sharper,mutants,,,,,,,

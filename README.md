@@ -62,9 +62,12 @@ Known weaknesses, none of which fails a check:
   register can show an MBIST done from before the reset, because the status
   synchronizer into `tck` has no reset (case W1 of the design review). A
   second capture shows the true state.
-- Three mutants of the tile and six of the top survive, within the bars
-  (runs `tile-signoff-fourth` and `top-signoff-fourth`). They need sharper
-  tests.
+- With the current testbench the mutants check catches 30 of 30 and 20 of
+  20 control mutants in the tile, and 29 of 30 and 18 of 20 in the top (run
+  `mutants-sharper`). Two of the top's survivors change no output. The
+  third, a CAM field that loads half a cycle early, shows only at the
+  tile's own port, where no run checks the cycle in which a configuration
+  word takes effect (Jonkoping-LTE specification, section 12.4).
 - The top's hold slack at FF is +1.7 ps on the fabric response inputs,
   whose minimum input delay is 0 from the mean clock.
 - The top's clock skew figure is 220 ps at SS (run `top-signoff-fourth`), because some registers are
