@@ -29,3 +29,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 28,top-spine-fields,synthesis,,,,,,5914.0,20313
 29,tile-ir-clock-straps,detailed route,48.6,0.0,9.0,0,0,4449.5,22891
 30,top-spine-layout,sign-off,47.7,0.0,4.3,0,0,4955.9,30221
+31,mutants-sharper,mutants,,,,,,,

@@ -491,6 +491,8 @@ module tb_jlte;
     axi_write(REG_CONTROL, CMD_START);
   endtask
 
+  // Done means that the final drain has written the row, so the first STATUS
+  // that shows it must show no run, no drain and idle tiles as well.
   task automatic wait_done(int limit_cycles, output logic [31:0] status);
     longint deadline = cycle + limit_cycles;
     do begin
@@ -501,8 +503,9 @@ module tb_jlte;
                        run_test, limit_cycles, status));
         return;
       end
-    end while (!status[STATUS_DONE] || status[STATUS_RUNNING] || status[STATUS_PENDING] ||
-               status[STATUS_DRAIN] || status[7:0] != 8'h00);
+    end while (!status[STATUS_DONE] || status[STATUS_PENDING]);
+    if (status[STATUS_RUNNING] || status[STATUS_DRAIN] || status[7:0] != 8'h00)
+      fail($sformatf("STATUS %08x shows done before the run and its final drain have ended", status));
   endtask
 
   task automatic check_row(int test, string what);
@@ -734,13 +737,48 @@ module tb_jlte;
 
     classify_case(basic_path, 1, 0);
     classify_case(random_path, 2, 48);
+    classify_sweep(3);
     classify_entries(7);
+  endtask
+
+  // Every entry holds one value with all 64 bits compared, and each tuple but
+  // the last differs from it in one bit, so only the last may match. An entry
+  // that ignores a compared bit, or holds it inverted, takes a count from bin
+  // 31. The second pass holds the complement, so every value bit is checked
+  // at both levels.
+  task automatic classify_sweep(int test);
+    logic [63:0] value = {$urandom, $urandom};
+    int          count = 65;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int e = 0; e < u_score.ENTRIES; e++) begin
+        if (pass == 0) begin
+          cam_entry(e, value, 64'hFFFF_FFFF_FFFF_FFFF, 5'(e % 31));
+        end else begin
+          for (int f = 0; f < 2; f++) begin
+            cfg(ALL_TILES, CFG_CAM + e * 8 + f, value[32 * f +: 32]);
+            u_score.cam_field(e, f, value[32 * f +: 32]);
+          end
+        end
+      end
+      for (int b = 0; b < 64; b++)
+        u_fabric.case_tuple[b] = value ^ (64'h1 << b);
+      u_fabric.case_tuple[64] = value;
+
+      write_iteration_limit(count);
+      start_run(test + pass, 12'(test + pass + 12'h100));
+      finish_run(count, 1'b0, 100000, 1'b0, 1'b0, 1'b1);
+      if (u_score.hist[test + pass][31] != 8 * (count - 1))
+        fail($sformatf("sweep pass %0d: %0d of %0d one-bit flips counted as forbidden", pass,
+                       u_score.hist[test + pass][31], 8 * (count - 1)));
+      value = ~value;
+    end
   endtask
 
   // Every CAM entry of the tile, written in random word order and followed by
   // writes to the ignored field addresses and to aliases of the entry
-  // addresses. Each entry gets its exact value, a tuple that differs only in
-  // bits that it does not compare, and tuples that differ in one compared bit
+  // addresses. Each entry gets its exact value, a tuple that differs in every
+  // bit that it does not compare, and tuples that differ in one compared bit
   // of either half, which it must not match.
   task automatic classify_entries(int test);
     int          entries = u_score.ENTRIES;
@@ -754,6 +792,8 @@ module tb_jlte;
     logic [63:0] tuples [$];
     logic [31:0] word;
     logic [11:0] alias_high [4] = '{12'h200, 12'h400, 12'h800, 12'hE00};
+    int          last_entry [0:4];
+    int          other;
 
     if ($value$plusargs("cam_entries=%d", entries)) ;
     u_score.entries = entries;
@@ -785,6 +825,7 @@ module tb_jlte;
       endcase
       cfg(ALL_TILES, CFG_CAM + e * 8 + f, word);
       u_score.cam_field(e, f, word);
+      last_entry[f] = e;
     end
 
     // ignored addresses, which must change no entry
@@ -796,12 +837,10 @@ module tb_jlte;
     for (int a = 12'h04D; a < 12'h100; a += 1 + $urandom_range(6))
       cfg(ALL_TILES, a, $urandom);
 
-    // exact, unmasked flips, and one masked flip in each half
+    // exact, all unmasked bits flipped, and one masked flip in each half
     for (int e = 0; e < u_score.ENTRIES; e++) begin
       tuples.push_back(value[e]);
-      do bit_low = $urandom_range(31); while (mask[e][bit_low]);
-      do bit_high = 32 + $urandom_range(31); while (mask[e][bit_high]);
-      tuples.push_back(value[e] ^ (64'h1 << bit_low) ^ (64'h1 << bit_high));
+      tuples.push_back(value[e] ^ ~mask[e]);
       do bit_low = $urandom_range(31); while (!mask[e][bit_low]);
       do bit_high = 32 + $urandom_range(31); while (!mask[e][bit_high]);
       tuples.push_back(value[e] ^ (64'h1 << bit_low));
@@ -820,6 +859,33 @@ module tb_jlte;
       if (u_score.hist[test][e] < 8 * 2)
         fail($sformatf("entry %0d matched %0d tuples on eight tiles, at least 16 expected", e,
                        u_score.hist[test][e]));
+
+    // A write must change its own entry alone. One entry that wrote no field
+    // last above gets new words, and every entry is matched again with its
+    // unmasked bits flipped, so each entry has seen a write to another entry
+    // come last in one of the two runs.
+    do
+      other = $urandom_range(entries - 1);
+    while (other == last_entry[0] || other == last_entry[1] || other == last_entry[2] ||
+           other == last_entry[3] || other == last_entry[4]);
+    value[other] = {$urandom, $urandom};
+    mask[other] = {$urandom, $urandom} | 64'h0000_0001_0000_0001;
+    for (int f = 0; f < 5; f++) begin
+      case (f)
+        0: word = value[other][31:0];
+        1: word = value[other][63:32];
+        2: word = mask[other][31:0];
+        3: word = mask[other][63:32];
+        default: word = {26'h0, 1'b1, 5'((other + 1) % 31)};
+      endcase
+      cfg(ALL_TILES, CFG_CAM + other * 8 + f, word);
+      u_score.cam_field(other, f, word);
+    end
+    for (int e = 0; e < entries; e++)
+      u_fabric.case_tuple[e] = value[e] ^ ~mask[e];
+    write_iteration_limit(entries);
+    start_run(test + 2, 12'(test + 12'h110));
+    finish_run(entries, 1'b0, 100000);
 
     // rst_n clears every counter: a run that has counted in every bin is cut
     // by a core reset, and the next run's first drain must hold its own counts
