@@ -201,7 +201,7 @@ caught (run ``tile-signoff-fourth``).
 |      | MBIST running and done into ``tck``      |          | asynchronously, like the data register   | ``trst_n`` with ``tck`` stopped    |
 |      | (``jlte_tap_dr``) has no reset. After    |          | (``jlte_sync2_clear``, section 4). The   | after MBIST is done and checks     |
 |      | ``trst_n`` with ``tck`` stopped it still |          | change was made after the RTL freeze     | that the first capture reads 0. It |
-|      | holds done from before the reset, while  |          | and is recorded in section 12.5.         | fails on the frozen RTL with a     |
+|      | holds done from before the reset, while  |          | and is recorded in section 12.6.         | fails on the frozen RTL with a     |
 |      | the MBIST controller itself is reset, so |          |                                          | capture of 01 and passes on the    |
 |      | the first capture can show that done. A  |          |                                          | fixed RTL (run                     |
 |      | second capture shows the true state.     |          |                                          | ``top-spine-fields``).             |
