@@ -30,11 +30,25 @@ signoff-top:
 # =============================================================================
 # Own checks for what the command does not measure
 # =============================================================================
-own-checks:
+# One target a group, so that make -k runs every group after a miss.
+OWN_GROUPS    := own-4state own-scan own-tile own-top own-ir
+.PHONY: $(OWN_GROUPS)
+own-checks: $(OWN_GROUPS)
+
+own-4state:
 	$(MAKE) sim-4state
+
+own-scan:
 	$(MAKE) scan-sim
+
+own-tile:
 	$(MAKE) BLOCK=jlte_tile report-cells report-clock check-floorplan
-	$(MAKE) BLOCK=jlte_top report-cells check-top-floorplan top-clock-report flat-timing
+
+own-top:
+	$(MAKE) -k BLOCK=jlte_top report-cells check-top-floorplan top-clock-report flat-timing
+
+own-ir:
+	$(MAKE) -k tile-ir-hotspots top-ir-hotspots
 
 # =============================================================================
 # Everything, from a clean checkout
@@ -46,6 +60,7 @@ signoff: all
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) ir-maps || status=1; \
 	exit $$status
 
 # =============================================================================
