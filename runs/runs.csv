@@ -30,3 +30,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 29,tile-ir-clock-straps,detailed route,48.6,0.0,9.0,0,0,4449.5,22891
 30,top-spine-layout,sign-off,47.7,0.0,4.3,0,0,4955.9,30221
 31,mutants-sharper,mutants,,,,,,,
+32,tile-signoff-fifth,sign-off,51.0,0.0,8.7,0,0,4449.5,22891
