@@ -99,12 +99,12 @@ caught (run ``tile-signoff-fourth``).
 |      |                                          |          |                                          | ``top-signoff-third``).            |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | R10  | The IR split gave budget where the drop  | minor    | 0.5% to the tile and 1.9% to the top     | At the virus load the drop on VDD  |
-|      | is not, and the SRAM cluster is the      |          | from the bumps, at SS. A VDD and a VSS   | and VSS is 0.22% and 0.28% in the  |
-|      | densest load.                            |          | bump stand over the SRAM cluster, M5 to  | tile (run ``tile-signoff-third``)  |
-|      |                                          |          | M7 straps cross the macros, and the      | and 1.41% and 1.24% in the top     |
-|      |                                          |          | tile's analysis is fed at the M7         | (run ``top-signoff-third``), 1.63% |
-|      |                                          |          | crossings. The M8 and M9 mesh runs at    | and 1.52% together against 2.4%.   |
-|      |                                          |          | its largest width (section 9).           | Widening the M8 and M9 mesh took   |
+|      | is not, and the SRAM cluster is the      |          | from the bumps, at SS. Every SRAM has a  | and VSS is 0.22% and 0.28% in the  |
+|      | densest load.                            |          | bump of each net within 33 um and M5 to  | tile (run ``tile-signoff-third``)  |
+|      |                                          |          | M7 straps of its own at half the spine's | and 1.41% and 1.24% in the top     |
+|      |                                          |          | pitch, and the tile's analysis is fed at | (run ``top-signoff-third``), 1.63% |
+|      |                                          |          | the M7 crossings. The M8 and M9 mesh     | and 1.52% together against 2.4%.   |
+|      |                                          |          | runs at its largest width (section 9).   | Widening the M8 and M9 mesh took   |
 |      |                                          |          |                                          | the SRAM cluster's drop from 3.94% |
 |      |                                          |          |                                          | to 1.36% of VDD (run               |
 |      |                                          |          |                                          | ``top-signoff-first``). The top's  |

@@ -212,8 +212,11 @@ the formats and the rules in full.
 ===============
 
 The block's supply pins are its M9 stripes of VDD and VSS. The chip's bump
-array has a 50 um pitch, alternating VDD and VSS, and is aligned so that one
-VDD and one VSS bump stand over the SRAM cluster at the centre of the spine.
+array has a 50 um pitch, alternating VDD and VSS, and is aligned so that its
+rows stand 25 um above and below the middle of the spine and its columns
+25 um either side of the SRAM cluster's centre. In the block's coordinates
+the bump centres lie at x = 50.13 + 50i and y = 16.26 + 50j um (i from 0 to
+9, j from 0 to 3), VDD where i + j is even.
 The block meets a static IR drop of 3% per rail at 1.25 times the virus
 load, measured from the bumps, shared as 1.9% in the top and 0.5% in each
 tile. The drop up to the bumps belongs to the chip.

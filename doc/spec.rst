@@ -578,7 +578,8 @@ level  layers          use
 =====  ==============  =====================================================================================================================
 tile   M1, M2          standard-cell rails
 tile   M5, M6          straps, the M6 straps being the tile's supply pins
-top    M1, M2, M5, M6  rails and straps of the spine, with M5 and M6 straps crossing the SRAMs
+top    M1, M2, M5, M6  rails and straps of the spine
+top    M5, M6, M7      straps over the SRAMs at half the pitch of the spine's, in a grid of the SRAMs' own
 top    M7              straps over the tiles and the spine
 top    M8, M9          mesh fed from a 50 um bump array alternating VDD and VSS, the M9 straps under the bumps being the block's supply pins
 =====  ==============  =====================================================================================================================
@@ -586,10 +587,14 @@ top    M8, M9          mesh fed from a 50 um bump array alternating VDD and VSS,
 Inside the top, a tile's M6 straps are fed only where the M7 straps cross
 them, so the tile's own analysis takes those crossings as its sources. The
 four SRAMs put 20 mW into about 2,800 um² (estimate), several times the
-power density of the tiles. The bump array is therefore aligned so that one
-VDD and one VSS bump stand over the SRAM cluster, and M5 to M7 straps cross
-the macros, which block M1 to M4. The M8 and M9 straps run at their largest
-width of 2 um, a pair every 6.25 um, so that every bump stands over a pair.
+power density of the tiles. The bump array is therefore aligned so that its
+rows stand 25 um above and below the middle of the spine and its columns
+25 um either side of the cluster's centre, which gives every SRAM a bump of
+each net within 33 um. The macros block M1 to M4 and take their supply from
+M4 bars, and over them the grid has M5 to M7 straps of its own at half the
+spine's pitch, with an M5 pair at each macro's centre. The M8 and M9 straps
+run at their largest width of 2 um, a pair every 6.25 um, so that every bump
+stands over a pair.
 
 9.2 IR budget
 -------------
@@ -692,13 +697,21 @@ top    VSS   320-330, 90-100       6.00     50%       ``u_sram3``
 The tile's hot spot was cleared by centring every clock buffer on an M5
 strap pair (run ``tile-ir-clock-straps``), which takes no track from the
 pin edge. The CAM's worst square, at 1.41 mV on VSS before and 0.69 mV
-after, was never hot. The SRAM cluster stays hot at the top. Moving the bump
-rows by half a pitch, so that every SRAM has a bump of each net within
-about 25 um, lowered the worst drop to 7.84 mV on VDD and 6.85 mV on VSS and
-cleared the clock buffers above ``u_sram3``, but left all four SRAMs hot
-(run ``top-ir-bump-rows``). With each SRAM at the specification's 5 mW in
+after, was never hot. At the top the SRAM cluster stayed hot at first.
+Moving the bump rows by half a pitch, so that every SRAM has a bump of each
+net within 33 um, lowered the worst drop to 7.84 mV on VDD and 6.85 mV on
+VSS and cleared the clock buffers above ``u_sram3``, but left all four SRAMs
+hot (run ``top-ir-bump-rows``). With each SRAM at the specification's 5 mW in
 all, instead of the 8 mW that the locked limits give, the same layout had
 no hot spot (5.06 mV on VDD, 4.40 mV on VSS, estimate).
+
+A grid of the SRAMs' own at half the pitch (section 9.1) lowered the worst
+drop to 6.83 mV on VDD and 6.12 mV on VSS (run ``top-ir-sram-grid``), and
+together with the moved bump rows it clears all four SRAMs, whose worst
+pins are at 5.97 mV on VDD and 4.84 mV on VSS (run ``top-ir-cluster``,
+estimate). One square east of ``u_sram3`` (x 330 to 340 um, y 70 to 80 um)
+then stays hot on VDD at 5.99 mV, because the spine's M6 straps there end
+at the macro and take their current from one M7 strap 6 um to the east.
 
 The maps below show the largest drop in each square of 1 um (tile) or 2 um
 (top), on a scale from no drop to the level's share. They are drawn by

@@ -246,96 +246,126 @@ reason = "asynchronous clear of the TAP user data register, which 1149.1 require
 # places the bumps and prints these points.
 [power]
 sources.VDD = [
-    ["M9", 42.380, 85.260], ["M9", 42.380, 91.260], ["M9", 42.380, 97.260],
-    ["M9", 48.630, 85.260], ["M9", 48.630, 91.260], ["M9", 48.630, 97.260],
-    ["M9", 54.880, 85.260], ["M9", 54.880, 91.260], ["M9", 54.880, 97.260],
-    ["M9", 92.380, 35.260], ["M9", 92.380, 41.260], ["M9", 92.380, 47.260],
-    ["M9", 92.380, 135.260], ["M9", 92.380, 141.260], ["M9", 92.380, 147.260],
-    ["M9", 98.630, 35.260], ["M9", 98.630, 41.260], ["M9", 98.630, 47.260],
-    ["M9", 98.630, 135.260], ["M9", 98.630, 141.260], ["M9", 98.630, 147.260],
-    ["M9", 104.880, 35.260], ["M9", 104.880, 41.260], ["M9", 104.880, 47.260],
-    ["M9", 104.880, 135.260], ["M9", 104.880, 141.260], ["M9", 104.880, 147.260],
-    ["M9", 142.380, 85.260], ["M9", 142.380, 91.260], ["M9", 142.380, 97.260],
-    ["M9", 148.630, 85.260], ["M9", 148.630, 91.260], ["M9", 148.630, 97.260],
-    ["M9", 154.880, 85.260], ["M9", 154.880, 91.260], ["M9", 154.880, 97.260],
-    ["M9", 192.380, 35.260], ["M9", 192.380, 41.260], ["M9", 192.380, 47.260],
-    ["M9", 192.380, 135.260], ["M9", 192.380, 141.260], ["M9", 192.380, 147.260],
-    ["M9", 198.630, 35.260], ["M9", 198.630, 41.260], ["M9", 198.630, 47.260],
-    ["M9", 198.630, 135.260], ["M9", 198.630, 141.260], ["M9", 198.630, 147.260],
-    ["M9", 204.880, 35.260], ["M9", 204.880, 41.260], ["M9", 204.880, 47.260],
-    ["M9", 204.880, 135.260], ["M9", 204.880, 141.260], ["M9", 204.880, 147.260],
-    ["M9", 242.380, 85.260], ["M9", 242.380, 91.260], ["M9", 242.380, 97.260],
-    ["M9", 248.630, 85.260], ["M9", 248.630, 91.260], ["M9", 248.630, 97.260],
-    ["M9", 254.880, 85.260], ["M9", 254.880, 91.260], ["M9", 254.880, 97.260],
-    ["M9", 292.380, 35.260], ["M9", 292.380, 41.260], ["M9", 292.380, 47.260],
-    ["M9", 292.380, 135.260], ["M9", 292.380, 141.260], ["M9", 292.380, 147.260],
-    ["M9", 298.630, 35.260], ["M9", 298.630, 41.260], ["M9", 298.630, 47.260],
-    ["M9", 298.630, 135.260], ["M9", 298.630, 141.260], ["M9", 298.630, 147.260],
-    ["M9", 304.880, 35.260], ["M9", 304.880, 41.260], ["M9", 304.880, 47.260],
-    ["M9", 304.880, 135.260], ["M9", 304.880, 141.260], ["M9", 304.880, 147.260],
-    ["M9", 342.380, 85.260], ["M9", 342.380, 91.260], ["M9", 342.380, 97.260],
-    ["M9", 348.630, 85.260], ["M9", 348.630, 91.260], ["M9", 348.630, 97.260],
-    ["M9", 354.880, 85.260], ["M9", 354.880, 91.260], ["M9", 354.880, 97.260],
-    ["M9", 392.380, 35.260], ["M9", 392.380, 41.260], ["M9", 392.380, 47.260],
-    ["M9", 392.380, 135.260], ["M9", 392.380, 141.260], ["M9", 392.380, 147.260],
-    ["M9", 398.630, 35.260], ["M9", 398.630, 41.260], ["M9", 398.630, 47.260],
-    ["M9", 398.630, 135.260], ["M9", 398.630, 141.260], ["M9", 398.630, 147.260],
-    ["M9", 404.880, 35.260], ["M9", 404.880, 41.260], ["M9", 404.880, 47.260],
-    ["M9", 404.880, 135.260], ["M9", 404.880, 141.260], ["M9", 404.880, 147.260],
-    ["M9", 442.380, 85.260], ["M9", 442.380, 91.260], ["M9", 442.380, 97.260],
-    ["M9", 448.630, 85.260], ["M9", 448.630, 91.260], ["M9", 448.630, 97.260],
-    ["M9", 454.880, 85.260], ["M9", 454.880, 91.260], ["M9", 454.880, 97.260],
-    ["M9", 492.380, 35.260], ["M9", 492.380, 41.260], ["M9", 492.380, 47.260],
-    ["M9", 492.380, 135.260], ["M9", 492.380, 141.260], ["M9", 492.380, 147.260],
-    ["M9", 498.630, 35.260], ["M9", 498.630, 41.260], ["M9", 498.630, 47.260],
-    ["M9", 498.630, 135.260], ["M9", 498.630, 141.260], ["M9", 498.630, 147.260],
-    ["M9", 504.880, 35.260], ["M9", 504.880, 41.260], ["M9", 504.880, 47.260],
-    ["M9", 504.880, 135.260], ["M9", 504.880, 141.260], ["M9", 504.880, 147.260],
+    ["M9", 42.380, 10.260], ["M9", 42.380, 16.260], ["M9", 42.380, 22.260],
+    ["M9", 48.630, 10.260], ["M9", 48.630, 16.260], ["M9", 48.630, 22.260],
+    ["M9", 54.880, 10.260], ["M9", 54.880, 16.260], ["M9", 54.880, 22.260],
+    ["M9", 42.380, 110.260], ["M9", 42.380, 116.260], ["M9", 42.380, 122.260],
+    ["M9", 48.630, 110.260], ["M9", 48.630, 116.260], ["M9", 48.630, 122.260],
+    ["M9", 54.880, 110.260], ["M9", 54.880, 116.260], ["M9", 54.880, 122.260],
+    ["M9", 92.380, 60.260], ["M9", 92.380, 66.260], ["M9", 92.380, 72.260],
+    ["M9", 98.630, 60.260], ["M9", 98.630, 66.260], ["M9", 98.630, 72.260],
+    ["M9", 104.880, 60.260], ["M9", 104.880, 66.260], ["M9", 104.880, 72.260],
+    ["M9", 92.380, 160.260], ["M9", 92.380, 166.260], ["M9", 92.380, 172.260],
+    ["M9", 98.630, 160.260], ["M9", 98.630, 166.260], ["M9", 98.630, 172.260],
+    ["M9", 104.880, 160.260], ["M9", 104.880, 166.260], ["M9", 104.880, 172.260],
+    ["M9", 142.380, 10.260], ["M9", 142.380, 16.260], ["M9", 142.380, 22.260],
+    ["M9", 148.630, 10.260], ["M9", 148.630, 16.260], ["M9", 148.630, 22.260],
+    ["M9", 154.880, 10.260], ["M9", 154.880, 16.260], ["M9", 154.880, 22.260],
+    ["M9", 142.380, 110.260], ["M9", 142.380, 116.260], ["M9", 142.380, 122.260],
+    ["M9", 148.630, 110.260], ["M9", 148.630, 116.260], ["M9", 148.630, 122.260],
+    ["M9", 154.880, 110.260], ["M9", 154.880, 116.260], ["M9", 154.880, 122.260],
+    ["M9", 192.380, 60.260], ["M9", 192.380, 66.260], ["M9", 192.380, 72.260],
+    ["M9", 198.630, 60.260], ["M9", 198.630, 66.260], ["M9", 198.630, 72.260],
+    ["M9", 204.880, 60.260], ["M9", 204.880, 66.260], ["M9", 204.880, 72.260],
+    ["M9", 192.380, 160.260], ["M9", 192.380, 166.260], ["M9", 192.380, 172.260],
+    ["M9", 198.630, 160.260], ["M9", 198.630, 166.260], ["M9", 198.630, 172.260],
+    ["M9", 204.880, 160.260], ["M9", 204.880, 166.260], ["M9", 204.880, 172.260],
+    ["M9", 242.380, 10.260], ["M9", 242.380, 16.260], ["M9", 242.380, 22.260],
+    ["M9", 248.630, 10.260], ["M9", 248.630, 16.260], ["M9", 248.630, 22.260],
+    ["M9", 254.880, 10.260], ["M9", 254.880, 16.260], ["M9", 254.880, 22.260],
+    ["M9", 242.380, 110.260], ["M9", 242.380, 116.260], ["M9", 242.380, 122.260],
+    ["M9", 248.630, 110.260], ["M9", 248.630, 116.260], ["M9", 248.630, 122.260],
+    ["M9", 254.880, 110.260], ["M9", 254.880, 116.260], ["M9", 254.880, 122.260],
+    ["M9", 292.380, 60.260], ["M9", 292.380, 66.260], ["M9", 292.380, 72.260],
+    ["M9", 298.630, 60.260], ["M9", 298.630, 66.260], ["M9", 298.630, 72.260],
+    ["M9", 304.880, 60.260], ["M9", 304.880, 66.260], ["M9", 304.880, 72.260],
+    ["M9", 292.380, 160.260], ["M9", 292.380, 166.260], ["M9", 292.380, 172.260],
+    ["M9", 298.630, 160.260], ["M9", 298.630, 166.260], ["M9", 298.630, 172.260],
+    ["M9", 304.880, 160.260], ["M9", 304.880, 166.260], ["M9", 304.880, 172.260],
+    ["M9", 342.380, 10.260], ["M9", 342.380, 16.260], ["M9", 342.380, 22.260],
+    ["M9", 348.630, 10.260], ["M9", 348.630, 16.260], ["M9", 348.630, 22.260],
+    ["M9", 354.880, 10.260], ["M9", 354.880, 16.260], ["M9", 354.880, 22.260],
+    ["M9", 342.380, 110.260], ["M9", 342.380, 116.260], ["M9", 342.380, 122.260],
+    ["M9", 348.630, 110.260], ["M9", 348.630, 116.260], ["M9", 348.630, 122.260],
+    ["M9", 354.880, 110.260], ["M9", 354.880, 116.260], ["M9", 354.880, 122.260],
+    ["M9", 392.380, 60.260], ["M9", 392.380, 66.260], ["M9", 392.380, 72.260],
+    ["M9", 398.630, 60.260], ["M9", 398.630, 66.260], ["M9", 398.630, 72.260],
+    ["M9", 404.880, 60.260], ["M9", 404.880, 66.260], ["M9", 404.880, 72.260],
+    ["M9", 392.380, 160.260], ["M9", 392.380, 166.260], ["M9", 392.380, 172.260],
+    ["M9", 398.630, 160.260], ["M9", 398.630, 166.260], ["M9", 398.630, 172.260],
+    ["M9", 404.880, 160.260], ["M9", 404.880, 166.260], ["M9", 404.880, 172.260],
+    ["M9", 442.380, 10.260], ["M9", 442.380, 16.260], ["M9", 442.380, 22.260],
+    ["M9", 448.630, 10.260], ["M9", 448.630, 16.260], ["M9", 448.630, 22.260],
+    ["M9", 454.880, 10.260], ["M9", 454.880, 16.260], ["M9", 454.880, 22.260],
+    ["M9", 442.380, 110.260], ["M9", 442.380, 116.260], ["M9", 442.380, 122.260],
+    ["M9", 448.630, 110.260], ["M9", 448.630, 116.260], ["M9", 448.630, 122.260],
+    ["M9", 454.880, 110.260], ["M9", 454.880, 116.260], ["M9", 454.880, 122.260],
+    ["M9", 492.380, 60.260], ["M9", 492.380, 66.260], ["M9", 492.380, 72.260],
+    ["M9", 498.630, 60.260], ["M9", 498.630, 66.260], ["M9", 498.630, 72.260],
+    ["M9", 504.880, 60.260], ["M9", 504.880, 66.260], ["M9", 504.880, 72.260],
+    ["M9", 492.380, 160.260], ["M9", 492.380, 166.260], ["M9", 492.380, 172.260],
+    ["M9", 498.630, 160.260], ["M9", 498.630, 166.260], ["M9", 498.630, 172.260],
+    ["M9", 504.880, 160.260], ["M9", 504.880, 166.260], ["M9", 504.880, 172.260],
 ]
 sources.VSS = [
-    ["M9", 45.380, 35.260], ["M9", 45.380, 41.260], ["M9", 45.380, 47.260],
-    ["M9", 45.380, 135.260], ["M9", 45.380, 141.260], ["M9", 45.380, 147.260],
-    ["M9", 51.630, 35.260], ["M9", 51.630, 41.260], ["M9", 51.630, 47.260],
-    ["M9", 51.630, 135.260], ["M9", 51.630, 141.260], ["M9", 51.630, 147.260],
-    ["M9", 57.880, 35.260], ["M9", 57.880, 41.260], ["M9", 57.880, 47.260],
-    ["M9", 57.880, 135.260], ["M9", 57.880, 141.260], ["M9", 57.880, 147.260],
-    ["M9", 95.380, 85.260], ["M9", 95.380, 91.260], ["M9", 95.380, 97.260],
-    ["M9", 101.630, 85.260], ["M9", 101.630, 91.260], ["M9", 101.630, 97.260],
-    ["M9", 107.880, 85.260], ["M9", 107.880, 91.260], ["M9", 107.880, 97.260],
-    ["M9", 145.380, 35.260], ["M9", 145.380, 41.260], ["M9", 145.380, 47.260],
-    ["M9", 145.380, 135.260], ["M9", 145.380, 141.260], ["M9", 145.380, 147.260],
-    ["M9", 151.630, 35.260], ["M9", 151.630, 41.260], ["M9", 151.630, 47.260],
-    ["M9", 151.630, 135.260], ["M9", 151.630, 141.260], ["M9", 151.630, 147.260],
-    ["M9", 157.880, 35.260], ["M9", 157.880, 41.260], ["M9", 157.880, 47.260],
-    ["M9", 157.880, 135.260], ["M9", 157.880, 141.260], ["M9", 157.880, 147.260],
-    ["M9", 195.380, 85.260], ["M9", 195.380, 91.260], ["M9", 195.380, 97.260],
-    ["M9", 201.630, 85.260], ["M9", 201.630, 91.260], ["M9", 201.630, 97.260],
-    ["M9", 207.880, 85.260], ["M9", 207.880, 91.260], ["M9", 207.880, 97.260],
-    ["M9", 245.380, 35.260], ["M9", 245.380, 41.260], ["M9", 245.380, 47.260],
-    ["M9", 245.380, 135.260], ["M9", 245.380, 141.260], ["M9", 245.380, 147.260],
-    ["M9", 251.630, 35.260], ["M9", 251.630, 41.260], ["M9", 251.630, 47.260],
-    ["M9", 251.630, 135.260], ["M9", 251.630, 141.260], ["M9", 251.630, 147.260],
-    ["M9", 257.880, 35.260], ["M9", 257.880, 41.260], ["M9", 257.880, 47.260],
-    ["M9", 257.880, 135.260], ["M9", 257.880, 141.260], ["M9", 257.880, 147.260],
-    ["M9", 295.380, 85.260], ["M9", 295.380, 91.260], ["M9", 295.380, 97.260],
-    ["M9", 301.630, 85.260], ["M9", 301.630, 91.260], ["M9", 301.630, 97.260],
-    ["M9", 307.880, 85.260], ["M9", 307.880, 91.260], ["M9", 307.880, 97.260],
-    ["M9", 345.380, 35.260], ["M9", 345.380, 41.260], ["M9", 345.380, 47.260],
-    ["M9", 345.380, 135.260], ["M9", 345.380, 141.260], ["M9", 345.380, 147.260],
-    ["M9", 351.630, 35.260], ["M9", 351.630, 41.260], ["M9", 351.630, 47.260],
-    ["M9", 351.630, 135.260], ["M9", 351.630, 141.260], ["M9", 351.630, 147.260],
-    ["M9", 357.880, 35.260], ["M9", 357.880, 41.260], ["M9", 357.880, 47.260],
-    ["M9", 357.880, 135.260], ["M9", 357.880, 141.260], ["M9", 357.880, 147.260],
-    ["M9", 395.380, 85.260], ["M9", 395.380, 91.260], ["M9", 395.380, 97.260],
-    ["M9", 401.630, 85.260], ["M9", 401.630, 91.260], ["M9", 401.630, 97.260],
-    ["M9", 407.880, 85.260], ["M9", 407.880, 91.260], ["M9", 407.880, 97.260],
-    ["M9", 445.380, 35.260], ["M9", 445.380, 41.260], ["M9", 445.380, 47.260],
-    ["M9", 445.380, 135.260], ["M9", 445.380, 141.260], ["M9", 445.380, 147.260],
-    ["M9", 451.630, 35.260], ["M9", 451.630, 41.260], ["M9", 451.630, 47.260],
-    ["M9", 451.630, 135.260], ["M9", 451.630, 141.260], ["M9", 451.630, 147.260],
-    ["M9", 457.880, 35.260], ["M9", 457.880, 41.260], ["M9", 457.880, 47.260],
-    ["M9", 457.880, 135.260], ["M9", 457.880, 141.260], ["M9", 457.880, 147.260],
-    ["M9", 495.380, 85.260], ["M9", 495.380, 91.260], ["M9", 495.380, 97.260],
-    ["M9", 501.630, 85.260], ["M9", 501.630, 91.260], ["M9", 501.630, 97.260],
-    ["M9", 507.880, 85.260], ["M9", 507.880, 91.260], ["M9", 507.880, 97.260],
+    ["M9", 45.380, 60.260], ["M9", 45.380, 66.260], ["M9", 45.380, 72.260],
+    ["M9", 51.630, 60.260], ["M9", 51.630, 66.260], ["M9", 51.630, 72.260],
+    ["M9", 57.880, 60.260], ["M9", 57.880, 66.260], ["M9", 57.880, 72.260],
+    ["M9", 45.380, 160.260], ["M9", 45.380, 166.260], ["M9", 45.380, 172.260],
+    ["M9", 51.630, 160.260], ["M9", 51.630, 166.260], ["M9", 51.630, 172.260],
+    ["M9", 57.880, 160.260], ["M9", 57.880, 166.260], ["M9", 57.880, 172.260],
+    ["M9", 95.380, 10.260], ["M9", 95.380, 16.260], ["M9", 95.380, 22.260],
+    ["M9", 101.630, 10.260], ["M9", 101.630, 16.260], ["M9", 101.630, 22.260],
+    ["M9", 107.880, 10.260], ["M9", 107.880, 16.260], ["M9", 107.880, 22.260],
+    ["M9", 95.380, 110.260], ["M9", 95.380, 116.260], ["M9", 95.380, 122.260],
+    ["M9", 101.630, 110.260], ["M9", 101.630, 116.260], ["M9", 101.630, 122.260],
+    ["M9", 107.880, 110.260], ["M9", 107.880, 116.260], ["M9", 107.880, 122.260],
+    ["M9", 145.380, 60.260], ["M9", 145.380, 66.260], ["M9", 145.380, 72.260],
+    ["M9", 151.630, 60.260], ["M9", 151.630, 66.260], ["M9", 151.630, 72.260],
+    ["M9", 157.880, 60.260], ["M9", 157.880, 66.260], ["M9", 157.880, 72.260],
+    ["M9", 145.380, 160.260], ["M9", 145.380, 166.260], ["M9", 145.380, 172.260],
+    ["M9", 151.630, 160.260], ["M9", 151.630, 166.260], ["M9", 151.630, 172.260],
+    ["M9", 157.880, 160.260], ["M9", 157.880, 166.260], ["M9", 157.880, 172.260],
+    ["M9", 195.380, 10.260], ["M9", 195.380, 16.260], ["M9", 195.380, 22.260],
+    ["M9", 201.630, 10.260], ["M9", 201.630, 16.260], ["M9", 201.630, 22.260],
+    ["M9", 207.880, 10.260], ["M9", 207.880, 16.260], ["M9", 207.880, 22.260],
+    ["M9", 195.380, 110.260], ["M9", 195.380, 116.260], ["M9", 195.380, 122.260],
+    ["M9", 201.630, 110.260], ["M9", 201.630, 116.260], ["M9", 201.630, 122.260],
+    ["M9", 207.880, 110.260], ["M9", 207.880, 116.260], ["M9", 207.880, 122.260],
+    ["M9", 245.380, 60.260], ["M9", 245.380, 66.260], ["M9", 245.380, 72.260],
+    ["M9", 251.630, 60.260], ["M9", 251.630, 66.260], ["M9", 251.630, 72.260],
+    ["M9", 257.880, 60.260], ["M9", 257.880, 66.260], ["M9", 257.880, 72.260],
+    ["M9", 245.380, 160.260], ["M9", 245.380, 166.260], ["M9", 245.380, 172.260],
+    ["M9", 251.630, 160.260], ["M9", 251.630, 166.260], ["M9", 251.630, 172.260],
+    ["M9", 257.880, 160.260], ["M9", 257.880, 166.260], ["M9", 257.880, 172.260],
+    ["M9", 295.380, 10.260], ["M9", 295.380, 16.260], ["M9", 295.380, 22.260],
+    ["M9", 301.630, 10.260], ["M9", 301.630, 16.260], ["M9", 301.630, 22.260],
+    ["M9", 307.880, 10.260], ["M9", 307.880, 16.260], ["M9", 307.880, 22.260],
+    ["M9", 295.380, 110.260], ["M9", 295.380, 116.260], ["M9", 295.380, 122.260],
+    ["M9", 301.630, 110.260], ["M9", 301.630, 116.260], ["M9", 301.630, 122.260],
+    ["M9", 307.880, 110.260], ["M9", 307.880, 116.260], ["M9", 307.880, 122.260],
+    ["M9", 345.380, 60.260], ["M9", 345.380, 66.260], ["M9", 345.380, 72.260],
+    ["M9", 351.630, 60.260], ["M9", 351.630, 66.260], ["M9", 351.630, 72.260],
+    ["M9", 357.880, 60.260], ["M9", 357.880, 66.260], ["M9", 357.880, 72.260],
+    ["M9", 345.380, 160.260], ["M9", 345.380, 166.260], ["M9", 345.380, 172.260],
+    ["M9", 351.630, 160.260], ["M9", 351.630, 166.260], ["M9", 351.630, 172.260],
+    ["M9", 357.880, 160.260], ["M9", 357.880, 166.260], ["M9", 357.880, 172.260],
+    ["M9", 395.380, 10.260], ["M9", 395.380, 16.260], ["M9", 395.380, 22.260],
+    ["M9", 401.630, 10.260], ["M9", 401.630, 16.260], ["M9", 401.630, 22.260],
+    ["M9", 407.880, 10.260], ["M9", 407.880, 16.260], ["M9", 407.880, 22.260],
+    ["M9", 395.380, 110.260], ["M9", 395.380, 116.260], ["M9", 395.380, 122.260],
+    ["M9", 401.630, 110.260], ["M9", 401.630, 116.260], ["M9", 401.630, 122.260],
+    ["M9", 407.880, 110.260], ["M9", 407.880, 116.260], ["M9", 407.880, 122.260],
+    ["M9", 445.380, 60.260], ["M9", 445.380, 66.260], ["M9", 445.380, 72.260],
+    ["M9", 451.630, 60.260], ["M9", 451.630, 66.260], ["M9", 451.630, 72.260],
+    ["M9", 457.880, 60.260], ["M9", 457.880, 66.260], ["M9", 457.880, 72.260],
+    ["M9", 445.380, 160.260], ["M9", 445.380, 166.260], ["M9", 445.380, 172.260],
+    ["M9", 451.630, 160.260], ["M9", 451.630, 166.260], ["M9", 451.630, 172.260],
+    ["M9", 457.880, 160.260], ["M9", 457.880, 166.260], ["M9", 457.880, 172.260],
+    ["M9", 495.380, 10.260], ["M9", 495.380, 16.260], ["M9", 495.380, 22.260],
+    ["M9", 501.630, 10.260], ["M9", 501.630, 16.260], ["M9", 501.630, 22.260],
+    ["M9", 507.880, 10.260], ["M9", 507.880, 16.260], ["M9", 507.880, 22.260],
+    ["M9", 495.380, 110.260], ["M9", 495.380, 116.260], ["M9", 495.380, 122.260],
+    ["M9", 501.630, 110.260], ["M9", 501.630, 116.260], ["M9", 501.630, 122.260],
+    ["M9", 507.880, 110.260], ["M9", 507.880, 116.260], ["M9", 507.880, 122.260],
 ]

@@ -11,7 +11,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Bump array
 # ==============================================================================
 # Bumps stand at the centre of the SRAM cluster plus and minus half a pitch
-# in x, then every pitch, VDD where the column and row numbers add up even.
+# in both x and y, then every pitch, VDD where the column and row numbers
+# add up even. Each SRAM then has a bump of each net within 33 um, one
+# above the cluster and one below, where a row through the middle of the
+# spine left one net's nearest bump 50 um off.
 # Each bump sits over an M9 pair and an M8 pair, its own net's strap half a
 # strap pitch off the bump centre, so the mesh offsets follow from the bump
 # centres. Returns {VDD|VSS x y} for every bump whose two pairs lie inside
@@ -21,7 +24,7 @@ set die      [[ord::get_db_block] getDieArea]
 set core_x0  [um [$core xMin]]
 set core_y0  [um [$core yMin]]
 set bump_x0  [expr {[um [$die xMax]] / 2.0 - $bump_pitch / 2}]
-set bump_y0  [expr {($spine_bottom + $spine_top) / 2.0}]
+set bump_y0  [expr {($spine_bottom + $spine_top) / 2.0 + $bump_pitch / 2}]
 
 proc bump_array {} {
     global bump_x0 bump_y0 bump_pitch core strap_m8 strap_m9
@@ -84,12 +87,21 @@ add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 # ==============================================================================
 # SRAMs
 # ==============================================================================
-# The SRAMs' supply pins are M4 bars across the macro; the core grid's M5
-# to M7 straps cross them, and the M5 straps take the bars.
+# The SRAMs' supply pins are M4 bars across the macro. Over each SRAM its
+# own straps replace the core grid's M5 to M7, the M5 straps take the bars
+# and the M7 straps join the core grid's M8.
 define_pdn_grid -macro -cells $sram_master -name sram_grid -voltage_domains CORE
+foreach {layer strap} [list M5 $sram_strap_m5 M6 $sram_strap_m6 M7 $sram_strap_m7] {
+    add_pdn_stripe -grid sram_grid -layer $layer \
+        -width   [dict get $strap width] \
+        -spacing [dict get $strap spacing] \
+        -pitch   [dict get $strap pitch] \
+        -offset  [dict get $strap offset]
+}
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M6}
 add_pdn_connect -grid sram_grid -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid sram_grid -layers {M7 M8}
 
 # The tiles carry their own M5 and M6 straps. The core grid is kept off
 # them by obstructions that stand only while the grid is built.

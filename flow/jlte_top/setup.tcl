@@ -84,13 +84,23 @@ set strap_m7             {width 0.544 spacing 0.480 pitch 10.80 offset 2.16}
 set strap_m8             {width 2.000 spacing 1.000 pitch 6.25  offset 3.00}
 set strap_m9             {width 2.000 spacing 1.000 pitch 6.25  offset 3.00}
 
+# The IR analysis draws an SRAM's current from the middle of each M4 bar,
+# 2.4 um from the nearest M5 strap of the core grid, and the current rose
+# to M6 through 2-cut vias on only 40 crossings per net and to M7 on one or
+# two straps. Over the SRAMs the grid has straps of its own at half the
+# core pitch, with an M5 pair at the macro's centre. Offsets count from the
+# macro's lower left corner.
+set sram_strap_m5        {width 0.120 spacing 0.120 pitch 2.16  offset 1.70}
+set sram_strap_m6        {width 0.288 spacing 0.192 pitch 2.16  offset 0.60}
+set sram_strap_m7        {width 0.544 spacing 0.480 pitch 5.40  offset 0.60}
+
 # Via cuts on M6 to M7 and M8 to M9 are spread to the deck's cut spacing.
 set cut_pitch_m6_m7      0.078
 set cut_pitch_m8_m9      0.114
 
 # Bumps, 50 um apart and alternating VDD and VSS, with pads 16 um wide. The
-# array is aligned so that a VDD and a VSS bump stand over the SRAM cluster,
-# either side of its centre.
+# array is aligned so that a VDD and a VSS bump stand either side of the
+# SRAM cluster's centre in x and 25 um above and below it in y.
 set bump_pitch           50.0
 set bump_pad             16.0
 
