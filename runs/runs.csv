@@ -28,3 +28,5 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 27,tile-signoff-bench12,sign-off,50.9,0.0,8.7,0,0,4453.0,22807
 28,top-spine-fields,synthesis,,,,,,5914.0,20313
 29,tile-ir-clock-straps,detailed route,48.6,0.0,9.0,0,0,4449.5,22891
+30,top-ir-sram-grid,detailed route,5.3,0.0,4.1,1,0,,
+31,top-ir-cluster,detailed route,5.3,0.0,4.1,1,0,,
