@@ -4,6 +4,7 @@
 
 SIGNOFF_OUT   := build/signoff
 SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: all signoff signoff-tile signoff-top own-checks
 
@@ -22,10 +23,10 @@ all:
 # =============================================================================
 # The top's levels check reads the tile's whole run under build/signoff.
 signoff-tile:
-	signoff run signoff/jlte_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/jlte_tile
+	signoff run signoff/jlte_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/jlte_tile
 
 signoff-top:
-	signoff run signoff/jlte_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/jlte_top
+	signoff run signoff/jlte_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/jlte_top
 
 # =============================================================================
 # Own checks for what the command does not measure

@@ -33,3 +33,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 32,tile-signoff-fifth,sign-off,51.0,0.0,8.7,0,0,4449.5,22891
 33,top-ir-sram-grid,detailed route,5.3,0.0,4.1,1,0,,
 34,top-ir-cluster,detailed route,5.3,0.0,4.1,1,0,,
+35,top-ir-outer-sides,detailed route,18.3,0.0,4.1,,0,,

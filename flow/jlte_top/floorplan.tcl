@@ -154,6 +154,53 @@ tapcell \
     -row_min_width  $row_min_width
 
 # ==============================================================================
+# Outer sides of the SRAM cluster
+# ==============================================================================
+# The SRAM grid replaces the core grid's M5 to M7 over each SRAM, so the
+# core M6 straps stop at its edge. West of the westmost SRAM and east of the
+# eastmost one, cells between the edge and the first M7 pair beyond it hang
+# on that pair alone, and the row ends east of u_sram3 were the top's one
+# IR hot spot (run top-ir-cluster). Placement is kept off that stretch.
+set dbu       [[ord::get_db_block] getDbUnitsPerMicron]
+set m7_x0     [expr {[um [[[ord::get_db_block] getCoreArea] xMin]] + [dict get $strap_m7 offset]}]
+set m7_pitch  [dict get $strap_m7 pitch]
+set m7_pair   [expr {2 * [dict get $strap_m7 width] + [dict get $strap_m7 spacing]}]
+set by_x      [lsort -real -index 0 [lmap inst $srams {list [um [[$inst getBBox] xMin]] $inst}]]
+set west      [lindex $by_x 0 1]
+set east      [lindex $by_x end 1]
+set y_low     [expr {[[$west getBBox] yMin] - 2 * round($row_height * $dbu)}]
+set y_high    [expr {[[$west getBBox] yMax] + 2 * round($row_height * $dbu)}]
+
+# The row end caps at the SRAM's halo stay outside the blockage.
+proc fixed_cells_in {x_low x_high y_low y_high} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        if {[$inst isFixed] && ![$inst isBlock] && [$box xMax] > $x_low && [$box xMin] < $x_high \
+                && [$box yMax] > $y_low && [$box yMin] < $y_high} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+set edge      [[$east getBBox] xMax]
+set pair_x    [expr {round(($m7_x0 + ceil(([um $edge] - $m7_x0) / $m7_pitch) * $m7_pitch) * $dbu)}]
+foreach inst [fixed_cells_in $edge $pair_x $y_low $y_high] {
+    set edge [expr {max($edge, [[$inst getBBox] xMax])}]
+}
+odb::dbBlockage_create [ord::get_db_block] $edge $y_low $pair_x $y_high
+puts [format "floorplan: no cells from %.2f to %.2f um east of %s" [um $edge] [um $pair_x] [$east getName]]
+
+set edge      [[$west getBBox] xMin]
+set pair_x    [expr {round(($m7_x0 + floor(([um $edge] - $m7_pair - $m7_x0) / $m7_pitch) * $m7_pitch + $m7_pair) * $dbu)}]
+foreach inst [fixed_cells_in $pair_x $edge $y_low $y_high] {
+    set edge [expr {min($edge, [[$inst getBBox] xMin])}]
+}
+odb::dbBlockage_create [ord::get_db_block] $pair_x $y_low $edge $y_high
+puts [format "floorplan: no cells from %.2f to %.2f um west of %s" [um $pair_x] [um $edge] [$west getName]]
+
+# ==============================================================================
 # Power grid and pins
 # ==============================================================================
 # The grid comes first, so that pins keep clear of the straps it draws.
