@@ -15,18 +15,18 @@ jlte_tile,synth_cells,19373
 jlte_tile,timed_endpoints,39491
 jlte_tile,wire_length_um,134095
 jlte_top,bench_iteration_cycles,25
-jlte_top,bench_virus_end_ns,6165
-jlte_top,bench_virus_start_ns,3395
-jlte_top,cell_area_um2,6015.9
+jlte_top,bench_virus_end_ns,6250
+jlte_top,bench_virus_start_ns,3480
+jlte_top,cell_area_um2,4982.79
 jlte_top,core_area_um2,33418.7
 jlte_top,die_area_um2,100433
-jlte_top,excepted_endpoints,114
-jlte_top,exceptions,14
-jlte_top,hold_slack_ns,0.001733
+jlte_top,excepted_endpoints,138
+jlte_top,exceptions,13
+jlte_top,hold_slack_ns,0.003844
 jlte_top,max_delays_ns,0.943
 jlte_top,period_ns,0.943
-jlte_top,power_mw,59.8516
-jlte_top,setup_slack_ns,0.030691
-jlte_top,synth_cells,24010
-jlte_top,timed_endpoints,66304
-jlte_top,wire_length_um,483100
+jlte_top,power_mw,59.1332
+jlte_top,setup_slack_ns,0.025866
+jlte_top,synth_cells,20301
+jlte_top,timed_endpoints,54220
+jlte_top,wire_length_um,394652
