@@ -41,8 +41,8 @@ file                                    make target                      corner 
 ``jlte_tile/jlte_tile_shift.sdc``       ``BLOCK=jlte_tile final``        ``shift``        routed clock tree
 ``jlte_tile/jlte_tile_pin_order.txt``   ``handoff``                      none             the pin order of the floorplan scripts
 ``jlte_tile/jlte_tile_virus.saif``      ``handoff``                      virus window     tile 0 in the virus run of both netlists
-``jlte_tile/jlte_tile_ir_VDD.png``      IR hot-spot script               SS, ``func``     the tile's sign-off run
-``jlte_tile/jlte_tile_ir_VSS.png``      IR hot-spot script               SS, ``func``     the tile's sign-off run
+``jlte_tile/jlte_tile_ir_VDD.png``      ``ir-maps``                      SS, ``func``     the tile's sign-off run
+``jlte_tile/jlte_tile_ir_VSS.png``      ``ir-maps``                      SS, ``func``     the tile's sign-off run
 ======================================  ===============================  ===============  ==========================================
 
 The top's views are listed below, with paths under ``build/handoff/``.
@@ -63,8 +63,8 @@ file                                    make target                      corner 
 ``jlte_top/jlte_top_shift.sdc``         ``BLOCK=jlte_top final``         ``shift``        routed clock tree
 ``jlte_top/jlte_top_mbist.sdc``         ``BLOCK=jlte_top final``         ``mbist``        routed clock tree
 ``jlte_top/jlte_top_virus.saif``        ``handoff``                      virus window     the virus run of both netlists
-``jlte_top/jlte_top_ir_VDD.png``        IR hot-spot script               SS, ``func``     SRAM power figure, estimate
-``jlte_top/jlte_top_ir_VSS.png``        IR hot-spot script               SS, ``func``     SRAM power figure, estimate
+``jlte_top/jlte_top_ir_VDD.png``        ``ir-maps``                      SS, ``func``     SRAM power figure, estimate
+``jlte_top/jlte_top_ir_VSS.png``        ``ir-maps``                      SS, ``func``     SRAM power figure, estimate
 ======================================  ===============================  ===============  ==========================================
 
 Each timing model is written in a session with its corner alone loaded,

@@ -111,12 +111,10 @@ $(HANDOFF_TOP)/jlte_top_virus.saif $(HANDOFF_TILE)/jlte_tile_virus.saif &: $(ACT
 # IR maps
 # ==============================================================================
 # The maps of both rails are drawn from the sign-off runs' voltage tables by
-# the IR hot-spot script, which commits them to doc/images.
+# make ir-maps, whose pictures are committed in doc/images.
+ir_map_file = doc/images/ir_$(subst jlte_,,$(1))_$(if $(filter VDD,$(2)),vdd,vss).png
 $(foreach level,jlte_tile jlte_top,$(foreach net,VDD VSS, \
-    $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level)_ir_$(net).png,doc/images/ir_$(level)_$(net).png))))
-
-doc/images/ir_%.png:
-	@echo "handoff: $@ is missing; it is drawn by the IR hot-spot script"; exit 1
+    $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level)_ir_$(net).png,$(call ir_map_file,$(level),$(net))))))
 
 # ==============================================================================
 # Gathering and check
