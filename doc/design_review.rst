@@ -98,16 +98,22 @@ caught (run ``tile-signoff-fourth``).
 |      |                                          |          |                                          | ``tile-signoff-third`` and         |
 |      |                                          |          |                                          | ``top-signoff-third``).            |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
-| R10  | The IR split gave budget where the drop  | minor    | 0.5% to the tile and 1.9% to the top     | At the virus load the drop on VDD  |
-|      | is not, and the SRAM cluster is the      |          | from the bumps, at SS. Every SRAM has a  | and VSS is 0.22% and 0.28% in the  |
-|      | densest load.                            |          | bump of each net within 33 um and M5 to  | tile (run ``tile-signoff-third``)  |
-|      |                                          |          | M7 straps of its own at half the spine's | and 1.41% and 1.24% in the top     |
-|      |                                          |          | pitch, and the tile's analysis is fed at | (run ``top-signoff-third``), 1.63% |
-|      |                                          |          | the M7 crossings. The M8 and M9 mesh     | and 1.52% together against 2.4%.   |
-|      |                                          |          | runs at its largest width (section 9).   | Widening the M8 and M9 mesh took   |
-|      |                                          |          |                                          | the SRAM cluster's drop from 3.94% |
-|      |                                          |          |                                          | to 1.36% of VDD (run               |
-|      |                                          |          |                                          | ``top-signoff-first``). The top's  |
+| R10  | The IR split gave budget where the drop  | minor    | 0.5% to the tile and 1.9% to the top     | In the clean build the drop on VDD |
+|      | is not, and the SRAM cluster is the      |          | from the bumps, at SS. Every SRAM has a  | and VSS at the virus load is 0.20% |
+|      | densest load.                            |          | bump of each net within 33 um and M5 to  | and 0.17% in the tile and 0.95%    |
+|      |                                          |          | M7 straps of its own at half the spine's | and 0.77% in the top, 1.15% and    |
+|      |                                          |          | pitch, and the tile's analysis is fed at | 0.94% together against 2.4%, with  |
+|      |                                          |          | the M7 crossings. The M8 and M9 mesh     | no hot spot (run                   |
+|      |                                          |          | runs at its largest width (section 9).   | ``clean-signoff``). Widening the   |
+|      |                                          |          |                                          | M8 and M9 mesh took the SRAM       |
+|      |                                          |          |                                          | cluster's drop from 3.94% to 1.36% |
+|      |                                          |          |                                          | of VDD (run                        |
+|      |                                          |          |                                          | ``top-signoff-first``), and the    |
+|      |                                          |          |                                          | SRAM grid, the moved bump rows and |
+|      |                                          |          |                                          | the keep-out beside the outer      |
+|      |                                          |          |                                          | SRAMs took it to 0.95% (runs       |
+|      |                                          |          |                                          | ``top-ir-sram-grid`` to            |
+|      |                                          |          |                                          | ``top-ir-outer-sides``). The top's |
 |      |                                          |          |                                          | figures and the sums rest on the 5 |
 |      |                                          |          |                                          | mW SRAM figure and are estimates.  |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+

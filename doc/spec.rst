@@ -42,8 +42,8 @@ routed layouts, from the runs named in section 11.
 ========================  =============  ==========================================  =============================  =================================
 level                     module         instances                                   routing layers                 cells placed
 ========================  =============  ==========================================  =============================  =================================
-tile, hardened partition  ``jlte_tile``  ``u_tile0`` to ``u_tile7`` in ``jlte_top``  M1 to M6                       22,807
-top                       ``jlte_top``   the block                                   M1 to M7, M8 and M9 for power  41,203 of its own, and four SRAMs
+tile, hardened partition  ``jlte_tile``  ``u_tile0`` to ``u_tile7`` in ``jlte_top``  M1 to M6                       22,891
+top                       ``jlte_top``   the block                                   M1 to M7, M8 and M9 for power  34,173 of its own, and four SRAMs
 ========================  =============  ==========================================  =============================  =================================
 
 The tile is instantiated eight times without parameter overrides and takes
@@ -235,7 +235,7 @@ inverted at every stage of a chain. At the top, chain c runs from
 ``u_tile7``, ``u_tile6``, ``u_tile5`` and ``u_tile4``, then through the
 top's own flip-flops to ``scan_out[c]``. The order follows the two rows of
 tiles as a snake, so that no link crosses the die. A chain of the top holds
-8,802 to 8,811 flip-flops, 1,074 or 1,075 of them the top's own. The TAP user
+8,586 to 8,595 flip-flops, 858 or 859 of them the top's own. The TAP user
 data register and the SRAMs are not in the chains.
 
 6. Tile
@@ -618,16 +618,16 @@ spacing carry most of the drop, while no cell of a tile is far from an M7
 crossing. The IR figures of the top rest on the SRAM power of 5 mW per
 macro accessed every cycle and are estimates.
 
-Sign-off measured the drops below at the virus load (runs
-``tile-signoff-third`` and ``top-signoff-third``). The top's run counts each
-tile at the 2.67 mW of the tile's own virus run, and the whole block at
-59.9 mW (estimate).
+Sign-off measured the drops below at the virus load in the clean build
+(run ``clean-signoff``). The top's run counts each tile at the 2.67 mW of
+the tile's own virus run, and the whole block at 59.1 mW (estimate). The sum
+adds the worst drop of each level, wherever they lie.
 
 ====  =====  =============  =============  =======================
 rail  tile   top, estimate  sum, estimate  limit at the virus load
 ====  =====  =============  =============  =======================
-VDD   0.22%  1.41%          1.63%          2.4%
-VSS   0.28%  1.24%          1.52%          2.4%
+VDD   0.20%  0.95%          1.15%          2.4%
+VSS   0.17%  0.77%          0.94%          2.4%
 ====  =====  =============  =============  =======================
 
 The worst drop of the top lies at the SRAM cluster. With the first, narrower
@@ -712,11 +712,15 @@ pins are at 5.97 mV on VDD and 4.84 mV on VSS (run ``top-ir-cluster``,
 estimate). One square east of ``u_sram3`` (x 330 to 340 um, y 70 to 80 um)
 then stays hot on VDD at 5.99 mV, because the spine's M6 straps there end
 at the macro and take their current from one M7 strap 6 um to the east.
+The floorplan therefore keeps cells off the stretch between each outer
+SRAM's edge and the first M7 pair beyond it, which clears that square (run
+``top-ir-outer-sides``). In the clean build neither level has a hot spot.
+The worst VDD drop of the top, 5.98 mV at ``u_sram1``, lies only 5 uV under
+the floor (run ``clean-signoff``, estimate).
 
 The maps below show the largest drop in each square of 1 um (tile) or 2 um
 (top), on a scale from no drop to the level's share. They are drawn by
-``scripts/ir_map.py`` (``make ir-maps``), the tile's from run
-``tile-ir-clock-straps`` and the top's from run ``top-signoff-fourth``.
+``scripts/ir_map.py`` (``make ir-maps``), both from run ``clean-signoff``.
 
 .. image:: images/ir_tile_vdd.png
 .. image:: images/ir_tile_vss.png
@@ -800,20 +804,21 @@ placement with port buffers and taps brings them to 38,726 cells (run
 is well above the requirement's estimate of 14,000 cells, for two reasons.
 The spine stages with their skid buffers hold about 6,000 flip-flops, and
 the kit's small flip-flop has only an inverted output, so each flip-flop
-brings an inverter. The top's estimate is corrected to the 41,203 cells of
-the routed top.
+brings an inverter.
 
 Narrowing the spine stages to the used fields (section 7.2) takes the flat
 synthesis from 24,022 cells and 8,618 flip-flops to 20,313 cells and 6,890
-flip-flops (run ``top-spine-fields``). The layout figures above predate
-that change.
+flip-flops (run ``top-spine-fields``). The routed top of the clean build
+then holds 34,173 cells and 4,982.8 um² of cell area (run
+``clean-signoff``), which is the top's corrected estimate.
 
 11.3 Block and SLVT share
 -------------------------
 
-Eight routed tiles and the top's own cells come to 223,659 cells, against
-the requirement's 206,000. The unique cells are 64,010 against 38,000,
-because the top is larger and the tile smaller than estimated.
+Eight routed tiles of 22,891 cells and the top's own 34,173 cells come to
+217,301 cells in the clean build (run ``clean-signoff``), against the
+requirement's 206,000. The unique cells are 57,064 against 38,000, because
+the top is larger and the tile smaller than estimated.
 
 SLVT cells may make up at most 25% of the cells of each partition. The first
 placements use none, in the tile (run ``tile-place-first``) and in the top
@@ -1078,29 +1083,25 @@ DRC and LVS. ``make signoff`` rebuilds both levels from a clean checkout and
 runs them. A check that has not run, or that fails, stays on the pending
 list of the sign-off configuration with its figure.
 
-The latest results are listed below. The tile's figures come from its
-fourth whole run (run ``tile-signoff-fourth``), and the top's from its fourth
-whole run (run ``top-signoff-fourth``).
+The latest results are listed below, from the clean build of both levels
+(run ``clean-signoff``).
 
 ============================  =================================  ====================================
 check                         tile                               top
 ============================  =================================  ====================================
-testbench items               14 of 14                           15 of 15
-gate-level simulation items   22 of 22                           22 of 22
-line coverage                 100% (332 of 332)                  99.6% (1,108 of 1,112)
-branch coverage               99.2% (127 of 128)                 98.9% (452 of 457)
-mutants caught                27 of 30 (90%)                     28 of 30 (93.3%)
-control-logic mutants caught  20 of 20 (100%)                    16 of 20 (80%)
-setup slack at SS             +50.9 ps                           +30.7 ps
-hold slack at FF              +8.7 ps                            +1.7 ps
+testbench items               15 of 15                           16 of 16
+gate-level simulation items   24 of 24                           24 of 24
+line coverage                 100% (332 of 332)                  99.6% (1,115 of 1,119)
+branch coverage               100% (128 of 128)                  99.1% (455 of 459)
+mutants caught                30 of 30 (100%)                    29 of 30 (96.7%)
+control-logic mutants caught  20 of 20 (100%)                    18 of 20 (90%)
+setup slack at SS             +51.0 ps                           +25.9 ps
+hold slack at FF              +8.7 ps                            +3.8 ps
 verdict of the whole run      PASS                               PASS
 ============================  =================================  ====================================
 
-The tile's third whole run failed at the testbench run ``mbist`` because the
-testbench was being edited while the run read it. Its fourth run, on the
-same GDS, passed every check. The top's levels check counts the tile only
-when the tile's own whole run passes, so the top's third run stayed open on
-that check, and its fourth run passed every check.
+The top's levels check counts the tile only when the tile's own whole run
+passes on the same GDS and RTL, which it did in the clean build.
 
 12.6 RTL freeze
 ---------------

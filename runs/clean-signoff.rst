@@ -63,7 +63,7 @@ Own checks
    flat timing, tiles flat              setup +18.3 ps at SS, hold +4.1 ps at FF
    tile cells, utilization, SLVT        21,101 at placement, 58.41%, 0
    top cells, SLVT                      30,210 own at placement, 0
-   tile clock, FF                       skew 14.5 ps, mean insertion 116.7 ps
+   tile clock, SS                       skew 14.8 ps, mean insertion 191.3 ps
    top clock, SS                        clk skew 22.2 ps, mean insertion 411.6 ps,
                                         aclk +31.0 ps, tiles +10.8 to +18.1 ps
    IR hot spots                         none at either level

@@ -14,70 +14,72 @@ IEEE 1149.1 TAP.
 
 ![Routed top: eight tiles in two rows facing the spine, the four SRAMs in the spine centre](doc/images/jlte_top.png)
 
-**Status: both levels give SIGNOFF PASS** (runs `tile-signoff-fourth` and
-`top-signoff-fourth`), on layouts built step by step in this pass. A
-`make signoff` from one clean checkout has not been run yet, so the
-release condition of one clean build is still open; `signoff/pending` is
-empty. The known weaknesses are listed in section 2.
+**Status: both levels give SIGNOFF PASS from one clean build.** One
+`make signoff` from a fresh clone of commit 88ab575, with an empty build
+folder and 8 threads, built both levels from RTL to GDS, signed off the tile
+and the top and passed every own check (run `clean-signoff`).
+`signoff/pending` is empty. The release runs are described in section 2.
 
 ## 1. Targets and results
 
-The table compares the targets of the requirements with the figures measured
-so far. The last column names the run in `runs/` that made each figure.
+The table compares the targets of the requirements with the figures of the
+clean build of commit 88ab575 (run `clean-signoff` unless another run is
+named).
 
-| target (requirements) | specification | tile | top | run |
-|---|---|---|---|---|
-| core clock, setup at SS in every mode | 943 ps, 28 ps uncertainty, 5% OCV | +50.9 ps | +30.7 ps | `tile-signoff-fourth`, `top-signoff-fourth` |
-| hold at FF in every mode | 8 ps uncertainty | +8.7 ps | +1.7 ps | `tile-signoff-fourth`, `top-signoff-fourth` |
-| flat timing of the hierarchy | met at SS and FF | | +23.5 ps setup, +4.8 ps hold at FF | `top-abstract-keepout` |
-| port budgets | tile 330 ps, `fab_` 470 ps, `axi_` 850 ps, `tap_` 50% | met | met | sign-off `sdc` and `slack` checks |
-| tile utilization | 58% | 58.4% placed, 62.1% routed | | `tile-place-scan-trees`, `tile-signoff-fourth` |
-| tile outline | 2.2:1, pins on one long edge | 129.492 x 58.860 um, 335 pins north | | `tile-place-scan-trees` |
-| plain channels between tiles | at most 10 um | | 9.9 um | `top-floorplan-checks` |
-| SLVT share of each partition | at most 25% | 0% | 0% | `make report-cells` |
-| static IR drop at the virus load (3% at 1.25x) | 2.4%, shared 0.5% tile and 1.9% top | 0.22% VDD, 0.28% VSS | 1.41% VDD, 1.24% VSS (estimate) | `tile-signoff-fourth`, `top-signoff-fourth` |
-| iteration interval, zero skew | at most 25 cycles | 25 | 25 | bench `+test=throughput` |
-| cells placed | about 206,000 in all | 22,807 each | 41,203 own, 223,659 in all | `tile-signoff-fourth`, `top-signoff-fourth` |
-| MBIST through the TAP user register on the final netlist | passes on all four SRAMs | | passes from three random starts and all ones | sign-off `gatesim`, `top-signoff-fourth` |
-| scan shift through every chain | 8 chains per level | 966 to 967 flops | 8,802 to 8,811 flops | `make scan-sim` |
-| DRC, LVS, router markers | none | 0, pass | 0, pass | `tile-signoff-fourth`, `top-signoff-fourth` |
-| clock skew and insertion at SS | | 15.1 ps, 191 ps | port registers within 15.8 ps of the 403 ps mean | `tile-signoff-fourth`, `top-signoff-fourth` |
+| target (requirements) | specification | tile | top |
+|---|---|---|---|
+| core clock, setup at SS in every mode | 943 ps, 28 ps uncertainty, 5% OCV | +51.0 ps | +25.9 ps |
+| hold at FF in every mode | 8 ps uncertainty | +8.7 ps | +3.8 ps |
+| flat timing of the hierarchy | met at SS and FF | | +18.3 ps setup at SS, +4.1 ps hold at FF |
+| port budgets | tile 330 ps, `fab_` 470 ps, `axi_` 850 ps, `tap_` 50% | met | met |
+| tile utilization | 58% | 58.41% placed, 62.1% routed | |
+| tile outline | 2.2:1, at most 7,622 um2, pins on one long edge | 129.492 x 58.860 um, 7,621.9 um2, 335 pins north | |
+| plain channels between tiles | at most 10 um | | 9.9 um |
+| SLVT share of each partition | at most 25% | 0% | 0% |
+| static IR drop at 1.25 times the virus load | 3% per rail, shared 0.5% tile and 1.9% top at the virus load | 0.20% VDD, 0.17% VSS | 0.95% VDD, 0.77% VSS (estimate) |
+| sum of both levels' worst drops, 1.25 times the virus load | 3% per rail | | 1.44% VDD, 1.18% VSS (estimate) |
+| IR hot spots (specification, section 9.3) | none | none | none (estimate) |
+| iteration interval, zero skew | at most 25 cycles | 25 | 25 |
+| cells placed | about 206,000 in all | 22,891 each | 34,173 own, 217,301 in all |
+| MBIST through the TAP user register on the final netlist | passes on all four SRAMs | | passes from three random starts and all ones |
+| scan shift through every chain | 8 chains per level | 966 or 967 flip-flops | 8,586 to 8,595 flip-flops |
+| DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 |
+| clock skew and mean insertion at SS (own report) | | 14.8 ps, 191 ps | 22.2 ps, 412 ps; `aclk` +31.0 ps from `clk` |
+| mutants caught, all and control | at least 85% and 70% | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 |
 
-The IR figures of the top are estimates, since they rest on the
-specification's 5 mW per SRAM. The locked limit adds this figure to the
-SRAM view's own power, so sign-off counts about 8 mW per SRAM and the drop
-is on the high side.
+The top's IR figures are estimates, since they rest on the SRAM power
+figure on a typical-only SRAM view. The locked limit adds the
+specification's 5 mW to the view's own power of about 3 mW, so sign-off
+counts about 8 mW per SRAM and the figures are on the high side. The
+sign-off command's clock skew figure of the top (254 ps) includes the
+divider flop, which hangs on the `clk` trunk on purpose (run
+`top-clock-divider`); the project's clock report lists it apart.
 
 ## 2. Open items
 
-The tile's whole run gives SIGNOFF PASS (run `tile-signoff-fourth`), and so
-does the top's, whose levels check reads the tile's run on the same GDS (run
-`top-signoff-fourth`). Still open is a `make signoff` from one clean
-checkout, which rebuilds both levels and runs the command and the own
-checks in one call.
+Every check of the clean build passes and no item is pending. The release
+runs (`signoff run --release` on both levels, in the clean build's folder)
+are recorded in `runs/release-1.0.rst` once they have run.
 
 Known weaknesses, none of which fails a check:
 
-- After `trst_n` with `tck` stopped, the first capture of the TAP user data
-  register can show an MBIST done from before the reset, because the status
-  synchronizer into `tck` has no reset (case W1 of the design review). A
-  second capture shows the true state.
-- With the current testbench the mutants check catches 30 of 30 and 20 of
-  20 control mutants in the tile, and 29 of 30 and 18 of 20 in the top (run
-  `mutants-sharper`). Two of the top's survivors change no output. The
-  third, a CAM field that loads half a cycle early, shows only at the
-  tile's own port, where no run checks the cycle in which a configuration
-  word takes effect (Jonkoping-LTE specification, section 12.4).
-- The top's hold slack at FF is +1.7 ps on the fabric response inputs,
-  whose minimum input delay is 0 from the mean clock.
-- The top's clock skew figure is 220 ps at SS (run `top-signoff-fourth`), because some registers are
-  clocked about 200 ps before the 403 ps mean. The clock divider's
-  flip-flop is one of them, clocked from the trunk on purpose so that
-  `aclk` follows `clk` closely; the others were not analysed. The port
-  registers lie within 15.8 ps of their mean and every timing check passes.
-- The testbench run `+test=program` joined the sign-off list of runs after
-  the two whole runs above; the bench's own check of the twelve runs passes
-  (16 of 16 items), but no whole run has been made with it yet.
+- One top mutant survives: a clock-gate input inverted at a tile's CAM
+  field, which loads the field half a cycle early. No testbench run checks
+  the cycle in which a configuration word takes effect at the tile's port,
+  since the interface specification gives no such latency (run
+  `mutants-sharper`, Jonkoping-LTE specification, section 12.4). Two
+  further survivors change no output, with written arguments there.
+- The worst VDD drop of the top, 5.98 mV at `u_sram1`, stands 5 uV under
+  the hot-spot floor of 5.985 mV (run `top-ir-outer-sides`). It rests on
+  the 8 mW per SRAM that the locked limit counts.
+- The top's hold slack at FF is +3.8 ps, set by the routed stage's hold
+  margin of 4 ps on scan shift paths and an AXI input in shift mode (run
+  `top-spine-layout`).
+- The kit has one extraction rule file, so the hand-off's SPEF files of the
+  three corners are the same extraction (Jonkoping-LTE integration notes,
+  section 2).
+- The Murphi models (`make model`) ran when they were written and are not
+  part of CI or sign-off.
 
 ## 3. Building and testing
 
@@ -98,6 +100,8 @@ Other targets:
 | `make` (`make all`) | builds both levels from RTL to GDS, with the tile's views and the pictures |
 | `make signoff` | `make all`, then the whole sign-off of the tile and of the top, and the project's own checks |
 | `make handoff` | both levels' hand-off views in `build/handoff`: GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC, pin order, virus activity and IR maps |
+| `make ir-hotspots BLOCK=...` | IR hot spots of a level from its sign-off run, and at the top the sum of both levels |
+| `make ir-maps` | the IR maps of both rails at both levels in `doc/images` |
 | `make sim` | every bench run in Verilator |
 | `make sim-4state` | the four-state reset simulation |
 | `make scan-sim` | scan shift through every chain of both levels |
