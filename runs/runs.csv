@@ -35,3 +35,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 34,top-ir-cluster,detailed route,5.3,0.0,4.1,1,0,,
 35,top-ir-outer-sides,detailed route,18.3,0.0,4.1,,0,,
 36,clean-signoff,sign-off,25.9,0.0,3.8,0,0,4982.8,34173
+37,release-1.0,sign-off,25.9,0.0,3.8,0,0,4982.8,34173

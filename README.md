@@ -14,11 +14,14 @@ IEEE 1149.1 TAP.
 
 ![Routed top: eight tiles in two rows facing the spine, the four SRAMs in the spine centre](doc/images/jlte_top.png)
 
-**Status: both levels give SIGNOFF PASS from one clean build.** One
-`make signoff` from a fresh clone of commit 88ab575, with an empty build
-folder and 8 threads, built both levels from RTL to GDS, signed off the tile
-and the top and passed every own check (run `clean-signoff`).
-`signoff/pending` is empty. The release runs are described in section 2.
+**Status: release 1.0.** One `make signoff` from a fresh clone of commit
+88ab575, with an empty build folder and 8 threads, built both levels from
+RTL to GDS, gave SIGNOFF PASS on the tile and on the top and passed every
+own check (run `clean-signoff`). `signoff run --release` then passed on both
+levels in that build with `signoff/pending` empty, and `make handoff`
+gathered every hand-off view (run `release-1.0`). Release 1.0 is the layout
+of commit 88ab575; later commits change only documents, run records and
+the hand-off target's names of the IR maps.
 
 ## 1. Targets and results
 
@@ -57,9 +60,8 @@ divider flop, which hangs on the `clk` trunk on purpose (run
 
 ## 2. Open items
 
-Every check of the clean build passes and no item is pending. The release
-runs (`signoff run --release` on both levels, in the clean build's folder)
-are recorded in `runs/release-1.0.rst` once they have run.
+Every check of the clean build and of the release runs passes, and no item
+is pending.
 
 Known weaknesses, none of which fails a check:
 
