@@ -60,3 +60,16 @@ Not run
 
 The Murphi models were not run for the release. The three SPEF files of
 each level are one extraction, since the kit has one rule file.
+
+Note on the clean build's prerequisites
+---------------------------------------
+
+The clean build's exit 0 held on this machine only because its system
+Python already carried the imaging library. On a newly set-up machine,
+``make signoff`` from a fresh clone of the release commit gave SIGNOFF PASS
+on both levels with the figures above and passed every own check, and then
+stopped at ``make ir-maps`` with ``ModuleNotFoundError: No module named
+'PIL'`` in ``scripts/ir_map.py``, which the README did not list. Release 1.1
+names the packages in the README's build section, checks them before any
+build step, and the map script stops at once with the module and package
+that it lacks.

@@ -13,9 +13,15 @@ import sys
 import tomllib
 from pathlib import Path
 
-import numpy
-from PIL import Image, ImageDraw, ImageFont
-from PIL.PngImagePlugin import PngInfo
+# The imaging library is not in every Python: stop before any work when it
+# is missing, with the package that provides it.
+try:
+    import numpy
+    from PIL import Image, ImageDraw, ImageFont
+    from PIL.PngImagePlugin import PngInfo
+except ModuleNotFoundError as missing:
+    sys.exit(f"ir_map.py: {sys.executable} lacks the module '{missing.name}'"
+             " (Debian packages python3-numpy and python3-pil, see the README's build section)")
 
 EMPTY = (200, 200, 200)
 RAMP = [(0.00, (40, 60, 170)), (0.33, (40, 170, 120)), (0.66, (240, 210, 40)), (1.00, (200, 30, 30))]

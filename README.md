@@ -85,6 +85,16 @@ Known weaknesses, none of which fails a check:
 
 ## 3. Building and testing
 
+A machine with the tools of section 4 also needs these Debian packages,
+which `.ci/run` installs for CI:
+
+    apt-get install make git bc python3-docutils python3-numpy python3-pil
+
+The IR maps are drawn by the system Python (`/usr/bin/python3`), which takes
+NumPy and the imaging library from the last two. `make check-prereq`, which
+`make signoff` runs first, stops with the name of any command or module that
+is missing.
+
 The test command, which CI runs on every landing, is
 
     make ci
