@@ -332,7 +332,9 @@ takes and processes responses, and it stays busy until no request is
 outstanding. The unfinished iteration is neither classified nor counted,
 whereas an iteration whose classification is already in flight is counted. A
 RUN stop word that reaches an idle tile is ignored. A run with a non-zero
-``ITER_LIMIT`` ends after the tile has classified that many iterations. After
+``ITER_LIMIT`` ends after the tile has classified that many iterations. In
+release 1.1 a run also ends at its first bin 31 classification when
+``MODE[0]`` is 1 (section 11.4). After
 STOP or the limit the LFSRs hold their state.
 
 7.2 Threads and issue
@@ -417,6 +419,8 @@ The top writes the tile's configuration as 32-bit words on the ``cfg_``
 port. Tile k takes a word when ``cfg_valid`` is 1 and either ``cfg_all`` is
 1 or ``cfg_tile`` equals its ``tile_id``. The word addresses are listed
 below. Other addresses are ignored, and no register can be read back.
+Release 1.0 ignores ``cfg_addr`` 0x04D. Release 1.1 writes ``MODE`` there
+(section 11.4).
 
 =======================  ==============  ================================================================  =======
 cfg_addr                 name            fields                                                            reset
@@ -429,6 +433,7 @@ cfg_addr                 name            fields                                 
 0x04A                    ``BASE_HI``     [15:0] base address bits 47 to 32                                 0
 0x04B                    ``ITER_LIMIT``  [31:0] iterations per run, 0 runs until STOP                      0
 0x04C                    ``RUN``         write only, table below                                           none
+0x04D                    ``MODE``        [0] stop on forbidden (release 1.1), write only                   0
 0x100 + 8 entry + field  ``CAM``         entry field, table below                                          valid 0
 =======================  ==============  ================================================================  =======
 
@@ -538,6 +543,7 @@ address                            name                access  reset        fiel
 0x00018                            ``FB_CONTROL``      RW      0            [0] feedback enable
 0x0001C                            ``FB_MASK``         RW      0            [31:0] bins that feedback may choose
 0x00020                            ``FB_LAST``         RO      0            [8] valid, [4:0] last bin chosen
+0x00024                            ``RUN_MODE``        RW      0            [0] stop on forbidden (release 1.1; SLVERR in release 1.0)
 0x00080 + 4 bin                    ``FB_BIAS``         RW      0            [15:0] {bias3, bias2, bias1, bias0} for that bin
 0x00100 + 16 tile                  ``TILE_ITER``       RO      0            iterations of the tile in the last run
 0x00104 + 16 tile                  ``TILE_DROP``       RO      0            dropped responses of the tile in the last run
@@ -562,6 +568,8 @@ bits     name           meaning
 [15:14]  generation     generation of the last START
 [23:16]  forbidden      ``sts_forbidden`` of each tile, live
 [24]     mbist active   MBIST is running, live
+[25]     forbidden      the top sent this run's stop word because of a forbidden flag
+         stop           (release 1.1), kept across ``rst_n``, cleared by START
 =======  =============  ==============================================================
 
 10.2 Access rules
@@ -569,7 +577,11 @@ bits     name           meaning
 
 An access to an unmapped address, a read of a WO register, a write of an RO
 register and a ``CONFIG`` write with sel 9 to 15 or with ``cfg_addr`` 0x04C
-(the ``RUN`` word) get SLVERR, have no effect and read 0. A write with
+(the ``RUN`` word) get SLVERR, have no effect and read 0. Release 1.1 maps
+``RUN_MODE`` at 0x00024, so reads and writes there get OKAY where release
+1.0 gave SLVERR, and a ``CONFIG`` write to ``cfg_addr`` 0x04D writes the
+tiles' ``MODE`` where release 1.0's tiles ignored it. ``RUN_MODE`` bits
+[31:1] read 0 and ignore writes. A write with
 ``axi_wstrb`` = 0 is answered with OKAY and changes nothing. ``axi_awprot``
 and ``axi_arprot`` are ignored.
 
@@ -657,6 +669,50 @@ MBIST that passes  0 in every count
 
 Software clears the rows that it reads before their first run, or reads only
 rows that a run has written since.
+
+11.4 Forbidden stop (release 1.1)
+---------------------------------
+
+Release 1.1 can end a run at its first forbidden outcome, so that the
+histogram, the tile counters and the LFSR states describe the iteration
+that failed. Two bits control it, and software normally sets both.
+
+==========================  ================================  ====================================================================
+bit                         reset                             function
+==========================  ================================  ====================================================================
+tile ``MODE[0]``            0 after ``rst_n``                 the tile's first bin 31 classification of a run ends the tile's run
+``RUN_MODE[0]`` at the top  0 after ``arst_n``                the top sends the RUN stop word to all tiles at the first forbidden
+                                                              flag of the run
+==========================  ================================  ====================================================================
+
+With ``MODE[0]`` = 1 a tile ends its run in the cycle c in which it writes
+its bin 31 counter, as a RUN stop word would. It starts no further
+iteration, so the failing iteration is its last counted one, ``TILE_ITER``
+includes it, and the run's bin 31 count is 1. The tile is idle
+(``sts_busy`` = 0) from cycle c + 2. Its ``sts_forbidden`` is 1 from cycle
+c + 1 until the next START reaches it, as in release 1.0.
+
+With ``RUN_MODE[0]`` = 1 the top watches the eight ``sts_forbidden`` flags
+while a run is active. It ignores them for the first 8 cycles after it
+issues the START, by which time the START's clear has come back from every
+tile, and then sends one RUN stop word (``cfg_data[1:0]`` = 2, the word of a
+STOP write) the first time that any flag is 1. The flag passes the tile's
+attach stage and one register in the top, so the stop word is at every
+tile's ``cfg_`` port in cycle c + 5, where c is the failing tile's counter
+write. Each tile then ends its run as for a STOP write (section 7.1). The
+top sets ``STATUS`` bit 25 at the same time, and it is 1 from cycle c + 6
+on. Bit 25 is cleared when the next START is issued and by
+``arst_n``, and keeps its value across ``rst_n`` alone.
+
+The stop word uses the run word's place on the configuration path, which
+comes before feedback's ``BIAS`` word and a ``CONFIG`` word, so either of
+those is sent one cycle later. A STOP write and a forbidden stop that reach
+run control in the same cycle send one stop word. Otherwise each sends its
+own, and the second has no effect on tiles that have stopped. A START is
+issued only when no run is active, so it never meets a forbidden stop.
+
+With both bits at 0 the block behaves as release 1.0, except for the two
+addresses of section 10.2.
 
 12. TAP user data register and MBIST
 ====================================
@@ -798,6 +854,41 @@ resource is given below.
 +------------------------------+------------------------------------------------------------+
 | AXI access that needs the    | Waits until the core is out of reset and then completes. A |
 | core during ``rst_n``        | ``HIST`` read returns the kept count.                      |
++------------------------------+------------------------------------------------------------+
+| Forbidden stop during a      | As for STOP: the tiles stop issuing, the drain or the      |
+| periodic drain or a feedback | feedback pass completes, and a ``BIAS`` word waiting in    |
+| pass (release 1.1)           | the same cycle is sent one cycle after the stop word.      |
+|                              | The final drain follows when all tiles are idle.           |
++------------------------------+------------------------------------------------------------+
+| Forbidden flag during the    | No effect. The run has ended, so no stop word is sent and  |
+| final drain or with no run   | bit 25 stays as it is.                                     |
+| active (release 1.1)         |                                                            |
++------------------------------+------------------------------------------------------------+
+| Forbidden flag in the cycle  | The run is still active in the top, so the stop word is    |
+| in which the last tile goes  | sent to the idle tiles, which ignore it, and bit 25 is     |
+| idle (release 1.1)           | set.                                                       |
++------------------------------+------------------------------------------------------------+
+| Forbidden iteration that is  | The tile ends its run either way, and with ``RUN_MODE[0]`` |
+| also the tile's last by      | = 1 the stop word is still sent and bit 25 set.            |
+| ``ITER_LIMIT`` (release 1.1) | ``TILE_ITER`` equals ``ITER_LIMIT``.                       |
++------------------------------+------------------------------------------------------------+
+| Forbidden stop and STOP      | In the same cycle at run control, one stop word.           |
+| write (release 1.1)          | Otherwise two, and the second has no effect.               |
++------------------------------+------------------------------------------------------------+
+| START right after a run that | The flags of the last run are ignored for 8 cycles after   |
+| ended with forbidden flags   | the START is issued, so the new run is not stopped by      |
+| set (release 1.1)            | them.                                                      |
++------------------------------+------------------------------------------------------------+
+| ``rst_n`` alone with a       | The tiles and run control are reset, ``MODE`` returns to   |
+| forbidden stop enabled       | 0 and no stop word is sent. ``RUN_MODE`` and bit 25 keep   |
+| (release 1.1)                | their values.                                              |
++------------------------------+------------------------------------------------------------+
+| ``arst_n`` alone with a      | ``RUN_MODE`` and bit 25 return to 0, and the run goes on   |
+| forbidden stop enabled       | without the top's forbidden stop. The tiles' ``MODE``      |
+| (release 1.1)                | keeps its value.                                           |
++------------------------------+------------------------------------------------------------+
+| ``trst_n`` alone (release    | No effect on the forbidden stop.                           |
+| 1.1)                         |                                                            |
 +------------------------------+------------------------------------------------------------+
 
 14. Integration rules
