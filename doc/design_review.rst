@@ -8,7 +8,9 @@ failing case, its severity, the fix that the specification now contains and
 the test or run that covers it. Cases R1 to R12 come from the first review
 and S1 to S3 from a second review of the corrected architecture. Cases M1 to
 M4 were found by the Murphi models and the reference model. Case W1 is a
-weakness found later by reasoning and fixed after the RTL freeze. Section
+weakness found later by reasoning and fixed after the RTL freeze. Cases E1
+to E3 come from the review of the release 1.1 plan, the forbidden stop made
+as a functional ECO (interface specification, section 11.4). Section
 numbers refer to the Jonkoping-LTE specification unless the interface
 specification is named.
 
@@ -219,4 +221,27 @@ caught (run ``tile-signoff-fourth``).
 |      | driven directly, as in the testbench,    |          |                                          |                                    |
 |      | see the stale done.                      |          |                                          |                                    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
-
+| E1   | "With both bits at 0 every function is   | minor    | The plan names the two address           | The four-state reset check on the  |
+|      | that of release 1.0" was false at the    |          | exceptions. Bit 25 is 0 after            | patched RTL reads ``STATUS`` after |
+|      | register ports. After reset a read of    |          | ``arst_n`` and kept across ``rst_n``     | reset. The release 1.0 runs, whose |
+|      | AXI 0x00024 answered SLVERR in release   |          | alone like done. The register map and    | access-rule checks change only for |
+|      | 1.0 and OKAY in 1.1, a ``CONFIG`` write  |          | access rules of the interface            | the two addresses, pass on the     |
+|      | to ``cfg_addr`` 0x04D was ignored and    |          | specification (sections 8, 10.1, 10.2)   | patched design (run                |
+|      | now writes ``MODE``, and ``STATUS`` bit  |          | name both.                               | ``bench-forbidden-stop``).         |
+|      | 25 had no reset value, so a read after   |          |                                          |                                    |
+|      | ``arst_n`` before any START was X in the |          |                                          |                                    |
+|      | four-state simulation.                   |          |                                          |                                    |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| E2   | The testbench had no room for a new run. | minor    | Release 1.1 adds one run, thirteen in    | Bench run ``forbidden_stop``,      |
+|      | The plan allowed at most twelve runs and |          | all, and the release 1.0 runs stay as    | which fails on the release 1.0 RTL |
+|      | release 1.0 has twelve, so the stop      |          | they are.                                | and passes on the patched copy     |
+|      | function needed either a thirteenth or a |          |                                          | (run ``bench-forbidden-stop``).    |
+|      | changed release 1.0 run.                 |          |                                          |                                    |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| E3   | The frozen table kept placement while a  | serious  | ECO repair adds buffers in free sites    | The frozen check of both ECO       |
+|      | goal allowed cells to move. An ECO       |          | and resizes or moves no placed cell, and | sign-off configurations            |
+|      | repair that upsizes a placed driver of   |          | the goals bound cells added and nets     | (``jlte_tile_stop``,               |
+|      | the new logic legalizes it to a new      |          | rerouted only.                           | ``jlte_top_stop``).                |
+|      | site, which the kept placement fails     |          |                                          |                                    |
+|      | whatever the goal allows.                |          |                                          |                                    |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
