@@ -236,3 +236,26 @@ stuck-at test. The TAP user data register
 and the SRAMs are not in the chains, and MBIST covers the SRAMs. The chain
 lengths are recorded with each run that stitches them.
 
+
+10. Software use of the forbidden stop
+======================================
+
+Release 1.1 adds the forbidden stop of the interface specification, section
+11.4. Ports, pins, timing budgets and the register map of release 1.0 are
+unchanged, apart from the two addresses that release 1.1 maps. Software
+that never writes them sees release 1.0's behaviour.
+
+To end a run at its first forbidden outcome, software programs the tiles
+as before, writes 1 to the ``MODE`` word of all tiles through ``CONFIG``
+(``cfg_addr`` 0x04D, sel 8, AXI address 0x60134), writes 1 to ``RUN_MODE``
+(0x00024) and starts the run. When ``STATUS`` shows done, bit 25 tells
+whether the run was stopped by a forbidden outcome. The failing tile is the
+one whose forbidden bit (``STATUS`` [23:16]) is 1, its ``TILE_ITER`` counts
+the failing iteration as its last, and the histogram row of the run holds
+the counts up to that iteration. The other tiles stop within 5 core cycles
+of the failing tile's count, so their counts describe the same moment
+within a few iterations.
+
+The tile's ``MODE`` returns to 0 with ``rst_n``, and ``RUN_MODE`` with
+``arst_n``. Software that resets the core alone writes ``MODE`` again
+before the next run.
