@@ -10,13 +10,14 @@
 IR_RUN         ?= build/signoff/$(BLOCK)
 IR_TILE_RUN    ?= build/signoff/jlte_tile
 IR_TOP_RUN     ?= build/signoff/jlte_top
+IR_REPORT      ?= $(BUILD)/reports/ir_hotspots.rpt
 IR_SUM          = $(if $(filter jlte_top,$(BLOCK)),--tile $(IR_TILE_RUN) --tile-limits signoff/jlte_tile.limits.toml)
 
 .PHONY: ir-hotspots tile-ir-hotspots top-ir-hotspots
 ir-hotspots:
-	@mkdir -p $(BUILD)/reports
+	@mkdir -p $(dir $(IR_REPORT))
 	python3 scripts/ir_hotspots.py $(IR_RUN) --limits signoff/$(BLOCK).limits.toml $(IR_SUM) \
-	    --report $(BUILD)/reports/ir_hotspots.rpt
+	    --report $(IR_REPORT)
 
 tile-ir-hotspots:
 	$(MAKE) BLOCK=jlte_tile ir-hotspots
@@ -27,24 +28,31 @@ top-ir-hotspots:
 # ==============================================================================
 # Maps
 # ==============================================================================
-# Both rails of both levels, from the same runs. The system Python carries
-# the imaging library. The top's maps rest on the SRAM power figure and are
-# marked as estimates.
+# Both rails of both levels, from the same runs, into doc/images unless
+# IR_MAP_DIR names another folder. The system Python carries the imaging
+# library. The top's maps rest on the SRAM power figure and are marked as
+# estimates.
 MAP_PYTHON     ?= /usr/bin/python3
-IR_TILE_MAPS    = doc/images/ir_tile_vdd.png doc/images/ir_tile_vss.png
-IR_TOP_MAPS     = doc/images/ir_top_vdd.png doc/images/ir_top_vss.png
+IR_MAP_DIR     ?= doc/images
+IR_MAP_RELEASE ?=
+IR_TILE_MAPS    = $(IR_MAP_DIR)/ir_tile_vdd.png $(IR_MAP_DIR)/ir_tile_vss.png
+IR_TOP_MAPS     = $(IR_MAP_DIR)/ir_top_vdd.png $(IR_MAP_DIR)/ir_top_vss.png
 IR_ESTIMATE    := ESTIMATE: SRAM power from the 5 mW figure on a typical-only view
+comma          := ,
 rail            = $(if $(filter vdd,$(1)),VDD,VSS)
+map_title       = $(1) $(call rail,$(2)), static drop at the virus load$(if $(IR_MAP_RELEASE),$(comma) $(IR_MAP_RELEASE))
 
 .PHONY: ir-maps
 ir-maps: $(IR_TILE_MAPS) $(IR_TOP_MAPS)
 
-doc/images/ir_tile_%.png: FORCE
+$(IR_MAP_DIR)/ir_tile_%.png: FORCE
+	@mkdir -p $(dir $@)
 	$(MAP_PYTHON) scripts/ir_map.py $(IR_TILE_RUN) $(call rail,$*) $@ \
 	    --limits signoff/jlte_tile.limits.toml --scale 3 --bin 1 \
-	    --title "jlte_tile $(call rail,$*), static drop at the virus load"
+	    --title "$(call map_title,jlte_tile,$*)"
 
-doc/images/ir_top_%.png: FORCE
+$(IR_MAP_DIR)/ir_top_%.png: FORCE
+	@mkdir -p $(dir $@)
 	$(MAP_PYTHON) scripts/ir_map.py $(IR_TOP_RUN) $(call rail,$*) $@ \
 	    --limits signoff/jlte_top.limits.toml --scale 1 --bin 2 \
-	    --title "jlte_top $(call rail,$*), static drop at the virus load" --estimate "$(IR_ESTIMATE)"
+	    --title "$(call map_title,jlte_top,$*)" --estimate "$(IR_ESTIMATE)"

@@ -1,12 +1,17 @@
 # -----------------------------------------------------------------------------
-# signoff.mk  Full build of both levels and their sign-off
+# signoff.mk  Full build of both releases and their sign-off
 # -----------------------------------------------------------------------------
 
 SIGNOFF_OUT   := build/signoff
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: all signoff signoff-tile signoff-top own-checks
+# Release 1.1 layouts, from make eco-tile and make eco-top
+STOP_TILE     := build/jlte_tile_stop
+STOP_TOP      := build/jlte_top_stop
+
+.PHONY: all signoff check-prereq own-checks own-checks-stop
+.PHONY: signoff-tile signoff-top signoff-tile-stop signoff-top-stop
 
 # =============================================================================
 # Both levels to GDS and views
@@ -19,17 +24,56 @@ all:
 	$(MAKE) top-readme-picture
 
 # =============================================================================
-# Sign-off command, one level at a time
+# Commands and Python modules
 # =============================================================================
-# The top's levels check reads the tile's whole run under build/signoff.
+# Every command and every Python script that the build and its checks run,
+# each script under the interpreter that make gives it. The scripts that
+# KLayout runs need only KLayout. A script that make runs and that is not
+# listed here fails the check too.
+PREREQ_COMMANDS := $(SYNTH) $(PNR) $(EQUIV) $(firstword $(SIM_4STATE)) signoff verilator yosys \
+                   openroad klayout tclsh python3 $(MAP_PYTHON) bc patch timeout
+PREREQ_PYTHON   := scripts/ir_hotspots.py scripts/vcd_to_saif.py scripts/drop_ports.py \
+                   scripts/layout_digest.py scripts/eco_patch.py scripts/check_prereq.py \
+                   model/gen_cases.py model/test_jlte_ref.py
+PREREQ_MAP      := scripts/ir_map.py
+PREREQ_KLAYOUT  := scripts/stream_gds.py scripts/top_stream_gds.py
+
+check-prereq:
+	@missing=0; \
+	for command in $(PREREQ_COMMANDS); do \
+	    command -v $$command > /dev/null || { echo "check-prereq: command $$command not found"; missing=1; }; \
+	done; \
+	[ $$missing = 0 ] || exit 1
+	@listed=" $(PREREQ_PYTHON) $(PREREQ_MAP) $(PREREQ_KLAYOUT) "; missing=0; \
+	for script in $$(grep -ohE '[A-Za-z0-9_./-]+\.py\b' Makefile mk/*.mk tools/* | sort -u); do \
+	    case "$$listed" in *" $$script "*) ;; \
+	    *) echo "check-prereq: make runs $$script, which mk/signoff.mk does not list"; missing=1;; esac; \
+	done; \
+	[ $$missing = 0 ] || exit 1
+	@python3 scripts/check_prereq.py $(PREREQ_PYTHON)
+	@$(MAP_PYTHON) scripts/check_prereq.py $(PREREQ_MAP)
+
+# =============================================================================
+# Sign-off command, one whole run at a time
+# =============================================================================
+# A top's levels check reads its tile's whole run under build/signoff, so
+# each tile runs before its top.
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1)
+
 signoff-tile:
-	signoff run signoff/jlte_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/jlte_tile
+	$(call signoff_run,jlte_tile)
 
 signoff-top:
-	signoff run signoff/jlte_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/jlte_top
+	$(call signoff_run,jlte_top)
+
+signoff-tile-stop:
+	$(call signoff_run,jlte_tile_stop)
+
+signoff-top-stop:
+	$(call signoff_run,jlte_top_stop)
 
 # =============================================================================
-# Own checks for what the command does not measure
+# Own checks of release 1.0
 # =============================================================================
 # One target a group, so that make -k runs every group after a miss.
 OWN_GROUPS    := own-4state own-scan own-tile own-top own-ir
@@ -52,16 +96,103 @@ own-ir:
 	$(MAKE) -k tile-ir-hotspots top-ir-hotspots
 
 # =============================================================================
+# Own checks of release 1.1
+# =============================================================================
+# The same checks on the ECO layouts and the patched sources. The stage
+# rules of the Makefile are never called with an ECO folder as BUILD, since
+# they would rebuild its stages from release 1.0's sources.
+OWN_STOP_GROUPS := own-4state-stop own-scan-stop own-tile-stop own-top-stop own-ir-stop
+.PHONY: $(OWN_STOP_GROUPS)
+own-checks-stop: $(OWN_STOP_GROUPS)
+
+# Four-state reset check of the patched top
+STOP_JSON     := designs/jlte_top_stop.json
+STOP_BENCH    := build/tb_stop
+json_files     = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+own-4state-stop: eco-src
+	$(MAKE) sim-4state BENCH_JSON=$(STOP_JSON) BENCH_BUILD=$(STOP_BENCH) \
+	    RESET_X_SOURCES="$(call json_files,$(STOP_JSON)) $(addprefix $(ECO_SRC)/,$(BENCH_MODELS)) $(ECO_SRC)/tb/tb_reset_x.sv"
+
+# The new flops stay off scan, so every chain must keep release 1.0's
+# length and inversions.
+SCAN_STOP     := build/scan_stop
+
+own-scan-stop:
+	@status=0; \
+	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(SCAN_STOP) \
+	    SCAN_TILE_BUILD=$(STOP_TILE) SCAN_TOP_BUILD=$(STOP_TOP) || status=1; \
+	$(MAKE) --no-print-directory $(SCAN_BUILD)/tile/chains.txt $(SCAN_BUILD)/top/chains.txt || status=1; \
+	for level in tile top; do \
+	    if diff <(grep -v '^#' $(SCAN_BUILD)/$$level/chains.txt) <(grep -v '^#' $(SCAN_STOP)/$$level/chains.txt); then \
+	        echo "scan-chains-$$level: the ECO chains equal release 1.0's"; \
+	    else echo "scan-chains-$$level: the ECO chains differ from release 1.0's"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Cells, utilization and SLVT share of each ECO layout
+own-tile-stop: $(STOP_TILE)/checks/cells.ok
+
+own-top-stop:
+	$(MAKE) -k $(STOP_TOP)/checks/cells.ok $(STOP_TOP)/checks/flat_timing.ok
+
+$(STOP_TILE)/checks/cells.ok: $(STOP_TILE)/7_final.odb scripts/report_cells.tcl flow/common/kit.tcl
+	@mkdir -p $(dir $@)
+	CHECK_DB=$< KIT_LIBS="$(KIT_LIBS_SS)" KIT_DONT_USE="$(DONT_USE_KIT)" \
+	    $(PNR_RUN) scripts/report_cells.tcl 2>&1 | tee $(dir $@)cells.log
+	@touch $@
+
+$(STOP_TOP)/checks/cells.ok: $(STOP_TOP)/7_final.odb scripts/report_cells.tcl flow/common/kit.tcl
+	@mkdir -p $(dir $@)
+	CHECK_DB=$< KIT_LIBS="$(KIT_LIBS_SS) $(SRAM_LIB) $(STOP_TILE)/views/jlte_tile_SS.lib" \
+	KIT_DONT_USE="$(DONT_USE_KIT)" \
+	    $(PNR_RUN) scripts/report_cells.tcl 2>&1 | tee $(dir $@)cells.log
+	@touch $@
+
+# Flat timing of the ECO top with the ECO tile in all eight places
+$(STOP_TOP)/checks/flat_timing.ok: $(STOP_TOP)/7_final.odb $(STOP_TILE)/7_final.odb scripts/flat_timing.tcl
+	@mkdir -p $(dir $@) $(STOP_TOP)/reports
+	FLAT_TOP_NETLIST=$(STOP_TOP)/7_final.v FLAT_TOP_SPEF=$(STOP_TOP)/7_final.spef \
+	FLAT_TILE_NETLIST=$(STOP_TILE)/7_final.v FLAT_TILE_SPEF=$(STOP_TILE)/7_final.spef \
+	FLAT_REPORT=$(STOP_TOP)/reports/flat_timing.rpt KIT_LEFS="$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef" \
+	KIT_LIBS="$(call kit_libs,SS) $(SRAM_LIB)" KIT_LIBS_FAST="$(call kit_libs,FF) $(SRAM_LIB)" \
+	    $(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $(dir $@)flat_timing.log
+	@touch $@
+
+# IR hot spots of each ECO level, and at the top the sum with the ECO tile
+own-ir-stop:
+	$(MAKE) -k BLOCK=jlte_tile IR_RUN=$(SIGNOFF_OUT)/jlte_tile_stop \
+	    IR_REPORT=$(STOP_TILE)/reports/ir_hotspots.rpt ir-hotspots
+	$(MAKE) -k BLOCK=jlte_top IR_RUN=$(SIGNOFF_OUT)/jlte_top_stop IR_TILE_RUN=$(SIGNOFF_OUT)/jlte_tile_stop \
+	    IR_REPORT=$(STOP_TOP)/reports/ir_hotspots.rpt ir-hotspots
+
+# Drop maps of the ECO runs, for the hand-off
+.PHONY: ir-maps-stop
+ir-maps-stop:
+	$(MAKE) ir-maps IR_MAP_DIR=build/ir_maps_stop IR_MAP_RELEASE="release 1.1" \
+	    IR_TILE_RUN=$(SIGNOFF_OUT)/jlte_tile_stop IR_TOP_RUN=$(SIGNOFF_OUT)/jlte_top_stop
+
+# =============================================================================
 # Everything, from a clean checkout
 # =============================================================================
-# Every step runs even when an earlier one fails, so that one call shows all
-# misses; make still exits non-zero at the end.
-signoff: all
+# Release 1.0 is built and held to its recorded digests, then the ECO of
+# both levels is built on it. Every later step runs even when an earlier
+# one fails, so that one call shows all misses; make still exits non-zero
+# at the end.
+signoff: check-prereq
+	$(MAKE) all
+	$(MAKE) check-release-layouts
+	$(MAKE) eco-tile
+	$(MAKE) eco-top
 	status=0; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-tile-stop || status=1; \
+	$(MAKE) signoff-top-stop || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks-stop || status=1; \
 	$(MAKE) ir-maps || status=1; \
+	$(MAKE) ir-maps-stop || status=1; \
 	exit $$status
 
 # =============================================================================
