@@ -1,24 +1,47 @@
 # ------------------------------------------------------------------------------
-# handoff.mk  Hand-off views of both levels
+# handoff.mk  Hand-off views of both levels and both releases
 # ------------------------------------------------------------------------------
 HANDOFF          := build/handoff
-HANDOFF_TILE     := $(HANDOFF)/jlte_tile
-HANDOFF_TOP      := $(HANDOFF)/jlte_top
 HANDOFF_CORNERS  := SS TT FF
+HANDOFF_RELEASES := 1.0 1.1
 HANDOFF_FILES    :=
 
-.PHONY: handoff handoff-files handoff-check
+# Layouts and IR maps of each release. Release 1.1 is the ECO of both
+# levels on release 1.0's routed databases.
+HANDOFF_TILE_1.0 := build/jlte_tile
+HANDOFF_TOP_1.0  := build/jlte_top
+HANDOFF_MAPS_1.0 := doc/images
+HANDOFF_TILE_1.1 := build/jlte_tile_stop
+HANDOFF_TOP_1.1  := build/jlte_top_stop
+HANDOFF_MAPS_1.1 := build/ir_maps_stop
+
+# $(1) release, $(2) level
+handoff_dir       = $(HANDOFF)/release-$(1)/$(2)
+
+# The rules of a release name its sources by the stem, and some sources are
+# named in files read after this one, so prerequisites are expanded twice.
+.SECONDEXPANSION:
+
+.PHONY: handoff handoff-build handoff-files handoff-check
 
 # ==============================================================================
-# Both levels
+# Both releases
 # ==============================================================================
-# The tile is built first, since the top reads its views and merges its
-# GDS. Every hand-off file is then gathered, and the check lists each one
-# that is missing, so that one call shows all that could not be made.
-handoff:
+# Each level is built before the views are gathered, the tile first, since
+# the top reads its views and merges its GDS. The ECO top's own views are
+# written from its final database with the ECO tile's views. Every hand-off
+# file is then gathered, and the check lists each one that is missing, so
+# that one call shows all that could not be made.
+handoff-build:
 	$(MAKE) BLOCK=jlte_tile gds views
 	$(MAKE) BLOCK=jlte_top gds views
+	$(MAKE) eco-tile
+	$(MAKE) eco-top
+	$(MAKE) BLOCK=jlte_top BUILD=$(HANDOFF_TOP_1.1) TILE_VIEWS=$(HANDOFF_TILE_1.1)/views views
+
+handoff:
 	@status=0; \
+	$(MAKE) handoff-build || status=1; \
 	$(MAKE) -k handoff-files || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
@@ -36,19 +59,23 @@ endef
 # ==============================================================================
 # The kit has one set of extraction rules, so the SPEF of every corner is the
 # one extraction of the final stage.
-$(eval $(call handoff_copy,$(HANDOFF_TILE)/jlte_tile.gds,build/jlte_tile/jlte_tile.gds))
-$(eval $(call handoff_copy,$(HANDOFF_TILE)/jlte_tile.lef,build/jlte_tile/views/jlte_tile.lef))
-$(eval $(call handoff_copy,$(HANDOFF_TILE)/jlte_tile.v,build/jlte_tile/7_final.v))
-$(eval $(call handoff_copy,$(HANDOFF_TILE)/jlte_tile_func.sdc,build/jlte_tile/7_final.sdc))
-$(eval $(call handoff_copy,$(HANDOFF_TILE)/jlte_tile_shift.sdc,build/jlte_tile/7_final_shift.sdc))
-$(foreach corner,$(HANDOFF_CORNERS), \
-    $(eval $(call handoff_copy,$(HANDOFF_TILE)/jlte_tile_$(corner).lib,build/jlte_tile/views/jlte_tile_$(corner).lib)) \
-    $(eval $(call handoff_copy,$(HANDOFF_TILE)/jlte_tile_$(corner).spef,build/jlte_tile/7_final.spef)))
+$(foreach release,$(HANDOFF_RELEASES), \
+    $(eval tile_views := $(HANDOFF_TILE_$(release))/views) \
+    $(eval $(call handoff_copy,$(call handoff_dir,$(release),jlte_tile)/jlte_tile.gds,$(HANDOFF_TILE_$(release))/jlte_tile.gds)) \
+    $(eval $(call handoff_copy,$(call handoff_dir,$(release),jlte_tile)/jlte_tile.lef,$(tile_views)/jlte_tile.lef)) \
+    $(eval $(call handoff_copy,$(call handoff_dir,$(release),jlte_tile)/jlte_tile.v,$(HANDOFF_TILE_$(release))/7_final.v)) \
+    $(eval $(call handoff_copy,$(call handoff_dir,$(release),jlte_tile)/jlte_tile_func.sdc,$(HANDOFF_TILE_$(release))/7_final.sdc)) \
+    $(eval $(call handoff_copy,$(call handoff_dir,$(release),jlte_tile)/jlte_tile_shift.sdc,$(HANDOFF_TILE_$(release))/7_final_shift.sdc)) \
+    $(foreach corner,$(HANDOFF_CORNERS), \
+        $(eval $(call handoff_copy,$(call handoff_dir,$(release),jlte_tile)/jlte_tile_$(corner).lib,$(tile_views)/jlte_tile_$(corner).lib)) \
+        $(eval $(call handoff_copy,$(call handoff_dir,$(release),jlte_tile)/jlte_tile_$(corner).spef,$(HANDOFF_TILE_$(release))/7_final.spef))))
 
-# Pin order of the north edge, one port bit a line
-HANDOFF_FILES += $(HANDOFF_TILE)/jlte_tile_pin_order.txt
+# Pin order of the north edge, one port bit a line. The ECO keeps every pin,
+# so both releases have the same order.
+HANDOFF_PIN_ORDER := $(foreach release,$(HANDOFF_RELEASES),$(call handoff_dir,$(release),jlte_tile)/jlte_tile_pin_order.txt)
+HANDOFF_FILES     += $(HANDOFF_PIN_ORDER)
 
-$(HANDOFF_TILE)/jlte_tile_pin_order.txt: flow/jlte_tile/pin_order.tcl
+$(HANDOFF_PIN_ORDER): flow/jlte_tile/pin_order.tcl
 	@mkdir -p $(dir $@)
 	{ echo "# jlte_tile north-edge pins from west to east, written by make handoff from $<"; \
 	  echo 'source $<; puts [join [tile_pin_bits] \n]' | tclsh; } > $@
@@ -58,63 +85,83 @@ $(HANDOFF_TILE)/jlte_tile_pin_order.txt: flow/jlte_tile/pin_order.tcl
 # ==============================================================================
 # Fill and tap cells, which have no pins, are left out of the netlist, as
 # the tile's final stage leaves them out of its own.
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/jlte_top.gds,build/jlte_top/7_final.gds))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/jlte_top.lef,build/jlte_top/views/jlte_top.lef))
-$(foreach mode,func shift mbist, \
-    $(eval $(call handoff_copy,$(HANDOFF_TOP)/jlte_top_$(mode).sdc,build/jlte_top/7_final_$(mode).sdc)))
-$(foreach corner,$(HANDOFF_CORNERS), \
-    $(eval $(call handoff_copy,$(HANDOFF_TOP)/jlte_top_$(corner).lib,build/jlte_top/views/jlte_top_$(corner).lib)) \
-    $(eval $(call handoff_copy,$(HANDOFF_TOP)/jlte_top_$(corner).spef,build/jlte_top/7_final.spef)))
+$(foreach release,$(HANDOFF_RELEASES), \
+    $(eval $(call handoff_copy,$(call handoff_dir,$(release),jlte_top)/jlte_top.gds,$(HANDOFF_TOP_$(release))/7_final.gds)) \
+    $(eval $(call handoff_copy,$(call handoff_dir,$(release),jlte_top)/jlte_top.lef,$(HANDOFF_TOP_$(release))/views/jlte_top.lef)) \
+    $(foreach mode,func shift mbist, \
+        $(eval $(call handoff_copy,$(call handoff_dir,$(release),jlte_top)/jlte_top_$(mode).sdc,$(HANDOFF_TOP_$(release))/7_final_$(mode).sdc))) \
+    $(foreach corner,$(HANDOFF_CORNERS), \
+        $(eval $(call handoff_copy,$(call handoff_dir,$(release),jlte_top)/jlte_top_$(corner).lib,$(HANDOFF_TOP_$(release))/views/jlte_top_$(corner).lib)) \
+        $(eval $(call handoff_copy,$(call handoff_dir,$(release),jlte_top)/jlte_top_$(corner).spef,$(HANDOFF_TOP_$(release))/7_final.spef))))
 
-HANDOFF_FILES += $(HANDOFF_TOP)/jlte_top.v
+HANDOFF_TOP_NETLISTS := $(foreach release,$(HANDOFF_RELEASES),$(call handoff_dir,$(release),jlte_top)/jlte_top.v)
+HANDOFF_FILES        += $(HANDOFF_TOP_NETLISTS)
 
-$(HANDOFF_TOP)/jlte_top.v: build/jlte_top/7_final.v
+$(HANDOFF)/release-%/jlte_top/jlte_top.v: $$(HANDOFF_TOP_$$*)/7_final.v
 	@mkdir -p $(dir $@)
 	grep -Ev '^ *[A-Za-z0-9_]+ +[^ ]+ +\(\);$$' $< > $@
 
 # ==============================================================================
 # Virus activity
 # ==============================================================================
-# The virus run of the testbench on both routed netlists, in the four-state
-# simulator with the cells' Liberty functions. Its activity over the virus
-# window, which the bench prints as virus_start_ns and virus_end_ns, goes
-# to one SAIF per level, the tile's from tile 0 as in its sign-off.
-# The cell models and bench files are named in scan.mk and bench.mk, which
-# are read after this file, so the sources are expanded a second time.
-ACTIVITY         := build/activity
-ACTIVITY_SOURCES  = $(SCAN_CELLS) $(SCAN_TOP_MODELS) build/jlte_tile/7_final.v $(HANDOFF_TOP)/jlte_top.v \
-                    $(BENCH_FILES)
+# The virus run of each release's testbench on its two routed netlists, in
+# the four-state simulator with the cells' Liberty functions. Its activity
+# over the virus window, which the bench prints as virus_start_ns and
+# virus_end_ns, goes to one SAIF per level, the tile's from tile 0 as in its
+# sign-off. Release 1.1 runs the patched testbench.
+ACTIVITY           := build/activity
+ACTIVITY_SOURCES_1.0 = $(SCAN_CELLS) $(SCAN_TOP_MODELS) $(HANDOFF_TILE_1.0)/7_final.v \
+                       $(call handoff_dir,1.0,jlte_top)/jlte_top.v $(BENCH_FILES)
+ACTIVITY_SOURCES_1.1 = $(SCAN_CELLS) $(SCAN_TOP_MODELS) $(HANDOFF_TILE_1.1)/7_final.v \
+                       $(call handoff_dir,1.1,jlte_top)/jlte_top.v $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ACTIVITY_NEEDS_1.1   = $(ECO_SRC)/applied
 
-.SECONDEXPANSION:
-$(ACTIVITY)/virus.vcd: $$(ACTIVITY_SOURCES)
-	@mkdir -p $(ACTIVITY)
-	@printf "%s\n" $(abspath $(ACTIVITY_SOURCES)) > $(ACTIVITY)/sources.f
+virus_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(2)" { print $$3 }' $(1)virus.log)
+
+$(ACTIVITY)/release-%/virus.vcd: $$(ACTIVITY_NEEDS_$$*) $$(ACTIVITY_SOURCES_$$*)
+	@mkdir -p $(dir $@)
+	@printf "%s\n" $(abspath $(ACTIVITY_SOURCES_$*)) > $(dir $@)sources.f
 	$(SIM_4STATE) $(SIM_4STATE_FLAGS) $(SIM_4STATE_ZERO_START) $(SIM_4STATE_VCD) $@ \
-	    $(SIM_4STATE_FILES) $(ACTIVITY)/sources.f $(SIM_4STATE_TOP) $(BENCH_TOP) $(call bench_args,virus) \
-	    > $(ACTIVITY)/virus.log 2>&1 || { tail -n 20 $(ACTIVITY)/virus.log; exit 1; }
-	@last=$$(grep -v -e '^$$' $(ACTIVITY)/virus.log | tail -n 1); \
-	if [ "$$last" != "BENCH PASS" ]; then tail -n 20 $(ACTIVITY)/virus.log; rm -f $@; exit 1; fi
-	@grep '^FIGURE virus_' $(ACTIVITY)/virus.log
+	    $(SIM_4STATE_FILES) $(dir $@)sources.f $(SIM_4STATE_TOP) $(BENCH_TOP) $(call bench_args,virus) \
+	    > $(dir $@)virus.log 2>&1 || { tail -n 20 $(dir $@)virus.log; exit 1; }
+	@last=$$(grep -v -e '^$$' $(dir $@)virus.log | tail -n 1); \
+	if [ "$$last" != "BENCH PASS" ]; then tail -n 20 $(dir $@)virus.log; rm -f $@; exit 1; fi
+	@grep '^FIGURE virus_' $(dir $@)virus.log
 
-virus_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)" { print $$3 }' $(ACTIVITY)/virus.log)
+HANDOFF_FILES += $(foreach release,$(HANDOFF_RELEASES), \
+                     $(call handoff_dir,$(release),jlte_top)/jlte_top_virus.saif \
+                     $(call handoff_dir,$(release),jlte_tile)/jlte_tile_virus.saif)
 
-HANDOFF_FILES += $(HANDOFF_TOP)/jlte_top_virus.saif $(HANDOFF_TILE)/jlte_tile_virus.saif
-
-$(HANDOFF_TOP)/jlte_top_virus.saif $(HANDOFF_TILE)/jlte_tile_virus.saif &: $(ACTIVITY)/virus.vcd scripts/vcd_to_saif.py
-	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_TILE)
+$(HANDOFF)/release-%/jlte_top/jlte_top_virus.saif $(HANDOFF)/release-%/jlte_tile/jlte_tile_virus.saif: \
+        $(ACTIVITY)/release-%/virus.vcd scripts/vcd_to_saif.py
+	@mkdir -p $(HANDOFF)/release-$*/jlte_top $(HANDOFF)/release-$*/jlte_tile
 	python3 scripts/vcd_to_saif.py $< \
-	    --from-ns $(call virus_figure,virus_start_ns) --to-ns $(call virus_figure,virus_end_ns) \
-	    --scope tb_jlte.dut $(HANDOFF_TOP)/jlte_top_virus.saif \
-	    --scope tb_jlte.dut.u_tile0 $(HANDOFF_TILE)/jlte_tile_virus.saif
+	    --from-ns $(call virus_figure,$(dir $<),virus_start_ns) \
+	    --to-ns $(call virus_figure,$(dir $<),virus_end_ns) \
+	    --scope tb_jlte.dut $(HANDOFF)/release-$*/jlte_top/jlte_top_virus.saif \
+	    --scope tb_jlte.dut.u_tile0 $(HANDOFF)/release-$*/jlte_tile/jlte_tile_virus.saif
 
 # ==============================================================================
 # IR maps
 # ==============================================================================
-# The maps of both rails are drawn from the sign-off runs' voltage tables by
-# make ir-maps, whose pictures are committed in doc/images.
-ir_map_file = doc/images/ir_$(subst jlte_,,$(1))_$(if $(filter VDD,$(2)),vdd,vss).png
-$(foreach level,jlte_tile jlte_top,$(foreach net,VDD VSS, \
-    $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level)_ir_$(net).png,$(call ir_map_file,$(level),$(net))))))
+# The maps of both rails are drawn from the sign-off runs' voltage tables:
+# release 1.0's by make ir-maps, which are committed in doc/images, and
+# release 1.1's by make ir-maps-stop. They are copied as drawn, never drawn
+# again here. The top's maps carry the line that marks them as estimates
+# on the SRAM power figure.
+ir_map_file = $(HANDOFF_MAPS_$(1))/ir_$(subst jlte_,,$(2))_$(if $(filter VDD,$(3)),vdd,vss).png
+
+# $(1) hand-off file, $(2) the map
+define handoff_map
+HANDOFF_FILES += $(1)
+$(1): FORCE
+	@mkdir -p $$(dir $$@)
+	@test -s $(2) || { echo "handoff: $(2) is not drawn"; exit 1; }
+	cp $(2) $$@
+endef
+
+$(foreach release,$(HANDOFF_RELEASES),$(foreach level,jlte_tile jlte_top,$(foreach net,VDD VSS, \
+    $(eval $(call handoff_map,$(call handoff_dir,$(release),$(level))/$(level)_ir_$(net).png,$(call ir_map_file,$(release),$(level),$(net)))))))
 
 # ==============================================================================
 # Gathering and check
