@@ -105,14 +105,16 @@ OWN_STOP_GROUPS := own-4state-stop own-scan-stop own-tile-stop own-top-stop own-
 .PHONY: $(OWN_STOP_GROUPS)
 own-checks-stop: $(OWN_STOP_GROUPS)
 
-# Four-state reset check of the patched top
+# Four-state reset check of the patched top. Its testbench reads STATUS
+# and RUN_MODE through the bench's AXI master.
 STOP_JSON     := designs/jlte_top_stop.json
 STOP_BENCH    := build/tb_stop
+STOP_RESET_X   = $(addprefix $(ECO_SRC)/,$(BENCH_MODELS) tb/jlte_axi_master.sv tb/tb_reset_x.sv)
 json_files     = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 own-4state-stop: eco-src
 	$(MAKE) sim-4state BENCH_JSON=$(STOP_JSON) BENCH_BUILD=$(STOP_BENCH) \
-	    RESET_X_SOURCES="$(call json_files,$(STOP_JSON)) $(addprefix $(ECO_SRC)/,$(BENCH_MODELS)) $(ECO_SRC)/tb/tb_reset_x.sv"
+	    RESET_X_SOURCES="$(call json_files,$(STOP_JSON)) $(STOP_RESET_X)"
 
 # The new flops stay off scan, so every chain must keep release 1.0's
 # length and inversions.
