@@ -162,10 +162,16 @@ $(STOP_TOP)/checks/flat_timing.ok: $(STOP_TOP)/7_final.odb $(STOP_TILE)/7_final.
 	@touch $@
 
 # IR hot spots of each ECO level, and at the top the sum with the ECO tile
+.PHONY: own-ir-tile-stop own-ir-top-stop
 own-ir-stop:
-	$(MAKE) -k BLOCK=jlte_tile IR_RUN=$(SIGNOFF_OUT)/jlte_tile_stop \
+	$(MAKE) -k own-ir-tile-stop own-ir-top-stop
+
+own-ir-tile-stop:
+	$(MAKE) BLOCK=jlte_tile IR_RUN=$(SIGNOFF_OUT)/jlte_tile_stop \
 	    IR_REPORT=$(STOP_TILE)/reports/ir_hotspots.rpt ir-hotspots
-	$(MAKE) -k BLOCK=jlte_top IR_RUN=$(SIGNOFF_OUT)/jlte_top_stop IR_TILE_RUN=$(SIGNOFF_OUT)/jlte_tile_stop \
+
+own-ir-top-stop:
+	$(MAKE) BLOCK=jlte_top IR_RUN=$(SIGNOFF_OUT)/jlte_top_stop IR_TILE_RUN=$(SIGNOFF_OUT)/jlte_tile_stop \
 	    IR_REPORT=$(STOP_TOP)/reports/ir_hotspots.rpt ir-hotspots
 
 # Drop maps of the ECO runs, for the hand-off
