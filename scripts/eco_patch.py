@@ -690,7 +690,7 @@ def dead_cells(routed, directions, rewired, used):
 # Main
 # ==============================================================================
 def tcl_list(items):
-    return "\n".join("    {" + "} {".join(item) + "}" if isinstance(item, tuple) else "    {" + item + "}"
+    return "\n".join("    {{" + "} {".join(item) + "}}" if isinstance(item, tuple) else "    {" + item + "}"
                      for item in items)
 
 
