@@ -467,6 +467,17 @@ def informative(signature, mask):
 # ==============================================================================
 # Structural hash
 # ==============================================================================
+FORM_LIMIT = 256
+
+
+def negate(literals):
+    return frozenset((ident, 1 - polarity) for ident, polarity in literals)
+
+
+def category_buffer(name):
+    return BUFFERS.match(name) is not None
+
+
 class Hasher:
     """Interns cone structures, so that equal ids mean equal cones."""
 
@@ -481,6 +492,7 @@ class Hasher:
     def hash_all(self, netlist, values, mask):
         self.values = values
         self.mask = mask
+        self.forms = {}
         ids = {}
         for net in list(netlist.drivers) + [net for net in netlist.loads if net not in netlist.drivers]:
             self.hash_net(netlist, net, ids)
@@ -495,15 +507,59 @@ class Hasher:
                 continue
             if informative(self.values.get(net, 0), self.mask):
                 ids[net] = self.intern(("signature", self.values[net]))
+                self.forms[net] = ("and", frozenset([(ids[net], 1)]))
                 stack.pop()
                 continue
             key, pending = self.key(netlist, net, ids)
             if pending:
                 stack.extend(pending)
                 continue
+            form = self.form(netlist, net)
+            if form is not None and len(form[1]) > 1:
+                key = ("form",) + form
             ids[net] = self.intern(key) if not isinstance(key, int) else key
+            if form is None or len(form[1]) <= 1:
+                form = ("and", frozenset([(ids[net], 1)]))
+            self.forms[net] = form
             stack.pop()
         return ids[root]
+
+    def form(self, netlist, net):
+        """A never-toggled net as a flat AND or OR of literals, where it is one.
+
+        Synthesis groups the terms of a wide decode or compare in its own
+        way, and such a net toggles too rarely for its signature to count.
+        """
+        driver = netlist.drivers.get(net)
+        if driver is None or driver[0] is None or kind(self.directions, driver[0]) not in ("logic", "buffer"):
+            return None
+        cell = driver[0]
+        name = function(cell.master)
+        sources = [source for pin, source in sorted(cell.pins.items())
+                   if direction(self.directions, cell.master, pin) != "OUTPUT"]
+        forms = [self.forms.get(source) for source in sources]
+        if any(form is None for form in forms):
+            return None
+        if name == "INV" or category_buffer(name):
+            kind_name, literals = forms[0]
+            if category_buffer(name):
+                return forms[0]
+            return ("or" if kind_name == "and" else "and", negate(literals))
+        match = re.match(r"^(N?)(AND|OR)\d$", name)
+        if not match:
+            return None
+        wanted = match.group(2).lower()
+        union = set()
+        for kind_name, literals in forms:
+            if kind_name != wanted and len(literals) > 1:
+                return None
+            union |= literals
+        if len(union) > FORM_LIMIT:
+            return None
+        union = frozenset(union)
+        if match.group(1):
+            return ("or" if wanted == "and" else "and", negate(union))
+        return (wanted, union)
 
     def key(self, netlist, net, ids):
         if net is None:

@@ -22,7 +22,6 @@ _23987_
 _24072_
 _24119_
 _24125_
-_24401_
 _24573_
 _24677_
 _24678_

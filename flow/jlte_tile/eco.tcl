@@ -59,6 +59,42 @@ foreach entry $eco_pins {
 }
 
 # ==============================================================================
+# Shared loads
+# ==============================================================================
+# A release net that takes several new loads (an inverted reset, say) gives
+# them one new buffer, so that its driver and the release paths through it
+# see a single added pin.
+set shared_loads  4
+set shared_buffer BUFx4f_ASAP7_75t_L
+set new_loads {}
+foreach inst $eco_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && ![string match eco_net_* [$net getName]]} {
+            dict lappend new_loads [$net getName] $iterm
+        }
+    }
+}
+set shared_count 0
+foreach {name iterms} $new_loads {
+    if {[llength $iterms] < $shared_loads} {
+        continue
+    }
+    set net    [$block findNet $name]
+    set output [odb::dbNet_create $block eco_shared_net_$shared_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $shared_buffer] eco_shared_$shared_count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    lappend eco_insts $buffer
+    incr shared_count
+}
+puts "eco: $shared_count release nets give their new loads a buffer"
+
+# ==============================================================================
 # Changed endpoints
 # ==============================================================================
 foreach entry $eco_rewires {
@@ -258,7 +294,6 @@ report_stage_timing 6_eco.patch
 # Each round times the routed wires, and only the nets of the cells that it
 # adds are routed again.
 set repair_rounds 2
-set_opt_config -area_per_period 30
 set repair_cells 0
 for {set round 1} {$round <= $repair_rounds} {incr round} {
     set present {}
