@@ -440,6 +440,28 @@ def variable_word(index, count):
     return int.from_bytes((unit * (length // len(unit) + 1))[:length], "little")
 
 
+def cone_support(netlist, net, directions, functions):
+    support = set()
+
+    def collect(key):
+        support.add(key)
+        return 0
+
+    evaluate(netlist, directions, functions, [net], collect, 1)
+    return support
+
+
+def rarely_set(old, old_net, new, new_net, directions, functions, old_values, new_values, mask):
+    """An endpoint that no pattern toggles, with the same leaves in both.
+
+    Such a cone (a compare of two wide registers, say) is too wide to solve
+    here and is kept as it is in the release. The equivalence check of the
+    ECO netlist against the patched netlist is what proves it."""
+    if old_values[old_net] != new_values[new_net] or informative(old_values[old_net], mask):
+        return False
+    return cone_support(old, old_net, directions, functions) == cone_support(new, new_net, directions, functions)
+
+
 def same_function(old, old_net, new, new_net, directions, functions):
     support = set()
 
@@ -629,6 +651,131 @@ def endpoints(netlist, directions):
 
 
 # ==============================================================================
+# Points of change
+# ==============================================================================
+# A change in RTL usually alters one internal signal (a restart term, say)
+# whose fan-out carries it to many endpoints. Where the new netlist has a
+# net whose inputs all exist in the release, and a release net whose
+# replacement by it makes every endpoint in its fan-out equal to the new
+# one, only the new net's logic is added and it drives the release net.
+def fanout_order(netlist, directions, start):
+    """Logic nets in the fan-out of a net, in an order that evaluates."""
+    order = []
+    seen = {start}
+    stack = [(start, False)]
+    while stack:
+        net, done = stack.pop()
+        if done:
+            order.append(net)
+            continue
+        stack.append((net, True))
+        for cell, _ in netlist.loads.get(net, ()):
+            if kind(directions, cell) not in ("logic", "buffer"):
+                continue
+            for pin, output in cell.pins.items():
+                if direction(directions, cell.master, pin) == "OUTPUT" and output not in seen:
+                    seen.add(output)
+                    stack.append((output, False))
+    order.reverse()
+    return order[1:]
+
+
+def substituted(netlist, directions, functions, values, mask, target, word):
+    """Values of the target's fan-out with the target net set to a word."""
+    changed = {target: word}
+    compiled = {}
+    for net in fanout_order(netlist, directions, target):
+        cell, pin = netlist.drivers[net]
+        inputs = {name: source for name, source in cell.pins.items()
+                  if direction(directions, cell.master, name) != "OUTPUT"}
+        if (cell.master, pin) not in compiled:
+            expression = functions[cell.master][pin]
+            compiled[(cell.master, pin)] = eval("lambda " + ", ".join(sorted(inputs)) + ": " + expression)
+        arguments = {name: changed.get(source, values[source]) for name, source in inputs.items()}
+        changed[net] = compiled[(cell.master, pin)](**arguments) & mask
+    return changed
+
+
+def change_points(old, new, directions, functions, old_values, new_values, mask,
+                  old_ids, new_ids, old_ends, new_ends, changed, available):
+    """Pairs (release net, new net) that explain changed endpoints."""
+    known = set(old_ids.values())
+    endpoint_nets = defaultdict(list)
+    for key in old_ends:
+        if key in new_ends and old_ends[key][1] is not None:
+            endpoint_nets[old_ends[key][1]].append(key)
+    wanted = {key: new_values.get(new_ends[key][1]) for key in old_ends if key in new_ends}
+
+    # New nets in the fan-out of the new registers, where the change starts
+    old_registers = {register_key(cell.name) for cell in old.cells.values() if kind(directions, cell) == "register"}
+    stack = [net for cell in new.cells.values()
+             if kind(directions, cell) == "register" and register_key(cell.name) not in old_registers
+             for pin, net in cell.pins.items() if direction(directions, cell.master, pin) == "OUTPUT"]
+    frontier = []
+    seen = set(stack)
+    while stack:
+        net = stack.pop()
+        for cell, _ in new.loads.get(net, ()):
+            if kind(directions, cell) not in ("logic", "buffer"):
+                continue
+            for pin, output in cell.pins.items():
+                if direction(directions, cell.master, pin) == "OUTPUT" and output not in seen:
+                    seen.add(output)
+                    stack.append(output)
+                    if new_ids[output] not in known and informative(new_values[output], mask):
+                        frontier.append(output)
+
+    # Release nets in the fan-in of the changed endpoints
+    candidates = set()
+    stack = [old_ends[key][1] for key in changed]
+    while stack:
+        net = stack.pop()
+        if net in candidates or net is None:
+            continue
+        driver = old.drivers.get(net)
+        if driver is None or driver[0] is None or kind(directions, driver[0]) != "logic":
+            continue
+        if net in available:
+            candidates.add(net)
+        for name, source in driver[0].pins.items():
+            if direction(directions, driver[0].master, name) != "OUTPUT":
+                stack.append(source)
+
+    remaining = set(changed)
+    values = dict(old_values)
+    points = []
+    while remaining:
+        best = None
+        for target in frontier:
+            word = new_values[target]
+            ranked = sorted(candidates, key=lambda net: (values[net] ^ word).bit_count())[:4]
+            for net in ranked:
+                result = substituted(old, directions, functions, values, mask, net, word)
+                fixed = set()
+                broken = False
+                for changed_net, value in result.items():
+                    for key in endpoint_nets.get(changed_net, ()):
+                        if value == wanted[key] and informative(value, mask):
+                            if key in remaining:
+                                fixed.add(key)
+                        elif key not in remaining:
+                            broken = True
+                if broken or not fixed:
+                    continue
+                if best is None or len(fixed) > len(best[2]):
+                    best = (net, target, fixed, result)
+        if best is None:
+            break
+        net, target, fixed, result = best
+        values.update(result)
+        remaining -= fixed
+        frontier.remove(target)
+        candidates -= set(result)
+        points.append((net, target, sorted(fixed)))
+    return points, values
+
+
+# ==============================================================================
 # Patch
 # ==============================================================================
 class Patch:
@@ -705,20 +852,42 @@ class Patch:
 # ==============================================================================
 # Dead cells
 # ==============================================================================
-def dead_cells(routed, directions, rewired, used):
+def dead_cells(routed, directions, rewired, used, detached):
+    """Cells of the routed netlist that drive no load once the patch is in.
+
+    Rewired pins leave their nets, and a detached driver leaves the net
+    that the patch drives instead."""
     loads = {net: len(pins) for net, pins in routed.loads.items()}
     for net in routed.outputs:
         loads[net] = loads.get(net, 0) + 1
     for net in used:
         loads[net] = loads.get(net, 0) + 1
-    queue = []
     for instance, pin in rewired:
-        cell = routed.cells[instance]
-        net = cell.pins[pin]
-        loads[net] -= 1
-        queue.append(net)
+        loads[routed.cells[instance].pins[pin]] -= 1
     dead = []
     seen = set()
+
+    def outputs(cell):
+        return [(pin, net) for pin, net in cell.pins.items()
+                if direction(directions, cell.master, pin) == "OUTPUT" and net is not None]
+
+    def retire(cell, ignored):
+        if cell.name in seen or kind(directions, cell) not in ("logic", "buffer", "tie"):
+            return []
+        if any(loads.get(net, 0) > 0 for pin, net in outputs(cell) if (cell.name, pin) not in ignored):
+            return []
+        seen.add(cell.name)
+        dead.append(cell.name)
+        sources = []
+        for pin, net in cell.pins.items():
+            if direction(directions, cell.master, pin) != "OUTPUT" and net is not None:
+                loads[net] -= 1
+                sources.append(net)
+        return sources
+
+    queue = [routed.cells[instance].pins[pin] for instance, pin in rewired]
+    for name, pin in detached:
+        queue.extend(retire(routed.cells[name], detached))
     while queue:
         net = queue.pop()
         if loads.get(net, 0) > 0:
@@ -726,19 +895,7 @@ def dead_cells(routed, directions, rewired, used):
         driver = routed.drivers.get(net)
         if driver is None or driver[0] is None:
             continue
-        cell = driver[0]
-        if cell.name in seen or kind(directions, cell) not in ("logic", "buffer", "tie"):
-            continue
-        outputs = [source for pin, source in cell.pins.items()
-                   if direction(directions, cell.master, pin) == "OUTPUT" and source is not None]
-        if any(loads.get(source, 0) > 0 for source in outputs):
-            continue
-        seen.add(cell.name)
-        dead.append(cell.name)
-        for pin, source in cell.pins.items():
-            if direction(directions, cell.master, pin) != "OUTPUT" and source is not None:
-                loads[source] -= 1
-                queue.append(source)
+        queue.extend(retire(driver[0], set()))
     return dead
 
 
@@ -772,8 +929,10 @@ def main():
         solutions |= rare_solutions(netlist, directions, functions, values, mask)
     stimulus = Stimulus(sorted(solutions))
     hasher = Hasher(directions)
-    old_ids = hasher.hash_all(old, *simulate(old, directions, functions, stimulus))
-    new_ids = hasher.hash_all(new, *simulate(new, directions, functions, stimulus))
+    old_values, mask = simulate(old, directions, functions, stimulus)
+    new_values, _ = simulate(new, directions, functions, stimulus)
+    old_ids = hasher.hash_all(old, old_values, mask)
+    new_ids = hasher.hash_all(new, new_values, mask)
     print(f"eco_patch: patterns           {stimulus.width} ({len(solutions)} solved rare nets)")
 
     old_ends = endpoints(old, directions)
@@ -783,17 +942,41 @@ def main():
         sys.exit(f"eco_patch: endpoints of the release missing in the patched netlist: {gone[:5]}")
     changed = []
     added = []
+    kept = []
     for key, (cell, net) in sorted(new_ends.items()):
         if key not in old_ends:
             added.append(key)
         elif old_ids.get(old_ends[key][1]) != new_ids.get(net):
-            if not same_function(old, old_ends[key][1], new, net, directions, functions):
+            if same_function(old, old_ends[key][1], new, net, directions, functions):
+                continue
+            if rarely_set(old, old_ends[key][1], new, net, directions, functions, old_values, new_values, mask):
+                kept.append(key)
+            else:
                 changed.append(key)
+
+    # Points of change, whose fan-out then carries release functions that
+    # are new, so that their old hashes no longer hold.
+    points, changed_values = change_points(old, new, directions, functions, old_values, new_values, mask,
+                                           old_ids, new_ids, old_ends, new_ends, changed,
+                                           {net for net, (cell, _) in routed.drivers.items()
+                                            if cell is not None and kind(directions, cell) in ("logic", "buffer")})
+    explained = {key for _, _, fixed in points for key in fixed}
+    for net, value in changed_values.items():
+        if value != old_values[net]:
+            old_ids[net] = hasher.intern(("signature", value) if informative(value, mask) else ("moved", net))
 
     # Changed endpoints first, then the new registers and what feeds them.
     patch = Patch(old, new, routed, directions, old_ids, new_ids)
+    redrives = []
+    for release_net, new_net, _ in points:
+        driver, pin = routed.drivers[release_net]
+        redrives.append((db_name(driver.name), pin, old.db_net(release_net), driver.name))
+        patch.nets[new_net] = old.db_net(release_net)
+        patch.copy(new.drivers[new_net][0])
     rewires = []
     for key in changed:
+        if key in explained:
+            continue
         owner, pin = key
         cell, net = new_ends[key]
         if cell is None:
@@ -829,7 +1012,8 @@ def main():
         used.update(pins.values())
     used.update(target for _, _, target, _ in rewires)
     routed_used = {net for net in set(routed.drivers) | set(routed.loads) if routed.db_net(net) in used}
-    dead = dead_cells(routed, directions, [(name, pin) for _, pin, _, name in rewires], routed_used)
+    dead = dead_cells(routed, directions, [(name, pin) for _, pin, _, name in rewires], routed_used,
+                      {(name, pin) for _, pin, _, name in redrives})
 
     new_nets = sorted({net for _, _, pins in patch.cells.values() for net in pins.values()
                        if net.startswith("eco_net_")})
@@ -842,6 +1026,7 @@ def main():
         pins = [(patch.cells[name][0], pin, net) for name in patch.order
                 for pin, net in sorted(patch.cells[name][2].items())]
         out.write("set eco_pins {\n" + tcl_list(pins) + "\n}\n\n")
+        out.write("set eco_redrives {\n" + tcl_list([(inst, pin, net) for inst, pin, net, _ in redrives]) + "\n}\n\n")
         out.write("set eco_rewires {\n" + tcl_list([(inst, pin, net) for inst, pin, net, _ in rewires]) + "\n}\n\n")
         out.write("set eco_clocks {\n" + "\n".join("    {{%s} {%s}}" % item for item in clocks) + "\n}\n\n")
         out.write("set eco_dead {\n" + tcl_list([db_name(name) for name in dead]) + "\n}\n")
@@ -850,6 +1035,12 @@ def main():
             out.write(name + "\n")
 
     print(f"eco_patch: endpoints changed  {len(changed)}")
+    print(f"eco_patch: endpoints kept     {len(kept)}, never toggled, left to the equivalence check")
+    for key in kept:
+        print(f"eco_patch: kept {key[0]}/{key[1]}")
+    print(f"eco_patch: points of change   {len(points)}, explaining {len(explained)} endpoints")
+    for release_net, new_net, fixed in points:
+        print(f"eco_patch: point {release_net} takes {new_net}, {len(fixed)} endpoints")
     print(f"eco_patch: endpoints new      {len(added)}")
     print(f"eco_patch: registers new      {len(new_registers)}")
     print(f"eco_patch: cells to add       {len(patch.cells)}")

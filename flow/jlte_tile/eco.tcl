@@ -48,6 +48,17 @@ foreach entry $eco_cells {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     lappend eco_insts $inst
 }
+# A release net at a point of change keeps its loads and wires, and its
+# driver gives way to the new logic.
+foreach entry $eco_redrives {
+    lassign $entry name pin net_name
+    set iterm [[$block findInst $name] findITerm $pin]
+    if {[[$iterm getNet] getName] ne $net_name} {
+        error "eco: $name/$pin does not drive $net_name"
+    }
+    touch [$iterm getNet]
+    $iterm disconnect
+}
 foreach entry $eco_pins {
     lassign $entry name pin net_name
     set net [$block findNet $net_name]
