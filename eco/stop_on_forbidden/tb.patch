@@ -100,7 +100,7 @@ diff -ruN a/tb/tb_jlte.sv b/tb/tb_jlte.sv
        cfg(ALL_TILES, a, $urandom);
  
      // exact, all unmasked bits flipped, and one masked flip in each half
-@@ -1766,6 +1769,499 @@
+@@ -1766,6 +1769,504 @@
    endtask
  
    // ===========================================================================
@@ -443,6 +443,8 @@ diff -ruN a/tb/tb_jlte.sv b/tb/tb_jlte.sv
 +    read_status(status);
 +    if (status[23:16] !== 8'h08)
 +      fail($sformatf("STATUS %08x: flags of the last run expected at the START", status));
++    cycles(40);
++    expect_stop_bit(1'b0, "RUN_MODE set between runs with flags standing");
 +    write_iteration_limit(2);
 +    start_run(41, 12'h641);
 +    finish_run(2);
@@ -568,8 +570,11 @@ diff -ruN a/tb/tb_jlte.sv b/tb/tb_jlte.sv
 +
 +    note("forbidden_stop: arst_n alone");
 +
-+    // RUN_MODE and bit 25 return to 0 and MODE stays, so tile 7 ends its run
-+    // alone and the others reach the limit
++    // RUN_MODE and bit 25 return to 0 between runs and in a run. MODE stays,
++    // so in the run tile 7 ends alone and the others reach the limit.
++    pulse_resets(1'b0, 1'b1, 1'b0);
++    expect_read(REG_RUN_MODE, 32'h0, "RUN_MODE after arst_n between runs");
++    expect_stop_bit(1'b0, "after arst_n between runs");
 +    set_modes(1'b1, 1'b1);
 +    stop_tuples(7, 3);
 +    write_iteration_limit(5);
@@ -600,7 +605,7 @@ diff -ruN a/tb/tb_jlte.sv b/tb/tb_jlte.sv
    // Sequencer
    // ===========================================================================
    function automatic void finish();
-@@ -1800,6 +2296,7 @@
+@@ -1800,6 +2301,7 @@
        "mbist":       run_mbist(1'b0);
        "mbist_fail":  run_mbist(1'b1);
        "program":     run_program();
