@@ -17,7 +17,18 @@ gds   = "build/jlte_tile_stop/jlte_tile.gds"
 [frozen]
 start  = "build/jlte_tile/6_route.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the functional ECO adds cells in free sites and reroutes only their nets"
+except = ["_30421_", "remap1898"]
+reason = "the functional ECO adds cells in free sites and reroutes only their nets; the excepted cells are the release cells that the patch leaves without loads, listed in eco/stop_on_forbidden/jlte_tile_removed.txt"
+
+# Bounds of the ECO plan in the run records, about four times the expected
+# counts of patch and repair
+[[goal]]
+figure = "cells_added"
+max    = 80
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 200
 
 # ==============================================================================
 # Modes
