@@ -954,8 +954,9 @@ def main():
             else:
                 changed.append(key)
 
-    # Points of change, whose fan-out then carries release functions that
-    # are new, so that their old hashes no longer hold.
+    # Points of change. Their fan-out then carries functions that are new,
+    # and it is never a source of the patch, which could close a loop
+    # through the point.
     points, changed_values = change_points(old, new, directions, functions, old_values, new_values, mask,
                                            old_ids, new_ids, old_ends, new_ends, changed,
                                            {net for net, (cell, _) in routed.drivers.items()
@@ -963,7 +964,7 @@ def main():
     explained = {key for _, _, fixed in points for key in fixed}
     for net, value in changed_values.items():
         if value != old_values[net]:
-            old_ids[net] = hasher.intern(("signature", value) if informative(value, mask) else ("moved", net))
+            old_ids[net] = hasher.intern(("moved", net))
 
     # Changed endpoints first, then the new registers and what feeds them.
     patch = Patch(old, new, routed, directions, old_ids, new_ids)
