@@ -36,3 +36,6 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 35,top-ir-outer-sides,detailed route,18.3,0.0,4.1,,0,,
 36,clean-signoff,sign-off,25.9,0.0,3.8,0,0,4982.8,34173
 37,release-1.0,sign-off,25.9,0.0,3.8,0,0,4982.8,34173
+38,eco-tile-first,ECO sign-off checks,35.5,0.0,9.5,,0,4451.0,22908
+39,eco-top-first,ECO detailed route,18.3,0.0,4.1,,0,4988.4,34225
+40,eco-top-first,ECO sign-off checks,25.9,0.0,3.8,,0,4988.7,34229
