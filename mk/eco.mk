@@ -69,6 +69,10 @@ $(2)/1_synth.v: $(2)/stamps/synth
 	    $$(SYNTH_RUN) 2>&1 | tee $(2)/logs/1_synth.log
 endef
 
+# The views of the ECO tile are written by a call of make with BUILD set to
+# the ECO folder, in which the release's stage rules name the same files, so
+# the ECO's rules stay out of such a call.
+ifeq ($(filter $(ECO_TILE) $(ECO_TOP),$(BUILD)),)
 $(eval $(call eco_synth,jlte_tile,$(ECO_TILE),,))
 $(eval $(call eco_synth,jlte_top,$(ECO_TOP),$$(SRAM_LIB),jlte_tile))
 
@@ -158,6 +162,7 @@ $(ECO_TOP)/7_final.gds: $(ECO_TOP)/7_final.odb $(ECO_TILE)/jlte_tile.gds scripts
 	    -rd lefs="$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(ECO_TILE)/views/jlte_tile.lef" \
 	    -rd cells="$(KIT_GDS)" -rd blocks=$(ECO_TILE)/jlte_tile.gds \
 	    -rd black_boxes=fakeram_256x64 2>&1 | tee $(ECO_TOP)/logs/7_gds.log
+endif
 
 # ==============================================================================
 # Both levels

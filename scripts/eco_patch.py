@@ -3,17 +3,7 @@
 # eco_patch.py  Functional patch from two synthesized netlists
 # ------------------------------------------------------------------------------
 """Usage: eco_patch.py --old OLD.v --new NEW.v --routed ROUTED.v --lef LEF..
-                    --tcl PATCH.tcl --removed REMOVED.txt
-
-Every net of both synthesized netlists gets a structural hash of its cone,
-whose leaves are register outputs by register name, input ports, macro
-outputs and constants. Buffers are transparent, drive strength and
-threshold flavour are ignored, and symmetric inputs are sorted. An endpoint
-(any register input but the clock, a clock-gate enable, a macro input or an
-output port) whose hash differs from the release's, or that is new, is
-rebuilt from the patched netlist, stopping at every net whose hash a net of
-the release netlist already has. The cells that lose every load in the
-routed netlist are listed as dead."""
+                    --lib LIB.. --tcl PATCH.tcl --removed REMOVED.txt"""
 import argparse
 import gzip
 import hashlib
