@@ -100,7 +100,7 @@ diff -ruN a/tb/tb_jlte.sv b/tb/tb_jlte.sv
        cfg(ALL_TILES, a, $urandom);
  
      // exact, all unmasked bits flipped, and one masked flip in each half
-@@ -1766,6 +1769,504 @@
+@@ -1766,6 +1769,523 @@
    endtask
  
    // ===========================================================================
@@ -461,9 +461,28 @@ diff -ruN a/tb/tb_jlte.sv b/tb/tb_jlte.sv
 +    start_run(42, 12'h642, 1);
 +    wait_first_request();
 +    expect_stop_bit(1'b0, "cleared by START");
++
++    // Thread 0's loads after the failing iteration are answered 300 cycles
++    // late, so the stopped tiles stay busy. A CONFIG word waits one cycle
++    // behind the stop word, so a write meanwhile is answered within the run.
++    while (u_fabric.cur_iter[5] != 3 || u_fabric.run_outstanding[5] != 0 ||
++           u_fabric.iter_requests[5] != u_fabric.ops_per_iteration())
++      @(posedge clk);
++    u_fabric.slow_thread = 0;
++    u_fabric.slow_kind = 1;
++    u_fabric.slow_extra = 300;
++    word = stop_word_cycle(5, 3);
++    while (u_fabric.cycle < word + 8)
++      @(posedge clk);
++    cfg(ALL_TILES, CFG_BIAS, 32'h0);
++    read_status(status);
++    if (!status[STATUS_RUNNING])
++      fail($sformatf("CONFIG write after the forbidden stop answered after the run ended, STATUS %08x",
++                     status));
++    u_fabric.slow_thread = -1;
++    u_fabric.slow_extra = 0;
 +    finish_run(0, 1'b1);
 +    axi_write(REG_FB_CONTROL, 32'h0);
-+    word = stop_word_cycle(5, 3);
 +    expect_ended(5, 3, "both bits 1");
 +    for (int k = 0; k < 8; k++) begin
 +      if (k != 5)
@@ -605,7 +624,7 @@ diff -ruN a/tb/tb_jlte.sv b/tb/tb_jlte.sv
    // Sequencer
    // ===========================================================================
    function automatic void finish();
-@@ -1800,6 +2301,7 @@
+@@ -1800,6 +2320,7 @@
        "mbist":       run_mbist(1'b0);
        "mbist_fail":  run_mbist(1'b1);
        "program":     run_program();
