@@ -112,7 +112,11 @@ $(eval $(call eco_patch,jlte_top,$(ECO_TOP),$$(ECO_TOP_LEFS)))
 # ==============================================================================
 # The ECO starts from the level's routed release database and saves its own
 # 6_route in the ECO folder, on which the level's own final stage runs.
-ECO_TCL          = flow/common/kit.tcl flow/common/stage.tcl flow/common/report.tcl \
+
+# Repair steps with the router's own options, sourced by the ECO scripts
+export FLOW_HOOKS := tools/flow_hooks.tcl
+
+ECO_TCL          = $(FLOW_HOOKS) flow/common/kit.tcl flow/common/stage.tcl flow/common/report.tcl \
                    $(PLATFORM_DIR)/setRC.tcl
 ECO_TOP_SLOW     = $(call kit_libs,SS) $(SRAM_LIB) $(ECO_TILE)/views/jlte_tile_SS.lib
 ECO_TOP_FAST     = $(call kit_libs,FF) $(SRAM_LIB) $(ECO_TILE)/views/jlte_tile_FF.lib

@@ -1,6 +1,7 @@
 # ------------------------------------------------------------------------------
 # eco.tcl  Tile functional ECO on the routed release database
 # ------------------------------------------------------------------------------
+source $::env(FLOW_HOOKS)
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/report.tcl
@@ -318,7 +319,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     global_route -start_incremental
     repair_design
     repair_timing -setup
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    repair_hold_missed $hold_margin
     legalize_new_cells $release_insts
     foreach inst $release_insts {
         $inst setDoNotTouch 0

@@ -1,6 +1,7 @@
 # ------------------------------------------------------------------------------
 # eco.tcl  Top functional ECO on the routed release database
 # ------------------------------------------------------------------------------
+source $::env(FLOW_HOOKS)
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/report.tcl
@@ -316,9 +317,9 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     }
     set ::touched_nets {}
     global_route -start_incremental
-    repair_design -case_ports
+    repair_design_with_case_ports
     repair_timing -setup
-    repair_timing -hold -hold_margin $hold_margin_routed -hold_missed_only
+    repair_hold_missed $hold_margin_routed
     legalize_new_cells $release_insts
     foreach inst $release_insts {
         $inst setDoNotTouch 0
