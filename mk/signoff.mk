@@ -138,6 +138,9 @@ own-tile-stop: $(STOP_TILE)/checks/cells.ok
 own-top-stop:
 	$(MAKE) -k $(STOP_TOP)/checks/cells.ok $(STOP_TOP)/checks/flat_timing.ok
 
+# A call of make with BUILD set to an ECO folder names the same files in
+# the Makefile's own check rules, so these rules stay out of such a call.
+ifeq ($(filter $(STOP_TILE) $(STOP_TOP),$(BUILD)),)
 $(STOP_TILE)/checks/cells.ok: $(STOP_TILE)/7_final.odb scripts/report_cells.tcl flow/common/kit.tcl
 	@mkdir -p $(dir $@)
 	CHECK_DB=$< KIT_LIBS="$(KIT_LIBS_SS)" KIT_DONT_USE="$(DONT_USE_KIT)" \
@@ -160,6 +163,7 @@ $(STOP_TOP)/checks/flat_timing.ok: $(STOP_TOP)/7_final.odb $(STOP_TILE)/7_final.
 	KIT_LIBS="$(call kit_libs,SS) $(SRAM_LIB)" KIT_LIBS_FAST="$(call kit_libs,FF) $(SRAM_LIB)" \
 	    $(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $(dir $@)flat_timing.log
 	@touch $@
+endif
 
 # IR hot spots of each ECO level, and at the top the sum with the ECO tile
 .PHONY: own-ir-tile-stop own-ir-top-stop
