@@ -14,6 +14,21 @@ jlte_tile,setup_slack_ns,0.051016
 jlte_tile,synth_cells,19373
 jlte_tile,timed_endpoints,39491
 jlte_tile,wire_length_um,134095
+jlte_tile_stop,bench_iteration_cycles,25
+jlte_tile_stop,bench_virus_end_ns,6250
+jlte_tile_stop,bench_virus_start_ns,3480
+jlte_tile_stop,cell_area_um2,4451.04
+jlte_tile_stop,core_area_um2,7219.72
+jlte_tile_stop,die_area_um2,7621.9
+jlte_tile_stop,excepted_endpoints,0
+jlte_tile_stop,exceptions,3
+jlte_tile_stop,hold_slack_ns,0.009496
+jlte_tile_stop,period_ns,0.943
+jlte_tile_stop,power_mw,2.6712
+jlte_tile_stop,setup_slack_ns,0.035527
+jlte_tile_stop,synth_cells,19365
+jlte_tile_stop,timed_endpoints,39493
+jlte_tile_stop,wire_length_um,134420
 jlte_top,bench_iteration_cycles,25
 jlte_top,bench_virus_end_ns,6250
 jlte_top,bench_virus_start_ns,3480
