@@ -1130,3 +1130,94 @@ tile.
 |                                   | reset.                                 |                                      |
 +-----------------------------------+----------------------------------------+--------------------------------------+
 
+
+13. Release 1.1
+===============
+
+13.1 Function
+-------------
+
+Release 1.1 adds the forbidden stop of the interface specification,
+section 11.4: a run can end at its first forbidden outcome, so that the
+histogram, the tile counters and the LFSR states describe the failing
+iteration. The tile gets the configuration word ``MODE`` (``cfg_addr``
+0x04D) and the top the register ``RUN_MODE`` (0x00024) and ``STATUS`` bit
+25. No port of either level changes.
+
+The change is made as a functional ECO on the routed databases of release
+1.0. Release 1.0's RTL, testbench, model, constraints and flow scripts stay
+as they are, and ``make`` rebuilds its layouts bit for bit, which ``make
+check-release-layouts`` holds to the digests of its clean build. The
+release 1.1 sources are the patch set in ``eco/stop_on_forbidden/``, which
+``make eco-src`` applies to a copy under ``build/``.
+
+13.2 Logic
+----------
+
+The tile's ``MODE`` bit is one flip-flop in the configuration port. A bin 31
+classification with the bit set clears ``running`` and holds back the
+restart of the next iteration in the same cycle, the way the final
+iteration of ``ITER_LIMIT`` does. The top's run control registers the OR of
+the eight forbidden flags once the 8-cycle holdoff after START has passed,
+and a forbidden stop then takes the run word's place on the configuration
+path, ahead of feedback's ``BIAS`` word and a ``CONFIG`` word. The flag that
+it has sent one stop word in this run, and a two-cycle pulse that sets
+``STATUS`` bit 25 in the AXI clock, make up the rest. The register that
+carries the flags adds one cycle, which gives the 5 cycles of the interface
+specification from the failing tile's counter write to the stop word at
+every tile's port.
+
+13.3 ECO
+--------
+
+The patched RTL is synthesized with release 1.0's script and settings.
+``scripts/eco_patch.py`` compares that netlist with release 1.0's
+synthesized and routed netlists, by hashes of every net's cone and by
+signatures over random patterns, and finds the endpoints whose function
+changed. It traces them to points of change, release nets that one new net
+can replace for their whole fan-out, so that the release cones behind them
+and the nets' loads, buffers and wires are kept. The ECO scripts
+(``flow/jlte_tile/eco.tcl``, ``flow/jlte_top/eco.tcl``) add the new cells in
+free sites with every release cell locked, remove the old drivers of the
+points, reroute the touched nets only, repair timing and electrical limits
+with buffers in free sites and size no release cell, and then run the
+level's own final stage. The top's ECO takes the ECO tile's views and GDS.
+
+The new flip-flops stay out of the scan chains, so the chains, their
+lengths and the scan shift simulation are those of release 1.0, and the
+routed scan wiring is not touched. The cost is that the D inputs of the new
+registers (one in the tile, six in the top) are not observed in scan and
+their outputs are not controlled by it.
+
+The sizes of the ECO are listed below (runs ``eco-plan``, ``eco-tile-first``
+and ``eco-top-first``).
+
+=====================================  ==============  ==============
+figure                                 tile            top
+=====================================  ==============  ==============
+endpoints with a changed function      170             61
+points of change                       2               3
+new registers                          1               6
+cells added (patch and repair)         19              63
+cells removed                          2               7
+cells moved or resized                 0               0
+nets rerouted                          41              157
+goal on cells added, at most           80              300
+goal on nets rerouted, at most         200             600
+=====================================  ==============  ==============
+
+13.4 Sign-off
+-------------
+
+Each level has a second sign-off configuration,
+``signoff/jlte_tile_stop.toml`` and ``signoff/jlte_top_stop.toml``. Each
+includes its level's limits of this specification unchanged, names the
+patched sources and the ECO layouts, and has a frozen table that starts
+from the level's routed release database and keeps ports, pins, outline
+and placement (and the tile's pin order), with the removed cells excepted.
+Equivalence compares the ECO netlist with the resynthesized patched RTL.
+
+The testbench of release 1.1 has thirteen runs, release 1.0's twelve and
+``+test=forbidden_stop``. The sign-off command takes at most twelve, so its
+design check stays open at both levels with a ``tool:`` reason, and
+``make sim-eco``, which runs all thirteen, stands in for that item.
