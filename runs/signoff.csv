@@ -45,3 +45,19 @@ jlte_top,setup_slack_ns,0.025866
 jlte_top,synth_cells,20301
 jlte_top,timed_endpoints,54220
 jlte_top,wire_length_um,394652
+jlte_top_stop,bench_iteration_cycles,25
+jlte_top_stop,bench_virus_end_ns,6250
+jlte_top_stop,bench_virus_start_ns,3480
+jlte_top_stop,cell_area_um2,4988.74
+jlte_top_stop,core_area_um2,33418.7
+jlte_top_stop,die_area_um2,100433
+jlte_top_stop,excepted_endpoints,138
+jlte_top_stop,exceptions,13
+jlte_top_stop,hold_slack_ns,0.003842
+jlte_top_stop,max_delays_ns,0.943
+jlte_top_stop,period_ns,0.943
+jlte_top_stop,power_mw,37.7811
+jlte_top_stop,setup_slack_ns,0.025866
+jlte_top_stop,synth_cells,20305
+jlte_top_stop,timed_endpoints,54238
+jlte_top_stop,wire_length_um,396255
