@@ -5,7 +5,7 @@
 SIGNOFF       ?= signoff
 CI_OUT        := build/signoff
 
-.PHONY: ci ci-signoff ci-model
+.PHONY: ci ci-signoff ci-model ci-stop
 
 # =============================================================================
 # Function: lock, design, bench, coverage and mutants
@@ -23,9 +23,23 @@ ci-signoff:
 ci-model: cases
 
 # =============================================================================
+# Release 1.1
+# =============================================================================
+# The patched model's unit checks, the patched bench's thirteen runs at the
+# top and the patched four-state reset check. The sign-off command's design
+# item stays open on the thirteenth run, as signoff/pending says. The ECO
+# configurations' mutants run in make signoff only, to keep CI near 20
+# minutes.
+ci-stop: eco-src
+	cd $(ECO_SRC)/model && python3 -m unittest -q test_jlte_ref
+	$(SIGNOFF) run signoff/jlte_top_stop.toml --only lock,design,bench -j 8 --out $(CI_OUT)/ci.jlte_top_stop
+	$(SIGNOFF) run signoff/jlte_tile_stop.toml --only lock,design -j 8 --out $(CI_OUT)/ci.jlte_tile_stop
+	$(MAKE) own-4state-stop
+
+# =============================================================================
 # Everything CI runs
 # =============================================================================
-ci: ci-model ci-signoff sim-4state
+ci: ci-model ci-signoff sim-4state ci-stop
 	$(MAKE) BLOCK=jlte_tile ci-flow
 	$(MAKE) BLOCK=jlte_tile views
 	$(MAKE) early
