@@ -91,9 +91,9 @@ the patched RTL, as ``make sim-eco`` gives below.
    ==============  =======  ========
 
 All thirteen runs also pass in the four-state simulator
-(``make sim-eco-4state-all``). The sign-off command's bench check passes at both levels with the thirteen
-runs, which took 23.0 s (top) and 25.7 s (tile) of processor time there
-(run ``mutants-stop``).
+(``make sim-eco-4state-all``). The sign-off command's bench check passes
+at both levels with the thirteen runs, which took 23.0 s (top) and 25.7 s
+(tile) of processor time there (run ``mutants-stop``).
 
 3. Stop cycle at the ports
 --------------------------
