@@ -56,7 +56,7 @@ jlte_top_stop,exceptions,13
 jlte_top_stop,hold_slack_ns,0.003842
 jlte_top_stop,max_delays_ns,0.943
 jlte_top_stop,period_ns,0.943
-jlte_top_stop,power_mw,37.7811
+jlte_top_stop,power_mw,59.1507
 jlte_top_stop,setup_slack_ns,0.025866
 jlte_top_stop,synth_cells,20305
 jlte_top_stop,timed_endpoints,54238
