@@ -1069,8 +1069,15 @@ command's draw at each level.
 |                                           | classification half old and half new.                       |
 +-------------------------------------------+-------------------------------------------------------------+
 
-The last case is a weakness of the testbench: no run checks the cycle in
-which a configuration word takes effect at the tile's own port.
+The last case was a weakness of release 1.0's testbench. Section 8 of the
+interface specification gives the latency at the tile's port (a word at
+the ``cfg_`` port in cycle c is in its register at the end of cycle c + 1),
+and release 1.1's run ``+test=forbidden_stop`` uses it: it measures the
+``CONFIG`` path to the tiles and then writes each field of entry 17 so that
+it meets a compare in the cycle after the word reaches the tiles, where the
+old word must still count, and in the cycle after that. It fails with the
+mutant (top mutant 13 of release 1.1's draw) and passes without it (run
+``mutants-stop``). Release 1.0's own testbench keeps the weakness.
 
 12.5 Sign-off
 -------------
