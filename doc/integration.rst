@@ -16,14 +16,19 @@ floorplan and power grid in the Jonkoping-LTE specification.
 2. Hand-off views
 =================
 
-``make handoff`` builds both levels through their own targets, from a clean
-checkout where needed, and gathers the views of each level in
-``build/handoff/jlte_tile/`` and ``build/handoff/jlte_top/``. The views are
-generated and never committed. The target fails, and names the file, when
-any view of the tables below is missing or empty. The corners are SS
-(0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+``make handoff`` builds both levels of both releases through their own
+targets, from a clean checkout where needed, and gathers the views of each
+level and release in ``build/handoff/release-<release>/<level>/``: release
+1.0 in ``build/handoff/release-1.0/jlte_tile/`` and
+``build/handoff/release-1.0/jlte_top/``, release 1.1 beside it in
+``build/handoff/release-1.1/``. Both releases hand off the same file names.
+The views are generated and never committed. The target fails, and names
+the file, when any view of either release is missing or empty. The corners
+are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-The tile's views are listed below, with paths under ``build/handoff/``.
+The tables below give release 1.0's views; section 2.1 says how release
+1.1's differ. The tile's views are listed below, with paths under
+``build/handoff/release-1.0/``.
 
 ======================================  ===============================  ===============  ==========================================
 file                                    make target                      corner or mode   rests on
@@ -45,7 +50,8 @@ file                                    make target                      corner 
 ``jlte_tile/jlte_tile_ir_VSS.png``      ``ir-maps``                      SS, ``func``     the tile's sign-off run
 ======================================  ===============================  ===============  ==========================================
 
-The top's views are listed below, with paths under ``build/handoff/``.
+The top's views are listed below, with paths under
+``build/handoff/release-1.0/``.
 
 ======================================  ===============================  ===============  ==========================================
 file                                    make target                      corner or mode   rests on
@@ -114,6 +120,42 @@ each level's sign-off run, at 1.25 times the virus power, and committed in
 at 5 mW, the specification's figure for an SRAM accessed every cycle, so
 the top's maps and drop figures are estimates. ``make handoff`` fails while
 a map is not committed.
+
+2.1. Release 1.1 views
+----------------------
+
+Release 1.1 is a functional ECO of both levels on release 1.0's routed
+databases (Jonkoping-LTE specification, section 13). Its views carry the
+same file names as release 1.0's, under ``build/handoff/release-1.1/``, and
+are made as follows.
+
+======================================  =======================================================  ==========================================
+view                                    made by                                                  against release 1.0
+======================================  =======================================================  ==========================================
+GDS of both levels                      ``eco-tile``, ``eco-top``                                changed: ECO cells and rerouted nets; the
+                                                                                                 top merges the ECO tile's GDS
+LEF of both levels                      ``eco-tile`` (tile); ``handoff`` (top, from the ECO      same outline, pins and pin shapes (the ECO
+                                        top's final database)                                    keeps both levels' ports and pins)
+Liberty SS, TT, FF of both levels       as the LEF, one session a corner; the top's rest on      changed in delay only: the same ports and
+                                        the ECO tile's models                                    arcs
+netlists of both levels                 the ECO's final stage                                    changed: ECO cells and connections
+SPEF of both levels                     the ECO's final stage                                    changed: the rerouted nets
+SDC per mode of both levels             the ECO's final stage                                    port budgets resolved against the same
+                                                                                                 clock tree
+tile pin order                          ``handoff``                                              unchanged
+virus activity of both levels           ``handoff``, the patched testbench on the ECO netlists   changed: the ECO's new nets; the virus run
+                                                                                                 leaves both new bits at 0
+IR maps of both levels                  ``ir-maps-stop``, from the ECO configurations' sign-off  redrawn; the top's still estimates
+                                        runs, in ``build/ir_maps_stop``
+======================================  =======================================================  ==========================================
+
+Release 1.0's IR maps are committed in ``doc/images``. Release 1.1's are
+drawn by ``make ir-maps-stop``, which ``make signoff`` runs after the ECO
+configurations' sign-off runs, and are not committed; ``make handoff``
+fails while they are not drawn. The chip's floorplan, pin assignment, power
+hookup and scan hookup of release 1.0 serve release 1.1 unchanged: the new
+flip-flops of the ECO are on no scan chain, and every chain keeps its length
+(Jonkoping-LTE specification, section 13).
 
 3. Tile abstract and pin order
 ==============================
