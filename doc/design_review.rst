@@ -236,12 +236,18 @@ caught (run ``tile-signoff-fourth``).
 |      | The plan allowed at most twelve runs and |          | all, and the release 1.0 runs stay as    | which fails on the release 1.0 RTL |
 |      | release 1.0 has twelve, so the stop      |          | they are.                                | and passes on the patched copy     |
 |      | function needed either a thirteenth or a |          |                                          | (run ``bench-forbidden-stop``).    |
-|      | changed release 1.0 run.                 |          |                                          |                                    |
+|      | changed release 1.0 run.                 |          |                                          | The sign-off command takes twelve  |
+|      |                                          |          |                                          | runs at most, so ``make sim-eco``  |
+|      |                                          |          |                                          | runs all thirteen in ``make        |
+|      |                                          |          |                                          | signoff`` (run                     |
+|      |                                          |          |                                          | ``clean-signoff-1.1``), and the    |
+|      |                                          |          |                                          | command's runs item of both ECO    |
+|      |                                          |          |                                          | configurations stays open.         |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | E3   | The frozen table kept placement while a  | serious  | ECO repair adds buffers in free sites    | The frozen check of both ECO       |
 |      | goal allowed cells to move. An ECO       |          | and resizes or moves no placed cell, and | sign-off configurations            |
 |      | repair that upsizes a placed driver of   |          | the goals bound cells added and nets     | (``jlte_tile_stop``,               |
-|      | the new logic legalizes it to a new      |          | rerouted only.                           | ``jlte_top_stop``).                |
-|      | site, which the kept placement fails     |          |                                          |                                    |
+|      | the new logic legalizes it to a new      |          | rerouted only.                           | ``jlte_top_stop``), which passes   |
+|      | site, which the kept placement fails     |          |                                          | in run ``clean-signoff-1.1``.      |
 |      | whatever the goal allows.                |          |                                          |                                    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+

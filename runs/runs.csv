@@ -39,3 +39,7 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 38,eco-tile-first,ECO sign-off checks,35.5,0.0,9.5,,0,4451.0,22908
 39,eco-top-first,ECO detailed route,18.3,0.0,4.1,,0,4988.4,34225
 40,eco-top-first,ECO sign-off checks,25.9,0.0,3.8,,0,4988.7,34229
+41,clean-signoff-1.1,sign-off jlte_tile,51.0,0.0,8.7,0,0,4449.5,22891
+42,clean-signoff-1.1,sign-off jlte_top,25.9,0.0,3.8,0,0,4982.8,34173
+43,clean-signoff-1.1,sign-off jlte_tile_stop,35.5,0.0,9.5,0,0,4451.0,22908
+44,clean-signoff-1.1,sign-off jlte_top_stop,25.9,0.0,3.8,0,0,4988.7,34229
