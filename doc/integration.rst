@@ -81,10 +81,17 @@ tile's model keeps the arcs of every mode. The top's model holds
 ``test_mode`` at 0, so that ``aclk`` is the divided clock, and keeps the
 scan ports' arcs, timed at the core clock. The ``axi_`` arcs refer to
 ``clk``, since ``aclk`` is made inside the block. Each session prints its own
-worst slack, which is no sign-off figure. In the run of ``make handoff`` the
-top's FF session showed the ``axi_`` inputs' hold short by up to 8.5 ps with
-an ideal driver and the budget's minimum delay of 0, which sign-off meets
-with its buffer driver. The FF model's hold arcs carry that requirement.
+worst slack, which is no sign-off figure. In the run of ``make handoff`` of
+release 1.0 the top's FF session showed the ``axi_`` inputs' hold short by
+up to 8.5 ps with an ideal driver and the budget's minimum delay of 0,
+which sign-off meets with its buffer driver; in run ``release-1.1`` both
+releases' FF sessions printed 9.1 ps, at ``axi_wdata[31]``. The FF model's
+hold arcs carry that requirement. The top's SS session prints a setup slack
+of about -905 ps in both releases: with no mode held, it times ``scan_en``
+into the tiles' ``scan_en`` pins at the core clock against the 732 ps setup
+arc of the tile model's ``scan_en`` pin. Sign-off holds ``scan_en`` at 0 in
+the functional modes and times it only in shift mode, at the 10 ns shift
+clock.
 
 The top's models rest on the tile's models of the same corner, not on the
 tile's netlist, so paths inside the tiles are not in them. The kit has a
@@ -134,14 +141,13 @@ view                                    made by                                 
 ======================================  =======================================================  ==========================================
 GDS of both levels                      ``eco-tile``, ``eco-top``                                changed: ECO cells and rerouted nets; the
                                                                                                  top merges the ECO tile's GDS
-LEF of both levels                      ``eco-tile`` (tile); ``handoff`` (top, from the ECO      same outline, pins and pin shapes (the ECO
-                                        top's final database)                                    keeps both levels' ports and pins)
-Liberty SS, TT, FF of both levels       as the LEF, one session a corner; the top's rest on      changed in delay only: the same ports and
-                                        the ECO tile's models                                    arcs
+LEF of both levels                      ``eco-tile`` (tile); ``handoff`` (top, from the ECO      same size, pins and pin shapes; the
+                                        top's final database)                                    obstructions change with the ECO's wires
+Liberty SS, TT, FF of both levels       as the LEF, one session a corner; the top's rest on      changed in delay only: the same pins (335
+                                        the ECO tile's models                                    tile, 1,790 top) and timing arcs
 netlists of both levels                 the ECO's final stage                                    changed: ECO cells and connections
 SPEF of both levels                     the ECO's final stage                                    changed: the rerouted nets
-SDC per mode of both levels             the ECO's final stage                                    port budgets resolved against the same
-                                                                                                 clock tree
+SDC per mode of both levels             the ECO's final stage                                    unchanged: the same files, byte for byte
 tile pin order                          ``handoff``                                              unchanged
 virus activity of both levels           ``handoff``, the patched testbench on the ECO netlists   changed: the ECO's new nets; the virus run
                                                                                                  leaves both new bits at 0
@@ -149,7 +155,9 @@ IR maps of both levels                  ``ir-maps-stop``, from the ECO configura
                                         runs, in ``build/ir_maps_stop``
 ======================================  =======================================================  ==========================================
 
-Release 1.0's IR maps are committed in ``doc/images``. Release 1.1's are
+The comparisons in the table were made on the two releases' hand-off
+folders of run ``release-1.1``. Release 1.0's IR maps are committed in
+``doc/images``. Release 1.1's are
 drawn by ``make ir-maps-stop``, which ``make signoff`` runs after the ECO
 configurations' sign-off runs, and are not committed; ``make handoff``
 fails while they are not drawn. The chip's floorplan, pin assignment, power
