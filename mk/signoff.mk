@@ -35,7 +35,7 @@ PREREQ_COMMANDS := $(SYNTH) $(PNR) $(EQUIV) $(firstword $(SIM_4STATE)) signoff v
 PREREQ_PYTHON   := scripts/ir_hotspots.py scripts/vcd_to_saif.py scripts/drop_ports.py \
                    scripts/layout_digest.py scripts/eco_patch.py scripts/check_prereq.py \
                    model/gen_cases.py model/test_jlte_ref.py
-PREREQ_MAP      := scripts/ir_map.py
+PREREQ_MAP      := scripts/ir_map.py scripts/eco_picture.py
 PREREQ_KLAYOUT  := scripts/stream_gds.py scripts/top_stream_gds.py
 
 check-prereq:
