@@ -191,17 +191,19 @@ eco-top: eco-tile
 # ==============================================================================
 # Where each level's ECO placed its cells, drawn from the release and ECO
 # DEFs into doc/images by the system Python, which carries the imaging
-# library. Run after make eco-top; the pictures are committed.
+# library. Run after make eco-top; the pictures are committed. The rules
+# read the final DEFs, which no rule names, so that drawing never starts a
+# stage of either release.
 ECO_PICTURES    := doc/images/eco_tile.png doc/images/eco_top.png
 
 .PHONY: eco-pictures
 eco-pictures: $(ECO_PICTURES)
 
-doc/images/eco_tile.png: $(ECO_TILE)/7_final.odb build/jlte_tile/7_final.odb scripts/eco_picture.py
+doc/images/eco_tile.png: $(ECO_TILE)/7_final.def build/jlte_tile/7_final.def scripts/eco_picture.py
 	$(MAP_PYTHON) scripts/eco_picture.py --release build/jlte_tile/7_final.def --eco $(ECO_TILE)/7_final.def \
 	    --lef $(KIT_LEFS) --png $@ --title "jlte_tile, release 1.1 ECO" --scale 6
 
-doc/images/eco_top.png: $(ECO_TOP)/7_final.odb build/jlte_top/7_final.odb scripts/eco_picture.py
+doc/images/eco_top.png: $(ECO_TOP)/7_final.def build/jlte_top/7_final.def scripts/eco_picture.py
 	$(MAP_PYTHON) scripts/eco_picture.py --release build/jlte_top/7_final.def --eco $(ECO_TOP)/7_final.def \
 	    --lef $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(ECO_TILE)/views/jlte_tile.lef \
 	    --png $@ --title "jlte_top, release 1.1 ECO" --scale 2
