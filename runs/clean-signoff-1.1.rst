@@ -23,6 +23,11 @@ of ``make signoff`` stopped within a second at ``make check-prereq``::
 After the README's ``apt-get install`` line the second call, recorded here,
 ran from the same empty build folder.
 
+Later commits change documents and run records, and add ``make
+eco-pictures`` with its script, which ``make check-prereq`` now also
+checks; none of them changes an input of a layout, a view, a sign-off run
+or another own check of this build.
+
 Verdicts
 --------
 

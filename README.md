@@ -14,41 +14,58 @@ IEEE 1149.1 TAP.
 
 ![Routed top: eight tiles in two rows facing the spine, the four SRAMs in the spine centre](doc/images/jlte_top.png)
 
-**Status: release 1.0.** One `make signoff` from a fresh clone of commit
-88ab575, with an empty build folder and 8 threads, built both levels from
-RTL to GDS, gave SIGNOFF PASS on the tile and on the top and passed every
-own check (run `clean-signoff`). `signoff run --release` then passed on both
-levels in that build with `signoff/pending` empty, and `make handoff`
-gathered every hand-off view (run `release-1.0`). Release 1.0 is the layout
-of commit 88ab575; later commits change only documents, run records and
-the hand-off target's names of the IR maps.
+**Status: release 1.0 signed off; release 1.1 built and checked, not signed
+off while one item of the sign-off command stays open.** Release 1.1 adds a stop at the
+first forbidden outcome (Jonkoping-LTE interface specification, section
+11.4) as a functional ECO on the routed release 1.0 databases of both
+levels. One `make signoff` from a fresh clone of commit ed75d70, with an
+empty build folder and 8 threads, rebuilt release 1.0 with layouts equal to
+its recorded digests, made the ECO of both levels, ran the whole sign-off of
+all four configurations and every own check (run `clean-signoff-1.1`). The
+release 1.0 configurations give SIGNOFF PASS. The two ECO configurations
+give SIGNOFF OPEN: every check passes but one item, the number of bench
+runs, which the sign-off command limits to twelve where release 1.1 has
+thirteen (section 2); the top's levels check is open with it, since it
+reads the tile ECO's OPEN run. `signoff run --release` passes on both
+release 1.0 configurations and cannot pass on the ECO configurations while that item
+is open: they end SIGNOFF FAIL on that item, and the top also on its levels
+check, which reads the tile's run (run `release-1.1`).
+`make handoff` gathered the views of both releases side by side (same
+run). Release 1.0 is the layout of commit 88ab575, which later commits
+rebuild unchanged; release 1.1 is the ECO layout of commit ed75d70.
 
 ## 1. Targets and results
 
 The table compares the targets of the requirements with the figures of the
-clean build of commit 88ab575 (run `clean-signoff` unless another run is
-named).
+clean build of commit ed75d70 (run `clean-signoff-1.1` unless another run
+is named). Release 1.0's figures equal those of its own clean build of
+commit 88ab575 (run `clean-signoff`).
 
-| target (requirements) | specification | tile | top |
-|---|---|---|---|
-| core clock, setup at SS in every mode | 943 ps, 28 ps uncertainty, 5% OCV | +51.0 ps | +25.9 ps |
-| hold at FF in every mode | 8 ps uncertainty | +8.7 ps | +3.8 ps |
-| flat timing of the hierarchy | met at SS and FF | | +18.3 ps setup at SS, +4.1 ps hold at FF |
-| port budgets | tile 330 ps, `fab_` 470 ps, `axi_` 850 ps, `tap_` 50% | met | met |
-| tile utilization | 58% | 58.41% placed, 62.1% routed | |
-| tile outline | 2.2:1, at most 7,622 um2, pins on one long edge | 129.492 x 58.860 um, 7,621.9 um2, 335 pins north | |
-| plain channels between tiles | at most 10 um | | 9.9 um |
-| SLVT share of each partition | at most 25% | 0% | 0% |
-| static IR drop at 1.25 times the virus load | 3% per rail, shared 0.5% tile and 1.9% top at the virus load | 0.20% VDD, 0.17% VSS | 0.95% VDD, 0.77% VSS (estimate) |
-| sum of both levels' worst drops, 1.25 times the virus load | 3% per rail | | 1.44% VDD, 1.18% VSS (estimate) |
-| IR hot spots (specification, section 9.3) | none | none | none (estimate) |
-| iteration interval, zero skew | at most 25 cycles | 25 | 25 |
-| cells placed | about 206,000 in all | 22,891 each | 34,173 own, 217,301 in all |
-| MBIST through the TAP user register on the final netlist | passes on all four SRAMs | | passes from three random starts and all ones |
-| scan shift through every chain | 8 chains per level | 966 or 967 flip-flops | 8,586 to 8,595 flip-flops |
-| DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 |
-| clock skew and mean insertion at SS (own report) | | 14.8 ps, 191 ps | 22.2 ps, 412 ps; `aclk` +31.0 ps from `clk` |
-| mutants caught, all and control | at least 85% and 70% | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 |
+| target (requirements) | specification | tile 1.0 | tile 1.1 | top 1.0 | top 1.1 |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | OPEN (bench run count, section 2) | PASS | OPEN (the same item, and the tile's run) |
+| core clock, setup at SS in every mode | 943 ps, 28 ps uncertainty, 5% OCV | +51.0 ps | +35.5 ps | +25.9 ps | +25.9 ps |
+| hold at FF in every mode | 8 ps uncertainty | +8.7 ps | +9.5 ps | +3.8 ps | +3.8 ps |
+| flat timing of the hierarchy | met at SS and FF | | | +18.3 ps setup at SS, +4.1 ps hold at FF | +18.3 ps setup at SS, +4.1 ps hold at FF, ECO tiles in all eight places |
+| port budgets | tile 330 ps, `fab_` 470 ps, `axi_` 850 ps, `tap_` 50% | met | met | met | met |
+| tile utilization | 58% | 58.41% placed, 62.1% routed | 62.08% routed (no placement stage of its own) | | |
+| tile outline | 2.2:1, at most 7,622 um2, pins on one long edge | 129.492 x 58.860 um, 7,621.9 um2, 335 pins north | unchanged (frozen check) | | |
+| plain channels between tiles | at most 10 um | | | 9.9 um | unchanged (frozen check) |
+| SLVT share of each partition | at most 25% | 0% | 0% | 0% | 0% |
+| static IR drop at 1.25 times the virus load | 3% per rail, shared 0.5% tile and 1.9% top at the virus load | 0.20% VDD, 0.17% VSS | 0.20% VDD, 0.17% VSS | 0.95% VDD, 0.77% VSS (estimate) | 0.95% VDD, 0.77% VSS (estimate) |
+| sum of both levels' worst drops, 1.25 times the virus load | 3% per rail | | | 1.44% VDD, 1.18% VSS (estimate) | 1.44% VDD, 1.18% VSS (estimate) |
+| IR hot spots (specification, section 9.3) | none | none | none | none (estimate) | none (estimate) |
+| iteration interval, zero skew | at most 25 cycles | 25 | 25 | 25 | 25 |
+| cells placed | about 206,000 in all | 22,891 each | 22,908 each | 34,173 own, 217,301 in all | 34,229 own, 217,493 in all |
+| ECO cells added and nets rerouted (release 1.1 goals) | tile at most 80 and 200, top 300 and 600 | | 19 added, 2 removed, 41 nets | | 63 added, 7 removed, 157 nets |
+| placed cells moved or resized by the ECO | none (frozen placement) | | 0 | | 0 |
+| MBIST through the TAP user register on the final netlist | passes on all four SRAMs | | | passes from three random starts and all ones | passes from three random starts and all ones |
+| scan shift through every chain | 8 chains per level | 966 or 967 flip-flops | the same 8 chains, equal to 1.0 | 8,586 to 8,595 flip-flops | the same 8 chains, equal to 1.0 |
+| DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
+| clock skew and mean insertion at SS (own report) | | 14.8 ps, 191 ps | not run (sign-off skew 14.4 ps, as 1.0) | 22.2 ps, 412 ps; `aclk` +31.0 ps from `clk` | not run (sign-off skew 253.8 ps, as 1.0) |
+| bench runs, gate-level runs | all pass | 12, 24 | 13, 26 (the command's count item open) | 12, 24 | 13, 26 (the command's count item open) |
+| line and branch coverage | at least 90% | 100%, 100% | 100%, 100% | 99.6%, 99.1% | 99.7%, 99.2% |
+| mutants caught, all and control | at least 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 
 The top's IR figures are estimates, since they rest on the SRAM power
 figure on a typical-only SRAM view. The locked limit adds the
@@ -58,19 +75,61 @@ sign-off command's clock skew figure of the top (254 ps) includes the
 divider flop, which hangs on the `clk` trunk on purpose (run
 `top-clock-divider`); the project's clock report lists it apart.
 
+The release 1.1 ECO's cells, drawn by `make eco-pictures` from the clean
+build's DEFs (run `clean-signoff-1.1`): added cells in red, removed release
+cells in blue, on the tile and on the top's spine, where the run control
+and register logic sit beside the SRAMs.
+
+![Tile ECO: 19 cells added, 2 removed](doc/images/eco_tile.png)
+
+![Top ECO: 63 cells added, 7 removed](doc/images/eco_top.png)
+
 ## 2. Open items
 
-Every check of the clean build and of the release runs passes, and no item
-is pending.
+Open, in `signoff/pending`:
+
+- `jlte_tile_stop` and `jlte_top_stop`, item `design:bench/runs`, with a
+  reason that starts with `tool:`. The sign-off command takes at most
+  twelve bench runs, and release 1.1 adds `+test=forbidden_stop` to
+  release 1.0's twelve, as the architecture plan's section 9 and review
+  finding E2 ask. The command's bench, gate-level, mutant and coverage
+  checks of the ECO configurations run all thirteen and pass; only the
+  count item fails. `make sim-eco`, which `make signoff` runs, stands in
+  with all thirteen runs in Verilator. While the row is open the ECO
+  configurations end SIGNOFF OPEN, not PASS, and `signoff run --release`
+  on them cannot pass, so release 1.1 is not signed off by the command.
 
 Known weaknesses, none of which fails a check:
 
-- One top mutant survives: a clock-gate input inverted at a tile's CAM
-  field, which loads the field half a cycle early. No testbench run checks
-  the cycle in which a configuration word takes effect at the tile's port,
-  since the interface specification gives no such latency (run
-  `mutants-sharper`, Jonkoping-LTE specification, section 12.4). Two
-  further survivors change no output, with written arguments there.
+- The stop word's cycle at the other tiles' `cfg_` ports (c + 5 after the
+  failing tile's counter write, interface specification, section 11.4)
+  lies inside the top, which the testbench may not reach. The testbench
+  checks the stop at the fabric ports instead: the other tiles must grant
+  last in cycle c + 7. Section 7.1 gives the cycles of a START word but
+  not of a stop word, so the 2 cycles from stop word to last grant are the
+  testbench's reading of section 8 (run `bench-forbidden-stop`). One stop
+  word and two stop words one cycle apart look the same at the ports, so
+  a STOP write in the same cycle as a forbidden stop is checked by its
+  outcome, not by the number of words. The one cycle by which a stop word
+  delays feedback's `BIAS` word or a `CONFIG` word shows at no port and is
+  not checked.
+- The six new flip-flops of the top and the tile's one are on no scan
+  chain, so scan tests miss faults in the forbidden stop's logic
+  (Jonkoping-LTE specification, section 13).
+- Release 1.0's stage scripts in `flow/` give two router options beyond
+  OpenROAD's commands inline (hold repair of missing endpoints only, and
+  electrical repair of ports under case analysis). They are frozen with
+  the release; the ECO scripts call the same steps through
+  `tools/flow_hooks.tcl`.
+- Two top mutants of release 1.1's draw (95 and 101) survive and change no
+  output, with written arguments (run `mutants-stop`). Release 1.0's
+  surviving top mutant, the CAM field's clock gate input inverted, which
+  loads the field half a cycle early, is caught by release 1.1's
+  `forbidden_stop` run: the interface specification, section 8, gives the
+  latency at the tile's port (a word at the `cfg_` port in cycle c is in its
+  register at the end of cycle c + 1), and the run writes a CAM word to meet
+  a classification in that cycle (Jonkoping-LTE specification, section
+  12.4). Release 1.0's own bench keeps that weakness.
 - The worst VDD drop of the top, 5.98 mV at `u_sram1`, stands 5 uV under
   the hot-spot floor of 5.985 mV (run `top-ir-outer-sides`). It rests on
   the 8 mW per SRAM that the locked limit counts.
@@ -82,6 +141,14 @@ Known weaknesses, none of which fails a check:
   section 2).
 - The Murphi models (`make model`) ran when they were written and are not
   part of CI or sign-off.
+
+Not run for release 1.1: the project's clock reports (skew and insertion
+delay) on the ECO layouts, whose clock trees are release 1.0's with the
+seven new flip-flops on existing leaf nets; the sign-off command's clock
+checks of both ECO configurations pass with release 1.0's skew. `make
+sim-eco` compiles the patched bench with Verilator's default optimization,
+which took 40 minutes on one core in the clean build (run
+`clean-signoff-1.1`).
 
 ## 3. Building and testing
 
@@ -103,18 +170,29 @@ It runs the reference model's unit tests and the case-file check, the
 sign-off command's `lock`, `design`, `bench` and `mutants` checks, the
 four-state reset simulation, the tile flow through placement with its
 constraint, floorplan, cell and equivalence checks, and the sign-off
-command's early checks on both levels.
+command's early checks on both levels. For release 1.1 it applies the patch
+set, runs the patched reference model's unit tests, the sign-off command's
+`lock`, `design` and `bench` checks of both ECO configurations (whose
+design check ends OPEN on the thirteenth bench run, as `signoff/pending`
+says) and the four-state reset check of the patched RTL.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make` (`make all`) | builds both levels from RTL to GDS, with the tile's views and the pictures |
-| `make signoff` | `make all`, then the whole sign-off of the tile and of the top, and the project's own checks |
-| `make handoff` | both levels' hand-off views in `build/handoff`: GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC, pin order, virus activity and IR maps |
+| `make` (`make all`) | builds both levels of release 1.0 from RTL to GDS, with the tile's views and the pictures |
+| `make check-prereq` | checks that every command and Python module that the build uses is installed |
+| `make signoff` | `make check-prereq`, `make all`, `make check-release-layouts`, `make eco-tile` and `make eco-top`, then the whole sign-off of all four configurations (`jlte_tile`, `jlte_top`, `jlte_tile_stop`, `jlte_top_stop`), the project's own checks of both releases and the IR maps |
+| `make check-release-layouts` | compares release 1.0's DEF, netlist and GDS files of both levels with `signoff/release-1.0.digests` |
+| `make eco-src` | applies the release 1.1 patch set in `eco/stop_on_forbidden` to a copy of `rtl/`, `tb/`, `model/` and `tests/` under `build/eco` |
+| `make eco-tile`, `make eco-top` | the functional ECO of each level on its routed release 1.0 database, with its final stage, GDS and views, in `build/jlte_tile_stop` and `build/jlte_top_stop` |
+| `make eco-pictures` | the pictures of both ECOs' cells in `doc/images` |
+| `make sim-eco` | the thirteen runs of the patched bench in Verilator |
+| `make sim-eco-on-release` | the `forbidden_stop` run on the release 1.0 RTL, which must fail |
+| `make handoff` | the hand-off views of both levels and both releases in `build/handoff/release-1.0` and `build/handoff/release-1.1`: GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC, pin order, virus activity and IR maps |
 | `make ir-hotspots BLOCK=...` | IR hot spots of a level from its sign-off run, and at the top the sum of both levels |
-| `make ir-maps` | the IR maps of both rails at both levels in `doc/images` |
-| `make sim` | every bench run in Verilator |
+| `make ir-maps`, `make ir-maps-stop` | the IR maps of both rails at both levels, release 1.0's in `doc/images`, release 1.1's in `build/ir_maps_stop` |
+| `make sim` | every release 1.0 bench run in Verilator |
 | `make sim-4state` | the four-state reset simulation |
 | `make scan-sim` | scan shift through every chain of both levels |
 | `make flat-timing` | setup and hold of the whole hierarchy at SS and FF |
@@ -140,9 +218,12 @@ OpenROAD (pictures), KLayout (GDS merge) and rumur (models) are open tools.
 | `model/` | Murphi models, Python reference model and case generator |
 | `tests/cases/` | generated classification cases |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Tcl flow: setup, floorplan, pins, power grid, placement, clock, routing, final stage per level |
+| `flow/` | Tcl flow: setup, floorplan, pins, power grid, placement, clock, routing, final stage per level, and each level's ECO script |
 | `scripts/` | own checks and reports |
-| `signoff/` | sign-off configurations, the specification's limits, open items |
+| `signoff/` | sign-off configurations, the specification's limits, open items, release 1.0's layout digests |
+| `eco/` | release 1.1 patch set: RTL, testbench, reference model and reset check patches, and the release cells each ECO removes |
+| `designs/` | the sign-off command's design descriptions of both levels and both releases |
+| `mk/` | make includes: bench, scan, checks, ECO, sign-off, hand-off, CI |
 | `doc/` | specification, interface specification, design review, integration notes |
 | `runs/` | run table and records |
 | `tools/` | tool layer |
