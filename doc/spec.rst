@@ -1227,4 +1227,9 @@ Equivalence compares the ECO netlist with the resynthesized patched RTL.
 The testbench of release 1.1 has thirteen runs, release 1.0's twelve and
 ``+test=forbidden_stop``. The sign-off command takes at most twelve, so its
 design check stays open at both levels with a ``tool:`` reason, and
-``make sim-eco``, which runs all thirteen, stands in for that item.
+``make sim-eco``, which runs all thirteen, stands in for that item. In the
+clean build of commit ed75d70 (run ``clean-signoff-1.1``) both
+configurations ended SIGNOFF OPEN on that item alone, the top also with its
+levels check, which reads the tile's OPEN run; every other check passed,
+and the release runs ended SIGNOFF FAIL on the same items (run
+``release-1.1``). Release 1.1 is therefore not signed off by the command.
