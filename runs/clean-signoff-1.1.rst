@@ -52,8 +52,9 @@ Each ECO configuration has one open item, the same at both levels::
    fail bench/runs: 13 runs (at most 12) [open: tool: the command takes at most
    12 bench runs, ...]
 
-The sign-off command takes at most twelve bench runs, and release 1.1 has
-thirteen. The bench, gate-level, coverage and mutant checks of both ECO
+The sign-off command (version 1.6d, the version of this machine, on which
+the item was tried again) takes at most twelve bench runs, and release 1.1
+has thirteen. The bench, gate-level, coverage and mutant checks of both ECO
 configurations ran all thirteen runs and passed. The top's levels check
 reads the tile ECO's whole run, which ends OPEN on that item, and is open
 for the same reason ("listed at the block's level"). ``make sim-eco``
