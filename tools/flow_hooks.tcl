@@ -1,8 +1,10 @@
 # ------------------------------------------------------------------------------
-# flow_hooks.tcl  Router repair steps beyond OpenROAD's options
+# flow_hooks.tcl  Router commands and options beyond OpenROAD's
 # ------------------------------------------------------------------------------
-# The ECO scripts call these procedures by name, so that the options that
-# only laypnr takes stay in this folder.
+# The stage scripts of the top and the ECO scripts of both levels call these
+# procedures by name, so that the commands and options that only laypnr
+# takes stay in this folder. Each procedure runs its command as the scripts
+# ran it inline before, with the same arguments in the same order.
 
 # Hold repair of the endpoints that miss hold, with the margin given
 proc repair_hold_missed {margin} {
@@ -12,4 +14,20 @@ proc repair_hold_missed {margin} {
 # Electrical repair that also buffers the ports held by case analysis
 proc repair_design_with_case_ports {} {
     repair_design -case_ports
+}
+
+# Rebalancing of a built clock tree after sinks were added, within the skew
+# given
+proc rebalance_clock_tree {max_skew} {
+    repair_clock_tree -max_skew $max_skew
+}
+
+# Hold repair of the missed endpoints on extracted wires of a routed
+# database, with the extraction and detailed route options given
+proc repair_routed_hold_missed {margin extract_args route_args} {
+    repair_routed_timing \
+        -hold_margin  $margin \
+        -hold_args    {-hold_missed_only} \
+        -extract_args $extract_args \
+        -route_args   $route_args
 }
