@@ -29,10 +29,12 @@ BLOCK_TCL     := $(sort $(wildcard $(FLOW_DIR)/*.tcl))
 KIT_TCL        = $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # A stage is redone when its own script, the shared scripts, the block's
-# settings and helper scripts, the kit's scripts that the stages source or
-# the constraints change, and never for a change in another stage's script.
+# settings and helper scripts, the kit's scripts that the stages source, the
+# router's hook file where the stage's script sources it, or the constraints
+# change, and never for a change in another stage's script.
 STAGE_NAMES   := floorplan place cts grt route final
-stage_tcl      = $(COMMON_TCL) $(KIT_TCL) \
+stage_hooks    = $(if $(shell grep -l 'FLOW_HOOKS' $(FLOW_DIR)/$(1).tcl 2>/dev/null),$(FLOW_HOOKS))
+stage_tcl      = $(COMMON_TCL) $(KIT_TCL) $(call stage_hooks,$(1)) \
                  $(filter-out $(foreach stage,$(filter-out $(1),$(STAGE_NAMES)),$(FLOW_DIR)/$(stage).tcl),$(BLOCK_TCL))
 SDC_FILES     := $(filter-out constraints/$(BLOCK)_views.sdc,$(sort $(wildcard constraints/$(BLOCK)_*.sdc) constraints/margins.sdc))
 

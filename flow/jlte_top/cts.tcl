@@ -1,6 +1,7 @@
 # ------------------------------------------------------------------------------
 # cts.tcl  Top clock trees, timing repair and detailed placement
 # ------------------------------------------------------------------------------
+source $::env(FLOW_HOOKS)
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/scan.tcl
@@ -176,7 +177,7 @@ if {![info exists ::env(TOP_CTS_REPAIR)]} {
     }
 
     # The tree is evened out with the SRAMs as its new sinks.
-    repair_clock_tree -max_skew $clock_max_skew
+    rebalance_clock_tree $clock_max_skew
 
     # Divider on the trunk
     # The builder clocks the divider flop at a leaf, so aclk's registers come
@@ -263,9 +264,9 @@ report_stage_timing 4_cts.tree
 # ==============================================================================
 # Scan enable and test mode are held constant in every mode but shift, and
 # repair would leave their nets unbuffered there.
-repair_design -case_ports
+repair_design_with_case_ports
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold_missed $hold_margin
 
 # ==============================================================================
 # Detailed placement

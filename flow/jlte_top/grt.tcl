@@ -1,6 +1,7 @@
 # ------------------------------------------------------------------------------
 # grt.tcl  Top global route, repair on routes and antenna check
 # ------------------------------------------------------------------------------
+source $::env(FLOW_HOOKS)
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/report.tcl
@@ -29,9 +30,9 @@ report_stage_timing 5_grt.route
 # Repair on global routes
 # ==============================================================================
 global_route -start_incremental
-repair_design -case_ports
+repair_design_with_case_ports
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin_routed -hold_missed_only
+repair_hold_missed $hold_margin_routed
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -1,6 +1,7 @@
 # ------------------------------------------------------------------------------
 # route.tcl  Top detailed route on M2 to M7
 # ------------------------------------------------------------------------------
+source $::env(FLOW_HOOKS)
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/report.tcl
@@ -29,11 +30,9 @@ detailed_route \
 # against its global routes, on ends that repair had left just over the
 # margin.
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing \
-    -hold_margin  $hold_margin_routed \
-    -hold_args    {-hold_missed_only} \
-    -extract_args [list -ext_model_file $extraction_rules] \
-    -route_args   [list -droute_time_limit $route_time_limit]
+repair_routed_hold_missed $hold_margin_routed \
+    [list -ext_model_file $extraction_rules] \
+    [list -droute_time_limit $route_time_limit]
 
 # The router's own check counts the violations left, one marker a line of
 # its report. The database of a failed route is kept apart for diagnosis.
