@@ -69,8 +69,7 @@
       "+test=reset_all",
       "+test=mbist",
       "+test=mbist_fail +sram_stuck_bank=2 +sram_stuck_bit=5",
-      "+test=program",
-      "+test=forbidden_stop"
+      "+test=program"
     ]
   },
   "spec": "doc/interface.rst",

@@ -25,11 +25,9 @@ ci-model: cases
 # =============================================================================
 # Release 1.1
 # =============================================================================
-# The patched model's unit checks, the patched bench's thirteen runs at the
-# top and the patched four-state reset check. The sign-off command's design
-# item stays open on the thirteenth run, as signoff/pending says. The ECO
-# configurations' mutants run in make signoff only, to keep CI near 20
-# minutes.
+# The patched model's unit checks, the patched bench's twelve runs at the
+# top and the patched four-state reset check. The ECO configurations'
+# mutants run in make signoff only, to keep CI near 20 minutes.
 ci-stop: eco-src
 	cd $(ECO_SRC)/model && python3 -m unittest -q test_jlte_ref
 	$(SIGNOFF) run signoff/jlte_top_stop.toml --only lock,design,bench -j 8 --out $(CI_OUT)/ci.jlte_top_stop

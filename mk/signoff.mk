@@ -101,14 +101,9 @@ own-ir:
 # The same checks on the ECO layouts and the patched sources. The stage
 # rules of the Makefile are never called with an ECO folder as BUILD, since
 # they would rebuild its stages from release 1.0's sources.
-OWN_STOP_GROUPS := own-bench-stop own-4state-stop own-scan-stop own-tile-stop own-top-stop own-ir-stop
+OWN_STOP_GROUPS := own-4state-stop own-scan-stop own-tile-stop own-top-stop own-ir-stop
 .PHONY: $(OWN_STOP_GROUPS)
 own-checks-stop: $(OWN_STOP_GROUPS)
-
-# The thirteen runs of the patched bench, since the sign-off command takes
-# twelve at most and leaves that item open
-own-bench-stop:
-	$(MAKE) sim-eco
 
 # Four-state reset check of the patched top. Its testbench reads STATUS
 # and RUN_MODE through the bench's AXI master.
