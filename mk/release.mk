@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# release.mk  Release 1.0 layouts held to their recorded digests
+# release.mk  Release layouts held to their recorded digests
 # ------------------------------------------------------------------------------
 
 # The ECO of release 1.1 leaves release 1.0's sources and scripts as they
@@ -7,6 +7,14 @@
 # bit. The digests come from release 1.0's clean build.
 RELEASE_DIGESTS := signoff/release-1.0.digests
 
-.PHONY: check-release-layouts
+# Release 1.1's ECO layouts are held to the digests of its first clean build
+# in the same way, so that a change to the patch set's testbench, to a
+# document or to the flow's make files shows whether it moved a shape.
+RELEASE_1_1_DIGESTS := signoff/release-1.1.digests
+
+.PHONY: check-release-layouts check-release-1.1-layouts
 check-release-layouts:
 	python3 scripts/layout_digest.py --check $(RELEASE_DIGESTS)
+
+check-release-1.1-layouts:
+	python3 scripts/layout_digest.py --check $(RELEASE_1_1_DIGESTS)

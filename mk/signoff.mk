@@ -132,11 +132,14 @@ own-scan-stop:
 	done; \
 	exit $$status
 
-# Cells, utilization and SLVT share of each ECO layout
-own-tile-stop: $(STOP_TILE)/checks/cells.ok
+# Cells, utilization and SLVT share of each ECO layout, and its clock
+# report: skew and mean insertion delay at SS, and at the top aclk against
+# clk, with the ECO tile's views
+own-tile-stop:
+	$(MAKE) -k $(STOP_TILE)/checks/cells.ok $(STOP_TILE)/checks/clock.ok
 
 own-top-stop:
-	$(MAKE) -k $(STOP_TOP)/checks/cells.ok $(STOP_TOP)/checks/flat_timing.ok
+	$(MAKE) -k $(STOP_TOP)/checks/cells.ok $(STOP_TOP)/checks/top_clock.ok $(STOP_TOP)/checks/flat_timing.ok
 
 # A call of make with BUILD set to an ECO folder names the same files in
 # the Makefile's own check rules, so these rules stay out of such a call.
@@ -152,6 +155,22 @@ $(STOP_TOP)/checks/cells.ok: $(STOP_TOP)/7_final.odb scripts/report_cells.tcl fl
 	CHECK_DB=$< KIT_LIBS="$(KIT_LIBS_SS) $(SRAM_LIB) $(STOP_TILE)/views/jlte_tile_SS.lib" \
 	KIT_DONT_USE="$(DONT_USE_KIT)" \
 	    $(PNR_RUN) scripts/report_cells.tcl 2>&1 | tee $(dir $@)cells.log
+	@touch $@
+
+$(STOP_TILE)/checks/clock.ok: $(STOP_TILE)/7_final.odb scripts/report_clock.tcl FORCE
+	@mkdir -p $(dir $@) $(STOP_TILE)/reports
+	CHECK_DB=$< FLOW_BLOCK=jlte_tile KIT_LIBS="$(KIT_LIBS_SS)" KIT_LIBS_FAST="$(KIT_LIBS_FF)" \
+	KIT_DONT_USE="$(DONT_USE_KIT)" \
+	    $(PNR_RUN) scripts/report_clock.tcl 2>&1 | tee $(dir $@)clock.log
+	@touch $@
+
+$(STOP_TOP)/checks/top_clock.ok: $(STOP_TOP)/7_final.odb scripts/top_clock_report.tcl FORCE
+	@mkdir -p $(dir $@) $(STOP_TOP)/reports
+	CHECK_DB=$< FLOW_BLOCK=jlte_top TILE_VIEWS=$(ECO_TILE)/views \
+	KIT_LIBS="$(KIT_LIBS_SS) $(SRAM_LIB) $(ECO_TILE)/views/jlte_tile_SS.lib" \
+	KIT_LIBS_FAST="$(KIT_LIBS_FF) $(SRAM_LIB) $(ECO_TILE)/views/jlte_tile_FF.lib" \
+	KIT_DONT_USE="$(DONT_USE_KIT)" \
+	    $(PNR_RUN) scripts/top_clock_report.tcl 2>&1 | tee $(dir $@)top_clock.log
 	@touch $@
 
 # Flat timing of the ECO top with the ECO tile in all eight places
@@ -188,7 +207,7 @@ ir-maps-stop:
 # Everything, from a clean checkout
 # =============================================================================
 # Release 1.0 is built and held to its recorded digests, then the ECO of
-# both levels is built on it. Every later step runs even when an earlier
+# both levels is built on it and held to release 1.1's digests. Every later step runs even when an earlier
 # one fails, so that one call shows all misses; make still exits non-zero
 # at the end.
 signoff: check-prereq
@@ -196,6 +215,7 @@ signoff: check-prereq
 	$(MAKE) check-release-layouts
 	$(MAKE) eco-tile
 	$(MAKE) eco-top
+	$(MAKE) check-release-1.1-layouts
 	status=0; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \
