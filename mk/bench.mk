@@ -66,7 +66,13 @@ endef
 
 sim-build: $(BENCH_BUILD)/obj/V$(BENCH_TOP)
 
-$(BENCH_BUILD)/obj/V$(BENCH_TOP): $(BENCH_SOURCES)
+# The model is built again when its sources' list, content or options
+# change, so that a build folder that another set of sources used is never
+# run stale.
+$(BENCH_BUILD)/stamps/sources: FORCE
+	@$(STAMP) $@ $(BENCH_SOURCES) -- "$(BENCH_SOURCES)" "$(KIT_CELL_MODELS)" "$(VERILATOR_FLAGS)" "$(BENCH_TOP)"
+
+$(BENCH_BUILD)/obj/V$(BENCH_TOP): $(BENCH_SOURCES) $(BENCH_BUILD)/stamps/sources
 	@mkdir -p $(BENCH_BUILD)
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/obj \
 	    $(BENCH_SOURCES) $(KIT_CELL_MODELS) > $(BENCH_BUILD)/verilate.log 2>&1 || { tail -n 30 $(BENCH_BUILD)/verilate.log; exit 1; }
