@@ -1138,6 +1138,50 @@ tile.
 +-----------------------------------+----------------------------------------+--------------------------------------+
 
 
+12.7 Release 1.1 testbench runs
+-------------------------------
+
+The sign-off command runs at most twelve testbench runs, as its rules for a
+design state, and the architecture plan allows twelve (section 8, and
+section 9.1 for release 1.1). Release 1.1 (section 13) keeps release 1.0's
+twelve runs. The forbidden stop's cases
+(run record ``bench-forbidden-stop``) run in ``+test=classify`` of the patch
+set's bench, after the classification cases of section 12.2.
+
+Two ways were open: to put the new cases into the run of closest function,
+or to fold two release 1.0 runs into one, such as the three single-reset
+runs with each reset still applied alone in turn. The first was taken, for
+these reasons:
+
+* The forbidden stop acts on a classification into bin 31, which the
+  classify run checks, and the first of the new cases times a CAM word
+  against a classification.
+* Every release 1.0 run keeps its name and its cases in release 1.1, so a
+  miss names the same run in both releases, and the mutant and coverage
+  records of the two releases compare run by run. Folding the reset runs
+  would change three runs that have nothing to do with the new function.
+* The classify run stays well inside the time budget: it took 4.5 s and
+  the separate forbidden stop run 3.1 s in the clean build of run
+  ``clean-signoff-1.1``, and all runs together stay under the command's
+  40 s.
+
+The forbidden stop's cases start with their own power-up, which applies all
+three resets, and set the fabric model, the AXI master and the program that
+they need, so they see the state that a run of their own gave them. Their
+test numbers (40 to 50) and run numbers (0x640 on) differ from those of the
+classification cases. Every check keeps its own failure message, and every
+note of the new cases starts with ``forbidden_stop:``. On the release 1.0
+RTL the classify run passes its classification cases and fails at the
+forbidden stop's first check, the first read of ``RUN_MODE`` (``make
+sim-eco-on-release``).
+
+In the patch set's bench each run's task stands in a fork of its own, which
+Verilator builds as a function of its own. Called straight from the
+sequencer, every task was copied into one function of 226,000 lines, whose
+compilation took 40 minutes on one core; the runs now compile side by side
+at the bench's pinned four jobs (run ``bench-twelve-runs``). What the runs
+check is unchanged.
+
 13. Release 1.1
 ===============
 
