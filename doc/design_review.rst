@@ -232,22 +232,26 @@ caught (run ``tile-signoff-fourth``).
 |      | ``arst_n`` before any START was X in the |          |                                          |                                    |
 |      | four-state simulation.                   |          |                                          |                                    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
-| E2   | The testbench had no room for a new run. | minor    | Release 1.1 adds one run, thirteen in    | Bench run ``forbidden_stop``,      |
-|      | The plan allowed at most twelve runs and |          | all, and the release 1.0 runs stay as    | which fails on the release 1.0 RTL |
-|      | release 1.0 has twelve, so the stop      |          | they are.                                | and passes on the patched copy     |
-|      | function needed either a thirteenth or a |          |                                          | (run ``bench-forbidden-stop``).    |
-|      | changed release 1.0 run.                 |          |                                          | The sign-off command takes twelve  |
-|      |                                          |          |                                          | runs at most, so ``make sim-eco``  |
-|      |                                          |          |                                          | runs all thirteen in ``make        |
-|      |                                          |          |                                          | signoff`` (run                     |
-|      |                                          |          |                                          | ``clean-signoff-1.1``), and the    |
-|      |                                          |          |                                          | command's runs item of both ECO    |
-|      |                                          |          |                                          | configurations stays open.         |
+| E2   | The testbench had no room for a new run. | minor    | First fix: release 1.1 added a           | The classify run fails on the      |
+|      | The plan allowed at most twelve runs and |          | thirteenth run. That broke the           | release 1.0 RTL at the forbidden   |
+|      | release 1.0 has twelve, so the stop      |          | twelve-run rule of the plan (sections 8  | stop's first check and passes on   |
+|      | function needed either a thirteenth or a |          | and 9.1) and of the sign-off command's   | the patched copy, and mutants and  |
+|      | changed release 1.0 run.                 |          | bench rules, and both ECO configurations | coverage of both ECO               |
+|      |                                          |          | ended SIGNOFF OPEN on the run count (run | configurations are no lower than   |
+|      |                                          |          | ``clean-signoff-1.1``). Correction:      | with thirteen runs (run            |
+|      |                                          |          | release 1.1 keeps release 1.0's twelve   | ``bench-twelve-runs``). The runs   |
+|      |                                          |          | runs, and the forbidden stop's cases run | item of both ECO configurations    |
+|      |                                          |          | in ``+test=classify`` after the          | passes (run                        |
+|      |                                          |          | classification cases (Jonkoping-LTE      | ``clean-signoff-1.1b``).           |
+|      |                                          |          | specification, section 12.7). No check   |                                    |
+|      |                                          |          | is dropped, and each keeps its message.  |                                    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | E3   | The frozen table kept placement while a  | serious  | ECO repair adds buffers in free sites    | The frozen check of both ECO       |
 |      | goal allowed cells to move. An ECO       |          | and resizes or moves no placed cell, and | sign-off configurations            |
 |      | repair that upsizes a placed driver of   |          | the goals bound cells added and nets     | (``jlte_tile_stop``,               |
 |      | the new logic legalizes it to a new      |          | rerouted only.                           | ``jlte_top_stop``), which passes   |
-|      | site, which the kept placement fails     |          |                                          | in run ``clean-signoff-1.1``.      |
-|      | whatever the goal allows.                |          |                                          |                                    |
+|      | site, which the kept placement fails     |          |                                          | in runs ``clean-signoff-1.1`` and  |
+|      | whatever the goal allows.                |          |                                          | ``clean-signoff-1.1b``, on ECO     |
+|      |                                          |          |                                          | layouts equal to release 1.1's     |
+|      |                                          |          |                                          | recorded digests.                  |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+

@@ -1,6 +1,14 @@
 The forbidden_stop run on release 1.0 and on the patched RTL
 =============================================================
 
+.. note::
+
+   Correction: the separate ``+test=forbidden_stop`` run of this record made
+   thirteen runs, one more than the sign-off command's rules and the
+   architecture plan allow. Its cases now run in ``+test=classify`` of the
+   patch set's bench (run ``bench-twelve-runs``, Jonkoping-LTE
+   specification, section 12.7). This record stays as it was written.
+
 Release 1.1 adds the run ``+test=forbidden_stop`` to the testbench, in the
 patch ``eco/stop_on_forbidden/tb.patch``. It follows the interface
 specification, section 11.4, and its rows of requests that meet. Every

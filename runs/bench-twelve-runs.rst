@@ -108,6 +108,9 @@ final netlist from three random starts and from all ones. The two top
 survivors are mutants 95 and 101 again, the drain timer's bit 4 stuck at 0
 and feedback's ``word_valid`` stuck at 1, which the Jonkoping-LTE
 specification, section 12.4, shows to change no output. No mutant is lost.
+Top mutants 13 (a CAM field's clock gate input inverted) and 106
+(``forbidden_sent`` stuck at 0), which the forbidden stop's cases were
+sharpened for (run ``mutants-stop``), are caught by ``test=classify``.
 
 3. The build of the patched testbench
 -------------------------------------
@@ -171,4 +174,5 @@ Verilator outside the sign-off command.
 
 No whole sign-off of the ECO configurations ran with this record; the
 function checks of section 2 ran on the layouts of run
-``clean-signoff-1.1``.
+``clean-signoff-1.1``. The whole sign-off with the twelve runs is in run
+``clean-signoff-1.1b``.

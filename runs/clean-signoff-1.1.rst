@@ -1,6 +1,16 @@
 One clean build of both releases
 ================================
 
+.. note::
+
+   Correction: the open item of this run was not a fault of the sign-off
+   command. Its rules for a design allow twelve testbench runs, as does the
+   architecture plan, and release 1.1's testbench had thirteen. The
+   ``tool:`` rows named below were wrong and are removed; the testbench now
+   has twelve runs (run ``bench-twelve-runs``), and the clean build of run
+   ``clean-signoff-1.1b`` replaces this one. This record stays as it was
+   written.
+
 ``make signoff`` ran once from a fresh clone of commit ed75d70, with an
 empty build folder and 8 threads for synthesis, layout and sign-off
 (``PNR_THREADS=8 SYNTH_THREADS=8 SIGNOFF_JOBS=8``), on a machine set up

@@ -1,6 +1,13 @@
 Mutants and coverage of release 1.1
 ===================================
 
+.. note::
+
+   Correction: release 1.1's testbench now has twelve runs, the forbidden
+   stop's cases inside the classify run. Its mutant and coverage figures,
+   equal to those below, are in run ``bench-twelve-runs``. This record stays
+   as it was written.
+
 The testbench of release 1.1 (thirteen runs, ``eco/stop_on_forbidden/tb.patch``)
 was judged on the patched RTL of both levels with::
 
