@@ -84,8 +84,9 @@ scan ports' arcs, timed at the core clock. The ``axi_`` arcs refer to
 worst slack, which is no sign-off figure. In the run of ``make handoff`` of
 release 1.0 the top's FF session showed the ``axi_`` inputs' hold short by
 up to 8.5 ps with an ideal driver and the budget's minimum delay of 0,
-which sign-off meets with its buffer driver; in run ``release-1.1`` both
-releases' FF sessions printed 9.1 ps, at ``axi_wdata[31]``. The FF model's
+which sign-off meets with its buffer driver; in runs ``release-1.1`` and
+``release-1.1b`` both releases' FF sessions printed 9.1 ps, at
+``axi_wdata[31]`` in the first. The FF model's
 hold arcs carry that requirement. The top's SS session prints a setup slack
 of about -905 ps in both releases: with no mode held, it times ``scan_en``
 into the tiles' ``scan_en`` pins at the core clock against the 732 ps setup
@@ -156,7 +157,10 @@ IR maps of both levels                  ``ir-maps-stop``, from the ECO configura
 ======================================  =======================================================  ==========================================
 
 The comparisons in the table were made on the two releases' hand-off
-folders of run ``release-1.1``. Release 1.0's IR maps are committed in
+folders of run ``release-1.1``. The hand-off of run ``release-1.1b``, from
+the clean build that signed release 1.1 off, has the same files, apart from
+release 1.1's virus activity, which the four-state simulator now draws
+with other random values (run ``release-1.1b``). Release 1.0's IR maps are committed in
 ``doc/images``. Release 1.1's are
 drawn by ``make ir-maps-stop``, which ``make signoff`` runs after the ECO
 configurations' sign-off runs, and are not committed; ``make handoff``

@@ -144,7 +144,11 @@ Two ways to keep the tasks apart failed:
 What works is a ``fork`` ... ``join`` around each run's call in the
 sequencer. Verilator builds each branch of a fork as a coroutine of its
 own, and the output is then split between them. The semantics are those of
-the plain call: the sequencer waits for the one branch to end. On the
+the plain call: the sequencer waits for the one branch to end. In the
+four-state simulator, though, a process that a ``fork`` starts gets a
+random generator of its own, as the SystemVerilog standard's thread
+stability asks, so the runs draw other random values there than the
+thirteen-run bench did; Verilator keeps one stream (run ``release-1.1b``). On the
 patched bench of commit bf338fa:
 
 ::

@@ -1,6 +1,14 @@
 Release 1.1
 ===========
 
+.. note::
+
+   Correction: the item on which the ECO configurations failed was the
+   testbench's thirteenth run, which the sign-off command's documented
+   rules do not allow, not a fault of the command. The testbench now has
+   twelve runs (run ``bench-twelve-runs``), and the release runs of run
+   ``release-1.1b`` replace these. This record stays as it was written.
+
 The release bars of the sign-off command were run on all four
 configurations in the folder of the clean build of commit ed75d70 (run
 ``clean-signoff-1.1``), one configuration at a time on 8 cores, and
