@@ -1072,12 +1072,13 @@ command's draw at each level.
 The last case was a weakness of release 1.0's testbench. Section 8 of the
 interface specification gives the latency at the tile's port (a word at
 the ``cfg_`` port in cycle c is in its register at the end of cycle c + 1),
-and release 1.1's run ``+test=forbidden_stop`` uses it: it measures the
-``CONFIG`` path to the tiles and then writes each field of entry 17 so that
-it meets a compare in the cycle after the word reaches the tiles, where the
-old word must still count, and in the cycle after that. It fails with the
-mutant (top mutant 13 of release 1.1's draw) and passes without it (run
-``mutants-stop``). Release 1.0's own testbench keeps the weakness.
+and the forbidden stop's cases of release 1.1's classify run use it
+(section 12.7): they measure the ``CONFIG`` path to the tiles and then
+write each field of entry 17 so that it meets a compare in the cycle after
+the word reaches the tiles, where the old word must still count, and in
+the cycle after that. They fail with the mutant (top mutant 13 of release
+1.1's draw) and pass without it (runs ``mutants-stop`` and
+``bench-twelve-runs``). Release 1.0's own testbench keeps the weakness.
 
 12.5 Sign-off
 -------------
@@ -1268,12 +1269,13 @@ from the level's routed release database and keeps ports, pins, outline
 and placement (and the tile's pin order), with the removed cells excepted.
 Equivalence compares the ECO netlist with the resynthesized patched RTL.
 
-The testbench of release 1.1 has thirteen runs, release 1.0's twelve and
-``+test=forbidden_stop``. The sign-off command takes at most twelve, so its
-design check stays open at both levels with a ``tool:`` reason, and
-``make sim-eco``, which runs all thirteen, stands in for that item. In the
-clean build of commit ed75d70 (run ``clean-signoff-1.1``) both
-configurations ended SIGNOFF OPEN on that item alone, the top also with its
-levels check, which reads the tile's OPEN run; every other check passed,
-and the release runs ended SIGNOFF FAIL on the same items (run
-``release-1.1``). Release 1.1 is therefore not signed off by the command.
+The testbench of release 1.1 has release 1.0's twelve runs, with the
+forbidden stop's cases in the classify run (section 12.7). Its first form
+had a thirteenth run, ``+test=forbidden_stop``, which the sign-off
+command's rules and the architecture plan do not allow, and both ECO
+configurations ended SIGNOFF OPEN on the run count in the clean build of
+commit ed75d70 (run ``clean-signoff-1.1``). In the clean build of commit
+70318bd (run ``clean-signoff-1.1b``) all four configurations give SIGNOFF
+PASS, the ECO layouts equal those of the first clean build (``make
+check-release-1.1-layouts``), and the release runs pass on all four (run
+``release-1.1b``). Release 1.1 is signed off.

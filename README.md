@@ -14,36 +14,33 @@ IEEE 1149.1 TAP.
 
 ![Routed top: eight tiles in two rows facing the spine, the four SRAMs in the spine centre](doc/images/jlte_top.png)
 
-**Status: release 1.0 signed off; release 1.1 built and checked, not signed
-off while one item of the sign-off command stays open.** Release 1.1 adds a stop at the
-first forbidden outcome (Jonkoping-LTE interface specification, section
+**Status: releases 1.0 and 1.1 signed off.** Release 1.1 adds a stop at
+the first forbidden outcome (Jonkoping-LTE interface specification, section
 11.4) as a functional ECO on the routed release 1.0 databases of both
-levels. One `make signoff` from a fresh clone of commit ed75d70, with an
+levels. One `make signoff` from a fresh clone of commit 70318bd, with an
 empty build folder and 8 threads, rebuilt release 1.0 with layouts equal to
-its recorded digests, made the ECO of both levels, ran the whole sign-off of
-all four configurations and every own check (run `clean-signoff-1.1`). The
-release 1.0 configurations give SIGNOFF PASS. The two ECO configurations
-give SIGNOFF OPEN: every check passes but one item, the number of bench
-runs, which the sign-off command limits to twelve where release 1.1 has
-thirteen (section 2); the top's levels check is open with it, since it
-reads the tile ECO's OPEN run. `signoff run --release` passes on both
-release 1.0 configurations and cannot pass on the ECO configurations while that item
-is open: they end SIGNOFF FAIL on that item, and the top also on its levels
-check, which reads the tile's run (run `release-1.1`).
-`make handoff` gathered the views of both releases side by side (same
-run). Release 1.0 is the layout of commit 88ab575, which later commits
-rebuild unchanged; release 1.1 is the ECO layout of commit ed75d70.
+its recorded digests, made the ECO of both levels with layouts equal to
+release 1.1's recorded digests, ran the whole sign-off of all four
+configurations, which all give SIGNOFF PASS, and every own check of both
+releases, which all pass (run `clean-signoff-1.1b`). `signoff run
+--release` passes on all four configurations, and `make handoff` gathered
+the views of both releases side by side (run `release-1.1b`). Release 1.0
+is the layout of commit 88ab575, which later commits rebuild unchanged;
+release 1.1 is the ECO layout first built at commit ed75d70 (run
+`clean-signoff-1.1`), which commit 70318bd rebuilds unchanged with release
+1.1's testbench in twelve runs (run `bench-twelve-runs`).
 
 ## 1. Targets and results
 
 The table compares the targets of the requirements with the figures of the
-clean build of commit ed75d70 (run `clean-signoff-1.1` unless another run
+clean build of commit 70318bd (run `clean-signoff-1.1b` unless another run
 is named). Release 1.0's figures equal those of its own clean build of
-commit 88ab575 (run `clean-signoff`).
+commit 88ab575 (run `clean-signoff`), and release 1.1's those of its first
+clean build (run `clean-signoff-1.1`), on the same layouts.
 
 | target (requirements) | specification | tile 1.0 | tile 1.1 | top 1.0 | top 1.1 |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | OPEN (bench run count, section 2) | PASS | OPEN (the same item, and the tile's run) |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 | core clock, setup at SS in every mode | 943 ps, 28 ps uncertainty, 5% OCV | +51.0 ps | +35.5 ps | +25.9 ps | +25.9 ps |
 | hold at FF in every mode | 8 ps uncertainty | +8.7 ps | +9.5 ps | +3.8 ps | +3.8 ps |
 | flat timing of the hierarchy | met at SS and FF | | | +18.3 ps setup at SS, +4.1 ps hold at FF | +18.3 ps setup at SS, +4.1 ps hold at FF, ECO tiles in all eight places |
@@ -62,8 +59,8 @@ commit 88ab575 (run `clean-signoff`).
 | MBIST through the TAP user register on the final netlist | passes on all four SRAMs | | | passes from three random starts and all ones | passes from three random starts and all ones |
 | scan shift through every chain | 8 chains per level | 966 or 967 flip-flops | the same 8 chains, equal to 1.0 | 8,586 to 8,595 flip-flops | the same 8 chains, equal to 1.0 |
 | DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
-| clock skew and mean insertion at SS (own report) | | 14.8 ps, 191 ps | not run (sign-off skew 14.4 ps, as 1.0) | 22.2 ps, 412 ps; `aclk` +31.0 ps from `clk` | not run (sign-off skew 253.8 ps, as 1.0) |
-| bench runs, gate-level runs | all pass | 12, 24 | 13, 26 (the command's count item open) | 12, 24 | 13, 26 (the command's count item open) |
+| clock skew and mean insertion at SS (own report) | | 14.8 ps, 191 ps | 14.9 ps, 191 ps | 22.2 ps, 412 ps; `aclk` +31.0 ps from `clk` | 22.3 ps, 412 ps; `aclk` +31.0 ps from `clk` |
+| bench runs, gate-level runs | all pass | 12, 24 | 12, 24 | 12, 24 | 12, 24 |
 | line and branch coverage | at least 90% | 100%, 100% | 100%, 100% | 99.6%, 99.1% | 99.7%, 99.2% |
 | mutants caught, all and control | at least 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 
@@ -86,18 +83,12 @@ and register logic sit beside the SRAMs.
 
 ## 2. Open items
 
-Open, in `signoff/pending`:
-
-- `jlte_tile_stop` and `jlte_top_stop`, item `design:bench/runs`, with a
-  reason that starts with `tool:`. The sign-off command takes at most
-  twelve bench runs, and release 1.1 adds `+test=forbidden_stop` to
-  release 1.0's twelve, as the architecture plan's section 9 and review
-  finding E2 ask. The command's bench, gate-level, mutant and coverage
-  checks of the ECO configurations run all thirteen and pass; only the
-  count item fails. `make sim-eco`, which `make signoff` runs, stands in
-  with all thirteen runs in Verilator. While the row is open the ECO
-  configurations end SIGNOFF OPEN, not PASS, and `signoff run --release`
-  on them cannot pass, so release 1.1 is not signed off by the command.
+Nothing is open in `signoff/pending`. The two rows of run
+`clean-signoff-1.1`, which blamed the sign-off command for taking at most
+twelve bench runs, were wrong: that is the command's documented rule and
+the architecture plan's. Release 1.1's testbench now has twelve runs, with
+the forbidden stop's cases in the classify run (Jonkoping-LTE
+specification, section 12.7), and the rows are removed.
 
 Known weaknesses, none of which fails a check:
 
@@ -116,20 +107,20 @@ Known weaknesses, none of which fails a check:
 - The six new flip-flops of the top and the tile's one are on no scan
   chain, so scan tests miss faults in the forbidden stop's logic
   (Jonkoping-LTE specification, section 13).
-- Release 1.0's stage scripts in `flow/` give two router options beyond
-  OpenROAD's commands inline (hold repair of missing endpoints only, and
-  electrical repair of ports under case analysis). They are frozen with
-  the release; the ECO scripts call the same steps through
-  `tools/flow_hooks.tcl`.
 - Two top mutants of release 1.1's draw (95 and 101) survive and change no
-  output, with written arguments (run `mutants-stop`). Release 1.0's
-  surviving top mutant, the CAM field's clock gate input inverted, which
-  loads the field half a cycle early, is caught by release 1.1's
-  `forbidden_stop` run: the interface specification, section 8, gives the
-  latency at the tile's port (a word at the `cfg_` port in cycle c is in its
-  register at the end of cycle c + 1), and the run writes a CAM word to meet
-  a classification in that cycle (Jonkoping-LTE specification, section
+  output, with written arguments (runs `mutants-stop` and
+  `bench-twelve-runs`). Release 1.0's surviving top mutant, the CAM
+  field's clock gate input inverted, which loads the field half a cycle
+  early, is caught by the forbidden stop's cases in release 1.1's classify
+  run: the interface specification, section 8, gives the latency at the
+  tile's port (a word at the `cfg_` port in cycle c is in its register at
+  the end of cycle c + 1), and the cases write a CAM word to meet a
+  classification in that cycle (Jonkoping-LTE specification, section
   12.4). Release 1.0's own bench keeps that weakness.
+- In release 1.1 the forbidden stop's cases run in the classify run, after
+  the classification cases. Every check keeps its own message, but a miss
+  in either now fails the same run, and a hang in the classification cases
+  keeps the forbidden stop's cases from running in that run.
 - The worst VDD drop of the top, 5.98 mV at `u_sram1`, stands 5 uV under
   the hot-spot floor of 5.985 mV (run `top-ir-outer-sides`). It rests on
   the 8 mW per SRAM that the locked limit counts.
@@ -142,13 +133,11 @@ Known weaknesses, none of which fails a check:
 - The Murphi models (`make model`) ran when they were written and are not
   part of CI or sign-off.
 
-Not run for release 1.1: the project's clock reports (skew and insertion
-delay) on the ECO layouts, whose clock trees are release 1.0's with the
-seven new flip-flops on existing leaf nets; the sign-off command's clock
-checks of both ECO configurations pass with release 1.0's skew. `make
-sim-eco` compiles the patched bench with Verilator's default optimization,
-which took 40 minutes on one core in the clean build (run
-`clean-signoff-1.1`).
+Release 1.0's testbench in `tb/` still builds every run into one function
+in Verilator, since the release is frozen; only the patch set's testbench
+puts each run in a fork of its own (run `bench-twelve-runs`). No target of
+`make signoff` or `make ci` builds release 1.0's testbench outside the
+sign-off command.
 
 ## 3. Building and testing
 
@@ -172,9 +161,9 @@ four-state reset simulation, the tile flow through placement with its
 constraint, floorplan, cell and equivalence checks, and the sign-off
 command's early checks on both levels. For release 1.1 it applies the patch
 set, runs the patched reference model's unit tests, the sign-off command's
-`lock`, `design` and `bench` checks of both ECO configurations (whose
-design check ends OPEN on the thirteenth bench run, as `signoff/pending`
-says) and the four-state reset check of the patched RTL.
+`lock`, `design` and `bench` checks of both ECO configurations, with the
+twelve runs of the patched bench, and the four-state reset check of the
+patched RTL.
 
 Other targets:
 
@@ -182,13 +171,14 @@ Other targets:
 |---|---|
 | `make` (`make all`) | builds both levels of release 1.0 from RTL to GDS, with the tile's views and the pictures |
 | `make check-prereq` | checks that every command and Python module that the build uses is installed |
-| `make signoff` | `make check-prereq`, `make all`, `make check-release-layouts`, `make eco-tile` and `make eco-top`, then the whole sign-off of all four configurations (`jlte_tile`, `jlte_top`, `jlte_tile_stop`, `jlte_top_stop`), the project's own checks of both releases and the IR maps |
+| `make signoff` | `make check-prereq`, `make all`, `make check-release-layouts`, `make eco-tile`, `make eco-top` and `make check-release-1.1-layouts`, then the whole sign-off of all four configurations (`jlte_tile`, `jlte_top`, `jlte_tile_stop`, `jlte_top_stop`), the project's own checks of both releases and the IR maps |
 | `make check-release-layouts` | compares release 1.0's DEF, netlist and GDS files of both levels with `signoff/release-1.0.digests` |
+| `make check-release-1.1-layouts` | compares release 1.1's ECO DEF, netlist and GDS files of both levels with `signoff/release-1.1.digests` |
 | `make eco-src` | applies the release 1.1 patch set in `eco/stop_on_forbidden` to a copy of `rtl/`, `tb/`, `model/` and `tests/` under `build/eco` |
 | `make eco-tile`, `make eco-top` | the functional ECO of each level on its routed release 1.0 database, with its final stage, GDS and views, in `build/jlte_tile_stop` and `build/jlte_top_stop` |
 | `make eco-pictures` | the pictures of both ECOs' cells in `doc/images` |
-| `make sim-eco` | the thirteen runs of the patched bench in Verilator |
-| `make sim-eco-on-release` | the `forbidden_stop` run on the release 1.0 RTL, which must fail |
+| `make sim-eco` | the twelve runs of the patched bench in Verilator |
+| `make sim-eco-on-release` | the patched classify run on the release 1.0 RTL, which must pass its classification cases and fail at the forbidden stop's first check |
 | `make handoff` | the hand-off views of both levels and both releases in `build/handoff/release-1.0` and `build/handoff/release-1.1`: GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC, pin order, virus activity and IR maps |
 | `make ir-hotspots BLOCK=...` | IR hot spots of a level from its sign-off run, and at the top the sum of both levels |
 | `make ir-maps`, `make ir-maps-stop` | the IR maps of both rails at both levels, release 1.0's in `doc/images`, release 1.1's in `build/ir_maps_stop` |
@@ -220,7 +210,7 @@ OpenROAD (pictures), KLayout (GDS merge) and rumur (models) are open tools.
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow: setup, floorplan, pins, power grid, placement, clock, routing, final stage per level, and each level's ECO script |
 | `scripts/` | own checks and reports |
-| `signoff/` | sign-off configurations, the specification's limits, open items, release 1.0's layout digests |
+| `signoff/` | sign-off configurations, the specification's limits, open items, the layout digests of both releases |
 | `eco/` | release 1.1 patch set: RTL, testbench, reference model and reset check patches, and the release cells each ECO removes |
 | `designs/` | the sign-off command's design descriptions of both levels and both releases |
 | `mk/` | make includes: bench, scan, checks, ECO, sign-off, hand-off, CI |
