@@ -132,6 +132,11 @@ Known weaknesses, none of which fails a check:
   section 2).
 - The Murphi models (`make model`) ran when they were written and are not
   part of CI or sign-off.
+- Each run of the patched bench stands in a fork of its own. The four-state
+  simulator gives a forked process its own random generator, so there the
+  runs draw other random values than in Verilator, and release 1.1's
+  hand-off virus activity differs from that of run `release-1.1`, with the
+  same window (run `release-1.1b`).
 
 Release 1.0's testbench in `tb/` still builds every run into one function
 in Verilator, since the release is frozen; only the patch set's testbench
