@@ -22,6 +22,13 @@ top's stage scripts (the router's own commands and options called through
 ``tools/flow_hooks.tcl``), the digests of release 1.1 and their check, and
 the clock reports of both ECO layouts among the own checks.
 
+Later commits change documents and run records, and the rule by which make
+rebuilds a Verilator model of the testbench (``mk/bench.mk``, commit
+d2d7168), which only ``make sim``, ``make sim-eco`` and ``make
+sim-eco-on-release`` use; ``make signoff`` and ``make ci`` run none of
+them. ``.ci/run`` passed from a fresh clone of commit b4ad07c with an empty
+HOME in 771 s.
+
 Verdicts
 --------
 
