@@ -53,3 +53,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 52,release-1.1b,release sign-off jlte_top,25.9,0.0,3.8,0,0,4982.8,34173
 53,release-1.1b,release sign-off jlte_tile_stop,35.5,0.0,9.5,0,0,4451.0,22908
 54,release-1.1b,release sign-off jlte_top_stop,25.9,0.0,3.8,0,0,4988.7,34229
+55,top-cell-origins,cell origins jlte_top_stop,,,,,,,34229
