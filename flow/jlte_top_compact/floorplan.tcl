@@ -1,0 +1,221 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl  Compact top outline, tiles, turned SRAMs, grid and pins
+# ------------------------------------------------------------------------------
+source $::env(COMPACT_HOOKS)
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+source flow/jlte_top_compact/setup.tcl
+
+# ==============================================================================
+# Netlist
+# ==============================================================================
+read_kit_lefs
+read_lef $sram_lef
+read_lef $tile_lef
+read_kit_libs
+read_verilog [stage_file 1_synth.v]
+link_design $block_top
+set_kit_rules
+read_sdc $block_sdc
+
+# ==============================================================================
+# Scan flops
+# ==============================================================================
+set swapped [swap_scan_flops scan_en $scan_skip]
+puts "floorplan: $swapped flops swapped for scan flops"
+
+# ==============================================================================
+# Macros by query
+# ==============================================================================
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Instances of a master, sorted by the number at the end of their name.
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            regexp {([0-9]+)[^0-9]*$} [$inst getName] -> index
+            lappend found [list $index $inst]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+set tiles [instances_of $tile_master]
+set srams [instances_of $sram_master]
+if {[llength $tiles] != 8 || [llength $srams] != 4} {
+    error "floorplan: found [llength $tiles] tiles and [llength $srams] SRAMs, expected 8 and 4"
+}
+
+set tile_width   [um [[$db findMaster $tile_master] getWidth]]
+set tile_height  [um [[$db findMaster $tile_master] getHeight]]
+set sram_width   [um [[$db findMaster $sram_master] getWidth]]
+set sram_height  [um [[$db findMaster $sram_master] getHeight]]
+
+foreach lib [$db getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set row_height [um [$site getHeight]]
+set site_width [um [$site getWidth]]
+
+# ==============================================================================
+# Outline
+# ==============================================================================
+# Width, tile pitch and core margins as in the release top, so that the
+# tiles and the M7 straps over them keep their x positions. Height: two
+# tiles and the spine.
+proc lcm_um {a b} {
+    set a [ord::microns_to_dbu $a]
+    set b [ord::microns_to_dbu $b]
+    set product [expr {$a * $b}]
+    while {$b} {
+        set b [expr {$a % [set a $b]}]
+    }
+    return [um [expr {$product / $a}]]
+}
+set x_step     [lcm_um $site_width $track_step]
+set mx         [expr {ceil($core_margin / $x_step - 1e-6) * $x_step}]
+set m          [expr {ceil($core_margin / $row_height - 1e-6) * $row_height}]
+set tile_pitch [expr {floor(($tile_width + 10.0) / $track_step + 1e-6) * $track_step}]
+set channel    [expr {$tile_pitch - $tile_width}]
+set spine      [expr {$spine_rows * $row_height}]
+set width      [expr {2*$mx + 3*$tile_pitch + $tile_width}]
+set height     [expr {2*$m + 2*$tile_height + $spine}]
+
+puts [format "floorplan: tile %.3f x %.3f um, pitch %.3f um, channel %.3f um, spine %d rows %.3f um, die %.3f x %.3f um, %.0f um2" \
+          $tile_width $tile_height $tile_pitch $channel $spine_rows $spine $width $height [expr {$width * $height}]]
+
+initialize_floorplan \
+    -die_area  [list 0 0 $width $height] \
+    -core_area [list $mx $m [expr {$width - $mx}] [expr {$height - $m}]] \
+    -site      $site_name
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# ==============================================================================
+# Tiles
+# ==============================================================================
+# Tiles 0 to 3 form the bottom row at R0 with their pin edge facing up into
+# the spine, tiles 4 to 7 the top row at MX with the pin edge facing down,
+# both from west to east.
+set spine_bottom [expr {$m + $tile_height}]
+set spine_top    [expr {$spine_bottom + $spine}]
+foreach inst $tiles {
+    regexp {([0-9]+)$} [$inst getName] -> k
+    set column [expr {$k % 4}]
+    set x [expr {$mx + $column * $tile_pitch}]
+    if {$k < 4} {
+        place_macro -macro_name [$inst getName] -location [list $x $m] -orientation R0 -exact
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation MX -exact
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# ==============================================================================
+# SRAMs
+# ==============================================================================
+# Upright, in pairs at the two ends of the spine, where no wire runs past
+# them: banks 0 and 1 at the west end, mirrored so that their pins face
+# east into the spine, banks 2 and 3 at the east end at R0, pins facing
+# west. The escape gap between the two SRAMs of a pair lets the outer one's
+# pins reach M5. Their y is kept on the M4 track pitch, on which their pins
+# lie.
+set sram_y   [expr {round(($spine_bottom + $spine_top - $sram_height) / 2.0 / $sram_y_step) * $sram_y_step}]
+if {$sram_y < $spine_bottom || $sram_y + $sram_height > $spine_top} {
+    error "floorplan: the SRAMs, $sram_height um tall, do not fit the spine of $spine um"
+}
+set core_x0 [expr {$mx + $sram_halo}]
+set core_x1 [expr {$width - $mx - $sram_halo}]
+set sram_x [list \
+    $core_x0 \
+    [expr {$core_x0 + $sram_width + $escape_gap}] \
+    [expr {$core_x1 - 2*$sram_width - $escape_gap}] \
+    [expr {$core_x1 - $sram_width}]]
+foreach inst $srams x $sram_x orient {MY MY R0 R0} {
+    set x [expr {round($x / $track_step) * $track_step}]
+    place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+set sram_west_end [expr {[um [[[lindex $srams 1] getBBox] xMax]] + $sram_band_clearance}]
+set sram_east_end [expr {[um [[[lindex $srams 2] getBBox] xMin]] - $sram_band_clearance}]
+puts [format "floorplan: SRAM pairs from the die edges to %.3f and from %.3f um, %.3f to %.3f um in y" \
+          $sram_west_end $sram_east_end $sram_y [expr {$sram_y + $sram_height}]]
+
+# ==============================================================================
+# Rows and taps
+# ==============================================================================
+# Rows are cut around the macros with a halo at the SRAMs' pin edges, and
+# the pieces in the tile channels, too narrow for taps, are dropped.
+tapcell \
+    -distance       $tap_distance \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master  TAPCELL_ASAP7_75t_R \
+    -halo_width_x   $sram_halo \
+    -halo_width_y   [expr {2 * $row_height}] \
+    -row_min_width  $row_min_width
+
+# ==============================================================================
+# Power grid and pins
+# ==============================================================================
+# The grid comes first, so that pins keep clear of the straps it draws.
+source flow/jlte_top_compact/pdn.tcl
+source flow/jlte_top_compact/pins.tcl
+
+# ==============================================================================
+# Attach and port stages
+# ==============================================================================
+# The attach stage of tile k, but for its registers toward the histogram
+# and run control, and the fabric port stage of channel k, with the gates
+# that serve only them, are fenced into a band of the spine in front of
+# tile k, beside the SRAMs where those stand in front of the tile.
+# Placement removes the fences after its incremental pass.
+source flow/jlte_top/fences.tcl
+
+set band [expr {$attach_band_rows * $row_height}]
+
+foreach inst $tiles {
+    regexp {([0-9]+)$} [$inst getName] -> k
+    set x0 [um [[$inst getBBox] xMin]]
+    set x1 [um [[$inst getBBox] xMax]]
+    set x0 [expr {max($x0, $sram_west_end)}]
+    set x1 [expr {min($x1, $sram_east_end)}]
+    if {$k < 4} {
+        set y0 $spine_bottom
+        set y1 [expr {$spine_bottom + $band}]
+    } else {
+        set y0 [expr {$spine_top - $band}]
+        set y1 $spine_top
+    }
+    set attach  [stage_cells "u_attach$k.*" $attach_free]
+    set fabport [stage_cells "u_fabport$k.*" $fabport_free]
+    if {[llength $attach] == 0 || [llength $fabport] == 0} {
+        error "floorplan: no registers match u_attach$k.* or u_fabport$k.*"
+    }
+    set region [odb::dbRegion_create $block attach$k]
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    foreach member [concat $attach $fabport] {
+        if {[$member getRegion] eq "NULL"} {
+            $region addInst $member
+        }
+    }
+    puts "floorplan: [llength $attach] cells of u_attach$k and [llength $fabport] of u_fabport$k fenced in front of [$inst getName]"
+}
+
+# ==============================================================================
+# Repair settings
+# ==============================================================================
+# Kept in the database for the release top's stage scripts that follow.
+skip_noise_repair
+
+save_stage 2_floorplan
