@@ -13,3 +13,10 @@
 proc skip_noise_repair {} {
     set_signoff_parts -noise_cures 0
 }
+
+# Every port keeps a buffer of its own, as sign-off asks. Without the noise
+# cures the repair takes out the buffers of ports whose nets it finds need
+# none, which left tap_tdi and trst_n unbuffered.
+proc keep_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}
