@@ -2,9 +2,9 @@
 # compact.mk  Release 2.0: the top in a compact outline
 # ------------------------------------------------------------------------------
 # Release 2.0 lays out release 1.1's top netlist anew around release 1.1's
-# tile. Its floorplan is the compact variant's own; the later stages run the
-# release top's stage scripts on the compact database, so that the two
-# tops differ only in outline, pins, SRAM placement and supply.
+# tile. Its floorplan is the compact variant's own, and its route adds a
+# hold repair to the release top's; the other stages run the release top's
+# stage scripts on the compact database.
 COMPACT_TOP     ?= build/jlte_top_compact
 COMPACT_TILE    := build/jlte_tile_stop
 COMPACT_NETLIST := build/jlte_top_stop/1_synth.v
@@ -61,7 +61,8 @@ $(eval $(call compact_stage,floorplan,1_synth.v,2_floorplan.odb,flow/jlte_top_co
 $(eval $(call compact_stage,place,2_floorplan.odb,3_place.odb,flow/jlte_top/place.tcl))
 $(eval $(call compact_stage,cts,3_place.odb,4_cts.odb,flow/jlte_top/cts.tcl))
 $(eval $(call compact_stage,grt,4_cts.odb,5_grt.odb,flow/jlte_top/grt.tcl))
-$(eval $(call compact_stage,route,5_grt.odb,6_route.odb,flow/jlte_top/route.tcl))
+$(eval $(call compact_stage,route,5_grt.odb,6_route.odb,flow/jlte_top_compact/route.tcl flow/jlte_top/route.tcl \
+    flow/jlte_top_compact/setup.tcl))
 $(eval $(call compact_stage,final,6_route.odb,7_final.odb,flow/jlte_top/final.tcl))
 
 # ==============================================================================

@@ -172,6 +172,38 @@ source flow/jlte_top_compact/pdn.tcl
 source flow/jlte_top_compact/pins.tcl
 
 # ==============================================================================
+# Layers of the tiles
+# ==============================================================================
+# The tile routes on M1 to M6 and the top only on M7 over it. The tile's
+# abstract clears a window around each pin, which takes the pin net's own
+# wire inside the tile out of the obstructions, so a top wire of another
+# net in that window shorts to it: one such wire over tile 4 was the first
+# routed layout's one LVS short. Each tile is therefore closed on M2 to M5
+# but for the strip of its pins along the spine.
+set pin_depth 0.0
+foreach mterm [[$db findMaster $tile_master] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set pin_depth [expr {max($pin_depth, $tile_height - [um [$box yMin]])}]
+        }
+    }
+}
+set depth [ord::microns_to_dbu $pin_depth]
+foreach inst $tiles {
+    regexp {([0-9]+)$} [$inst getName] -> k
+    set box [$inst getBBox]
+    set y0  [expr {$k < 4 ? [$box yMin] : [$box yMin] + $depth}]
+    set y1  [expr {$k < 4 ? [$box yMax] - $depth : [$box yMax]}]
+    foreach layer {M2 M3 M4 M5} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] $y0 [$box xMax] $y1
+    }
+}
+puts [format "floorplan: tiles closed on M2 to M5 but for their %.3f um pin strips" $pin_depth]
+
+# ==============================================================================
 # Attach and port stages
 # ==============================================================================
 # The attach stage of tile k, but for its registers toward the histogram
@@ -217,5 +249,6 @@ foreach inst $tiles {
 # ==============================================================================
 # Kept in the database for the release top's stage scripts that follow.
 skip_noise_repair
+keep_port_buffers
 
 save_stage 2_floorplan

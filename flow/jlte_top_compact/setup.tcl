@@ -46,3 +46,10 @@ set sram_band_clearance  2.0
 # The pins keep clear of the tile's corners by this much.
 set fabric_layer         M7
 set fabric_inset         2.0
+
+# ==============================================================================
+# Detailed route
+# ==============================================================================
+# Hold margin of the routed repair that follows the release top's route, in
+# ps, for flat timing's reading of the fabric inputs.
+set flat_hold_margin     14
