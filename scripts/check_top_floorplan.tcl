@@ -2,10 +2,19 @@
 # check_top_floorplan.tcl  Floorplan targets of the placed top
 # ------------------------------------------------------------------------------
 # Run by the router on a stage database of the top (CHECK_DB) with the top's
-# flow settings. Every miss is listed, and any miss fails the run.
+# flow settings. Every miss is listed, and any miss fails the run. With
+# CHECK_COMPACT set to 1 the database is release 2.0's compact top, held to
+# its own settings where its spine, fabric pins and cells over the tiles
+# differ.
 source flow/common/kit.tcl
 source flow/common/scan.tcl
-source flow/jlte_top/setup.tcl
+
+set compact [expr {[info exists ::env(CHECK_COMPACT)] && $::env(CHECK_COMPACT)}]
+if {$compact} {
+    source flow/jlte_top_compact/setup.tcl
+} else {
+    source flow/jlte_top/setup.tcl
+}
 
 read_kit_libs
 read_db $::env(CHECK_DB)
@@ -104,6 +113,10 @@ foreach row {{0 1 2 3} {4 5 6 7}} {
         if {$channel < 0 || $channel > $channel_limit} {
             lappend misses [format "channel between %s and %s is %.3f um" [$west getName] [$east getName] $channel]
         }
+        if {$compact && abs($channel - $channel_width) > 0.0005} {
+            lappend misses [format "channel between %s and %s is %.3f um, not %.3f" \
+                                [$west getName] [$east getName] $channel $channel_width]
+        }
     }
 }
 for {set k 0} {$k < 4} {incr k} {
@@ -122,7 +135,14 @@ puts [format "spine: %.3f um tall, from %.3f to %.3f um" $spine_height [um $spin
 if {[llength [lsort -unique $bottom_top]] != 1 || [llength [lsort -unique $top_bottom]] != 1} {
     lappend misses "the tile rows are not straight"
 }
-if {$spine_height < $spine_least} {
+# The compact top's fabric pins leave over the tiles, so its spine needs no
+# room for them and is held to its own row count instead.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+if {$compact} {
+    if {$spine_high - $spine_low != $spine_rows * $row_height} {
+        lappend misses [format "spine is %.3f um tall, not %d rows" $spine_height $spine_rows]
+    }
+} elseif {$spine_height < $spine_least} {
     lappend misses [format "spine is %.3f um tall, under %.1f um" $spine_height $spine_least]
 }
 
@@ -246,6 +266,8 @@ foreach net [$block getNets] {
 # of 2, 3, 6 and 7 at the east end on horizontal layers; AXI on the north
 # and every other port on the south edge, inside the centre channel on
 # vertical layers. Neighbours on one layer keep a free track between them.
+# In the compact top, channel k leaves on the fabric layer at the edge
+# beyond tile k, within the tile's x extent.
 set channel_low  [[[lindex $tiles 1] getBBox] xMax]
 set channel_high [[[lindex $tiles 2] getBBox] xMin]
 set edge_pins {}
@@ -275,12 +297,18 @@ foreach bterm [$block getBTerms] {
         lappend misses "pin $name is not on the die edge"
         continue
     }
-    if {[regexp {^fab_(req|rsp)_(valid|ready)\[([0-9]+)\]$} $name -> kind what channel]} {
-        set want [expr {$channel in {0 1 4 5} ? "west" : "east"}]
+    set channel ""
+    if {[regexp {^fab_(req|rsp)_(valid|ready)\[([0-9]+)\]$} $name -> kind what index]} {
+        set channel $index
     } elseif {[regexp {^fab_req_data\[([0-9]+)\]$} $name -> bit]} {
-        set want [expr {$bit / 128 in {0 1 4 5} ? "west" : "east"}]
+        set channel [expr {$bit / 128}]
     } elseif {[regexp {^fab_rsp_data\[([0-9]+)\]$} $name -> bit]} {
-        set want [expr {$bit / 72 in {0 1 4 5} ? "west" : "east"}]
+        set channel [expr {$bit / 72}]
+    }
+    if {$channel ne "" && $compact} {
+        set want [expr {$channel < 4 ? "south" : "north"}]
+    } elseif {$channel ne ""} {
+        set want [expr {$channel in {0 1 4 5} ? "west" : "east"}]
     } elseif {[scan_name_matches $name $axi_ports]} {
         set want north
     } else {
@@ -297,6 +325,15 @@ foreach bterm [$block getBTerms] {
         }
         if {$y < $spine_low || $y > $spine_high} {
             lappend misses "pin $name lies outside the spine"
+        }
+    } elseif {$compact && $channel ne ""} {
+        set along $x
+        set tile [lindex $tiles $channel]
+        if {$layer ne $fabric_layer} {
+            lappend misses "pin $name is on $layer, not on $fabric_layer"
+        }
+        if {[$box xMin] < [[$tile getBBox] xMin] || [$box xMax] > [[$tile getBBox] xMax]} {
+            lappend misses "pin $name lies outside the x extent of [$tile getName]"
         }
     } else {
         set along $x
@@ -362,6 +399,32 @@ foreach inst $tiles {
     } elseif {$outside > 0} {
         lappend misses "$outside registers of u_attach$k are not in front of [$inst getName]"
     }
+}
+
+# ==============================================================================
+# Tiles free of cells
+# ==============================================================================
+# The compact top has no row over a tile, so no standard cell may lie there.
+if {$compact} {
+    set over 0
+    foreach cell [$block getInsts] {
+        if {[$cell isBlock]} {
+            continue
+        }
+        set cbox [$cell getBBox]
+        foreach inst $tiles {
+            set box [$inst getBBox]
+            if {[$cbox xMin] < [$box xMax] && [$cbox xMax] > [$box xMin] &&
+                [$cbox yMin] < [$box yMax] && [$cbox yMax] > [$box yMin]} {
+                incr over
+                if {$over <= 10} {
+                    lappend misses "[$cell getName] lies over [$inst getName]"
+                }
+                break
+            }
+        }
+    }
+    puts "tiles: $over standard cells over the tiles"
 }
 
 # ==============================================================================

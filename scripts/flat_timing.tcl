@@ -7,7 +7,8 @@
 # and each instance takes the tile's parasitics under its own path. Setup
 # is judged at SS and hold at SS and FF in functional mode. A netlist that
 # does not link, parasitics that do not annotate every loaded net, or a
-# slack under 0 fails the run.
+# slack under its bound fails the run. The bounds are 0 unless
+# FLAT_SETUP_BOUND_PS or FLAT_HOLD_BOUND_PS give others.
 set_thread_count $::env(FLOW_THREADS)
 
 # ==============================================================================
@@ -89,6 +90,17 @@ if {[llength $loaded] + $partial > 0} {
 # ==============================================================================
 # Slack
 # ==============================================================================
+set bounds [dict create setup 0.0 hold 0.0]
+foreach {name variable} {setup FLAT_SETUP_BOUND_PS hold FLAT_HOLD_BOUND_PS} {
+    if {[info exists ::env($variable)]} {
+        if {![string is double -strict $::env($variable)]} {
+            error "flat_timing: $variable is $::env($variable), not a number of ps"
+        }
+        dict set bounds $name $::env($variable)
+        puts [format "flat_timing: %s slack bound %.1f ps" $name $::env($variable)]
+    }
+}
+
 set lines {}
 set misses {}
 foreach {check corner} {max slow min slow min fast} {
@@ -96,8 +108,8 @@ foreach {check corner} {max slow min slow min fast} {
     set tns [total_negative_slack -$check -scene $corner]
     set name [expr {$check eq "max" ? "setup" : "hold"}]
     lappend lines [format "%-5s %-4s wns %8.1f ps  tns %10.1f ps" $name $corner $wns $tns]
-    if {$wns < 0} {
-        lappend misses [format "%s at %s misses by %.1f ps" $name $corner $wns]
+    if {$wns < [dict get $bounds $name]} {
+        lappend misses [format "%s at %s misses by %.1f ps" $name $corner [expr {$wns - [dict get $bounds $name]}]]
     }
 }
 

@@ -6,8 +6,10 @@
 run, as the specification's section on hot spots defines them, with the cells
 that draw the current there. With --tile it also adds each tile's own worst
 drop to the top's drop at that tile, per rail, against the sum of the shares.
-Fails when a table is missing or unreadable, when a hot spot is found, or
-when a drop is over its share."""
+With --macro it lists the worst supply pin drop of each instance of that
+master against the hot-spot floor. Fails when a table is missing or
+unreadable, when a named master has no instance in it, when a hot spot is
+found, or when a drop is over its share."""
 
 import argparse
 import csv
@@ -185,6 +187,8 @@ def main():
     parser.add_argument("--supply", type=float, default=0.63, help="supply in V (SS: 0.63)")
     parser.add_argument("--tile", type=Path, help="the tile's sign-off output folder, for the sum")
     parser.add_argument("--tile-limits", type=Path, help="the tile's limits file, for the sum")
+    parser.add_argument("--macro", action="append", default=[],
+                        help="master whose instances' pin drops are listed, may be repeated")
     parser.add_argument("--report", type=Path, help="file for the report")
     options = parser.parse_args()
     if bool(options.tile) != bool(options.tile_limits):
@@ -217,6 +221,17 @@ def main():
         lines.append(f"  {len(worst)} squares of {SQUARE_UM:g} um, median {1000 * median:.3f} mV, hot from "
                      f"{1000 * floor:.3f} mV (the larger of {MEDIAN_FACTOR:g} x median and "
                      f"{SHARE_FRACTION:g} x share): {len(hot)} hot squares in {len(spots)} hot spots")
+        for master in options.macro:
+            pins = {}
+            for drop, name, x, y in points:
+                if cells.get(name, ("",))[0] == master and (name not in pins or drop > pins[name][0]):
+                    pins[name] = (drop, x, y)
+            if not pins:
+                fail(f"the {net} table of {options.run} holds no instance of {master}")
+            for name, (drop, x, y) in sorted(pins.items()):
+                margin = floor - drop
+                lines.append(f"  {name} ({master}) pin at ({x:.2f}, {y:.2f}): {1000 * drop:.3f} mV, "
+                             f"{1000 * abs(margin):.3f} mV {'under' if margin >= 0 else 'over'} the hot-spot floor")
         for rank, spot in enumerate(spots, start=1):
             xs = [key[0] for key in spot]
             ys = [key[1] for key in spot]

@@ -8,7 +8,8 @@
 # the slew there. The divider flop is reported on its own line, since it
 # hangs on the trunk on purpose. A register or pin without a propagated
 # arrival, a view without an insertion delay, or a figure over its limit
-# fails the run.
+# fails the run. The report goes to the stage's reports folder unless
+# CHECK_REPORT names another file.
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/jlte_top/setup.tcl
@@ -284,6 +285,9 @@ if {$slew_worst > $sink_slew_ps} {
 # ==============================================================================
 set stage  [file rootname [file tail $::env(CHECK_DB)]]
 set report [report_file $stage.clock.rpt]
+if {[info exists ::env(CHECK_REPORT)]} {
+    set report $::env(CHECK_REPORT)
+}
 set channel [open $report w]
 puts $channel [join $lines \n]
 close $channel
