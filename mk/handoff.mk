@@ -1,9 +1,9 @@
 # ------------------------------------------------------------------------------
-# handoff.mk  Hand-off views of both levels and both releases
+# handoff.mk  Hand-off views of both levels and every release
 # ------------------------------------------------------------------------------
 HANDOFF          := build/handoff
 HANDOFF_CORNERS  := SS TT FF
-HANDOFF_RELEASES := 1.0 1.1
+HANDOFF_RELEASES := 1.0 1.1 2.0
 HANDOFF_FILES    :=
 
 # Layouts and IR maps of each release. Release 1.1 is the ECO of both
@@ -14,6 +14,12 @@ HANDOFF_MAPS_1.0 := doc/images
 HANDOFF_TILE_1.1 := build/jlte_tile_stop
 HANDOFF_TOP_1.1  := build/jlte_top_stop
 HANDOFF_MAPS_1.1 := build/ir_maps_stop
+
+# Release 2.0 is release 1.1's top netlist in the compact outline, around
+# release 1.1's tile.
+HANDOFF_TILE_2.0 := build/jlte_tile_stop
+HANDOFF_TOP_2.0  := build/jlte_top_compact
+HANDOFF_MAPS_2.0 := build/ir_maps_compact
 
 # $(1) release, $(2) level
 handoff_dir       = $(HANDOFF)/release-$(1)/$(2)
@@ -28,8 +34,9 @@ handoff_dir       = $(HANDOFF)/release-$(1)/$(2)
 # Both releases
 # ==============================================================================
 # Each level is built before the views are gathered, the tile first, since
-# the top reads its views and merges its GDS. The ECO top's own views are
-# written from its final database with the ECO tile's views. Every hand-off
+# the top reads its views and merges its GDS. The ECO top's and the compact
+# top's own views are written from their final databases with the ECO
+# tile's views. Every hand-off
 # file is then gathered, and the check lists each one that is missing, so
 # that one call shows all that could not be made.
 handoff-build:
@@ -38,6 +45,8 @@ handoff-build:
 	$(MAKE) eco-tile
 	$(MAKE) eco-top
 	$(MAKE) BLOCK=jlte_top BUILD=$(HANDOFF_TOP_1.1) TILE_VIEWS=$(HANDOFF_TILE_1.1)/views views
+	$(MAKE) compact
+	$(MAKE) BLOCK=jlte_top BUILD=$(HANDOFF_TOP_2.0) TILE_VIEWS=$(HANDOFF_TILE_2.0)/views views
 
 handoff:
 	@status=0; \
@@ -71,7 +80,8 @@ $(foreach release,$(HANDOFF_RELEASES), \
         $(eval $(call handoff_copy,$(call handoff_dir,$(release),jlte_tile)/jlte_tile_$(corner).spef,$(HANDOFF_TILE_$(release))/7_final.spef))))
 
 # Pin order of the north edge, one port bit a line. The ECO keeps every pin,
-# so both releases have the same order.
+# and release 2.0 takes release 1.1's tile, so every release has the same
+# order.
 HANDOFF_PIN_ORDER := $(foreach release,$(HANDOFF_RELEASES),$(call handoff_dir,$(release),jlte_tile)/jlte_tile_pin_order.txt)
 HANDOFF_FILES     += $(HANDOFF_PIN_ORDER)
 
@@ -108,13 +118,16 @@ $(HANDOFF)/release-%/jlte_top/jlte_top.v: $$(HANDOFF_TOP_$$*)/7_final.v
 # the four-state simulator with the cells' Liberty functions. Its activity
 # over the virus window, which the bench prints as virus_start_ns and
 # virus_end_ns, goes to one SAIF per level, the tile's from tile 0 as in its
-# sign-off. Release 1.1 runs the patched testbench.
+# sign-off. Releases 1.1 and 2.0 run the patched testbench.
 ACTIVITY           := build/activity
 ACTIVITY_SOURCES_1.0 = $(SCAN_CELLS) $(SCAN_TOP_MODELS) $(HANDOFF_TILE_1.0)/7_final.v \
                        $(call handoff_dir,1.0,jlte_top)/jlte_top.v $(BENCH_FILES)
 ACTIVITY_SOURCES_1.1 = $(SCAN_CELLS) $(SCAN_TOP_MODELS) $(HANDOFF_TILE_1.1)/7_final.v \
                        $(call handoff_dir,1.1,jlte_top)/jlte_top.v $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ACTIVITY_NEEDS_1.1   = $(ECO_SRC)/applied
+ACTIVITY_SOURCES_2.0 = $(SCAN_CELLS) $(SCAN_TOP_MODELS) $(HANDOFF_TILE_2.0)/7_final.v \
+                       $(call handoff_dir,2.0,jlte_top)/jlte_top.v $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ACTIVITY_NEEDS_2.0   = $(ECO_SRC)/applied
 
 virus_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(2)" { print $$3 }' $(1)virus.log)
 
@@ -146,7 +159,8 @@ $(HANDOFF)/release-%/jlte_top/jlte_top_virus.saif $(HANDOFF)/release-%/jlte_tile
 # ==============================================================================
 # The maps of both rails are drawn from the sign-off runs' voltage tables:
 # release 1.0's by make ir-maps, which are committed in doc/images, and
-# release 1.1's by make ir-maps-stop. They are copied as drawn, never drawn
+# release 1.1's by make ir-maps-stop and release 2.0's by make
+# ir-maps-compact. They are copied as drawn, never drawn
 # again here. The top's maps carry the line that marks them as estimates
 # on the SRAM power figure.
 ir_map_file = $(HANDOFF_MAPS_$(1))/ir_$(subst jlte_,,$(2))_$(if $(filter VDD,$(3)),vdd,vss).png

@@ -18,3 +18,11 @@ check-release-layouts:
 
 check-release-1.1-layouts:
 	python3 scripts/layout_digest.py --check $(RELEASE_1_1_DIGESTS)
+
+# Release 2.0's compact top is held to the digests of the build that was
+# signed off in the same way.
+RELEASE_2_0_DIGESTS := signoff/release-2.0.digests
+
+.PHONY: check-release-2.0-layouts
+check-release-2.0-layouts:
+	python3 scripts/layout_digest.py --check $(RELEASE_2_0_DIGESTS)

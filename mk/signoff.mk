@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# signoff.mk  Full build of both releases and their sign-off
+# signoff.mk  Full build of every release and its sign-off
 # -----------------------------------------------------------------------------
 
 SIGNOFF_OUT   := build/signoff
@@ -11,7 +11,7 @@ STOP_TILE     := build/jlte_tile_stop
 STOP_TOP      := build/jlte_top_stop
 
 .PHONY: all signoff check-prereq own-checks own-checks-stop
-.PHONY: signoff-tile signoff-top signoff-tile-stop signoff-top-stop
+.PHONY: signoff-tile signoff-top signoff-tile-stop signoff-top-stop signoff-compact
 
 # =============================================================================
 # Both levels to GDS and views
@@ -34,6 +34,7 @@ PREREQ_COMMANDS := $(SYNTH) $(PNR) $(EQUIV) $(firstword $(SIM_4STATE)) signoff v
                    openroad klayout tclsh python3 $(MAP_PYTHON) bc patch timeout
 PREREQ_PYTHON   := scripts/ir_hotspots.py scripts/vcd_to_saif.py scripts/drop_ports.py \
                    scripts/layout_digest.py scripts/eco_patch.py scripts/check_prereq.py \
+                   scripts/cell_origins.py scripts/power_sources.py scripts/check_port_list.py \
                    model/gen_cases.py model/test_jlte_ref.py
 PREREQ_MAP      := scripts/ir_map.py scripts/eco_picture.py
 PREREQ_KLAYOUT  := scripts/stream_gds.py scripts/top_stream_gds.py
@@ -71,6 +72,9 @@ signoff-tile-stop:
 
 signoff-top-stop:
 	$(call signoff_run,jlte_top_stop)
+
+signoff-compact:
+	$(call signoff_run,jlte_top_compact)
 
 # =============================================================================
 # Own checks of release 1.0
@@ -207,25 +211,45 @@ ir-maps-stop:
 # Everything, from a clean checkout
 # =============================================================================
 # Release 1.0 is built and held to its recorded digests, then the ECO of
-# both levels is built on it and held to release 1.1's digests. Every later step runs even when an earlier
-# one fails, so that one call shows all misses; make still exits non-zero
-# at the end.
+# both levels is built on it and held to release 1.1's digests, then the
+# compact top of release 2.0 on release 1.1's tile and netlist, held to its
+# own digests. The release 1.0 top and the compact top are laid out side by
+# side. Every later step runs even when an earlier one fails, so that one
+# call shows all misses; make still exits non-zero at the end. The sign-off
+# runs go one at a time.
 signoff: check-prereq
-	$(MAKE) all
-	$(MAKE) check-release-layouts
+	$(MAKE) BLOCK=jlte_tile gds views
+	$(MAKE) BLOCK=jlte_tile picture
 	$(MAKE) eco-tile
-	$(MAKE) eco-top
+	$(MAKE) -j 2 release-tops compact-top
+	$(MAKE) top-readme-picture
+	$(MAKE) check-release-layouts
 	$(MAKE) check-release-1.1-layouts
+	$(MAKE) check-release-2.0-layouts
 	status=0; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) signoff-tile-stop || status=1; \
 	$(MAKE) signoff-top-stop || status=1; \
+	$(MAKE) signoff-compact || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k own-checks-stop || status=1; \
+	$(MAKE) -k own-checks-compact || status=1; \
 	$(MAKE) ir-maps || status=1; \
 	$(MAKE) ir-maps-stop || status=1; \
+	$(MAKE) ir-maps-compact || status=1; \
 	exit $$status
+
+# The release 1.0 top with its ECO, and the compact top, which needs only
+# the ECO tile and the patched synthesis
+.PHONY: release-tops compact-top
+release-tops:
+	$(MAKE) BLOCK=jlte_top top-gds top-picture
+	$(MAKE) eco-top
+
+compact-top:
+	$(MAKE) eco-synth-top
+	$(MAKE) compact compact-picture
 
 # =============================================================================
 # Picture of the whole block
