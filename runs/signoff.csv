@@ -45,6 +45,22 @@ jlte_top,setup_slack_ns,0.025866
 jlte_top,synth_cells,20301
 jlte_top,timed_endpoints,54220
 jlte_top,wire_length_um,394652
+jlte_top_compact,bench_iteration_cycles,25
+jlte_top_compact,bench_virus_end_ns,6250
+jlte_top_compact,bench_virus_start_ns,3480
+jlte_top_compact,cell_area_um2,4357.09
+jlte_top_compact,core_area_um2,20520.6
+jlte_top_compact,die_area_um2,91370.7
+jlte_top_compact,excepted_endpoints,138
+jlte_top_compact,exceptions,13
+jlte_top_compact,hold_slack_ns,0.012332
+jlte_top_compact,max_delays_ns,0.943
+jlte_top_compact,period_ns,0.943
+jlte_top_compact,power_mw,58.4907
+jlte_top_compact,setup_slack_ns,0.061579
+jlte_top_compact,synth_cells,20305
+jlte_top_compact,timed_endpoints,54262
+jlte_top_compact,wire_length_um,435997
 jlte_top_stop,bench_iteration_cycles,25
 jlte_top_stop,bench_virus_end_ns,6250
 jlte_top_stop,bench_virus_start_ns,3480

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# floorplan.tcl  Compact top outline, tiles, turned SRAMs, grid and pins
+# floorplan.tcl  Compact top outline, tiles, SRAMs, grid and pins
 # ------------------------------------------------------------------------------
 source $::env(COMPACT_HOOKS)
 source flow/common/kit.tcl

@@ -11,8 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Bump array
 # ==============================================================================
 # Four rows at 25 and 75 um either side of the spine's centre line, and
-# columns 25 um either side of the die's centre, then every pitch, VDD where
-# the column and row numbers add up even. Each bump
+# columns on the die's centre line and every pitch from it, VDD where the
+# column and row numbers add up even. The outermost columns then stand over
+# the SRAM pairs at the spine's ends, with a bump of each net 25 um above
+# and below every SRAM's centre. Columns 25 um either side of the centre,
+# as in the release top, left the pairs 10 to 47 um from the nearest column,
+# and every SRAM was an IR hot spot (run top-compact-signoff). Each bump
 # sits over an M9 pair and an M8 pair, its own net's strap half a strap
 # pitch off the bump centre, so the mesh offsets follow from the bump
 # centres. Returns {VDD|VSS x y} for every bump whose two pairs lie inside
@@ -21,7 +25,7 @@ set core     [[ord::get_db_block] getCoreArea]
 set die      [[ord::get_db_block] getDieArea]
 set core_x0  [um [$core xMin]]
 set core_y0  [um [$core yMin]]
-set bump_x0  [expr {[um [$die xMax]] / 2.0 - $bump_pitch / 2}]
+set bump_x0  [expr {[um [$die xMax]] / 2.0}]
 set bump_y0  [expr {($spine_bottom + $spine_top) / 2.0 + $bump_pitch / 2}]
 
 proc bump_array {} {
