@@ -5,7 +5,7 @@
 SIGNOFF       ?= signoff
 CI_OUT        := build/signoff
 
-.PHONY: ci ci-signoff ci-model ci-stop
+.PHONY: ci ci-signoff ci-model ci-stop ci-compact
 
 # =============================================================================
 # Function: lock, design, bench, coverage and mutants
@@ -35,9 +35,17 @@ ci-stop: eco-src
 	$(MAKE) own-4state-stop
 
 # =============================================================================
+# Release 2.0
+# =============================================================================
+# The compact top runs release 1.1's RTL and testbench, which ci-stop tests,
+# so CI checks only its configuration and locked files.
+ci-compact:
+	$(SIGNOFF) run signoff/jlte_top_compact.toml --only lock -j 8 --out $(CI_OUT)/ci.jlte_top_compact
+
+# =============================================================================
 # Everything CI runs
 # =============================================================================
-ci: ci-model ci-signoff sim-4state ci-stop
+ci: ci-model ci-signoff sim-4state ci-stop ci-compact
 	$(MAKE) BLOCK=jlte_tile ci-flow
 	$(MAKE) BLOCK=jlte_tile views
 	$(MAKE) early
