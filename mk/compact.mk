@@ -102,3 +102,20 @@ $(COMPACT_TOP)/routed.png: $(COMPACT_TOP)/7_final.odb scripts/top_image.tcl
 	$(call compact_picture,$(COMPACT_TOP)/7_final.def,$@,1)
 
 endif
+
+# ==============================================================================
+# Picture for the README
+# ==============================================================================
+# Drawn as the release top's, from the final DEF with the tile's abstract
+# and the SRAM's LEF. The rule reads the final DEF, which no rule names, so
+# that drawing never starts a stage.
+COMPACT_PICTURE := doc/images/jlte_top_compact.png
+
+.PHONY: compact-readme-picture
+compact-readme-picture: $(COMPACT_PICTURE)
+
+$(COMPACT_PICTURE): $(COMPACT_TOP)/7_final.def scripts/layout_image.tcl
+	@mkdir -p $(dir $@)
+	IMAGE_DEF=$(COMPACT_TOP)/7_final.def IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	KIT_LEFS="$(COMPACT_LEFS)" \
+	    openroad -no_init -no_splash -exit scripts/layout_image.tcl 2>&1 | tail -3
