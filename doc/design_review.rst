@@ -10,7 +10,10 @@ and S1 to S3 from a second review of the corrected architecture. Cases M1 to
 M4 were found by the Murphi models and the reference model. Case W1 is a
 weakness found later by reasoning and fixed after the RTL freeze. Cases E1
 to E3 come from the review of the release 1.1 plan, the forbidden stop made
-as a functional ECO (interface specification, section 11.4). Section
+as a functional ECO (interface specification, section 11.4). Cases F1 to
+F5 come from the review of the release 2.0 plan, the top in a compact
+outline, and cases F6 to F8 were found in its layout trials, its first
+sign-off and its flat timing. Section
 numbers refer to the Jonkoping-LTE specification unless the interface
 specification is named.
 
@@ -255,3 +258,64 @@ caught (run ``tile-signoff-fourth``).
 |      |                                          |          |                                          | layouts equal to release 1.1's     |
 |      |                                          |          |                                          | recorded digests.                  |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| F1   | The turned SRAMs lose their supply grid. | serious  | The plan gave each turned SRAM a grid of | The via count on every bar and     |
+|      | Each SRAM takes its supply on 55 M4 bars |          | its own. The SRAMs could not be turned   | each SRAM pin's drop against the   |
+|      | per net; turned, the bars run parallel   |          | (case F6), so they keep release 1.0's    | hot-spot floor: worst 5.82 mV on   |
+|      | to M5, and only four or five bars per    |          | orientation and grid, whose M5 straps    | VDD, 0.16 mV under it (run ``top-  |
+|      | net lie under a strap of their own net.  |          | cross every bar with 14 cuts a bar, and  | compact-signoff``). Sign-off's     |
+|      |                                          |          | their M7 straps run at half the release  | grid and IR checks pass (run       |
+|      |                                          |          | pitch.                                   | ``clean-signoff-2.0``).            |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| F2   | A bump row over the SRAMs leaves room    | serious  | Four rows at 25 and 75 um either side of | The floorplan stops when fewer     |
+|      | for three rows only, with one net 50 um  |          | the spine's centre line, whose outer     | than four rows with whole pads fit |
+|      | from each SRAM.                          |          | pads must lie inside the die: the die is | (130, 150 and 168 rows tried, run  |
+|      |                                          |          | at least 166 um tall and the spine 169   | ``top-compact-floorplan``). The IR |
+|      |                                          |          | rows. With the SRAMs at the spine's      | hot-spot report lists each SRAM's  |
+|      |                                          |          | ends, the columns stand on the die's     | pin drop per rail (run ``top-      |
+|      |                                          |          | centre line and every 50 um, so the      | compact-signoff``).                |
+|      |                                          |          | outermost columns stand over the SRAM    |                                    |
+|      |                                          |          | pairs. The integration notes, section    |                                    |
+|      |                                          |          | 11.3, give the bump centres.             |                                    |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| F3   | The scan row said every top flip-flop,   | minor    | The TAP user register, the synchronizers | Scan shift through every chain,    |
+|      | although the TAP user register, the      |          | and the divider stay off scan as in      | with the top's 6,872 scan flip-    |
+|      | synchronizers and the divider stay off   |          | release 1.0, and the six flip-flops of   | flops traced on the chains against |
+|      | scan.                                    |          | the forbidden stop are on scan.          | the netlist's (run ``top-compact-  |
+|      |                                          |          |                                          | signoff``).                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| F4   | The unbuffered M7 wire from a port       | minor    | The specification, section 14.2, gives   | The fabric paths' worst slack in   |
+|      | buffer to its pin is longer than stated, |          | the wire and fences the port stage with  | every mode: hold at FF +13.1 ps    |
+|      | and the new short paths lie between the  |          | the attach stage in front of its tile.   | attach to port stage, +12.7 ps     |
+|      | attach-stage and port-stage registers.   |          | The route repeats the routed hold repair | back, +15.2 ps from the ``fab_``   |
+|      |                                          |          | with a 14 ps margin (case F8).           | inputs (run ``top-compact-         |
+|      |                                          |          |                                          | signoff``).                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| F5   | The plan both froze the RTL and allowed  | minor    | Release 2.0 keeps release 1.1's RTL and  | Equivalence and RTL checks of      |
+|      | a change with a reason.                  |          | synthesized netlist unchanged.           | ``jlte_top_compact`` against the   |
+|      |                                          |          |                                          | patched RTL, and the port-list     |
+|      |                                          |          |                                          | check against release 1.1 (runs    |
+|      |                                          |          |                                          | ``top-compact-signoff`` and        |
+|      |                                          |          |                                          | ``clean-signoff-2.0``).            |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| F6   | Turned SRAMs cannot be routed. Their M4  | serious  | The SRAMs stand upright in pairs at the  | Trials C, T8 to T12, U1 and E1     |
+|      | pins face along M4's direction and are   |          | spine's ends, where no wire runs past    | (run ``top-compact-floorplan``).   |
+|      | reached only by M4 wire against it, on a |          | them (specification, section 14.2).      | The chosen floorplan routes with   |
+|      | vertical M4 track; the write data and    |          | Upright in the middle of the 45.63 um    | no marker, and sign-off's routing, |
+|      | address pins stand a third of a track    |          | spine, they overflowed global route.     | DRC and LVS checks pass (run       |
+|      | off the kit's grid, and 288 of 556 pins  |          | This change of the plan has had no       | ``clean-signoff-2.0``).            |
+|      | had no access point on any grid tried.   |          | review of its own.                       |                                    |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| F7   | A top wire of another net in a tile      | serious  | The compact floorplan closes every tile  | Sign-off's LVS check passes on the |
+|      | pin's window shorts that pin's net       |          | on M2 to M5 but for its 0.4 um strip of  | second and later runs (runs ``top- |
+|      | inside the tile, since the tile's        |          | pins; the top routes only M7 over a      | compact-signoff`` and ``clean-     |
+|      | abstract clears the window of the pin    |          | tile.                                    | signoff-2.0``).                    |
+|      | net's own wire. The first sign-off found |          |                                          |                                    |
+|      | one such LVS short over tile 4.          |          |                                          |                                    |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| F8   | Flat timing counts the fabric ports'     | minor    | The compact top's route repeats the      | Flat timing: +10.2 ps hold at FF   |
+|      | budget from the mean arrival of every    |          | routed hold repair with a 14 ps margin.  | and +29.9 ps setup at SS (run      |
+|      | register, tiles included, and read the   |          |                                          | ``top-compact-signoff``).          |
+|      | fabric inputs' hold at -3.9 ps at FF     |          |                                          |                                    |
+|      | where the top's session read +4.3 ps.    |          |                                          |                                    |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+

@@ -8,27 +8,32 @@ Jonkoping-LTE integration notes
 Chip integration receives ``jlte_top`` as one hard block in ASAP7, routed on
 M1 to M7 with its power mesh on M8 and M9. It contains the eight tile
 instances ``u_tile0`` to ``u_tile7`` of the hardened partition ``jlte_tile``
-and four ``fakeram_256x64`` macros, on a die of 550.26 by 182.52 um. Its
-ports, registers and rules are
+and four ``fakeram_256x64`` macros. Its ports, registers and rules are
 specified in the Jonkoping-LTE interface specification, and its clocking,
 floorplan and power grid in the Jonkoping-LTE specification.
+
+The block exists in three releases with the same ports. Releases 1.0 and
+1.1 have a die of 550.26 by 182.52 um. Release 2.0, the compact outline,
+has a die of 550.26 by 166.05 um, and section 11 gives what it changes for
+the chip.
 
 2. Hand-off views
 =================
 
-``make handoff`` builds both levels of both releases through their own
+``make handoff`` builds both levels of every release through their own
 targets, from a clean checkout where needed, and gathers the views of each
 level and release in ``build/handoff/release-<release>/<level>/``: release
 1.0 in ``build/handoff/release-1.0/jlte_tile/`` and
-``build/handoff/release-1.0/jlte_top/``, release 1.1 beside it in
-``build/handoff/release-1.1/``. Both releases hand off the same file names.
-The views are generated and never committed. The target fails, and names
-the file, when any view of either release is missing or empty. The corners
-are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+``build/handoff/release-1.0/jlte_top/``, releases 1.1 and 2.0 beside it in
+``build/handoff/release-1.1/`` and ``build/handoff/release-2.0/``. Every
+release hands off the same file names. The views are generated and never
+committed. The target fails, and names the file, when any view of any
+release is missing or empty. The corners are SS (0.63 V, 100 C), TT
+(0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-The tables below give release 1.0's views; section 2.1 says how release
-1.1's differ. The tile's views are listed below, with paths under
-``build/handoff/release-1.0/``.
+The tables below give release 1.0's views. Sections 2.1 and 2.2 say how
+the views of releases 1.1 and 2.0 differ. The tile's views are listed
+below, with paths under ``build/handoff/release-1.0/``.
 
 ======================================  ===============================  ===============  ==========================================
 file                                    make target                      corner or mode   rests on
@@ -169,6 +174,57 @@ hookup and scan hookup of release 1.0 serve release 1.1 unchanged: the new
 flip-flops of the ECO are on no scan chain, and every chain keeps its length
 (Jonkoping-LTE specification, section 13).
 
+2.2. Release 2.0 views
+----------------------
+
+Release 2.0 is release 1.1's top laid out anew in the compact outline,
+around release 1.1's tile (Jonkoping-LTE specification, section 14). Its
+views carry the same file names as those of release 1.1, under
+``build/handoff/release-2.0/``. The tile's layout, timing and pin order
+files are those of release 1.1. The top's GDS is streamed by ``make compact``, and its LEF and Liberty
+models are written from the compact top's final database in
+``build/jlte_top_compact`` by ``make BLOCK=jlte_top
+BUILD=build/jlte_top_compact TILE_VIEWS=build/jlte_tile_stop/views views``.
+The views are made as follows.
+
+======================================  =======================================================  ==========================================
+view                                    made by                                                  against release 1.1
+======================================  =======================================================  ==========================================
+layout and timing views of the tile     ``eco-tile``, from ``build/jlte_tile_stop``              unchanged: the same GDS, LEF, Liberty,
+                                                                                                 netlist, SPEF and SDC files
+tile pin order                          ``handoff``                                              unchanged
+GDS of the top                          ``compact``                                              changed: a new layout in the compact
+                                                                                                 outline, merging release 1.1's tile GDS
+LEF of the top                          ``views`` on the compact top's final database, as above  changed: 550.26 by 166.05 um, the ``fab_``
+                                                                                                 pins on M7 at the south and north edges;
+                                                                                                 the same 1,790 signal pins
+Liberty SS, TT, FF of the top           as the LEF, one session a corner, on release 1.1's tile  changed in delay: the same pins, with the
+                                        models                                                   compact layout's paths and wires
+netlist of the top                      ``handoff``, from the compact top's final stage          changed: release 1.1's synthesized top
+                                                                                                 laid out anew; the same ports
+SPEF of the top                         the compact top's final stage                            changed: a new extraction
+SDC per mode of the top                 the compact top's final stage                            the same clocks, budgets and exceptions,
+                                                                                                 naming the compact netlist's registers
+virus activity of both levels           ``handoff``, release 1.1's patched testbench on the      changed: a new run on the new top netlist
+                                        compact top's netlist and release 1.1's tile netlist
+IR maps of both levels                  ``ir-maps-compact``, from the compact top's sign-off     the top's redrawn, still estimates; the
+                                        run and release 1.1's tile run, in                       tile's drawn again from release 1.1's run
+                                        ``build/ir_maps_compact``
+======================================  =======================================================  ==========================================
+
+The compact top's netlist starts from release 1.1's synthesized top, not
+from the ECO netlist of release 1.1, so its cells and net names differ,
+while ``make check-compact-ports`` holds its ports to release 1.1's by
+name, direction and width. The notes of section 2 on how the timing
+models, the SPEF, the SDC, the netlist and the activity are made hold for
+release 2.0. The tile's IR maps show release 1.1's tile run, because the M7
+straps over the tiles keep their x positions and feed the tiles at the
+same points (Jonkoping-LTE specification, section 14.3). Release 2.0's maps
+are drawn by ``make ir-maps-compact``, which ``make signoff`` runs after
+the compact configuration's sign-off run, and are not committed. ``make
+handoff`` fails while they are not drawn. The hand-off of release 2.0 is
+that of run ``clean-signoff-2.0``.
+
 3. Tile abstract and pin order
 ==============================
 
@@ -253,8 +309,9 @@ bit 1 and the fail flags of SRAM 0 to 3 in bits 4 to 7.
 7. Fabric hookup
 ================
 
-Fabric channel k belongs to tile k. Channels 0, 1, 4 and 5 leave at the west
-end of the spine and channels 2, 3, 6 and 7 at the east end, on M4 and M6.
+Fabric channel k belongs to tile k. In releases 1.0 and 1.1, channels 0, 1,
+4 and 5 leave at the west end of the spine and channels 2, 3, 6 and 7 at the
+east end, on M4 and M6. Section 11.2 gives the pins of release 2.0.
 Every ``fab_`` port has a budget of 470 ps. The block takes a response on
 every channel in every cycle out of reset. The fabric must give every
 request exactly one response on the same channel, in any order, within 1,024
@@ -270,7 +327,8 @@ array has a 50 um pitch, alternating VDD and VSS, and is aligned so that its
 rows stand 25 um above and below the middle of the spine and its columns
 25 um either side of the SRAM cluster's centre. In the block's coordinates
 the bump centres lie at x = 50.13 + 50i and y = 16.26 + 50j um (i from 0 to
-9, j from 0 to 3), VDD where i + j is even.
+9, j from 0 to 3), VDD where i + j is even. Section 11.3 gives the bump
+centres of release 2.0.
 The block meets a static IR drop of 3% per rail at 1.25 times the virus
 load, measured from the bumps, shared as 1.9% in the top and 0.5% in each
 tile. The drop up to the bumps belongs to the chip.
@@ -313,3 +371,124 @@ within a few iterations.
 The tile's ``MODE`` returns to 0 with ``rst_n``, and ``RUN_MODE`` with
 ``arst_n``. Software that resets the core alone writes ``MODE`` again
 before the next run.
+
+11. Release 2.0
+===============
+
+Release 2.0 is the block in a compact outline (Jonkoping-LTE
+specification, section 14). It is laid out anew from release 1.1's
+synthesized netlist around release 1.1's tile, so its function is release
+1.1's, and software uses it as section 10 describes. For the chip, the
+outline, the fabric pins, the bump centres and the scan chain lengths
+change. Everything else stays as in release 1.1.
+
+11.1. Outline
+-------------
+
+The die is 550.26 by 166.05 um (91,371 um2), against 550.26 by 182.52 um
+in releases 1.0 and 1.1 (run ``top-compact-floorplan``). The width, the
+tiles' x positions and orientations, and the M7 straps over the tiles are
+unchanged. The spine between the two rows of tiles is 169 rows (45.63 um)
+high, the least that holds the four rows of the bump array with whole
+pads. The four SRAMs stand upright in pairs at the two ends of the spine.
+
+11.2. Fabric pins
+-----------------
+
+Each tile's fabric channel leaves on M7 at the die edge beyond that tile,
+tiles 0 to 3 on the south edge (y = 0) and tiles 4 to 7 on the north edge
+(y = 166.05 um). The 204 pins of channel k stand in the order below from
+west to east, each bus from its lowest bit.
+
+=================================  =========  ====
+port bits                          direction  pins
+=================================  =========  ====
+``fab_req_valid[k]``               output     1
+``fab_req_ready[k]``               input      1
+``fab_req_data[128k+127:128k]``    output     128
+``fab_rsp_valid[k]``               input      1
+``fab_rsp_ready[k]``               output     1
+``fab_rsp_data[72k+71:72k]``       input      72
+=================================  =========  ====
+
+Tile k spans 129.492 um in x from x = 1.296 + 139.392 (k mod 4) um. The
+pins of its channel lie within that extent less 2 um at each end, spread
+evenly over every second M7 track clear of the M7 straps, and each pin is
+0.4 um long along the edge normal. The pin windows are given below.
+
+======  ==========  ==========  ====================
+column  south edge  north edge  pin window in x (um)
+======  ==========  ==========  ====================
+0       tile 0      tile 4      3.296 to 128.788
+1       tile 1      tile 5      142.688 to 268.180
+2       tile 2      tile 6      282.080 to 407.572
+3       tile 3      tile 7      421.472 to 546.964
+======  ==========  ==========  ====================
+
+The exact positions are in the compact top's DEF and in its LEF,
+``build/handoff/release-2.0/jlte_top/jlte_top.lef``. Inside the block, the
+wire of each fabric port runs on M7 across its tile and the core margin to
+the port's buffer in the spine, at least 60.2 um with no repeater, because
+no cell stands over a tile. That wire lies on the block's side of the
+470 ps budget. A chip route to a fabric pin arrives on M7 from the die
+edge. The channels' formats and rules of section 7 are unchanged.
+
+11.3. Power hookup
+------------------
+
+The bump array keeps its 50 um pitch and its alternation of VDD and VSS.
+Its four rows stand 25 and 75 um either side of the spine's centre line
+(y = 83.025 um), and its columns on the die's centre line (x = 275.13 um)
+and every 50 um from it, so that the outermost columns stand over the SRAM
+pairs at the spine's ends. In the block's coordinates the bump centres lie
+at x = 25.13 + 50i and y = 8.025 + 50j um (i from 0 to 10, j from 0 to 3),
+VDD where i + j is odd. Against releases 1.0 and 1.1 the columns move by
+half a pitch, one column is added, and the rows lie 8.235 um lower in the
+block. The outer rows' 16 um pads lie inside the die.
+
+11.4. Scan hookup
+-----------------
+
+The chains keep their order through the tiles and the top, and each tile
+still contributes 966 or 967 flip-flops to each chain. The six flip-flops
+of release 1.1's forbidden stop, which the ECO kept off the chains, are
+scan flip-flops in release 2.0, so the top's own share is 859 flip-flops in
+every chain. Six chains gain one flip-flop, and every chain then has an odd
+length and returns its input inverted. Scan patterns for the chip must
+therefore be generated from release 2.0's netlist. The chain lengths are
+given below, those of release 2.0 from run ``top-compact-signoff`` and
+those of release 1.1 from run ``clean-signoff-1.1b``.
+
+=============  ======================  ======================
+chains         releases 1.0 and 1.1    release 2.0
+=============  ======================  ======================
+0              8,586, non-inverting    8,587, inverting
+1, 2, 4, 5, 6  8,594, non-inverting    8,595, inverting
+3, 7           8,595, inverting        8,595, inverting
+=============  ======================  ======================
+
+11.5. Unchanged items
+---------------------
+
+The items below are those of release 1.1, unchanged in release 2.0.
+
+==========================  ==============================================================
+item                        in release 2.0
+==========================  ==============================================================
+ports                       names, directions and widths, held to release 1.1's by
+                            ``make check-compact-ports``
+clocks and resets           ``clk``, ``tck``, ``aclk`` made inside the block, and the
+                            reset sequencing of section 5
+port budgets                ``fab_`` 470 ps, ``axi_`` 850 ps, ``tap_`` half the ``tck``
+                            period
+other signal pins           AXI, TAP, clock, reset and scan pins in the centre channels,
+                            at release 1.0's x positions and layers (M5 and M7), those
+                            of the north edge at its new height
+function and registers      release 1.1's, with the forbidden stop of section 10
+tile                        release 1.1's tile and views, the abstract and pin order of
+                            section 3
+scan chain order            tiles 0, 1, 2, 3, 7, 6, 5, 4, then the top's own flip-flops
+supply pins                 the M9 stripes of VDD and VSS
+IR-drop share               1.9% in the top and 0.5% in each tile
+TAP and fabric hookup       sections 6 and 7, apart from the fabric pins of section 11.2
+==========================  ==============================================================

@@ -1279,3 +1279,128 @@ commit ed75d70 (run ``clean-signoff-1.1``). In the clean build of commit
 PASS, the ECO layouts equal those of the first clean build (``make
 check-release-1.1-layouts``), and the release runs pass on all four (run
 ``release-1.1b``). Release 1.1 is signed off.
+
+14. Release 2.0
+===============
+
+14.1 Outline
+------------
+
+Release 2.0 is release 1.1's top in a shorter outline, for a chip floorplan
+that needs a shorter block. Its netlist is release 1.1's synthesized top,
+unchanged, and its tiles are release 1.1's tile, unchanged, at the same
+pitch and orientations. Every port keeps its name, direction, width, clock
+and budget, and only pin positions change. Releases 1.0 and 1.1 stay as they
+are, and ``make`` rebuilds them bit for bit.
+
+The compact top's flow (``flow/jlte_top_compact``) has its own setup,
+floorplan, pin, power grid and route scripts. Its placement, clock tree,
+global route and final stage are the release top's scripts, run on the
+compact database, and its route runs the release top's route and one more
+hold repair (section 14.4). Two repair settings are kept in the database
+by the compact top's floorplan: the router's repair leaves out the cures of
+coupling noise on nets into and over hardened blocks, which no sign-off
+check times and which put about 6,300 buffers into the top at placement,
+and it keeps every port's buffer.
+
+The outline is given below. Width, tile pitch, channels and margins are
+release 1.0's, so the tiles and the M7 straps over them keep their x
+positions.
+
+========================================  =====================
+quantity                                  value
+========================================  =====================
+tile                                      129.492 by 58.860 um
+tile pitch across a row                   139.392 um
+channel between tiles                     9.900 um
+spine height, 169 rows                    45.630 um
+die width                                 550.260 um
+die height                                166.050 um
+die area                                  91,371 um2
+========================================  =====================
+
+14.2 Pins and spine
+-------------------
+
+Each tile's fabric channel, its 204 request and response bits, leaves on
+M7 at the die edge beyond that tile, within the tile's x extent less 2 um at
+each corner: tiles 0 to 3 on the south edge, tiles 4 to 7 on the north
+edge, each channel in port bit order from west to east on every second M7
+track clear of the straps. The wire from the port buffer in the spine to
+the pin runs on M7 across the tile and the core margin, 60.2 um and more,
+with no repeater, since no cell stands over a tile. The tile routes on M1 to M6 and the top only on
+M7 over it, and the floorplan closes every tile on M2 to M5 but for its
+0.4 um strip of pins. The AXI, TAP, clock, reset and scan ports enter
+through the centre channels as in release 1.0.
+
+The attach stage and the fabric port stage of channel k are fenced into a
+band of 20 rows in front of tile k, so the port registers stand behind the
+tile that their wires cross. The spine's height is set by the bump array
+(section 14.3), not by its logic, SRAMs or routing: the top's cells take
+about a fifth of its core.
+
+The four SRAMs stand upright, as in release 1.0, in pairs at the ends of
+the spine: banks 0 and 1 at the west end at MY with their pins facing
+east, banks 2 and 3 at the east end at R0 with their pins facing west, 6 um
+apart within a pair. The attach bands of tiles 0, 3, 4 and 7 start 2 um
+beside them. The plan turned the SRAMs on their side in one row across the
+spine. Turned, an SRAM's M4 pins face along M4's direction, and the router
+reaches them only by M4 wire against it, on a vertical M4 track through the
+pin. The pins stand on three grids a third of that track pitch apart, and
+the write data and address pins had no access point on any track grid
+tried. Upright in the middle of a 45.63 um spine, 42 um SRAMs leave every
+wire along the spine to cross them, and global route overflowed. At the ends
+of the spine no wire runs past them (run ``top-compact-floorplan``). The
+histogram's paths to the SRAMs run up to about 230 um along the spine.
+
+14.3 Power grid
+---------------
+
+The core grid and the tile grid are release 1.0's. The M7 straps over the
+tiles keep their x phase, so the tiles' M6 straps are fed at the same
+points and the tile's own IR analysis stays true. Each SRAM keeps its own
+M5 to M7 straps, whose M5 straps cross its 55 M4 bars of each net with 14
+cuts a bar, and whose M7 straps run at 2.70 um, half the release top's
+pitch.
+
+The bump array has four rows at 25 and 75 um either side of the spine's
+centre line and columns on the die's centre line and every 50 um from it.
+The outermost columns then stand over the SRAM pairs at the spine's ends,
+with a bump of each net 25 um above and below every SRAM's centre. The
+outer rows' 16 um pads must lie inside the die, which takes a die at least
+166 um tall, and so a spine of at least 169 rows. In the block's
+coordinates the bump centres lie at x = 25.13 + 50i and y = 8.025 + 50j um
+(i from 0 to 10, j from 0 to 3), VDD where i + j is odd. With the release
+top's columns, 25 um either side of the die's centre, every SRAM was an IR
+hot spot (run ``top-compact-signoff``).
+
+14.4 Timing
+-----------
+
+Flat timing counts the fabric ports' budgets from the mean clock arrival of
+every register, the tiles' own included, which comes about 8 ps before the
+mean of the top's own session. The fabric inputs' registers stand at the
+spine's edges, where the tree's leaves arrive late, so their hold reads
+that much worse in flat timing. The compact top's route therefore repeats
+the routed hold repair with a margin of 14 ps.
+
+14.5 Targets
+------------
+
+Release 2.0 meets every target of this specification at the same corners,
+modes and budgets as release 1.1. Its own targets are given below. The die
+area, cells, slack and power are goals of its sign-off configuration,
+``signoff/jlte_top_compact.toml``, which includes the top's limits of this
+specification unchanged and reads release 1.1's tile run for its levels
+check. The IR and flat timing figures are the project's own checks.
+
+====================================================  ==========================
+figure                                                release 2.0 target
+====================================================  ==========================
+die area, width unchanged                             at most 92,000 um2
+top cells placed, own                                 at most 30,000
+setup slack at SS, every mode, top and flat           at least +15 ps
+hold slack at FF, every mode, top and flat            at least +3 ps
+virus power at SS                                     at most 59.15 mW
+static IR drop, both levels, 1.25 times virus load    at most 3% per rail
+====================================================  ==========================
