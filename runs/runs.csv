@@ -54,3 +54,11 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 53,release-1.1b,release sign-off jlte_tile_stop,35.5,0.0,9.5,0,0,4451.0,22908
 54,release-1.1b,release sign-off jlte_top_stop,25.9,0.0,3.8,0,0,4988.7,34229
 55,top-cell-origins,cell origins jlte_top_stop,,,,,,,34229
+56,top-compact-floorplan,global route trial A (150 rows),1.4,0.0,4.3,18,,,36557
+57,top-compact-floorplan,global route trial C (169 rows turned SRAMs),18.9,0.0,4.3,4,,,26538
+58,top-compact-floorplan,detailed route trial C (169 rows turned SRAMs),,,,,1230,,
+59,top-compact-floorplan,global route trial U1 (upright SRAMs in the middle),,,,5442,,,
+60,top-compact-floorplan,detailed route trial E1 (SRAM pairs at the ends),27.4,0.0,4.1,0,0,,26302
+61,top-compact-signoff,sign-off jlte_top_compact (commit 3a8142b),36.0,0.0,1.5,0,0,4255.5,26302
+62,top-compact-signoff,sign-off jlte_top_compact (commit 0b764b8),27.6,0.0,12.9,0,0,4357.1,27453
+63,top-compact-signoff,slack and power of jlte_top_compact (commit fd339a7),61.6,0.0,12.3,0,,,27688
