@@ -1404,3 +1404,15 @@ hold slack at FF, every mode, top and flat            at least +3 ps
 virus power at SS                                     at most 59.15 mW
 static IR drop, both levels, 1.25 times virus load    at most 3% per rail
 ====================================================  ==========================
+
+14.6 Sign-off
+-------------
+
+One ``make signoff`` from a fresh clone of commit 3f9ec46 rebuilt releases
+1.0, 1.1 and 2.0 with layouts equal to their recorded digests (``make
+check-release-layouts``, ``check-release-1.1-layouts`` and
+``check-release-2.0-layouts``), and all five configurations give SIGNOFF
+PASS, with every own check passing (run ``clean-signoff-2.0``). The compact
+top meets every goal of section 14.5: 91,371 um2, 27,688 cells, +61.6 ps
+setup at SS, +12.3 ps hold at FF, 58.49 mW, and flat timing of +29.9 ps
+setup and +10.2 ps hold. Release 2.0 is signed off.
