@@ -221,9 +221,10 @@ release 2.0. The tile's IR maps show release 1.1's tile run, because the M7
 straps over the tiles keep their x positions and feed the tiles at the
 same points (Jonkoping-LTE specification, section 14.3). Release 2.0's maps
 are drawn by ``make ir-maps-compact``, which ``make signoff`` runs after
-the compact configuration's sign-off run, and are not committed. ``make
-handoff`` fails while they are not drawn. The hand-off of release 2.0 is
-that of run ``clean-signoff-2.0``.
+the compact configuration's sign-off run; the top's two maps of the clean
+build are copied to ``doc/images``. ``make handoff`` fails while they are
+not drawn. The hand-off of release 2.0 was gathered in the folder of the
+clean build of run ``clean-signoff-2.0`` (run ``release-2.0``).
 
 3. Tile abstract and pin order
 ==============================
