@@ -91,11 +91,14 @@ release 1.0 the top's FF session showed the ``axi_`` inputs' hold short by
 up to 8.5 ps with an ideal driver and the budget's minimum delay of 0,
 which sign-off meets with its buffer driver; in runs ``release-1.1`` and
 ``release-1.1b`` both releases' FF sessions printed 9.1 ps, at
-``axi_wdata[31]`` in the first. The FF model's
-hold arcs carry that requirement. The top's SS session prints a setup slack
-of about -905 ps in both releases: with no mode held, it times ``scan_en``
-into the tiles' ``scan_en`` pins at the core clock against the 732 ps setup
-arc of the tile model's ``scan_en`` pin. Sign-off holds ``scan_en`` at 0 in
+``axi_wdata[31]`` in the first. In run ``release-2.0`` release 2.0's FF
+session printed 4.8 ps, at ``axi_wdata[9]``, the same kind of path. The FF
+model's hold arcs carry that requirement. The top's SS session prints a
+setup slack of about -905 ps in releases 1.0 and 1.1 and -1,212 ps in
+release 2.0 (at tile 2's ``scan_en`` pin, behind 11 buffers in series,
+run ``release-2.0``): with no mode held, it times ``scan_en`` into the tiles' ``scan_en`` pins at the
+core clock against the 732 ps setup arc of the tile model's ``scan_en``
+pin. Sign-off holds ``scan_en`` at 0 in
 the functional modes and times it only in shift mode, at the 10 ns shift
 clock.
 

@@ -62,3 +62,9 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 61,top-compact-signoff,sign-off jlte_top_compact (commit 3a8142b),36.0,0.0,1.5,0,0,4255.5,26302
 62,top-compact-signoff,sign-off jlte_top_compact (commit 0b764b8),27.6,0.0,12.9,0,0,4357.1,27453
 63,top-compact-signoff,slack and power of jlte_top_compact (commit fd339a7),61.6,0.0,12.3,0,,,27688
+64,clean-signoff-2.0,sign-off jlte_tile,51.0,0.0,8.7,0,0,4449.5,22891
+65,clean-signoff-2.0,sign-off jlte_top,25.9,0.0,3.8,0,0,4982.8,34173
+66,clean-signoff-2.0,sign-off jlte_tile_stop,35.5,0.0,9.5,0,0,4451.0,22908
+67,clean-signoff-2.0,sign-off jlte_top_stop,25.9,0.0,3.8,0,0,4988.7,34229
+68,clean-signoff-2.0,sign-off jlte_top_compact,61.6,0.0,12.3,0,0,4372.9,27688
+69,release-2.0,release sign-off jlte_top_compact,61.6,0.0,12.3,0,0,4372.9,27688
