@@ -144,6 +144,12 @@ Known weaknesses, none of which fails a check:
   six flip-flops of the forbidden stop are on scan; chip scan patterns
   must come from release 2.0's netlist (Jonkoping-LTE integration notes,
   section 11.4).
+- The compact top's floorplan, pin, supply and route scripts repeat over
+  300 lines of the release top's scripts (the pin procedures, the netlist
+  and macro queries and outline arithmetic of the floorplan, the core and
+  tile supply grid, and the router's check), since the release top's
+  scripts stay unchanged so that releases 1.0 and 1.1 rebuild to their
+  digests. A fix to one copy must be made in the other.
 
 - The stop word's cycle at the other tiles' `cfg_` ports (c + 5 after the
   failing tile's counter write, interface specification, section 11.4)
