@@ -74,5 +74,5 @@ input delay of 0 (-4.8 ps; ``axi_wdata[5]`` -4.1 ps and ``axi_wdata[1]``
 model's hold arcs carry the requirement to the chip.
 
 Not run here: the release bars of releases 1.0 and 1.1 (run
-``release-1.1b``), and CI, which ran afterwards from a fresh clone of the
-commit that adds this record.
+``release-1.1b``). CI (``.ci/run``) passed afterwards from a fresh clone of
+commit d5c1ea7, which adds this record, with an empty HOME, in 745 s.
