@@ -1,0 +1,119 @@
+# Jonkoping-LTE top level, 1.2 GHz grade (release 3.0): limits of the specification
+kind = "block"
+kit = "asap7"
+
+# Planned size 14,000 cells of its own; the ceiling here is twice that
+cells = 28000
+
+# Static IR drop: 3% at 1.25 times the power-virus load, which is 2.4% at
+# the virus load because drop is linear in current. The top's share,
+# measured from the bumps, is 1.9%; each tile holds the other 0.5%.
+[limits]
+ir_drop_pct = 1.9
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Power and IR at the power-virus workload, at the slow corner of the
+# targets; SRAM power for IR analysis is 5 mW per macro accessed every
+# cycle at 1.06 GHz, so 5.66 mW at 1.2 GHz
+[power]
+workload = "test=virus"
+corner = "SS"
+macro_mw.fakeram_256x64 = 5.66
+
+# Core clock, 1.2 GHz functional and MBIST, 100 MHz scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["func", "mbist"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# AXI4-Lite clock, core clock divided by 2
+[[timing.clock]]
+name = "aclk"
+modes = ["func", "mbist"]
+period_ns = 1.666
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "aclk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+optional = true
+
+# TAP clock, 25 MHz, asynchronous
+[[timing.clock]]
+name = "tck"
+modes = ["func", "mbist"]
+period_ns = 40.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "tck"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.008, 0.028]
+optional = true
+
+# Fabric ports: 470 ps of 943 at 1.06 GHz, the same share of 833 ps
+# rounded up
+[[timing.port]]
+name = "fab_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.416]
+output_ns = [0.0, 0.416]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The AXI master samples aclk_phase on clk, like the fabric ports
+[[timing.port]]
+name = "aclk_phase"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.416]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# AXI4-Lite ports, on the AXI clock: 850 ps of 1886, the same share of
+# 1666 ps rounded up
+[[timing.port]]
+name = "axi_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.751]
+output_ns = [0.0, 0.751]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# TAP user data register ports, half the TCK period
+[[timing.port]]
+name = "tap_*"
+modes = ["func", "mbist"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The compact outline of release 2.0: 550.26 x 166.05 um
+[[goal]]
+figure = "die_area_um2"
+max = 91372
+
+# Own cells placed, release 2.0's bound
+[[goal]]
+figure = "placed_cells"
+max = 30000
+
+# Throughput: 12 issue cycles, 8 cycles of fabric round trip seen at the
+# tile and 5 cycles of classification per iteration of eight loads and
+# four stores
+[[goal]]
+figure = "bench_iteration_cycles"
+max = 25
