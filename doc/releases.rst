@@ -1,0 +1,247 @@
+=============================
+Jonkoping-LTE design releases
+=============================
+
+1. Releases
+===========
+
+Jonkoping-LTE has three signed-off releases of its two levels, the hardened
+tile and the top. Release 1.0 is the design built from RTL to GDS. Release
+1.1 adds a stop at the first forbidden outcome (Jonkoping-LTE interface
+specification, section 11.4) as a functional ECO on the routed release 1.0
+databases of both levels. Release 2.0 lays out release 1.1's top netlist
+again in a compact outline around release 1.1's tile. Every release
+rebuilds to the layout digests recorded for it in ``signoff/``. Release
+3.0, a 1.2 GHz grade of release 2.0 with the tile ``jlte_tile_1200`` and
+the top ``jlte_top_1200``, is in progress and not signed off.
+
+The signed-off releases are listed below with their sign-off
+configurations, their clean builds and their release runs.
+
+=======  ====================  ======================  =====================================  =======================  ====================
+release  tile configuration    top configuration       built as                               clean build              release runs
+=======  ====================  ======================  =====================================  =======================  ====================
+1.0      ``jlte_tile``         ``jlte_top``            RTL to GDS                             ``clean-signoff``,       ``release-1.0``,
+                                                                                              commit 88ab575           ``release-1.1b``
+1.1      ``jlte_tile_stop``    ``jlte_top_stop``       functional ECO on the routed release   ``clean-signoff-1.1b``,  ``release-1.1b``
+                                                       1.0 databases                          commit 70318bd
+2.0      ``jlte_tile_stop``    ``jlte_top_compact``    release 1.1's top netlist in a         ``clean-signoff-2.0``,   ``release-2.0``
+         (release 1.1's tile)                          compact outline                        commit 3f9ec46
+=======  ====================  ======================  =====================================  =======================  ====================
+
+One ``make signoff`` from a fresh clone of commit 3f9ec46 rebuilt all three
+releases with layouts equal to their recorded digests, and all five
+configurations give SIGNOFF PASS (run ``clean-signoff-2.0``).
+
+2. Release 1.1
+==============
+
+Release 1.1 adds a stop at the first forbidden outcome (Jonkoping-LTE
+interface specification, section 11.4). It is made as a functional ECO on
+the routed release 1.0 databases of both levels. Its RTL, testbench,
+reference model and reset check changes are a patch set in
+``eco/stop_on_forbidden``, which make applies to a copy of the frozen
+sources.
+
+The pictures below show the ECO's cells on the tile and on the top's spine,
+where the run control and register logic sit beside the SRAMs. Added cells
+are red and removed release cells are blue. They are drawn by ``make
+eco-pictures`` from the clean build's DEFs (run ``clean-signoff-1.1``).
+
+.. figure:: images/eco_tile.png
+
+   The tile's ECO, with 19 cells added and 2 removed.
+
+.. figure:: images/eco_top.png
+
+   The top's ECO, with 63 cells added and 7 removed.
+
+3. Release 2.0
+==============
+
+Release 2.0 lays out release 1.1's top netlist again in a compact outline
+around release 1.1's tile. Its spine has 169 rows instead of 230, every
+fabric channel leaves on M7 over its own tile, and the SRAMs stand in pairs
+at the spine's ends. The die is 550.26 by 166.05 um (Jonkoping-LTE
+specification, section 14).
+
+.. figure:: images/jlte_top_compact.png
+
+   Release 2.0, the compact top. The fabric channels cross the tiles on M7
+   to the south and north edges, and the SRAM pairs stand at the spine's
+   ends.
+
+The maps below show release 2.0's static drop at the virus load on both
+rails of the top. They are drawn by ``make ir-maps-compact`` from run
+``clean-signoff-2.0`` and are estimates, since they rest on the SRAM power
+figure. The worst points stand at the SRAM pairs at the spine's ends.
+
+.. figure:: images/ir_top_compact_vdd.png
+
+   Release 2.0 top, VDD drop.
+
+.. figure:: images/ir_top_compact_vss.png
+
+   Release 2.0 top, VSS drop.
+
+4. Departures from the plan
+===========================
+
+Release 2.0 departs from the architecture plan's section 10 in three
+places. Each has its reason in the Jonkoping-LTE specification, section 14,
+and in the design review (cases F1, F2 and F6). The
+departures are listed below.
+
+- The SRAMs are not turned on their side. Turned, the router reached only
+  67 of each SRAM's 139 pins, since the M4 pins face along M4 and the write
+  data and address pins stand off every vertical M4 track grid tried.
+  Upright in the middle of the 45.63 um spine, they overflowed global
+  route. They stand upright in pairs at the spine's ends (run
+  ``top-compact-floorplan``). The plan's grid for turned SRAMs is therefore
+  not built, and each SRAM keeps release 1.0's grid, with its M7 straps at
+  half the pitch. This change of the plan has had no review of its own.
+- The bump columns stand on the die's centre line and every 50 um, not
+  25 um either side of it, so that the outermost columns stand over the
+  SRAM pairs. With the plan's columns every SRAM was an IR hot spot (run
+  ``top-compact-signoff``). The rows are the plan's.
+- The smallest spine is 169 rows (45.63 um), set by the bump array. The
+  outer rows stand 75 um from the spine's centre line, and their 16 um pads
+  must lie inside the die. Logic, SRAMs and routing would fit in far fewer
+  rows, but a spine of 130 or 168 rows stops at the floorplan, with two
+  bump rows.
+
+5. Known weaknesses
+===================
+
+The known weaknesses are listed below, those of release 2.0 first. None of
+them fails a check.
+
+- Release 2.0's repair leaves out the router's cures of coupling noise on
+  nets into and over hardened blocks, which no sign-off check times. They
+  made up most of release 1.1's 8,110 placement buffers (run
+  ``top-compact-floorplan``).
+- Release 2.0's worst SRAM pin drop, 5.82 mV on VDD at ``u_sram3``, stands
+  0.16 mV under the hot-spot floor (run ``clean-signoff-2.0``), and the
+  histogram's paths to the SRAMs run up to about 230 um along the spine.
+- The compact top's route pads every hold end below 14 ps, for flat
+  timing's reading of the fabric inputs. This adds about 1,300 hold
+  buffers, most of them on scan paths (run ``top-compact-signoff``).
+- Every scan chain of release 2.0 has an odd length and inverts, since the
+  six flip-flops of the forbidden stop are on scan. Chip scan patterns must
+  come from release 2.0's netlist (Jonkoping-LTE integration notes, section
+  11.4).
+- The compact top's floorplan, pin, supply and route scripts repeat over
+  300 lines of the release top's scripts (the pin procedures, the netlist
+  and macro queries and outline arithmetic of the floorplan, the core and
+  tile supply grid, and the router's check). The release top's scripts
+  stay unchanged so that releases 1.0 and 1.1 rebuild to their digests, and
+  a fix to one copy must be made in the other.
+- The stop word's cycle at the other tiles' ``cfg_`` ports, c + 5 after the
+  failing tile's counter write (Jonkoping-LTE interface specification,
+  section 11.4), lies inside the top, which the testbench may not reach.
+  The testbench checks the stop at the fabric ports instead, where the
+  other tiles must grant last in cycle c + 7. Section 7.1 of the interface
+  specification gives the cycles of a START word but not of a stop word,
+  so the 2 cycles from stop word to last grant are the testbench's reading
+  of its section 8 (run ``bench-forbidden-stop``). One stop word and two
+  stop words one cycle apart look the same at the ports, so a STOP write in
+  the same cycle as a forbidden stop is checked by its outcome, not by the
+  number of words. The one cycle by which a stop word delays feedback's
+  ``BIAS`` word or a ``CONFIG`` word shows at no port and is not checked.
+- In release 1.1 the six new flip-flops of the top and the tile's one are
+  on no scan chain, so scan tests miss faults in the forbidden stop's logic
+  (Jonkoping-LTE specification, section 13). Release 2.0 puts the top's six
+  on scan, and the tile's one stays off.
+- Two top mutants of release 1.1's draw (95 and 101) survive and change no
+  output, with written arguments (runs ``mutants-stop`` and
+  ``bench-twelve-runs``). Release 1.0's surviving top mutant, the CAM
+  field's clock gate input inverted, loads the field half a cycle early.
+  It is caught by the forbidden stop's cases in release 1.1's classify run.
+  The Jonkoping-LTE interface specification, section 8, gives the latency
+  at the tile's port (a word at the ``cfg_`` port in cycle c is in its
+  register at the end of cycle c + 1), and the cases write a CAM word to
+  meet a classification in that cycle (Jonkoping-LTE specification,
+  section 12.4). Release 1.0's own bench keeps that weakness.
+- In release 1.1 the forbidden stop's cases run in the classify run, after
+  the classification cases. Every check keeps its own message, but a miss
+  in either now fails the same run, and a hang in the classification cases
+  keeps the forbidden stop's cases from running in that run.
+- The worst VDD drop of the top, 5.98 mV at ``u_sram1``, stands 5 uV under
+  the hot-spot floor of 5.985 mV (run ``top-ir-outer-sides``). It rests on
+  the 8 mW per SRAM that the locked limit counts.
+- The top's hold slack at FF is +3.8 ps, set by the routed stage's hold
+  margin of 4 ps on scan shift paths and an AXI input in shift mode (run
+  ``top-spine-layout``).
+- The kit has one extraction rule file, so the hand-off's SPEF files of the
+  three corners are the same extraction (Jonkoping-LTE integration notes,
+  section 2).
+- The Murphi models (``make model``) ran when they were written and are not
+  part of CI or sign-off.
+- Each run of the patched bench stands in a fork of its own. The
+  four-state simulator gives a forked process its own random generator, so
+  there the runs draw other random values than in Verilator. Release 1.1's
+  hand-off virus activity therefore differs from that of run
+  ``release-1.1``, with the same window (run ``release-1.1b``).
+
+Release 1.0's testbench in ``tb/`` still builds every run into one function
+in Verilator, since the release is frozen. Only the patch set's testbench
+puts each run in a fork of its own (run ``bench-twelve-runs``). No target
+of ``make signoff`` or ``make ci`` builds release 1.0's testbench outside
+the sign-off command.
+
+6. Make targets
+===============
+
+The make targets of every release, beside the test command ``make ci``, are
+listed below.
+
+=====================================================  ========================================================================
+target                                                 what it does
+=====================================================  ========================================================================
+``make`` (``make all``)                                builds both levels of release 1.0 from RTL to GDS, with the tile's views
+                                                       and the pictures
+``make check-prereq``                                  checks that every command and Python module that the build uses is
+                                                       installed
+``make signoff``                                       ``make check-prereq``, the tile and its ECO, the release 1.0 top with
+                                                       its ECO beside the compact top, the three releases' digest checks, then
+                                                       the whole sign-off of all five configurations (``jlte_tile``,
+                                                       ``jlte_top``, ``jlte_tile_stop``, ``jlte_top_stop``,
+                                                       ``jlte_top_compact``), the project's own checks of the three releases
+                                                       and the IR maps
+``make compact``                                       release 2.0's compact top from release 1.1's netlist and tile to GDS, in
+                                                       ``build/jlte_top_compact``
+``make check-release-2.0-layouts``                     compares release 2.0's DEF, netlist and GDS files with
+                                                       ``signoff/release-2.0.digests``
+``make own-checks-compact``, ``make ir-maps-compact``  release 2.0's own checks (scan, cells, clock, flat timing, floorplan,
+                                                       SRAM bars, ports, IR hot spots) and IR maps
+``make cell-origins ORIGINS_BUILD=...``                where a top's layout cells come from, by stage, kind and net class
+``make check-compact-ports``                           the compact top's port list against release 1.1's
+``make check-release-layouts``                         compares release 1.0's DEF, netlist and GDS files of both levels with
+                                                       ``signoff/release-1.0.digests``
+``make check-release-1.1-layouts``                     compares release 1.1's ECO DEF, netlist and GDS files of both levels
+                                                       with ``signoff/release-1.1.digests``
+``make eco-src``                                       applies the release 1.1 patch set in ``eco/stop_on_forbidden`` to a copy
+                                                       of ``rtl/``, ``tb/``, ``model/`` and ``tests/`` under ``build/eco``
+``make eco-tile``, ``make eco-top``                    the functional ECO of each level on its routed release 1.0 database,
+                                                       with its final stage, GDS and views, in ``build/jlte_tile_stop`` and
+                                                       ``build/jlte_top_stop``
+``make eco-pictures``                                  the pictures of both ECOs' cells in ``doc/images``
+``make sim-eco``                                       the twelve runs of the patched bench in Verilator
+``make sim-eco-on-release``                            the patched classify run on the release 1.0 RTL, which must pass its
+                                                       classification cases and fail at the forbidden stop's first check
+``make handoff``                                       the hand-off views of both levels and all three releases in
+                                                       ``build/handoff/release-1.0``, ``release-1.1`` and ``release-2.0``: GDS,
+                                                       LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC, pin order, virus activity
+                                                       and IR maps
+``make ir-hotspots BLOCK=...``                         IR hot spots of a level from its sign-off run, and at the top the sum of
+                                                       both levels
+``make ir-maps``, ``make ir-maps-stop``                the IR maps of both rails at both levels, release 1.0's in
+                                                       ``doc/images``, release 1.1's in ``build/ir_maps_stop``. Release 2.0's
+                                                       come from ``make ir-maps-compact`` in ``build/ir_maps_compact``, and its
+                                                       top maps are copied to ``doc/images``
+``make sim``                                           every release 1.0 bench run in Verilator
+``make sim-4state``                                    the four-state reset simulation
+``make scan-sim``                                      scan shift through every chain of both levels
+``make flat-timing``                                   setup and hold of the whole hierarchy at SS and FF
+``make model``                                         the Murphi models (needs the Debian package ``rumur``, outside CI)
+=====================================================  ========================================================================
