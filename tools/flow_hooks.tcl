@@ -11,6 +11,11 @@ proc repair_hold_missed {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
 
+# Setup repair that changes only the cells of failing paths
+proc repair_failing_setup {} {
+    repair_timing -setup -few_cells
+}
+
 # Electrical repair that also buffers the ports held by case analysis
 proc repair_design_with_case_ports {} {
     repair_design -case_ports

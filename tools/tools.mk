@@ -8,6 +8,7 @@
 SYNTH          := gatesyn
 SYNTH_THREADS  := 8
 SYNTH_RUN       = $(SYNTH) tools/synth.tcl
+SYNTH_LOG_FAULTS := tools/synth_log_faults.txt
 
 # ==============================================================================
 # Place and route
