@@ -22,8 +22,19 @@ PARAMETERS    ?=
 
 DESIGN_JSON   := designs/$(BLOCK).json
 RTL_FILES     ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-FUNC_SDC      := constraints/$(BLOCK)_func.sdc
-FLOW_DIR      := flow/$(BLOCK)
+
+# A block of another speed grade is built from its level's scripts and
+# constraints, which read the grade's values from constraints/grades/.
+LEVEL         := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
+GRADE_jlte_tile_1200 := 1200
+GRADE_jlte_top_1200  := 1200
+JLTE_GRADE    := $(or $(GRADE_$(BLOCK)),1060)
+GRADE_FILE    := constraints/grades/$(JLTE_GRADE).toml
+grade_value    = $(shell sed -n 's/^$(1) *= *\([0-9.]*\).*/\1/p' $(GRADE_FILE))
+export JLTE_GRADE
+
+FUNC_SDC      := constraints/$(LEVEL)_func.sdc
+FLOW_DIR      := flow/$(LEVEL)
 COMMON_TCL    := $(filter-out flow/common/views.tcl flow/common/abstract.tcl,$(sort $(wildcard flow/common/*.tcl)))
 BLOCK_TCL     := $(sort $(wildcard $(FLOW_DIR)/*.tcl))
 KIT_TCL        = $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -31,22 +42,25 @@ KIT_TCL        = $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.
 # A stage is redone when its own script, the shared scripts, the block's
 # settings and helper scripts, the kit's scripts that the stages source, the
 # router's hook file where the stage's script sources it, or the constraints
-# change, and never for a change in another stage's script.
+# change, and never for a change in another stage's script. With SLVT
+# repair every stage reads the hook file.
 STAGE_NAMES   := floorplan place cts grt route final
-stage_hooks    = $(if $(shell grep -l 'FLOW_HOOKS' $(FLOW_DIR)/$(1).tcl 2>/dev/null),$(FLOW_HOOKS))
+stage_hooks    = $(if $(or $(KIT_SLVT),$(shell grep -l 'FLOW_HOOKS' $(FLOW_DIR)/$(1).tcl 2>/dev/null)),$(FLOW_HOOKS))
 stage_tcl      = $(COMMON_TCL) $(KIT_TCL) $(call stage_hooks,$(1)) \
                  $(filter-out $(foreach stage,$(filter-out $(1),$(STAGE_NAMES)),$(FLOW_DIR)/$(stage).tcl),$(BLOCK_TCL))
-SDC_FILES     := $(filter-out constraints/$(BLOCK)_views.sdc,$(sort $(wildcard constraints/$(BLOCK)_*.sdc) constraints/margins.sdc))
+SDC_FILES     := $(filter-out constraints/$(LEVEL)_views.sdc,$(sort $(wildcard constraints/$(LEVEL)_*.sdc) constraints/margins.sdc)) \
+                 constraints/grade.tcl $(GRADE_FILE)
 
 # ==============================================================================
 # Kit
 # ==============================================================================
-# Slow-corner views of the regular and low threshold cells. SLVT stays out
-# while timing closes without it, which keeps its share far under the 25%
-# limit of the specification.
+# Views of the regular and low threshold cells. A grade with SLVT repair
+# adds the SLVT cells to the layout stages, barred but for setup repair;
+# synthesis never sees them.
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
-KIT_VTS       := R L
-kit_libs       = $(foreach vt,$(KIT_VTS), \
+KIT_SLVT      := $(if $(filter 1,$(call grade_value,slvt_repair)),*_ASAP7_75t_SL)
+KIT_VTS       := R L $(if $(KIT_SLVT),SL)
+kit_libs       = $(foreach vt,$(or $(2),$(KIT_VTS)), \
                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -55,18 +69,20 @@ kit_libs       = $(foreach vt,$(KIT_VTS), \
 KIT_LIBS_SS   := $(strip $(call kit_libs,SS))
 KIT_LIBS_TT   := $(strip $(call kit_libs,TT))
 KIT_LIBS_FF   := $(strip $(call kit_libs,FF))
+KIT_LIBS_SYN  := $(strip $(call kit_libs,SS,R L))
 KIT_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # Cells barred by the platform, and DFFHQx4, which has no scan twin. Scan and
 # clock-gate cells are barred in synthesis only: the layout swaps in the one
 # and sizes the other.
-DONT_USE_KIT  := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
-DONT_USE_SYN  := $(DONT_USE_KIT) SDF* ICG*
+DONT_USE_KIT  := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* $(KIT_SLVT)
+DONT_USE_SYN  := $(filter-out $(KIT_SLVT),$(DONT_USE_KIT)) SDF* ICG*
 
 export PLATFORM_DIR
 export KIT_LEFS
-export FLOW_BLOCK   := $(BLOCK)
+export KIT_SLVT
+export FLOW_BLOCK   := $(LEVEL)
 export FLOW_BUILD   := $(BUILD)
 export FLOW_THREADS := $(PNR_THREADS)
 
@@ -89,16 +105,17 @@ final:     $(BUILD)/7_final.odb
 
 $(STAMPS)/synth: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk -- \
-	    "$(PARAMETERS)" "$(KIT_LIBS_SS)" "$(KIT_LEFS)" "$(DONT_USE_SYN)" "$(BLOCK)"
+	    "$(PARAMETERS)" "$(KIT_LIBS_SYN)" "$(KIT_LEFS)" "$(DONT_USE_SYN)" "$(LEVEL)"
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	@mkdir -p $(REPORTS) $(LOGS)
 	rm -rf $(BUILD)/1_synth.stages
-	SYNTH_TOP=$(BLOCK) SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="$(PARAMETERS)" \
+	SYNTH_TOP=$(LEVEL) SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="$(PARAMETERS)" \
 	SYNTH_SDC=$(FUNC_SDC) SYNTH_STAGES=$(BUILD)/1_synth.stages SYNTH_NETLIST=$@ \
 	SYNTH_REPORTS=$(REPORTS) SYNTH_THREADS=$(SYNTH_THREADS) \
-	KIT_LIBS="$(KIT_LIBS_SS)" KIT_DONT_USE="$(DONT_USE_SYN)" \
+	KIT_LIBS="$(KIT_LIBS_SYN)" KIT_DONT_USE="$(DONT_USE_SYN)" \
 	    $(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log
+	scripts/check_log.sh $(LOGS)/1_synth.log $(SYNTH_LOG_FAULTS)
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
 	@$(STAMP) $@ $< $(call stage_tcl,floorplan) $(SDC_FILES) -- \
@@ -161,11 +178,11 @@ KIT_GDS       := $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt
 ifeq ($(BLOCK),jlte_top)
 gds: top-gds
 else
-gds: $(BUILD)/$(BLOCK).gds
+gds: $(BUILD)/$(LEVEL).gds
 
-$(BUILD)/$(BLOCK).gds: $(BUILD)/7_final.odb scripts/stream_gds.py
+$(BUILD)/$(LEVEL).gds: $(BUILD)/7_final.odb scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py \
-	    -rd source=$(BUILD)/7_final.def -rd gds=$@ -rd top=$(BLOCK) \
+	    -rd source=$(BUILD)/7_final.def -rd gds=$@ -rd top=$(LEVEL) \
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" 2>&1 | tee $(LOGS)/7_gds.log
 endif
@@ -181,9 +198,9 @@ endif
 VIEW_STAGES   := 3_place 4_cts 5_grt 6_route 7_final
 VIEW_DB        = $(lastword $(wildcard $(foreach stage,$(VIEW_STAGES),$(BUILD)/$(stage).odb)))
 VIEWS         := $(BUILD)/views
-VIEW_SDC      := constraints/$(BLOCK)_views.sdc
+VIEW_SDC      := constraints/$(LEVEL)_views.sdc
 VIEW_CORNERS  := SS TT FF
-VIEW_FILES    := $(VIEWS)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).lib)
+VIEW_FILES    := $(VIEWS)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib)
 
 .PHONY: views
 views: $(VIEW_FILES)
@@ -196,22 +213,22 @@ $(STAMPS)/views_%: FORCE
 # $(1) corner, $(2) 1 where the session also writes the abstract
 define write_view
 @mkdir -p $(VIEWS) $(LOGS)
-rm -f $(VIEWS)/$(BLOCK)_$(1).lib $(if $(filter 1,$(2)),$(VIEWS)/$(BLOCK).lef)
+rm -f $(VIEWS)/$(LEVEL)_$(1).lib $(if $(filter 1,$(2)),$(VIEWS)/$(LEVEL).lef)
 VIEW_DB=$(VIEW_DB) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=$(1) VIEW_LEF=$(2) \
 KIT_LIBS="$(KIT_LIBS_$(1))" KIT_DONT_USE="$(DONT_USE_KIT)" \
     $(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(LOGS)/views_$(1).log
-@for view in $(BLOCK)_$(1).lib $(if $(filter 1,$(2)),$(BLOCK).lef); do \
+@for view in $(LEVEL)_$(1).lib $(if $(filter 1,$(2)),$(LEVEL).lef); do \
     test -s $(VIEWS)/$$view || { echo "views: $(VIEWS)/$$view not written"; exit 1; }; \
 done
 endef
 
-$(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK)_SS.lib &: $(STAMPS)/views_SS
+$(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_SS.lib &: $(STAMPS)/views_SS
 	$(call write_view,SS,1)
 
-$(VIEWS)/$(BLOCK)_TT.lib: $(STAMPS)/views_TT
+$(VIEWS)/$(LEVEL)_TT.lib: $(STAMPS)/views_TT
 	$(call write_view,TT,0)
 
-$(VIEWS)/$(BLOCK)_FF.lib: $(STAMPS)/views_FF
+$(VIEWS)/$(LEVEL)_FF.lib: $(STAMPS)/views_FF
 	$(call write_view,FF,0)
 
 # ==============================================================================
@@ -246,14 +263,14 @@ MODES_jlte_top  := func shift mbist
 SCAN_OUTPUTS  := scan_out
 
 .PHONY: check-flow check-floorplan report-cells equiv ci-flow
-check-flow: $(foreach mode,$(MODES_$(BLOCK)),$(CHECKS)/flow_$(mode).ok)
+check-flow: $(foreach mode,$(MODES_$(LEVEL)),$(CHECKS)/flow_$(mode).ok)
 check-floorplan: $(CHECKS)/floorplan.ok
 report-cells: $(CHECKS)/cells.ok
 equiv: $(CHECKS)/equiv.ok
 
 $(CHECKS)/flow_%.ok: $(BUILD)/3_place.odb scripts/check_flow.tcl $(COMMON_TCL) tools/log_faults.txt $(SDC_FILES)
 	@mkdir -p $(CHECKS)
-	CHECK_DB=$< CHECK_SDC=constraints/$(BLOCK)_$*.sdc KIT_LIBS="$(KIT_LIBS_SS)" KIT_DONT_USE="$(DONT_USE_KIT)" \
+	CHECK_DB=$< CHECK_SDC=constraints/$(LEVEL)_$*.sdc KIT_LIBS="$(KIT_LIBS_SS)" KIT_DONT_USE="$(DONT_USE_KIT)" \
 	    $(PNR_RUN) scripts/check_flow.tcl > $(CHECKS)/flow_$*.log 2>&1 \
 	    || { tail -20 $(CHECKS)/flow_$*.log; exit 1; }
 	scripts/check_log.sh $(CHECKS)/flow_$*.log tools/log_faults.txt
@@ -274,9 +291,9 @@ $(CHECKS)/cells.ok: $(BUILD)/3_place.odb scripts/report_cells.tcl flow/common/ki
 
 $(CHECKS)/equiv.ok: $(BUILD)/3_place.odb $(STAMPS)/synth tools/equiv.sh scripts/drop_ports.py
 	@mkdir -p $(CHECKS)
-	EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_RUN) $(BUILD)/equiv $(BLOCK) $(BUILD)/3_place.v \
+	EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_RUN) $(BUILD)/equiv $(LEVEL) $(BUILD)/3_place.v \
 	    $(BUILD)/1_synth.stages "$(KIT_LIBS_SS)" "$(RTL_FILES)" "$(PARAMETERS)" \
-	    "$(CLOCKS_$(BLOCK))" "$(SCAN_OUTPUTS)" 2>&1 | tee $(CHECKS)/equiv.log
+	    "$(CLOCKS_$(LEVEL))" "$(SCAN_OUTPUTS)" 2>&1 | tee $(CHECKS)/equiv.log
 	@touch $@
 
 .PHONY: report-clock

@@ -6,7 +6,8 @@
 # edge gets the same share of the core clock, counted from the mean clock
 # arrival at the tile's registers.
 source /opt/signoff/sdc.tcl
-set tile_port_delay 330
+source constraints/grade.tcl
+set tile_port_delay $::grade(tile_port_ps)
 set tile_outside    [at_mean_arrival clk]
 set tile_inputs     [all_inputs -no_clocks]
 

@@ -5,7 +5,8 @@
 # ==============================================================================
 # Core clock
 # ==============================================================================
-create_clock -name clk -period 943 [get_ports clk]
+source constraints/grade.tcl
+create_clock -name clk -period $::grade(period_ps) [get_ports clk]
 
 # ==============================================================================
 # Margins and ports

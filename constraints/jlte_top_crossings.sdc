@@ -5,7 +5,8 @@
 # MBIST word. Its data path is bounded by one core clock period without the
 # clock latencies, and hold is not checked, because the two ends have no
 # fixed phase.
-set crossing_bound 943
+source constraints/grade.tcl
+set crossing_bound $::grade(period_ps)
 
 # ==============================================================================
 # Resets

@@ -5,7 +5,8 @@
 # ==============================================================================
 # Core clock
 # ==============================================================================
-create_clock -name clk -period 943 [get_ports clk]
+source constraints/grade.tcl
+create_clock -name clk -period $::grade(period_ps) [get_ports clk]
 
 # ==============================================================================
 # AXI clock
@@ -23,7 +24,8 @@ set_disable_inferred_clock_gating [get_cells u_clkdiv.u_aclk_mux]
 # ==============================================================================
 # TAP clock
 # ==============================================================================
-create_clock -name tck -period 40000 [get_ports tck]
+set tck_period 40000
+create_clock -name tck -period $tck_period [get_ports tck]
 
 # ==============================================================================
 # Mode

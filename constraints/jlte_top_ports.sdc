@@ -1,8 +1,9 @@
 # ------------------------------------------------------------------------------
 # jlte_top_ports.sdc  Top port environment and budgets by interface
 # ------------------------------------------------------------------------------
-# The mode that sources this names the AXI ports' clock in axi_clock and
-# the scan ports' share of the clock period in scan_delay.
+# The mode that sources this names the AXI ports' clock in axi_clock, the
+# scan ports' share of the clock period in scan_delay and the TAP clock's
+# period in tck_period.
 
 # ==============================================================================
 # Electrical environment
@@ -23,9 +24,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # ==============================================================================
 # Each budget counts from the mean clock arrival at the top's registers.
 source /opt/signoff/sdc.tcl
+source constraints/grade.tcl
 
 # Fabric channels, core clock
-set fabric_delay   470
+set fabric_delay   $::grade(fab_port_ps)
 set fabric_outside [at_mean_arrival clk]
 set fabric_inputs  [get_ports {fab_req_ready* fab_rsp_valid* fab_rsp_data*}]
 set fabric_outputs [get_ports {fab_req_valid* fab_req_data* fab_rsp_ready*}]
@@ -36,11 +38,11 @@ set_output_delay {*}$fabric_outside -min 0             $fabric_outputs
 
 # AXI phase, core clock: the AXI master samples it on clk, as it does the
 # fabric ports
-set_output_delay {*}$fabric_outside -max $fabric_delay [get_ports aclk_phase]
+set_output_delay {*}$fabric_outside -max $::grade(aclk_phase_ps) [get_ports aclk_phase]
 set_output_delay {*}$fabric_outside -min 0             [get_ports aclk_phase]
 
 # AXI4-Lite slave
-set axi_delay   850
+set axi_delay   $::grade(axi_port_ps)
 set axi_outside [at_mean_arrival $axi_clock]
 set axi_inputs  [get_ports {axi_awvalid axi_awaddr* axi_awprot* axi_wvalid axi_wdata* axi_wstrb*
                             axi_bready axi_arvalid axi_araddr* axi_arprot* axi_rready}]
@@ -52,7 +54,7 @@ set_output_delay {*}$axi_outside -max $axi_delay $axi_outputs
 set_output_delay {*}$axi_outside -min 0          $axi_outputs
 
 # TAP user data register, half the TCK period
-set tap_delay   20000
+set tap_delay   [expr {$tck_period * $::grade(tap_port_pct) / 100}]
 set tap_outside [at_mean_arrival tck]
 set tap_inputs  [get_ports {tap_sel tap_capture tap_shift tap_update tap_tdi}]
 set_input_delay  {*}$tap_outside -max $tap_delay $tap_inputs

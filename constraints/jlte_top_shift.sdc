@@ -12,7 +12,8 @@ create_clock -name clk -period 10000 [get_ports clk]
 # ==============================================================================
 # TAP clock
 # ==============================================================================
-create_clock -name tck -period 40000 [get_ports tck]
+set tck_period 40000
+create_clock -name tck -period $tck_period [get_ports tck]
 
 # ==============================================================================
 # Mode

@@ -5,11 +5,13 @@
 # ==============================================================================
 # Clocks
 # ==============================================================================
-create_clock -name clk -period 943 [get_ports clk]
+source constraints/grade.tcl
+create_clock -name clk -period $::grade(period_ps) [get_ports clk]
 create_generated_clock -name aclk -source [get_ports clk] -divide_by 2 \
     [get_pins u_clkdiv.u_aclk_mux/Y]
 set_disable_inferred_clock_gating [get_cells u_clkdiv.u_aclk_mux]
-create_clock -name tck -period 40000 [get_ports tck]
+set tck_period 40000
+create_clock -name tck -period $tck_period [get_ports tck]
 
 # ==============================================================================
 # Mode

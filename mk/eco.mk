@@ -51,13 +51,14 @@ ECO_TILE        := build/jlte_tile_stop
 ECO_TOP         := build/jlte_top_stop
 eco_rtl          = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(shell python3 -c \
                    'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
-eco_sdc          = $(filter-out constraints/$(1)_views.sdc,$(sort $(wildcard constraints/$(1)_*.sdc) constraints/margins.sdc))
+eco_sdc          = $(filter-out constraints/$(1)_views.sdc,$(sort $(wildcard constraints/$(1)_*.sdc) constraints/margins.sdc)) \
+                   constraints/grade.tcl $(GRADE_FILE)
 
 # $(1) level, $(2) ECO folder, $(3) libraries after the cells', $(4) black boxes
 define eco_synth
 $(2)/stamps/synth: $(ECO_SRC)/applied FORCE
 	@$$(STAMP) $$@ $$(call eco_rtl,$(1)) $$(call eco_sdc,$(1)) tools/synth.tcl tools/tools.mk -- \
-	    "$$(KIT_LIBS_SS) $(3)" "$$(KIT_LEFS)" "$$(DONT_USE_SYN)" "$(4)" "$(1)"
+	    "$$(KIT_LIBS_SYN) $(3)" "$$(KIT_LEFS)" "$$(DONT_USE_SYN)" "$(4)" "$(1)"
 
 $(2)/1_synth.v: $(2)/stamps/synth
 	@mkdir -p $(2)/reports $(2)/logs
@@ -65,8 +66,9 @@ $(2)/1_synth.v: $(2)/stamps/synth
 	SYNTH_TOP=$(1) SYNTH_FILES="$$(call eco_rtl,$(1))" SYNTH_PARAMETERS= $(if $(4),SYNTH_BLACKBOXES="$(4)") \
 	SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_STAGES=$(2)/1_synth.stages SYNTH_NETLIST=$$@ \
 	SYNTH_REPORTS=$(2)/reports SYNTH_THREADS=$$(SYNTH_THREADS) \
-	KIT_LIBS="$$(KIT_LIBS_SS) $(3)" KIT_DONT_USE="$$(DONT_USE_SYN)" \
+	KIT_LIBS="$$(KIT_LIBS_SYN) $(3)" KIT_DONT_USE="$$(DONT_USE_SYN)" \
 	    $$(SYNTH_RUN) 2>&1 | tee $(2)/logs/1_synth.log
+	scripts/check_log.sh $(2)/logs/1_synth.log $$(SYNTH_LOG_FAULTS)
 endef
 
 # The views of the ECO tile are written by a call of make with BUILD set to

@@ -44,8 +44,8 @@ puts "flat_timing: [llength [get_cells -hierarchical *]] cells with the eight ti
 # ==============================================================================
 # Constraints and parasitics
 # ==============================================================================
-# The port budgets count from the mean arrival of the registers of both
-# levels once the tree is marked as built.
+# The tree is marked as built, so that the port budgets count from a
+# register's clock arrival.
 set ::clock_tree_built 1
 read_sdc constraints/jlte_top_func.sdc
 set_propagated_clock [all_clocks]
@@ -86,6 +86,60 @@ puts [format "flat_timing: %d drivers unannotated, %d of them with loads; %d par
 if {[llength $loaded] + $partial > 0} {
     error "flat_timing: loaded nets without parasitics: [lrange $loaded 0 9]"
 }
+
+# ==============================================================================
+# Port budgets from the top's own registers
+# ==============================================================================
+# The constraints count the fabric and AXI budgets from the mean clock
+# arrival of every register in the session, here the tiles' too. The top's
+# own session, as sign-off times it, sees only the top's registers, so the
+# budgets are set again from the top register whose arrival lies closest
+# to their mean at both corners.
+proc top_reference_pin {clock} {
+    if {[info commands ::clock_arrival::sinks] eq ""} {
+        error "flat_timing: the constraints did not load the clock arrival procedures"
+    }
+    set gaps  {}
+    set means {}
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+        set own [dict filter $pins script {pin time} {
+            expr {![string match u_tile* [get_full_name $pin]]}
+        }]
+        if {![dict size $own]} {
+            error "flat_timing: no register of the top's own on $clock at $corner"
+        }
+        set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+        dict set means $corner [list $mean [dict size $own]]
+        dict for {pin time} $own {
+            dict lappend gaps $pin [expr {abs($time - $mean)}]
+        }
+    }
+    if {[dict size $means] != 2} {
+        error "flat_timing: $clock has register arrivals at [dict size $means] corners, not 2"
+    }
+    set ranked [lmap {pin gap} $gaps {list [tcl::mathfunc::max {*}$gap] [get_full_name $pin] $pin}]
+    set best [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+    foreach corner [dict keys $means] {
+        lassign [dict get $means $corner] mean count
+        puts [format "flat_timing: %s budgets from %s, mean arrival of the top's %d registers %.1f ps at %s" \
+                  $clock [lindex $best 1] $count $mean $corner]
+    }
+    return [lindex $best 2]
+}
+
+set fabric_outside [list -clock clk -reference_pin [top_reference_pin clk]]
+set_input_delay  {*}$fabric_outside -max $fabric_delay $fabric_inputs
+set_input_delay  {*}$fabric_outside -min 0             $fabric_inputs
+set_output_delay {*}$fabric_outside -max $fabric_delay $fabric_outputs
+set_output_delay {*}$fabric_outside -min 0             $fabric_outputs
+set_output_delay {*}$fabric_outside -max $::grade(aclk_phase_ps) [get_ports aclk_phase]
+set_output_delay {*}$fabric_outside -min 0                       [get_ports aclk_phase]
+
+set axi_outside [list -clock aclk -reference_pin [top_reference_pin aclk]]
+set_input_delay  {*}$axi_outside -max $axi_delay $axi_inputs
+set_input_delay  {*}$axi_outside -min 0          $axi_inputs
+set_output_delay {*}$axi_outside -max $axi_delay $axi_outputs
+set_output_delay {*}$axi_outside -min 0          $axi_outputs
 
 # ==============================================================================
 # Slack

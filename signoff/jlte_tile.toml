@@ -12,13 +12,17 @@ gds   = "build/jlte_tile/jlte_tile.gds"
 # ==============================================================================
 # Modes
 # ==============================================================================
+# Each mode names the speed grade whose values the constraints read from
+# constraints/grades/.
 [[mode]]
 name = "func"
 sdc  = ["constraints/jlte_tile_func.sdc"]
+vars = { JLTE_GRADE = "1060" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/jlte_tile_shift.sdc"]
+vars = { JLTE_GRADE = "1060" }
 
 # ==============================================================================
 # Port budgets

@@ -38,17 +38,22 @@ max    = 600
 # ==============================================================================
 # Modes
 # ==============================================================================
+# Each mode names the speed grade whose values the constraints read from
+# constraints/grades/.
 [[mode]]
 name = "func"
 sdc  = ["constraints/jlte_top_func.sdc"]
+vars = { JLTE_GRADE = "1060" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/jlte_top_shift.sdc"]
+vars = { JLTE_GRADE = "1060" }
 
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/jlte_top_mbist.sdc"]
+vars = { JLTE_GRADE = "1060" }
 
 # ==============================================================================
 # Port budgets beyond the specification's

@@ -41,7 +41,7 @@ report_stage_timing 4_cts.tree
 # Timing repair
 # ==============================================================================
 repair_design
-repair_timing -setup
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 
 # ==============================================================================

@@ -56,6 +56,15 @@ set height [expr {$rows * $row_height + 2*$m}]
 set sites  [expr {int(round(($a*$height - 2*$m) / $site_width))}]
 set width  [expr {$sites * $site_width + 2*$m}]
 
+# A grade with a fixed outline keeps that die, so that its abstract is a
+# drop-in for the other grade's.
+if {[info exists ::grade(tile_width_um)]} {
+    set width  $::grade(tile_width_um)
+    set height $::grade(tile_height_um)
+    set rows   [expr {int(round(($height - 2*$m) / $row_height))}]
+    set sites  [expr {int(round(($width - 2*$m) / $site_width))}]
+}
+
 puts [format "floorplan: cells %.1f um2, core %.1f um2, die %.3f x %.3f um (%d rows of %d sites), aspect %.4f" \
           $cell_area $core_area $width $height $rows $sites [expr {$width / $height}]]
 

@@ -28,7 +28,7 @@ report_stage_timing 5_grt.route
 # ==============================================================================
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -40,6 +40,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# A faster grade repairs setup here already, since the reset input's
+# fan-out and the port paths miss by more than the clock tree can recover.
+if {$::grade(place_setup_repair)} {
+    repair_setup
+}
+
 # ==============================================================================
 # Detailed placement
 # ==============================================================================
