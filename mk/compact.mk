@@ -57,7 +57,7 @@ $(COMPACT_TOP)/$(3): $(COMPACT_TOP)/stamps/$(1)
 endef
 
 $(eval $(call compact_stage,floorplan,1_synth.v,2_floorplan.odb,flow/jlte_top_compact/floorplan.tcl \
-    $(wildcard flow/jlte_top_compact/*.tcl)))
+    $(wildcard flow/jlte_top_compact/*.tcl) flow/jlte_top/floorplan_procs.tcl))
 $(eval $(call compact_stage,place,2_floorplan.odb,3_place.odb,flow/jlte_top/place.tcl))
 $(eval $(call compact_stage,cts,3_place.odb,4_cts.odb,flow/jlte_top/cts.tcl))
 $(eval $(call compact_stage,grt,4_cts.odb,5_grt.odb,flow/jlte_top/grt.tcl))

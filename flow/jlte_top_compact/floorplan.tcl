@@ -6,18 +6,12 @@ source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/jlte_top_compact/setup.tcl
+source flow/jlte_top/floorplan_procs.tcl
 
 # ==============================================================================
 # Netlist
 # ==============================================================================
-read_kit_lefs
-read_lef $sram_lef
-read_lef $tile_lef
-read_kit_libs
-read_verilog [stage_file 1_synth.v]
-link_design $block_top
-set_kit_rules
-read_sdc $block_sdc
+read_top_netlist
 
 # ==============================================================================
 # Scan flops
@@ -28,69 +22,14 @@ puts "floorplan: $swapped flops swapped for scan flops"
 # ==============================================================================
 # Macros by query
 # ==============================================================================
-set db    [ord::get_db]
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
-proc um {value} {
-    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-
-# Instances of a master, sorted by the number at the end of their name.
-proc instances_of {master_name} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} {
-            regexp {([0-9]+)[^0-9]*$} [$inst getName] -> index
-            lappend found [list $index $inst]
-        }
-    }
-    return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
-}
-
-set tiles [instances_of $tile_master]
-set srams [instances_of $sram_master]
-if {[llength $tiles] != 8 || [llength $srams] != 4} {
-    error "floorplan: found [llength $tiles] tiles and [llength $srams] SRAMs, expected 8 and 4"
-}
-
-set tile_width   [um [[$db findMaster $tile_master] getWidth]]
-set tile_height  [um [[$db findMaster $tile_master] getHeight]]
-set sram_width   [um [[$db findMaster $sram_master] getWidth]]
-set sram_height  [um [[$db findMaster $sram_master] getHeight]]
-
-foreach lib [$db getLibs] {
-    set site [$lib findSite $site_name]
-    if {$site ne "NULL"} {
-        break
-    }
-}
-set row_height [um [$site getHeight]]
-set site_width [um [$site getWidth]]
+find_macros
 
 # ==============================================================================
 # Outline
 # ==============================================================================
 # Width, tile pitch and core margins as in the release top, so that the
-# tiles and the M7 straps over them keep their x positions. Height: two
-# tiles and the spine.
-proc lcm_um {a b} {
-    set a [ord::microns_to_dbu $a]
-    set b [ord::microns_to_dbu $b]
-    set product [expr {$a * $b}]
-    while {$b} {
-        set b [expr {$a % [set a $b]}]
-    }
-    return [um [expr {$product / $a}]]
-}
-set x_step     [lcm_um $site_width $track_step]
-set mx         [expr {ceil($core_margin / $x_step - 1e-6) * $x_step}]
-set m          [expr {ceil($core_margin / $row_height - 1e-6) * $row_height}]
-set tile_pitch [expr {floor(($tile_width + 10.0) / $track_step + 1e-6) * $track_step}]
-set channel    [expr {$tile_pitch - $tile_width}]
-set spine      [expr {$spine_rows * $row_height}]
-set width      [expr {2*$mx + 3*$tile_pitch + $tile_width}]
-set height     [expr {2*$m + 2*$tile_height + $spine}]
+# tiles and the M7 straps over them keep their x positions.
+top_outline
 
 puts [format "floorplan: tile %.3f x %.3f um, pitch %.3f um, channel %.3f um, spine %d rows %.3f um, die %.3f x %.3f um, %.0f um2" \
           $tile_width $tile_height $tile_pitch $channel $spine_rows $spine $width $height [expr {$width * $height}]]
@@ -104,22 +43,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # ==============================================================================
 # Tiles
 # ==============================================================================
-# Tiles 0 to 3 form the bottom row at R0 with their pin edge facing up into
-# the spine, tiles 4 to 7 the top row at MX with the pin edge facing down,
-# both from west to east.
-set spine_bottom [expr {$m + $tile_height}]
-set spine_top    [expr {$spine_bottom + $spine}]
-foreach inst $tiles {
-    regexp {([0-9]+)$} [$inst getName] -> k
-    set column [expr {$k % 4}]
-    set x [expr {$mx + $column * $tile_pitch}]
-    if {$k < 4} {
-        place_macro -macro_name [$inst getName] -location [list $x $m] -orientation R0 -exact
-    } else {
-        place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation MX -exact
-    }
-    $inst setPlacementStatus FIRM
-}
+place_tiles
 
 # ==============================================================================
 # SRAMs
@@ -141,11 +65,7 @@ set sram_x [list \
     [expr {$core_x0 + $sram_width + $escape_gap}] \
     [expr {$core_x1 - 2*$sram_width - $escape_gap}] \
     [expr {$core_x1 - $sram_width}]]
-foreach inst $srams x $sram_x orient {MY MY R0 R0} {
-    set x [expr {round($x / $track_step) * $track_step}]
-    place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orient -exact
-    $inst setPlacementStatus FIRM
-}
+place_srams $sram_x $sram_y
 set sram_west_end [expr {[um [[[lindex $srams 1] getBBox] xMax]] + $sram_band_clearance}]
 set sram_east_end [expr {[um [[[lindex $srams 2] getBBox] xMin]] - $sram_band_clearance}]
 puts [format "floorplan: SRAM pairs from the die edges to %.3f and from %.3f um, %.3f to %.3f um in y" \
@@ -210,10 +130,10 @@ puts [format "floorplan: tiles closed on M2 to M5 but for their %.3f um pin stri
 # and run control, and the fabric port stage of channel k, with the gates
 # that serve only them, are fenced into a band of the spine in front of
 # tile k, beside the SRAMs where those stand in front of the tile.
-# Placement removes the fences after its incremental pass.
+# Placement removes the fences after its incremental pass. The loop stays
+# apart from the release top's, which fences the attach stage alone and
+# rounds the band to database units in its own way.
 source flow/jlte_top/fences.tcl
-
-set band [expr {$attach_band_rows * $row_height}]
 
 foreach inst $tiles {
     regexp {([0-9]+)$} [$inst getName] -> k
@@ -221,13 +141,7 @@ foreach inst $tiles {
     set x1 [um [[$inst getBBox] xMax]]
     set x0 [expr {max($x0, $sram_west_end)}]
     set x1 [expr {min($x1, $sram_east_end)}]
-    if {$k < 4} {
-        set y0 $spine_bottom
-        set y1 [expr {$spine_bottom + $band}]
-    } else {
-        set y0 [expr {$spine_top - $band}]
-        set y1 $spine_top
-    }
+    lassign [attach_band $k] y0 y1
     set attach  [stage_cells "u_attach$k.*" $attach_free]
     set fabport [stage_cells "u_fabport$k.*" $fabport_free]
     if {[llength $attach] == 0 || [llength $fabport] == 0} {
