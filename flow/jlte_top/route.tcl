@@ -13,6 +13,34 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ==============================================================================
+# Check, save and reports
+# ==============================================================================
+# The router's own check counts the violations left, one marker a line of
+# its report. The database of a failed route is kept apart for diagnosis,
+# and a clean one is saved and timed on extracted wires.
+proc save_route {step} {
+    global extraction_rules
+    set drc_report [report_file 6_route.check.rpt]
+    file delete $drc_report
+    detailed_route -check_only -output_drc $drc_report
+    if {![file exists $drc_report]} {
+        error "route: the router's check wrote no report"
+    }
+    set channel [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    puts "route: $violations violations after $step"
+    if {$violations > 0} {
+        write_db [stage_file 6_route.failed.odb]
+        error "route: $violations violations left after $step"
+    }
+    save_stage 6_route
+
+    extract_parasitics -for_timing -ext_model_file $extraction_rules
+    report_stage_timing 6_route
+}
+
+# ==============================================================================
 # Detailed route
 # ==============================================================================
 # M1 takes only the wires into cell pins, and no signal goes above M7. A
@@ -34,26 +62,4 @@ repair_routed_hold_missed $hold_margin_routed \
     [list -ext_model_file $extraction_rules] \
     [list -droute_time_limit $route_time_limit]
 
-# The router's own check counts the violations left, one marker a line of
-# its report. The database of a failed route is kept apart for diagnosis.
-set drc_report [report_file 6_route.check.rpt]
-file delete $drc_report
-detailed_route -check_only -output_drc $drc_report
-if {![file exists $drc_report]} {
-    error "route: the router's check wrote no report"
-}
-set channel [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-puts "route: $violations violations"
-if {$violations > 0} {
-    write_db [stage_file 6_route.failed.odb]
-    error "route: $violations violations left after detailed route"
-}
-save_stage 6_route
-
-# ==============================================================================
-# Reports
-# ==============================================================================
-extract_parasitics -for_timing -ext_model_file $extraction_rules
-report_stage_timing 6_route
+save_route "detailed route"

@@ -17,23 +17,4 @@ repair_routed_hold_missed $flat_hold_margin \
     [list -ext_model_file $extraction_rules] \
     [list -droute_time_limit $route_time_limit]
 
-file delete $drc_report
-detailed_route -check_only -output_drc $drc_report
-if {![file exists $drc_report]} {
-    error "route: the router's check wrote no report"
-}
-set channel [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-puts "route: $violations violations after the hold repair for flat timing"
-if {$violations > 0} {
-    write_db [stage_file 6_route.failed.odb]
-    error "route: $violations violations left after the hold repair"
-}
-save_stage 6_route
-
-# ==============================================================================
-# Reports
-# ==============================================================================
-extract_parasitics -for_timing -ext_model_file $extraction_rules
-report_stage_timing 6_route
+save_route "the hold repair for flat timing"
