@@ -7,6 +7,8 @@ COMPACT_CHECKS    := $(COMPACT_TOP)/checks
 COMPACT_SCAN      := build/scan_compact
 COMPACT_SIGNOFF    = $(SIGNOFF_OUT)/jlte_top_compact
 COMPACT_TILE_RUN   = $(SIGNOFF_OUT)/jlte_tile_stop
+COMPACT_LIMITS    := signoff/jlte_top.limits.toml
+COMPACT_TILE_LIMITS := signoff/jlte_tile.limits.toml
 
 .PHONY: own-checks-compact own-scan-compact own-top-compact own-ir-compact ir-maps-compact
 own-checks-compact: own-scan-compact own-top-compact own-ir-compact check-compact-ports
@@ -89,8 +91,8 @@ endif
 # hot-spot floor
 own-ir-compact:
 	@mkdir -p $(COMPACT_CHECKS)
-	python3 scripts/ir_hotspots.py $(COMPACT_SIGNOFF) --limits signoff/jlte_top.limits.toml \
-	    --tile $(COMPACT_TILE_RUN) --tile-limits signoff/jlte_tile.limits.toml \
+	python3 scripts/ir_hotspots.py $(COMPACT_SIGNOFF) --limits $(COMPACT_LIMITS) \
+	    --tile $(COMPACT_TILE_RUN) --tile-limits $(COMPACT_TILE_LIMITS) \
 	    --macro fakeram_256x64 --report $(COMPACT_CHECKS)/ir_hotspots.rpt
 
 # Drop maps of release 2.0, for the hand-off

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 HANDOFF          := build/handoff
 HANDOFF_CORNERS  := SS TT FF
-HANDOFF_RELEASES := 1.0 1.1 2.0
+HANDOFF_RELEASES := 1.0 1.1 2.0 3.0
 HANDOFF_FILES    :=
 
 # Layouts and IR maps of each release. Release 1.1 is the ECO of both
@@ -21,6 +21,12 @@ HANDOFF_TILE_2.0 := build/jlte_tile_stop
 HANDOFF_TOP_2.0  := build/jlte_top_compact
 HANDOFF_MAPS_2.0 := build/ir_maps_compact
 
+# Release 3.0 is the 1.2 GHz grade of release 2.0, both levels laid out
+# afresh.
+HANDOFF_TILE_3.0 := build/jlte_tile_1200
+HANDOFF_TOP_3.0  := build/jlte_top_1200
+HANDOFF_MAPS_3.0 := build/ir_maps_1200
+
 # $(1) release, $(2) level
 handoff_dir       = $(HANDOFF)/release-$(1)/$(2)
 
@@ -34,9 +40,9 @@ handoff_dir       = $(HANDOFF)/release-$(1)/$(2)
 # Both releases
 # ==============================================================================
 # Each level is built before the views are gathered, the tile first, since
-# the top reads its views and merges its GDS. The ECO top's and the compact
-# top's own views are written from their final databases with the ECO
-# tile's views. Every hand-off
+# the top reads its views and merges its GDS. The ECO top's, the compact
+# top's and the 1.2 GHz top's own views are written from their final
+# databases with their tile's views. Every hand-off
 # file is then gathered, and the check lists each one that is missing, so
 # that one call shows all that could not be made.
 handoff-build:
@@ -47,6 +53,9 @@ handoff-build:
 	$(MAKE) BLOCK=jlte_top BUILD=$(HANDOFF_TOP_1.1) TILE_VIEWS=$(HANDOFF_TILE_1.1)/views views
 	$(MAKE) compact
 	$(MAKE) BLOCK=jlte_top BUILD=$(HANDOFF_TOP_2.0) TILE_VIEWS=$(HANDOFF_TILE_2.0)/views views
+	$(MAKE) tile-1200
+	$(MAKE) top-1200
+	$(MAKE) JLTE_GRADE=1200 BLOCK=jlte_top BUILD=$(HANDOFF_TOP_3.0) TILE_VIEWS=$(HANDOFF_TILE_3.0)/views views
 
 handoff:
 	@status=0; \
@@ -128,6 +137,9 @@ ACTIVITY_NEEDS_1.1   = $(ECO_SRC)/applied
 ACTIVITY_SOURCES_2.0 = $(SCAN_CELLS) $(SCAN_TOP_MODELS) $(HANDOFF_TILE_2.0)/7_final.v \
                        $(call handoff_dir,2.0,jlte_top)/jlte_top.v $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ACTIVITY_NEEDS_2.0   = $(ECO_SRC)/applied
+ACTIVITY_SOURCES_3.0 = $(SCAN_CELLS) $(SCAN_TOP_MODELS) $(HANDOFF_TILE_3.0)/7_final.v \
+                       $(call handoff_dir,3.0,jlte_top)/jlte_top.v $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ACTIVITY_NEEDS_3.0   = $(ECO_SRC)/applied
 
 virus_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(2)" { print $$3 }' $(1)virus.log)
 
@@ -159,8 +171,8 @@ $(HANDOFF)/release-%/jlte_top/jlte_top_virus.saif $(HANDOFF)/release-%/jlte_tile
 # ==============================================================================
 # The maps of both rails are drawn from the sign-off runs' voltage tables:
 # release 1.0's by make ir-maps, which are committed in doc/images, and
-# release 1.1's by make ir-maps-stop and release 2.0's by make
-# ir-maps-compact. They are copied as drawn, never drawn
+# release 1.1's by make ir-maps-stop, release 2.0's by make
+# ir-maps-compact and release 3.0's by make ir-maps-1200. They are copied as drawn, never drawn
 # again here. The top's maps carry the line that marks them as estimates
 # on the SRAM power figure.
 ir_map_file = $(HANDOFF_MAPS_$(1))/ir_$(subst jlte_,,$(2))_$(if $(filter VDD,$(3)),vdd,vss).png

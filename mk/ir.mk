@@ -37,7 +37,9 @@ IR_MAP_DIR     ?= doc/images
 IR_MAP_RELEASE ?=
 IR_TILE_MAPS    = $(IR_MAP_DIR)/ir_tile_vdd.png $(IR_MAP_DIR)/ir_tile_vss.png
 IR_TOP_MAPS     = $(IR_MAP_DIR)/ir_top_vdd.png $(IR_MAP_DIR)/ir_top_vss.png
-IR_ESTIMATE    := ESTIMATE: SRAM power from the 5 mW figure on a typical-only view
+IR_TILE_LIMITS ?= signoff/jlte_tile.limits.toml
+IR_TOP_LIMITS  ?= signoff/jlte_top.limits.toml
+IR_ESTIMATE     = ESTIMATE: SRAM power from the $(call grade_value,sram_mw) mW figure on a typical-only view
 comma          := ,
 rail            = $(if $(filter vdd,$(1)),VDD,VSS)
 map_title       = $(1) $(call rail,$(2)), static drop at the virus load$(if $(IR_MAP_RELEASE),$(comma) $(IR_MAP_RELEASE))
@@ -48,11 +50,11 @@ ir-maps: $(IR_TILE_MAPS) $(IR_TOP_MAPS)
 $(IR_MAP_DIR)/ir_tile_%.png: FORCE
 	@mkdir -p $(dir $@)
 	$(MAP_PYTHON) scripts/ir_map.py $(IR_TILE_RUN) $(call rail,$*) $@ \
-	    --limits signoff/jlte_tile.limits.toml --scale 3 --bin 1 \
+	    --limits $(IR_TILE_LIMITS) --scale 3 --bin 1 \
 	    --title "$(call map_title,jlte_tile,$*)"
 
 $(IR_MAP_DIR)/ir_top_%.png: FORCE
 	@mkdir -p $(dir $@)
 	$(MAP_PYTHON) scripts/ir_map.py $(IR_TOP_RUN) $(call rail,$*) $@ \
-	    --limits signoff/jlte_top.limits.toml --scale 1 --bin 2 \
+	    --limits $(IR_TOP_LIMITS) --scale 1 --bin 2 \
 	    --title "$(call map_title,jlte_top,$*)" --estimate "$(IR_ESTIMATE)"

@@ -34,7 +34,7 @@ PREREQ_COMMANDS := $(SYNTH) $(PNR) $(EQUIV) $(firstword $(SIM_4STATE)) signoff v
                    openroad klayout tclsh python3 $(MAP_PYTHON) bc patch timeout
 PREREQ_PYTHON   := scripts/ir_hotspots.py scripts/vcd_to_saif.py scripts/drop_ports.py \
                    scripts/layout_digest.py scripts/eco_patch.py scripts/check_prereq.py \
-                   scripts/cell_origins.py scripts/power_sources.py scripts/check_port_list.py \
+                   scripts/cell_origins.py scripts/power_sources.py scripts/check_port_list.py scripts/vt_share.py \
                    model/gen_cases.py model/test_jlte_ref.py
 PREREQ_MAP      := scripts/ir_map.py scripts/eco_picture.py
 PREREQ_KLAYOUT  := scripts/stream_gds.py scripts/top_stream_gds.py

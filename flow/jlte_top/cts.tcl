@@ -265,7 +265,7 @@ report_stage_timing 4_cts.tree
 # Scan enable and test mode are held constant in every mode but shift, and
 # repair would leave their nets unbuffered there.
 repair_design_with_case_ports
-repair_timing -setup
+repair_setup
 repair_hold_missed $hold_margin
 
 # ==============================================================================

@@ -31,7 +31,7 @@ report_stage_timing 5_grt.route
 # ==============================================================================
 global_route -start_incremental
 repair_design_with_case_ports
-repair_timing -setup
+repair_setup
 repair_hold_missed $hold_margin_routed
 detailed_placement
 global_route -end_incremental

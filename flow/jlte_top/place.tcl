@@ -50,7 +50,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup
+repair_setup
 
 # ==============================================================================
 # Detailed placement

@@ -48,13 +48,6 @@ set fabric_layer         M7
 set fabric_inset         2.0
 
 # ==============================================================================
-# Detailed route
-# ==============================================================================
-# Hold margin of the routed repair that follows the release top's route, in
-# ps, for flat timing's reading of the fabric inputs.
-set flat_hold_margin     14
-
-# ==============================================================================
 # SRAM supply
 # ==============================================================================
 # Each SRAM pair stands about 13 um from its bump column, and the outer SRAM
