@@ -5,7 +5,7 @@
 SIGNOFF       ?= signoff
 CI_OUT        := build/signoff
 
-.PHONY: ci ci-signoff ci-model ci-stop ci-compact
+.PHONY: ci ci-signoff ci-model ci-stop ci-compact ci-grade
 
 # =============================================================================
 # Function: lock, design, bench, coverage and mutants
@@ -43,9 +43,18 @@ ci-compact:
 	$(SIGNOFF) run signoff/jlte_top_compact.toml --only lock -j 8 --out $(CI_OUT)/ci.jlte_top_compact
 
 # =============================================================================
+# Release 3.0
+# =============================================================================
+# Both levels of the 1.2 GHz grade run release 1.1's RTL and testbench, so
+# CI checks only their configurations and locked files.
+ci-grade:
+	$(SIGNOFF) run signoff/jlte_tile_1200.toml --only lock -j 8 --out $(CI_OUT)/ci.jlte_tile_1200
+	$(SIGNOFF) run signoff/jlte_top_1200.toml --only lock -j 8 --out $(CI_OUT)/ci.jlte_top_1200
+
+# =============================================================================
 # Everything CI runs
 # =============================================================================
-ci: ci-model ci-signoff sim-4state ci-stop ci-compact
+ci: ci-model ci-signoff sim-4state ci-stop ci-compact ci-grade
 	$(MAKE) BLOCK=jlte_tile ci-flow
 	$(MAKE) BLOCK=jlte_tile views
 	$(MAKE) early

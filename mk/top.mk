@@ -19,6 +19,7 @@ export TILE_VIEWS
 # on to the stages it depends on.
 $(TOP_BUILD)/1_synth.v: private export SYNTH_BLACKBOXES := jlte_tile
 $(TOP_BUILD)/%: private KIT_LIBS_SS += $(SRAM_LIB)
+$(TOP_BUILD)/%: private KIT_LIBS_SYN += $(SRAM_LIB)
 $(TOP_BUILD)/stamps/floorplan $(TOP_BUILD)/2_floorplan.odb \
 $(TOP_BUILD)/stamps/place $(TOP_BUILD)/3_place.odb \
 $(TOP_BUILD)/checks/% $(TOP_BUILD)/image.png: private KIT_LIBS_SS += $(TILE_VIEWS)/jlte_tile_SS.lib
