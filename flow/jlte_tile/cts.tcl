@@ -25,11 +25,18 @@ detailed_placement
 # ==============================================================================
 # Clock tree
 # ==============================================================================
+# A grade whose clock draws more current gives each leaf buffer fewer
+# registers, so that no single buffer's current makes a hot spot.
+set leaf_options {}
+if {$::grade(clock_leaf_sinks)} {
+    set leaf_options [list -sink_clustering_size $::grade(clock_leaf_sinks)]
+}
 clock_tree_synthesis \
     -root_buf      $clock_root_buffer \
     -buf_list      $clock_buffers \
     -max_skew      $clock_max_skew \
-    -max_sink_slew $clock_sink_slew
+    -max_sink_slew $clock_sink_slew \
+    {*}$leaf_options
 set_propagated_clock [all_clocks]
 
 set ::clock_tree_built 1
