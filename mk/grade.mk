@@ -30,6 +30,12 @@ top-1200-synth:
 top-1200: top-1200-synth
 	$(GRADE_TOP_MAKE) compact compact-picture
 
+# Pictures of both routed levels for the documents, drawn as release 2.0's
+.PHONY: pictures-1200
+pictures-1200:
+	$(MAKE) BLOCK=jlte_tile_1200 picture
+	$(GRADE_TOP_MAKE) COMPACT_PICTURE=doc/images/jlte_top_1200.png compact-readme-picture
+
 # ==============================================================================
 # Own checks
 # ==============================================================================
@@ -57,13 +63,32 @@ own-4state-1200:
 own-scan-1200:
 	$(GRADE_CHECK_MAKE) own-scan-compact
 
-# Cells, utilization and SLVT share at placement, the floorplan targets,
-# the clock report, and the threshold-voltage share at every stage
+# Cells, utilization and SLVT share at placement and routed, the floorplan
+# targets, the clock report, and the threshold-voltage share at every stage
 own-tile-1200:
 	@status=0; \
 	$(MAKE) -k BLOCK=jlte_tile_1200 report-cells report-clock check-floorplan || status=1; \
+	$(MAKE) $(GRADE_TILE)/checks/cells_routed.ok || status=1; \
 	python3 scripts/vt_share.py $(GRADE_TILE) --report $(GRADE_TILE)/reports/vt_share.rpt || status=1; \
 	exit $$status
+
+$(GRADE_TILE)/checks/cells_routed.ok: $(GRADE_TILE)/7_final.odb scripts/report_cells.tcl flow/common/kit.tcl
+	@mkdir -p $(dir $@)
+	CHECK_DB=$< KIT_LIBS="$(call kit_libs,SS,R L SL)" KIT_DONT_USE="$(DONT_USE_KIT)" \
+	    $(PNR_RUN) scripts/report_cells.tcl 2>&1 | tee $(dir $@)cells_routed.log
+	@touch $@
+
+# Worst tile paths by class at placement and on the final layout
+.PHONY: tile-1200-paths
+tile-1200-paths:
+	@mkdir -p $(GRADE_TILE)/reports
+	JLTE_GRADE=1200 CHECK_DB=$(GRADE_TILE)/3_place.odb CHECK_REPORT=$(GRADE_TILE)/reports/3_place.classes.rpt \
+	KIT_LIBS="$(call kit_libs,SS,R L SL)" KIT_DONT_USE="$(DONT_USE_KIT)" \
+	    $(PNR_RUN) scripts/path_classes.tcl 2>&1 | tail -8
+	JLTE_GRADE=1200 CHECK_DB=$(GRADE_TILE)/7_final.odb CHECK_SPEF=$(GRADE_TILE)/7_final.spef \
+	CHECK_REPORT=$(GRADE_TILE)/reports/7_final.classes.rpt \
+	KIT_LIBS="$(call kit_libs,SS,R L SL)" KIT_DONT_USE="$(DONT_USE_KIT)" \
+	    $(PNR_RUN) scripts/path_classes.tcl 2>&1 | tail -8
 
 own-top-1200:
 	@status=0; \

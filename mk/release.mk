@@ -26,3 +26,11 @@ RELEASE_2_0_DIGESTS := signoff/release-2.0.digests
 .PHONY: check-release-2.0-layouts
 check-release-2.0-layouts:
 	python3 scripts/layout_digest.py --check $(RELEASE_2_0_DIGESTS)
+
+# Release 3.0's two levels at the 1.2 GHz grade are held to the digests of
+# their first build in the same way.
+RELEASE_3_0_DIGESTS := signoff/release-3.0.digests
+
+.PHONY: check-release-3.0-layouts
+check-release-3.0-layouts:
+	python3 scripts/layout_digest.py --check $(RELEASE_3_0_DIGESTS)

@@ -11,7 +11,7 @@ STOP_TILE     := build/jlte_tile_stop
 STOP_TOP      := build/jlte_top_stop
 
 .PHONY: all signoff check-prereq own-checks own-checks-stop
-.PHONY: signoff-tile signoff-top signoff-tile-stop signoff-top-stop signoff-compact
+.PHONY: signoff-tile signoff-top signoff-tile-stop signoff-top-stop signoff-compact signoff-tile-1200 signoff-top-1200
 
 # =============================================================================
 # Both levels to GDS and views
@@ -75,6 +75,13 @@ signoff-top-stop:
 
 signoff-compact:
 	$(call signoff_run,jlte_top_compact)
+
+# Release 3.0's runs are release runs, which also hold the release bars.
+signoff-tile-1200:
+	$(call signoff_run,jlte_tile_1200) --release
+
+signoff-top-1200:
+	$(call signoff_run,jlte_top_1200) --release
 
 # =============================================================================
 # Own checks of release 1.0
@@ -213,36 +220,43 @@ ir-maps-stop:
 # Release 1.0 is built and held to its recorded digests, then the ECO of
 # both levels is built on it and held to release 1.1's digests, then the
 # compact top of release 2.0 on release 1.1's tile and netlist, held to its
-# own digests. The release 1.0 top and the compact top are laid out side by
-# side. Every later step runs even when an earlier one fails, so that one
-# call shows all misses; make still exits non-zero at the end. The sign-off
-# runs go one at a time.
+# own digests, and release 3.0's two levels at the 1.2 GHz grade, held to
+# theirs. The release 1.0 top, the compact top and release 3.0 are laid out
+# side by side. Every later step runs even when an earlier one fails, so
+# that one call shows all misses; make still exits non-zero at the end. The
+# sign-off runs go one at a time.
 signoff: check-prereq
 	$(MAKE) BLOCK=jlte_tile gds views
 	$(MAKE) BLOCK=jlte_tile picture
 	$(MAKE) eco-tile
-	$(MAKE) -j 2 release-tops compact-top
+	$(MAKE) -j 3 release-tops compact-top release-3.0
 	$(MAKE) top-readme-picture
 	$(MAKE) check-release-layouts
 	$(MAKE) check-release-1.1-layouts
 	$(MAKE) check-release-2.0-layouts
+	$(MAKE) check-release-3.0-layouts
 	status=0; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) signoff-tile-stop || status=1; \
 	$(MAKE) signoff-top-stop || status=1; \
 	$(MAKE) signoff-compact || status=1; \
+	$(MAKE) signoff-tile-1200 || status=1; \
+	$(MAKE) signoff-top-1200 || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k own-checks-stop || status=1; \
 	$(MAKE) -k own-checks-compact || status=1; \
+	$(MAKE) -k own-checks-1200 || status=1; \
 	$(MAKE) ir-maps || status=1; \
 	$(MAKE) ir-maps-stop || status=1; \
 	$(MAKE) ir-maps-compact || status=1; \
+	$(MAKE) ir-maps-1200 || status=1; \
 	exit $$status
 
-# The release 1.0 top with its ECO, and the compact top, which needs only
-# the ECO tile and the patched synthesis
-.PHONY: release-tops compact-top
+# The release 1.0 top with its ECO, the compact top, which needs only the
+# ECO tile and the patched synthesis, and release 3.0, which needs only the
+# patched sources
+.PHONY: release-tops compact-top release-3.0
 release-tops:
 	$(MAKE) BLOCK=jlte_top top-gds top-picture
 	$(MAKE) eco-top
@@ -250,6 +264,10 @@ release-tops:
 compact-top:
 	$(MAKE) eco-synth-top
 	$(MAKE) compact compact-picture
+
+release-3.0:
+	$(MAKE) tile-1200
+	$(MAKE) top-1200
 
 # =============================================================================
 # Picture of the whole block

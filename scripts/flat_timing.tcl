@@ -193,6 +193,18 @@ foreach {way from to} [list into $top_registers $tile_registers out_of $tile_reg
     }
 }
 
+# Hold of the fabric inputs, whose budgets count from the top's registers
+foreach corner {slow fast} {
+    with_output_to_variable text {
+        report_checks -path_delay min -scene $corner -from $fabric_inputs -digits 1
+    }
+    if {![regexp {([-0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+        error "flat_timing: no hold path from the fabric inputs at $corner"
+    }
+    lappend lines [format "%-5s %-4s from   fab_ inputs wns %8.1f ps" hold $corner $slack]
+    append crossings $text
+}
+
 set channel [open $::env(FLAT_REPORT) w]
 puts $channel [join $lines \n]
 puts $channel ""
