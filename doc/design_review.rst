@@ -13,7 +13,9 @@ to E3 come from the review of the release 1.1 plan, the forbidden stop made
 as a functional ECO (interface specification, section 11.4). Cases F1 to
 F5 come from the review of the release 2.0 plan, the top in a compact
 outline, and cases F6 to F8 were found in its layout trials, its first
-sign-off and its flat timing. Section
+sign-off and its flat timing. Cases G1 to G5 come from the review of the
+release 3.0 plan, the 1.2 GHz grade, which also read release 2.0 as built
+and reported no fault in its two departures from its plan. Section
 numbers refer to the Jonkoping-LTE specification unless the interface
 specification is named.
 
@@ -271,11 +273,14 @@ caught (run ``tile-signoff-fourth``).
 |      | from each SRAM.                          |          | pads must lie inside the die: the die is | (130, 150 and 168 rows tried, run  |
 |      |                                          |          | at least 166 um tall and the spine 169   | ``top-compact-floorplan``). The IR |
 |      |                                          |          | rows. With the SRAMs at the spine's      | hot-spot report lists each SRAM's  |
-|      |                                          |          | ends, the columns stand on the die's     | pin drop per rail (run ``top-      |
-|      |                                          |          | centre line and every 50 um, so the      | compact-signoff``).                |
+|      |                                          |          | ends, the columns stand on the die's     | pin drop per rail (run             |
+|      |                                          |          | centre line and every 50 um, so the      | ``top-compact-signoff``).          |
 |      |                                          |          | outermost columns stand over the SRAM    |                                    |
 |      |                                          |          | pairs. The integration notes, section    |                                    |
-|      |                                          |          | 11.3, give the bump centres.             |                                    |
+|      |                                          |          | 11.3, give the bump centres. The review  |                                    |
+|      |                                          |          | of release 3.0 read this departure as    |                                    |
+|      |                                          |          | section 10.5 of the plan states it and   |                                    |
+|      |                                          |          | reported no fault.                       |                                    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | F3   | The scan row said every top flip-flop,   | minor    | The TAP user register, the synchronizers | Scan shift through every chain,    |
 |      | although the TAP user register, the      |          | and the divider stay off scan as in      | with the top's 6,872 scan flip-    |
@@ -303,7 +308,10 @@ caught (run ``tile-signoff-fourth``).
 |      | vertical M4 track; the write data and    |          | Upright in the middle of the 45.63 um    | no marker, and sign-off's routing, |
 |      | address pins stand a third of a track    |          | spine, they overflowed global route.     | DRC and LVS checks pass (run       |
 |      | off the kit's grid, and 288 of 556 pins  |          | This change of the plan has had no       | ``clean-signoff-2.0``).            |
-|      | had no access point on any grid tried.   |          | review of its own.                       |                                    |
+|      | had no access point on any grid tried.   |          | review of its own. The review of release |                                    |
+|      |                                          |          | 3.0 read this departure as section 10.5  |                                    |
+|      |                                          |          | of the plan states it and reported no    |                                    |
+|      |                                          |          | fault.                                   |                                    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | F7   | A top wire of another net in a tile      | serious  | The compact floorplan closes every tile  | Sign-off's LVS check passes on the |
 |      | pin's window shorts that pin's net       |          | on M2 to M5 but for its 0.4 um strip of  | second and later runs (runs ``top- |
@@ -314,8 +322,45 @@ caught (run ``tile-signoff-fourth``).
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | F8   | Flat timing counts the fabric ports'     | minor    | The compact top's route repeats the      | Flat timing: +10.2 ps hold at FF   |
 |      | budget from the mean arrival of every    |          | routed hold repair with a 14 ps margin.  | and +29.9 ps setup at SS (run      |
-|      | register, tiles included, and read the   |          |                                          | ``top-compact-signoff``).          |
-|      | fabric inputs' hold at -3.9 ps at FF     |          |                                          |                                    |
-|      | where the top's session read +4.3 ps.    |          |                                          |                                    |
+|      | register, tiles included, and read the   |          | Flat timing now counts the fabric and    | ``top-compact-signoff``).          |
+|      | fabric inputs' hold at -3.9 ps at FF     |          | AXI budgets from the mean arrival of the |                                    |
+|      | where the top's session read +4.3 ps.    |          | top's own registers (case G2), and       |                                    |
+|      |                                          |          | release 2.0 keeps the repeat as its      |                                    |
+|      |                                          |          | grade's routed hold margin, so that its  |                                    |
+|      |                                          |          | layout equals its digests.               |                                    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
-
+| G1   | The tile's outline has no room for the   | serious  | The tile's placed utilization is a       | The floorplan check on the grade's |
+|      | area that closure adds: at 58% it holds  |          | release 3.0 target, 58% within 2 points, | placed tile: 58.60%. The routed    |
+|      | 4,420.7 um2 of cells, the outline cannot |          | and closure uses the moves that add no   | tile holds 22,748 cells at 62.29%  |
+|      | grow, and the worst path must become     |          | area first: setup repair sizes cells     | against release 1.1's 62.08%, with |
+|      | 8.5% faster.                             |          | between regular and low threshold, and   | no SLVT cell (runs                 |
+|      |                                          |          | SLVT is reached only by a second pass on | ``grade-1200-first`` and           |
+|      |                                          |          | failing paths (specification, section    | ``clean-signoff-3.0``).            |
+|      |                                          |          | 15.2).                                   |                                    |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| G2   | The fix of the fabric clock reference    | serious  | Flat timing counts the fabric and AXI    | Flat timing of release 3.0 at SS   |
+|      | had no place in the grade's values:      |          | budgets from the mean clock arrival of   | and FF lists the fabric inputs'    |
+|      | without the 14 ps margin release 2.0 no  |          | the top's own registers, and the         | hold, +5.6 ps at FF. Release 2.0   |
+|      | longer rebuilds to its digests, with it  |          | integration notes, section 12.2, state   | equals its digests (runs           |
+|      | release 3.0 carries hold buffers it does |          | it. The routed hold margin is a grade    | ``grade-shared-scripts`` and       |
+|      | not need.                                |          | value: 14 ps for release 2.0, 4 ps, the  | ``clean-signoff-3.0``). The final  |
+|      |                                          |          | release top's own, for release 3.0.      | netlists hold 2,067 hold buffers   |
+|      |                                          |          |                                          | in release 3.0 and 2,814 in        |
+|      |                                          |          |                                          | release 2.0.                       |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| G3   | The tile's 292 ps port budgets are not   | minor    | Not taken into the lock. The budgets     | The tile configuration's port      |
+|      | locked, so a kinder split could pass the |          | stand in the tile's configuration, as    | entry at 292 ps, which sign-off's  |
+|      | tile and ask more of the spine.          |          | the 330 ps budgets do at 1.06 GHz, and   | port check of jlte_tile_1200       |
+|      |                                          |          | flat timing times the real paths across  | holds, and flat timing at SS and   |
+|      |                                          |          | the boundary at 833 ps.                  | FF into and out of the tiles (run  |
+|      |                                          |          |                                          | ``clean-signoff-3.0``).            |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| G4   | aclk_phase had no port budget in the     | minor    | The top's limits give it 416 ps of clk   | Sign-off's port check of           |
+|      | grade's limits, so the locked file left  |          | in functional and MBIST mode, the fabric | jlte_top_1200 (run                 |
+|      | it unchecked.                            |          | ports' share.                            | ``clean-signoff-3.0``).            |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| G5   | Hold at SS was missing from the targets, | minor    | The targets give hold at SS and FF, and  | Sign-off's slack check at both     |
+|      | although SLVT data cells and LVT clock   |          | hold is repaired with both corners       | corners in every mode of both 1.2  |
+|      | buffers scale differently between the    |          | loaded.                                  | GHz configurations (run            |
+|      | corners.                                 |          |                                          | ``clean-signoff-3.0``).            |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+

@@ -12,10 +12,11 @@ and four ``fakeram_256x64`` macros. Its ports, registers and rules are
 specified in the Jonkoping-LTE interface specification, and its clocking,
 floorplan and power grid in the Jonkoping-LTE specification.
 
-The block exists in three releases with the same ports. Releases 1.0 and
+The block exists in four releases with the same ports. Releases 1.0 and
 1.1 have a die of 550.26 by 182.52 um. Release 2.0, the compact outline,
 has a die of 550.26 by 166.05 um, and section 11 gives what it changes for
-the chip.
+the chip. Release 3.0 is release 2.0's outline at a core clock of 1.2 GHz,
+and section 12 gives what it changes.
 
 2. Hand-off views
 =================
@@ -24,8 +25,9 @@ the chip.
 targets, from a clean checkout where needed, and gathers the views of each
 level and release in ``build/handoff/release-<release>/<level>/``: release
 1.0 in ``build/handoff/release-1.0/jlte_tile/`` and
-``build/handoff/release-1.0/jlte_top/``, releases 1.1 and 2.0 beside it in
-``build/handoff/release-1.1/`` and ``build/handoff/release-2.0/``. Every
+``build/handoff/release-1.0/jlte_top/``, releases 1.1, 2.0 and 3.0 beside
+it in ``build/handoff/release-1.1/``, ``build/handoff/release-2.0/`` and
+``build/handoff/release-3.0/``. Every
 release hands off the same file names. The views are generated and never
 committed. The target fails, and names the file, when any view of any
 release is missing or empty. The corners are SS (0.63 V, 100 C), TT
@@ -228,6 +230,24 @@ the compact configuration's sign-off run; the top's two maps of the clean
 build are copied to ``doc/images``. ``make handoff`` fails while they are
 not drawn. The hand-off of release 2.0 was gathered in the folder of the
 clean build of run ``clean-signoff-2.0`` (run ``release-2.0``).
+
+2.3. Release 3.0 views
+----------------------
+
+Release 3.0 lays out both levels afresh at 833 ps (Jonkoping-LTE
+specification, section 15). Its views carry the same file names under
+``build/handoff/release-3.0/``. The tile's views are written by ``make
+tile-1200`` from ``build/jlte_tile_1200``, and the top's GDS by ``make
+top-1200`` in ``build/jlte_top_1200``. The top's LEF and Liberty models are
+written from its final database by ``make JLTE_GRADE=1200 BLOCK=jlte_top
+BUILD=build/jlte_top_1200 TILE_VIEWS=build/jlte_tile_1200/views views``,
+each corner in a session of its own from a constraint file without driving
+cells. Its IR maps come from ``make ir-maps-1200`` in
+``build/ir_maps_1200`` and are marked as estimates on the SRAM power of
+5.66 mW. Against release 2.0 every view changes in content, and the tile's
+LEF keeps its outline, pins and pin order, so it is a drop-in for release
+2.0's. The virus activity is the patched testbench's virus run on release
+3.0's two netlists.
 
 3. Tile abstract and pin order
 ==============================
@@ -496,3 +516,66 @@ supply pins                 the M9 stripes of VDD and VSS
 IR-drop share               1.9% in the top and 0.5% in each tile
 TAP and fabric hookup       sections 6 and 7, apart from the fabric pins of section 11.2
 ==========================  ==============================================================
+
+12. Release 3.0
+===============
+
+Release 3.0 is the 1.2 GHz grade of release 2.0 (Jonkoping-LTE
+specification, section 15). Its function, registers, ports, outline, pins,
+bumps, pin order, scan chains and reset sequencing are release 2.0's, and
+both levels are laid out afresh for a core clock of 833 ps.
+
+12.1. What changes
+------------------
+
+The items that change for the chip are given below.
+
+==========================  ==============================================================
+item                        release 3.0
+==========================  ==============================================================
+``clk``                     833 ps in functional and MBIST mode, 10 ns in scan shift
+``aclk``                    1,666 ps, ``clk`` divided by 2 inside the block
+port budgets                ``fab_`` 416 ps and ``aclk_phase`` 416 ps of ``clk``,
+                            ``axi_`` 751 ps of ``aclk``, ``tap_`` half the ``tck``
+                            period
+tile port budgets           292 ps inside the block, between the tile and the spine
+fabric registers' clock     the budgets count from the mean clock arrival of the top's
+arrival                     own 6,141 ``clk`` registers (section 12.2)
+power                       the sign-off runs' figures at the virus load (section 12.2)
+timing views                new Liberty models at SS, TT and FF for both levels, new
+                            netlists, SPEF and SDC
+IR maps                     new maps, the top's on 5.66 mW per SRAM (estimate)
+==========================  ==============================================================
+
+The chip times the ``axi_`` paths as two ``clk`` cycles with ``aclk_phase``
+as the reason, as in section 4, now 1,666 ps.
+
+12.2. Clock arrival and power
+-----------------------------
+
+The ``fab_`` and ``axi_`` budgets count from the mean clock arrival of the
+top's own registers, the tiles' registers left out, as the top's sign-off
+session and the project's flat timing count them. That arrival is given
+below from flat timing of the final layouts (run ``grade-1200-first``).
+
+=========  ==================  =============  =============
+clock      registers           mean at SS     mean at FF
+=========  ==================  =============  =============
+``clk``    6,141               387.4 ps       230.3 ps
+``aclk``   746                 410.9 ps       224.8 ps
+=========  ==================  =============  =============
+
+The chip's fabric registers see a ``fab_`` output 416 ps after that
+arrival at the latest, and must launch a ``fab_`` input so that it arrives
+at most 416 ps after it.
+
+12.3. Unchanged items
+---------------------
+
+The outline (550.26 by 166.05 um), the ``fab_`` pins on M7 at the south and
+north edges of section 11.2, the other signal pins, the bump array of
+section 11.3, the M8 and M9 supply mesh, the tile's outline, pins and pin
+order of section 3, the scan chain order and lengths of section 11.4, the
+TAP and fabric hookup and the IR-drop share of 1.9% in the top and 0.5% in
+each tile are release 2.0's.
+

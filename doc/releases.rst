@@ -99,11 +99,15 @@ departures are listed below.
   route. They stand upright in pairs at the spine's ends (run
   ``top-compact-floorplan``). The plan's grid for turned SRAMs is therefore
   not built, and each SRAM keeps release 1.0's grid, with its M7 straps at
-  half the pitch. This change of the plan has had no review of its own.
+  half the pitch. The review of release 3.0 read this departure as the
+  plan's section 10.5 states it and reported no fault (design review, case
+  F6).
 - The bump columns stand on the die's centre line and every 50 um, not
   25 um either side of it, so that the outermost columns stand over the
   SRAM pairs. With the plan's columns every SRAM was an IR hot spot (run
-  ``top-compact-signoff``). The rows are the plan's.
+  ``top-compact-signoff``). The rows are the plan's. The review of release
+  3.0 read this departure as the plan states it and reported no fault
+  (design review, case F2).
 - The smallest spine is 169 rows (45.63 um), set by the bump array. The
   outer rows stand 75 um from the spine's centre line, and their 16 um pads
   must lie inside the die. Logic, SRAMs and routing would fit in far fewer
@@ -124,18 +128,28 @@ them fails a check.
   0.16 mV under the hot-spot floor (run ``clean-signoff-2.0``), and the
   histogram's paths to the SRAMs run up to about 230 um along the spine.
 - The compact top's route pads every hold end below 14 ps, for flat
-  timing's reading of the fabric inputs. This adds about 1,300 hold
-  buffers, most of them on scan paths (run ``top-compact-signoff``).
+  timing's first reading of the fabric inputs. This adds about 1,000 hold
+  buffers, most of them on scan paths (run ``top-compact-signoff``). Flat
+  timing now counts the fabric budgets from the top's own registers and no
+  longer needs them, but release 2.0 keeps them so that its layout equals
+  its digests. Release 3.0 leaves the repeat out.
 - Every scan chain of release 2.0 has an odd length and inverts, since the
   six flip-flops of the forbidden stop are on scan. Chip scan patterns must
   come from release 2.0's netlist (Jonkoping-LTE integration notes, section
   11.4).
-- The compact top's floorplan, pin, supply and route scripts repeat over
-  300 lines of the release top's scripts (the pin procedures, the netlist
-  and macro queries and outline arithmetic of the floorplan, the core and
-  tile supply grid, and the router's check). The release top's scripts
-  stay unchanged so that releases 1.0 and 1.1 rebuild to their digests, and
-  a fix to one copy must be made in the other.
+- The compact top's and the release top's floorplans keep their own fence
+  loops, since the compact top clips its bands at the SRAMs and fences the
+  port stages too, and each calls the shared steps of
+  ``flow/jlte_top/floorplan_procs.tcl`` in the same order, about 57 lines
+  that still read alike (run ``grade-shared-scripts``).
+- The 1.06 GHz grade's scan and activity benches build their cell models
+  from regular and low threshold views only. Release 3.0 holds no SLVT
+  cell, so its hand-off activity runs on them. A later SLVT cell in release
+  3.0 would need the SLVT views there too, while its own scan check already
+  reads them.
+- The two grades' tile clock trees differ in their leaf size (up to 64 and
+  up to 32 registers), a grade value that the 1.2 GHz tile needs for its
+  IR hot spots (run ``grade-1200-first``).
 - The stop word's cycle at the other tiles' ``cfg_`` ports, c + 5 after the
   failing tile's counter write (Jonkoping-LTE interface specification,
   section 11.4), lies inside the top, which the testbench may not reach.

@@ -1294,10 +1294,12 @@ and budget, and only pin positions change. Releases 1.0 and 1.1 stay as they
 are, and ``make`` rebuilds them bit for bit.
 
 The compact top's flow (``flow/jlte_top_compact``) has its own setup,
-floorplan, pin, power grid and route scripts. Its placement, clock tree,
-global route and final stage are the release top's scripts, run on the
-compact database, and its route runs the release top's route and one more
-hold repair (section 14.4). Two repair settings are kept in the database
+floorplan, pin, power grid and route scripts, which call the steps that it
+shares with the release top from ``flow/jlte_top/floorplan_procs.tcl`` and
+``flow/jlte_top/route.tcl``. Its placement, clock tree, global route and
+final stage are the release top's scripts, run on the compact database,
+and its route runs the release top's route and one more hold repair
+(section 14.4). Two repair settings are kept in the database
 by the compact top's floorplan: the router's repair leaves out the cures of
 coupling noise on nets into and over hardened blocks, which no sign-off
 check times and which put about 6,300 buffers into the top at placement,
@@ -1377,12 +1379,16 @@ hot spot (run ``top-compact-signoff``).
 14.4 Timing
 -----------
 
-Flat timing counts the fabric ports' budgets from the mean clock arrival of
-every register, the tiles' own included, which comes about 8 ps before the
-mean of the top's own session. The fabric inputs' registers stand at the
-spine's edges, where the tree's leaves arrive late, so their hold reads
-that much worse in flat timing. The compact top's route therefore repeats
-the routed hold repair with a margin of 14 ps.
+Flat timing first counted the fabric ports' budgets from the mean clock
+arrival of every register, the tiles' own included, which comes about 8 ps
+before the mean of the top's own session. The fabric inputs' registers
+stand at the spine's edges, where the tree's leaves arrive late, so their
+hold read that much worse in flat timing. The compact top's route therefore
+repeats the routed hold repair with a margin of 14 ps, the 1.06 GHz grade's
+routed hold margin (section 15.1). Flat timing now counts the ``fab_`` and
+``axi_`` budgets from the mean arrival of the top's own registers, as the
+top's sign-off session does, and release 2.0 keeps the repeat so that its
+layout stays equal to its recorded digests.
 
 14.5 Targets
 ------------
@@ -1416,3 +1422,111 @@ PASS, with every own check passing (run ``clean-signoff-2.0``). The compact
 top meets every goal of section 14.5: 91,371 um2, 27,688 cells, +61.6 ps
 setup at SS, +12.3 ps hold at FF, 58.49 mW, and flat timing of +29.9 ps
 setup and +10.2 ps hold. Release 2.0 is signed off.
+
+15. Release 3.0
+===============
+
+15.1 Grade
+----------
+
+Release 3.0 is the 1.2 GHz speed grade of release 2.0, for chips that clock
+the fabric at 1.2 GHz. It has release 1.1's RTL and function and release
+2.0's outlines, pins, bumps and grid, and both levels are synthesized and
+laid out afresh for a core clock of 833 ps. Latencies are counted in
+cycles, so the iteration interval stays 25 cycles, 48 million iterations a
+second in each tile. Releases 1.0, 1.1 and 2.0 stay as they are and rebuild
+to their recorded digests.
+
+A grade is one set of values for each level, kept in one file of
+``constraints/grades`` (``1060.toml`` for releases 1.0 to 2.0,
+``1200.toml`` for release 3.0). The constraints read it through
+``constraints/grade.tcl``, make through ``grade_value``, and every sign-off
+mode names its grade in ``JLTE_GRADE``, so no script or constraint file is
+copied for a grade. The two grades are compared below.
+
+======================================  ======================  ====================
+value                                   1.06 GHz grade          1.2 GHz grade
+======================================  ======================  ====================
+``clk`` period (``period_ps``)          943 ps                  833 ps
+``aclk`` period                         1,886 ps                1,666 ps
+tile ports (``tile_port_ps``)           330 ps                  292 ps
+``fab_`` ports (``fab_port_ps``)        470 ps                  416 ps
+``aclk_phase`` (``aclk_phase_ps``)      470 ps                  416 ps
+``axi_`` ports (``axi_port_ps``)        850 ps                  751 ps
+``tap_`` ports (``tap_port_pct``)       50% of ``tck``          50% of ``tck``
+SLVT by setup repair (``slvt_repair``)  no                      yes
+setup repair at placement               no                      yes
+SRAM power for IR (``sram_mw``)         5 mW                    5.66 mW
+registers per tile clock leaf buffer    up to 64                up to 32
+compact top's routed hold margin        14 ps                   4 ps
+tile outline                            sized from the netlist  129.492 by 58.860 um
+======================================  ======================  ====================
+
+Each budget is the 1.06 GHz grade's share of the period, rounded up so
+that the block gets none of the rounding: 330 x 833 / 943 = 291.5 ps,
+470 x 833 / 943 = 415.2 ps, and 850 x 1666 / 1886 = 750.9 ps. The AXI
+master samples ``aclk_phase`` on ``clk``, so it has the ``fab_`` share.
+The uncertainty stays 28 ps for setup and 8 ps for hold, and OCV 5%, so a
+path has 805 ps of the period. The SRAM power is 5 mW per macro accessed in
+every cycle at 1.06 GHz, scaled with the clock.
+
+15.2 Threshold voltages
+-----------------------
+
+Synthesis maps to regular and low threshold cells only. The layout stages
+read the SLVT views as well, with every SLVT cell barred, and the bar is
+lifted only inside setup repair (``repair_setup`` in
+``flow/common/kit.tcl``). Setup repair first runs with regular and low
+cells; where paths still fail, a second pass lifts the bar and changes
+only the cells of the failing paths. Electrical and hold repair never see
+SLVT cells, so hold buffers are regular. In release 3.0 the first pass met
+setup at every stage of both levels, and neither partition holds an SLVT
+cell (section 15.5).
+
+15.3 Tile
+---------
+
+The tile is release 1.1's tile RTL synthesized at 833 ps (19,408 cells)
+and laid out by the tile's own scripts in release 2.0's outline, with the
+same pin order, pin positions and grid, so its abstract is a drop-in for
+release 2.0's. The outline is full at the specification's 58%, so the
+layout uses the moves that add no area before buffers: setup repair sizes
+cells between regular and low threshold. Setup is repaired at placement
+already, because the placed paths meet 833 ps by only 6 ps before repair.
+
+The worst paths of each class of section 6.2 and of the reset input are
+given below at placement (after its repair) and on the final layout, at
+SS (``make tile-1200-paths``, run ``grade-1200-first``).
+
+================================  =========  ============
+class                             placement  final layout
+================================  =========  ============
+reset input fan-out               +50.2 ps   +40.4 ps
+expiring skew counter to the      +173.2 ps  +140.9 ps
+fabric port register
+final load response to capture    +45.9 ps   +65.0 ps
+capture to CAM                    +52.3 ps   +78.9 ps
+CAM to bin counters               +76.6 ps   +45.9 ps
+drain                             +268.9 ps  +254.1 ps
+any path                          +45.9 ps   +28.7 ps
+================================  =========  ============
+
+At 1.2 GHz the clock tree's current made two leaf buffers VSS hot spots of
+the tile's drop, at 1.61 and 1.60 mV against the floor of 1.575 mV, each
+buffer driving up to 64 registers. The grade gives each leaf buffer at most
+32 registers, and the worst drops are then 1.36 mV on VDD and 1.10 mV on
+VSS with no hot spot, while the final layout's setup slack went from +30.1
+to +28.7 ps in the flow's last session (run ``grade-1200-first``).
+
+15.4 Top
+--------
+
+The top is release 1.1's top RTL synthesized at 833 ps (20,563 cells) and
+laid out by the compact top's scripts in release 2.0's outline, with the
+same die, spine, SRAM pairs, pins, bump array and grid, around eight
+release 3.0 tiles. Flat timing counts the ``fab_`` and ``axi_`` budgets
+from the mean clock arrival of the top's own registers, as the top's
+sign-off session does (section 14.4), so the route repairs hold at the
+release top's own routed margin of 4 ps and leaves out release 2.0's
+second repair at 14 ps. The final netlists hold 1,563 hold buffers in
+release 3.0 and 2,814 in release 2.0.
