@@ -84,7 +84,27 @@ figure. The worst points stand at the SRAM pairs at the spine's ends.
 
    Release 2.0 top, VSS drop.
 
-4. Departures from the plan
+4. Release 3.0
+==============
+
+Release 3.0 is the 1.2 GHz grade of release 2.0. Both levels are release
+1.1's RTL synthesized and laid out afresh at 833 ps, the tile in release
+2.0's tile outline and the top in release 2.0's compact outline, with the
+same pins, bumps and grid (Jonkoping-LTE specification, section 15). The
+grade's values stand in ``constraints/grades/1200.toml``, which the same
+scripts and constraints read as releases 1.0 to 2.0 read
+``1060.toml``.
+
+.. figure:: images/jlte_top_1200.png
+
+   Release 3.0, the top at 1.2 GHz, in release 2.0's compact outline.
+
+.. figure:: images/jlte_tile_1200.png
+
+   Release 3.0, the tile at 1.2 GHz, in release 2.0's tile outline with its
+   pins on the north edge.
+
+5. Departures from the plan
 ===========================
 
 Release 2.0 departs from the architecture plan's section 10 in three
@@ -114,7 +134,7 @@ departures are listed below.
   rows, but a spine of 130 or 168 rows stops at the floorplan, with two
   bump rows.
 
-5. Known weaknesses
+6. Known weaknesses
 ===================
 
 The known weaknesses are listed below, those of release 2.0 first. None of
@@ -203,7 +223,7 @@ puts each run in a fork of its own (run ``bench-twelve-runs``). No target
 of ``make signoff`` or ``make ci`` builds release 1.0's testbench outside
 the sign-off command.
 
-6. Make targets
+7. Make targets
 ===============
 
 The make targets of every release, beside the test command ``make ci``, are
@@ -217,17 +237,30 @@ target                                                 what it does
 ``make check-prereq``                                  checks that every command and Python module that the build uses is
                                                        installed
 ``make signoff``                                       ``make check-prereq``, the tile and its ECO, the release 1.0 top with
-                                                       its ECO beside the compact top, the three releases' digest checks, then
-                                                       the whole sign-off of all five configurations (``jlte_tile``,
-                                                       ``jlte_top``, ``jlte_tile_stop``, ``jlte_top_stop``,
-                                                       ``jlte_top_compact``), the project's own checks of the three releases
-                                                       and the IR maps
+                                                       its ECO beside the compact top and release 3.0, the four releases'
+                                                       digest checks, then the whole sign-off of all seven configurations
+                                                       (``jlte_tile``, ``jlte_top``, ``jlte_tile_stop``, ``jlte_top_stop``,
+                                                       ``jlte_top_compact``, and release runs of ``jlte_tile_1200`` and
+                                                       ``jlte_top_1200``), the project's own checks of the four releases and
+                                                       the IR maps
 ``make compact``                                       release 2.0's compact top from release 1.1's netlist and tile to GDS, in
                                                        ``build/jlte_top_compact``
 ``make check-release-2.0-layouts``                     compares release 2.0's DEF, netlist and GDS files with
                                                        ``signoff/release-2.0.digests``
 ``make own-checks-compact``, ``make ir-maps-compact``  release 2.0's own checks (scan, cells, clock, flat timing, floorplan,
                                                        SRAM bars, ports, IR hot spots) and IR maps
+``make tile-1200``                                     release 3.0's tile from release 1.1's RTL at 833 ps to GDS and views, in
+                                                       ``build/jlte_tile_1200``
+``make top-1200``                                      release 3.0's top from release 1.1's RTL at 833 ps to GDS, by the
+                                                       compact top's scripts around the 1.2 GHz tile, in
+                                                       ``build/jlte_top_1200``
+``make check-release-3.0-layouts``                     compares release 3.0's DEF, netlist and GDS files of both levels with
+                                                       ``signoff/release-3.0.digests``
+``make own-checks-1200``, ``make ir-maps-1200``        release 3.0's own checks (four-state reset, scan, cells and SLVT share
+                                                       at every stage, clock, floorplan, flat timing, SRAM bars, ports, IR hot
+                                                       spots) and IR maps in ``build/ir_maps_1200``
+``make tile-1200-paths``                               the tile's worst paths by class at placement and on the final layout
+``make pictures-1200``                                 the pictures of both release 3.0 levels in ``doc/images``
 ``make cell-origins ORIGINS_BUILD=...``                where a top's layout cells come from, by stage, kind and net class
 ``make check-compact-ports``                           the compact top's port list against release 1.1's
 ``make check-release-layouts``                         compares release 1.0's DEF, netlist and GDS files of both levels with
@@ -243,8 +276,8 @@ target                                                 what it does
 ``make sim-eco``                                       the twelve runs of the patched bench in Verilator
 ``make sim-eco-on-release``                            the patched classify run on the release 1.0 RTL, which must pass its
                                                        classification cases and fail at the forbidden stop's first check
-``make handoff``                                       the hand-off views of both levels and all three releases in
-                                                       ``build/handoff/release-1.0``, ``release-1.1`` and ``release-2.0``: GDS,
+``make handoff``                                       the hand-off views of both levels and all four releases in
+                                                       ``build/handoff/release-1.0`` to ``release-3.0``: GDS,
                                                        LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC, pin order, virus activity
                                                        and IR maps
 ``make ir-hotspots BLOCK=...``                         IR hot spots of a level from its sign-off run, and at the top the sum of

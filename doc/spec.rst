@@ -1528,5 +1528,5 @@ release 3.0 tiles. Flat timing counts the ``fab_`` and ``axi_`` budgets
 from the mean clock arrival of the top's own registers, as the top's
 sign-off session does (section 14.4), so the route repairs hold at the
 release top's own routed margin of 4 ps and leaves out release 2.0's
-second repair at 14 ps. The final netlists hold 1,563 hold buffers in
+second repair at 14 ps. The final netlists hold 2,067 hold buffers in
 release 3.0 and 2,814 in release 2.0.

@@ -14,6 +14,21 @@ jlte_tile,setup_slack_ns,0.051016
 jlte_tile,synth_cells,19373
 jlte_tile,timed_endpoints,39491
 jlte_tile,wire_length_um,134095
+jlte_tile_1200,bench_iteration_cycles,25
+jlte_tile_1200,bench_virus_end_ns,5508
+jlte_tile_1200,bench_virus_start_ns,3075
+jlte_tile_1200,cell_area_um2,4466.63
+jlte_tile_1200,core_area_um2,7219.72
+jlte_tile_1200,die_area_um2,7621.9
+jlte_tile_1200,excepted_endpoints,0
+jlte_tile_1200,exceptions,3
+jlte_tile_1200,hold_slack_ns,0.005745
+jlte_tile_1200,period_ns,0.833
+jlte_tile_1200,power_mw,3.06553
+jlte_tile_1200,setup_slack_ns,0.034289
+jlte_tile_1200,synth_cells,19408
+jlte_tile_1200,timed_endpoints,39496
+jlte_tile_1200,wire_length_um,136675
 jlte_tile_stop,bench_iteration_cycles,25
 jlte_tile_stop,bench_virus_end_ns,6250
 jlte_tile_stop,bench_virus_start_ns,3480
@@ -45,6 +60,22 @@ jlte_top,setup_slack_ns,0.025866
 jlte_top,synth_cells,20301
 jlte_top,timed_endpoints,54220
 jlte_top,wire_length_um,394652
+jlte_top_1200,bench_iteration_cycles,25
+jlte_top_1200,bench_virus_end_ns,5508
+jlte_top_1200,bench_virus_start_ns,3075
+jlte_top_1200,cell_area_um2,4319.51
+jlte_top_1200,core_area_um2,20520.6
+jlte_top_1200,die_area_um2,91370.7
+jlte_top_1200,excepted_endpoints,138
+jlte_top_1200,exceptions,13
+jlte_top_1200,hold_slack_ns,0.004107
+jlte_top_1200,max_delays_ns,0.833
+jlte_top_1200,period_ns,0.833
+jlte_top_1200,power_mw,66.4515
+jlte_top_1200,setup_slack_ns,0.019929
+jlte_top_1200,synth_cells,20551
+jlte_top_1200,timed_endpoints,54262
+jlte_top_1200,wire_length_um,420370
 jlte_top_compact,bench_iteration_cycles,25
 jlte_top_compact,bench_virus_end_ns,6250
 jlte_top_compact,bench_virus_start_ns,3480

@@ -67,6 +67,11 @@ input_ns  = [0.0, 0.416]
 output_ns = [0.0, 0.416]
 
 [[timing.port]]
+name      = "aclk_phase"
+modes     = ["shift"]
+output_ns = [0.0, 0.416]
+
+[[timing.port]]
 name      = "axi_*"
 modes     = ["shift"]
 input_ns  = [0.0, 0.751]
