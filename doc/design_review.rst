@@ -340,13 +340,14 @@ caught (run ``tile-signoff-fourth``).
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | G2   | The fix of the fabric clock reference    | serious  | Flat timing counts the fabric and AXI    | Flat timing of release 3.0 at SS   |
 |      | had no place in the grade's values:      |          | budgets from the mean clock arrival of   | and FF lists the fabric inputs'    |
-|      | without the 14 ps margin release 2.0 no  |          | the top's own registers, and the         | hold, +5.6 ps at FF. Release 2.0   |
-|      | longer rebuilds to its digests, with it  |          | integration notes, section 12.2, state   | equals its digests (runs           |
+|      | without the 14 ps margin release 2.0 no  |          | the top's own registers, and the         | hold. Release 2.0 equals its       |
+|      | longer rebuilds to its digests, with it  |          | integration notes, section 12.2, state   | digests (runs                      |
 |      | release 3.0 carries hold buffers it does |          | it. The routed hold margin is a grade    | ``grade-shared-scripts`` and       |
-|      | not need.                                |          | value: 14 ps for release 2.0, 4 ps, the  | ``clean-signoff-3.0``). The final  |
-|      |                                          |          | release top's own, for release 3.0.      | netlists hold 2,067 hold buffers   |
-|      |                                          |          |                                          | in release 3.0 and 2,814 in        |
-|      |                                          |          |                                          | release 2.0.                       |
+|      | not need.                                |          | value: 14 ps for release 2.0, and 8 ps   | ``clean-signoff-3.0``). The final  |
+|      |                                          |          | for release 3.0, since sign-off read two | netlists hold 1,558 hold buffers   |
+|      |                                          |          | fabric inputs' hold at FF 1.1 ps short   | in release 3.0 and 2,814 in        |
+|      |                                          |          | with the release top's own 4 ps          | release 2.0 (run                   |
+|      |                                          |          | (specification, section 15.4).           | ``grade-1200-first``).             |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | G3   | The tile's 292 ps port budgets are not   | minor    | Not taken into the lock. The budgets     | The tile configuration's port      |
 |      | locked, so a kinder split could pass the |          | stand in the tile's configuration, as    | entry at 292 ps, which sign-off's  |

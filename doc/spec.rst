@@ -1458,8 +1458,10 @@ SLVT by setup repair (``slvt_repair``)  no                      yes
 setup repair at placement               no                      yes
 SRAM power for IR (``sram_mw``)         5 mW                    5.66 mW
 registers per tile clock leaf buffer    up to 64                up to 32
-compact top's routed hold margin        14 ps                   4 ps
+compact top's routed hold margin        14 ps                   8 ps
 tile outline                            sized from the netlist  129.492 by 58.860 um
+SRAM grid straps M5, M6, M7 (top)       0.120, 0.288,           0.216, 0.576,
+                                        0.544 um                0.800 um
 ======================================  ======================  ====================
 
 Each budget is the 1.06 GHz grade's share of the period, rounded up so
@@ -1526,7 +1528,19 @@ laid out by the compact top's scripts in release 2.0's outline, with the
 same die, spine, SRAM pairs, pins, bump array and grid, around eight
 release 3.0 tiles. Flat timing counts the ``fab_`` and ``axi_`` budgets
 from the mean clock arrival of the top's own registers, as the top's
-sign-off session does (section 14.4), so the route repairs hold at the
-release top's own routed margin of 4 ps and leaves out release 2.0's
-second repair at 14 ps. The final netlists hold 2,067 hold buffers in
-release 3.0 and 2,814 in release 2.0.
+sign-off session does (section 14.4). The route repeats the routed hold
+repair with the grade's margin of 8 ps, because sign-off reads the hold of
+some fabric inputs at FF about 5 ps worse than the flow's session with both
+corners loaded: with the release top's routed margin of 4 ps alone, two
+ends from ``fab_rsp_data`` missed hold by 1.1 ps. The repeat adds 54 hold
+buffers, against about 1,000 of release 2.0's repeat at 14 ps. The final
+netlists hold 1,558 hold buffers in release 3.0 and 2,814 in release 2.0.
+
+At 5.66 mW per SRAM, the VDD pins of ``u_sram3``, the outer SRAM of the
+east pair, dropped 6.58 mV with release 2.0's SRAM grid, over the top's
+hot-spot floor of 5.985 mV. The grade widens the straps of the SRAMs' own
+grids, from 0.120 to 0.216 um on M5, from 0.288 to 0.576 um on M6 and from
+0.544 to 0.800 um on M7, with their pitches and the core grid, the mesh and
+the bumps unchanged. The worst SRAM pin then drops 5.48 mV, and the top has
+no hot spot (run ``grade-1200-first``, estimate). This is the one change
+of release 2.0's grid in release 3.0.

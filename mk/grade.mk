@@ -12,8 +12,12 @@ GRADE_TOP       := build/jlte_top_1200
 $(GRADE_TILE)/stamps/synth: $(ECO_SRC)/applied
 
 .PHONY: tile-1200 top-1200 top-1200-synth
+# The views are made in a call of their own, since they read the latest
+# stage database that exists when make starts, and the layout may run
+# beside other jobs.
 tile-1200:
-	$(MAKE) BLOCK=jlte_tile_1200 gds views
+	$(MAKE) BLOCK=jlte_tile_1200 gds
+	$(MAKE) BLOCK=jlte_tile_1200 views
 
 # ==============================================================================
 # Top

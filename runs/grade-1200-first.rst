@@ -5,8 +5,9 @@ Both levels of release 3.0 were built in the working build folder with 8
 threads, from release 1.1's RTL at a core clock of 833 ps: the tile by
 ``make tile-1200`` and the top by ``make top-1200``, then signed off with
 ``signoff/jlte_tile_1200.toml`` and ``signoff/jlte_top_1200.toml`` and
-checked by ``make own-checks-1200``. The layouts of commit 72a2a95 are
-recorded in ``signoff/release-3.0.digests``.
+checked by ``make own-checks-1200``. The final layouts are recorded in
+``signoff/release-3.0.digests`` by the commit that adds this record's last
+section.
 
 Synthesis and placement
 -----------------------
@@ -44,15 +45,16 @@ barred and lifts the bar only for a second pass on failing paths, which
 never ran: no stage of either level holds an SLVT cell (``make
 own-checks-1200``, ``vt_share``).
 
-The stages of both levels are given below, in the flow's own sessions.
+The stages of both levels are given below, in the flow's own sessions, for
+the final layouts of both levels.
 
 =========  ======================  ======================
 stage      tile setup / hold       top setup / hold
 =========  ======================  ======================
-placement  +45.9 ps / +20.8 ps     +64.5 ps / +36.9 ps
-tree       +24.5 ps / +5.3 ps      +22.7 ps / +10.0 ps
-global     +21.5 ps / +10.1 ps     +11.5 ps / +4.4 ps
-route      +28.7 ps / +8.5 ps      +17.4 ps / +4.6 ps
+placement  +45.9 ps / +20.8 ps     +37.4 ps / +36.3 ps
+tree       +24.5 ps / +5.3 ps      +18.4 ps / +10.0 ps
+global     +21.5 ps / +10.1 ps     +20.3 ps / +4.3 ps
+route      +28.7 ps / +8.5 ps      +32.1 ps / +4.2 ps
 =========  ======================  ======================
 
 Global route of the tile ended with no overflow, its busiest layer M4 at
@@ -84,3 +86,52 @@ change was taken back. Halving the registers under each leaf buffer halves
 its current, and cleared both. The leaf size is a grade value
 (``clock_leaf_sinks``), so release 1.0's tile, built again, still equals its
 digests.
+
+Top hot spot
+------------
+
+The first whole sign-off of the top passed every check but one port entry
+of the configuration, ``aclk_phase`` in shift mode, which the limits give
+for the functional and MBIST modes only and which the configuration now
+gives at 416 ps as well. The project's IR check then found one new hot
+spot: the VDD pins of ``u_sram3``, the outer SRAM of the east pair, at 6.58
+mV against the top's floor of 5.985 mV, since the SRAM power for IR rises
+from 5 to 5.66 mW per macro. Release 2.0's worst SRAM pin was 5.82 mV at
+the same SRAM.
+
+The SRAMs' own straps carry their current from the M4 bars to the M8 and
+M9 mesh, and the grade widens them. The first attempt widened only the M7
+straps, from 0.544 to 0.800 um, and lowered the pin to 6.39 mV, still hot,
+so M7 carries a small part of the drop. The second widened the M5 straps
+from 0.120 to 0.216 um and the M6 straps from 0.288 to 0.576 um as well,
+which gives the M4 to M5 and M5 to M6 vias more cuts, and cleared it.
+
+=======================================  ================  ================
+figure                                   release widths    grade widths
+=======================================  ================  ================
+``u_sram3`` VDD pin                      6.58 mV           5.48 mV
+``u_sram0`` VDD pin                      5.80 mV           4.62 mV
+worst VSS pin (``u_sram0``)              5.67 mV           4.20 mV
+hot spots                                1 (VDD)           none
+sum of both levels, 1.25 times virus     1.58% VDD,        1.36% VDD,
+load                                     1.34% VSS         1.05% VSS
+route setup / hold, flow                 +17.4 / +4.6 ps   +32.1 / +4.2 ps
+=======================================  ================  ================
+
+The widths are grade values (``sram_strap_m5_um``, ``sram_strap_m6_um``,
+``sram_strap_m7_um``), so release 2.0 keeps its own. The M5 width must lie on
+the kit's width grid (0.024 um plus multiples of 0.096 um), and 0.240 um
+stopped the floorplan.
+
+Top hold
+--------
+
+With the grade's SRAM grid, a run of the slack check alone on the final
+top (``--only slack``) read hold at FF 1.1 ps short on two ends from
+``fab_rsp_data[486]`` into ``u_fabport6``, in every mode, where the flow's
+session read +4.2 ps. Sign-off times each corner in a session of its own,
+and the flow times both in one, which moves the fabric inputs' budgets by
+the reference pin's arrival. The grade's routed hold margin became 8 ps,
+so the compact top's route repeats the routed hold repair at 8 ps. The
+repeat added 54 hold buffers, and the slack check then read +38.5 ps setup
+and +3.7 ps hold, the figures recorded in ``runs/signoff.csv``.

@@ -68,11 +68,11 @@ jlte_top_1200,core_area_um2,20520.6
 jlte_top_1200,die_area_um2,91370.7
 jlte_top_1200,excepted_endpoints,138
 jlte_top_1200,exceptions,13
-jlte_top_1200,hold_slack_ns,0.004107
+jlte_top_1200,hold_slack_ns,0.003706
 jlte_top_1200,max_delays_ns,0.833
 jlte_top_1200,period_ns,0.833
 jlte_top_1200,power_mw,66.4515
-jlte_top_1200,setup_slack_ns,0.019929
+jlte_top_1200,setup_slack_ns,0.038456
 jlte_top_1200,synth_cells,20551
 jlte_top_1200,timed_endpoints,54262
 jlte_top_1200,wire_length_um,420370

@@ -26,7 +26,12 @@ if {[llength $bump_rows] != 4} {
 # ==============================================================================
 # The release top's grids, so that the M7 straps cross the tiles' M6 supply
 # pins at the same x. Over each SRAM the M7 straps run at the compact top's
-# own pitch.
+# own pitch. The SRAM grid's straps take the grade's widths: at 1.2 GHz the
+# SRAM power for IR rises to 5.66 mW and the outer SRAM of the east pair
+# became a VDD hot spot with the release widths.
+dict set sram_strap_m5 width $::grade(sram_strap_m5_um)
+dict set sram_strap_m6 width $::grade(sram_strap_m6_um)
+dict set sram_strap_m7 width $::grade(sram_strap_m7_um)
 build_top_grid
 
 # ==============================================================================
