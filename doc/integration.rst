@@ -561,8 +561,8 @@ below from flat timing of the final layouts (run ``grade-1200-first``).
 =========  ==================  =============  =============
 clock      registers           mean at SS     mean at FF
 =========  ==================  =============  =============
-``clk``    6,141               387.4 ps       230.3 ps
-``aclk``   746                 410.9 ps       224.8 ps
+``clk``    6,141               405.7 ps       240.5 ps
+``aclk``   746                 418.3 ps       231.0 ps
 =========  ==================  =============  =============
 
 The chip's fabric registers see a ``fab_`` output 416 ps after that

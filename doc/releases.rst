@@ -134,6 +134,19 @@ departures are listed below.
   rows, but a spine of 130 or 168 rows stops at the floorplan, with two
   bump rows.
 
+Release 3.0 departs from the architecture plan's section 11 in two places,
+each described with its trials in the Jonkoping-LTE specification, section
+15.4, and in run ``grade-1200-first``. Neither has had a review of its own.
+
+- The SRAMs' own grid straps are wider than release 2.0's, on M5, M6 and
+  M7, with the same pitches, core grid, mesh and bumps. With release 2.0's
+  widths, ``u_sram3`` was a VDD hot spot at 6.58 mV at the grade's SRAM
+  power of 5.66 mW, and it is 5.48 mV with the grade's widths.
+- The compact top's route repeats the routed hold repair at 8 ps, not at
+  the release top's own 4 ps, since sign-off read two fabric inputs' hold
+  at FF 1.1 ps short with 4 ps. The repeat adds 54 hold buffers, against
+  about 1,000 at release 2.0's 14 ps.
+
 6. Known weaknesses
 ===================
 
@@ -157,6 +170,14 @@ them fails a check.
   six flip-flops of the forbidden stop are on scan. Chip scan patterns must
   come from release 2.0's netlist (Jonkoping-LTE integration notes, section
   11.4).
+- Mutant 19 of release 3.0's tile draw, a sequencer word's kind bit held at
+  1 in thread 2's load decode of word 8, survives the testbench, which is
+  locked, so it is listed and not mended. The tile's run still catches 29
+  of 30 mutants and 20 of 20 control mutants (run ``grade-1200-first``).
+- The flow's sessions, with both corners loaded, read the hold of some
+  fabric inputs at FF about 5 ps better than sign-off, which times one
+  corner a session. Release 3.0 pads those ends to 8 ps at the route
+  rather than tracing the difference (run ``grade-1200-first``).
 - The compact top's and the release top's floorplans keep their own fence
   loops, since the compact top clips its bands at the SRAMs and fences the
   port stages too, and each calls the shared steps of
@@ -292,3 +313,28 @@ target                                                 what it does
 ``make flat-timing``                                   setup and hold of the whole hierarchy at SS and FF
 ``make model``                                         the Murphi models (needs the Debian package ``rumur``, outside CI)
 =====================================================  ========================================================================
+
+8. Repository
+=============
+
+The repository's folders are listed below.
+
+=======================  ===========================================================================================================================
+folder                   contents
+=======================  ===========================================================================================================================
+``rtl/``                 SystemVerilog of the tile and the top, one module per file
+``tb/``                  self-checking testbench, reset X check, scan shift benches, SRAM and clock-gate models
+``model/``               Murphi models, Python reference model and case generator
+``tests/cases/``         generated classification cases
+``constraints/``         SDC by level and mode
+``flow/``                Tcl flow: setup, floorplan, pins, power grid, placement, clock, routing, final stage per level, and each level's ECO script
+``scripts/``             own checks and reports
+``signoff/``             sign-off configurations, the specification's limits, open items, the layout digests of the three releases
+``eco/``                 release 1.1 patch set: RTL, testbench, reference model and reset check patches, and the release cells each ECO removes
+``designs/``             the sign-off command's design descriptions of both levels and the four releases
+``mk/``                  make includes: bench, scan, checks, ECO, sign-off, hand-off, CI
+``doc/``                 specification, interface specification, design review, integration notes, design releases
+``runs/``                run table and records
+``tools/``               tool layer
+``constraints/grades/``  the values of each speed grade
+=======================  ===========================================================================================================================
