@@ -522,8 +522,8 @@ TAP and fabric hookup       sections 6 and 7, apart from the fabric pins of sect
 
 Release 3.0 is the 1.2 GHz grade of release 2.0 (Jonkoping-LTE
 specification, section 15). Its function, registers, ports, outline, pins,
-bumps, pin order, scan chains and reset sequencing are release 2.0's, and
-both levels are laid out afresh for a core clock of 833 ps.
+bumps, pin order, scan chain order and reset sequencing are release 2.0's,
+and both levels are laid out afresh for a core clock of 833 ps.
 
 12.1. What changes
 ------------------
@@ -545,6 +545,9 @@ power                       the sign-off runs' figures at the virus load (sectio
 timing views                new Liberty models at SS, TT and FF for both levels, new
                             netlists, SPEF and SDC
 IR maps                     new maps, the top's on 5.66 mW per SRAM (estimate)
+scan chain lengths          8,595 flip-flops in every chain, each inverting, since the
+                            top's flip-flops are stitched anew by location (release 2.0:
+                            8,587 in chain 0); patterns come from release 3.0's netlist
 ==========================  ==============================================================
 
 The chip times the ``axi_`` paths as two ``clk`` cycles with ``aclk_phase``
@@ -575,7 +578,7 @@ at most 416 ps after it.
 The outline (550.26 by 166.05 um), the ``fab_`` pins on M7 at the south and
 north edges of section 11.2, the other signal pins, the bump array of
 section 11.3, the M8 and M9 supply mesh, the tile's outline, pins and pin
-order of section 3, the scan chain order and lengths of section 11.4, the
-TAP and fabric hookup and the IR-drop share of 1.9% in the top and 0.5% in
+order of section 3, the scan chain order of section 11.4, the TAP and
+fabric hookup and the IR-drop share of 1.9% in the top and 0.5% in
 each tile are release 2.0's.
 
