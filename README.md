@@ -25,9 +25,9 @@ specification's at 833 ps (Jonkoping-LTE specification, section 15).
 
 | target (requirements) | specification | tile 1.0 | tile 1.1 | top 1.0 | top 1.1 | top 2.0 | tile 3.0 | top 3.0 |
 |---|---|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS (release run) | PASS (release run) |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | not yet: its first whole run failed one port entry, mended since |
 | core clock, setup at SS in every mode | 943 ps (3.0: 833 ps), 28 ps uncertainty, 5% OCV | +51.0 ps | +35.5 ps | +25.9 ps | +25.9 ps | +61.6 ps | +34.3 ps | +38.5 ps |
-| hold at FF in every mode | 8 ps uncertainty | +8.7 ps | +9.5 ps | +3.8 ps | +3.8 ps | +12.3 ps | +5.7 ps (+31.4 ps at SS) | +3.7 ps (+19.7 ps at SS) |
+| hold at FF in every mode | 8 ps uncertainty | +8.7 ps | +9.5 ps | +3.8 ps | +3.8 ps | +12.3 ps | +5.7 ps (+31.4 ps at SS) | +3.7 ps (+24.3 ps at SS) |
 | flat timing of the hierarchy | met at SS and FF |  |  | +18.3 ps setup at SS, +4.1 ps hold at FF | +18.3 ps setup at SS, +4.1 ps hold at FF, ECO tiles in all eight places | +29.9 ps setup at SS, +10.2 ps hold at FF, release 1.1 tiles in all eight places |  | +28.7 ps setup at SS, +6.8 ps hold at FF, release 3.0 tiles in all eight places |
 | port budgets | tile 330 ps, `fab_` 470 ps, `axi_` 850 ps, `tap_` 50% (3.0: 292, 416, 751 ps, 50%) | met | met | met | met | met | met | met |
 | tile utilization | 58% | 58.41% placed, 62.1% routed | 62.08% routed (no placement stage of its own) |  |  |  | 58.60% placed, 62.29% routed |  |
