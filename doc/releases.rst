@@ -138,10 +138,10 @@ Release 3.0 departs from the architecture plan's section 11 in two places,
 each described with its trials in the Jonkoping-LTE specification, section
 15.4, and in run ``grade-1200-first``. Neither has had a review of its own.
 
-- The SRAMs' own grid straps are wider than release 2.0's, on M5, M6 and
-  M7, with the same pitches, core grid, mesh and bumps. With release 2.0's
-  widths, ``u_sram3`` was a VDD hot spot at 6.58 mV at the grade's SRAM
-  power of 5.66 mW, and it is 5.48 mV with the grade's widths.
+- The SRAMs' own M5 and M6 grid straps are wider than release 2.0's, with
+  the same pitches, M7 straps, core grid, mesh and bumps. With release
+  2.0's widths, ``u_sram3`` was a VDD hot spot at 6.58 mV at the grade's
+  SRAM power of 5.66 mW, and it is 5.47 mV with the grade's widths.
 - The compact top's route repeats the routed hold repair at 8 ps, not at
   the release top's own 4 ps, since sign-off read two fabric inputs' hold
   at FF 1.1 ps short with 4 ps. The repeat adds 54 hold buffers, against

@@ -1461,7 +1461,7 @@ registers per tile clock leaf buffer    up to 64                up to 32
 compact top's routed hold margin        14 ps                   8 ps
 tile outline                            sized from the netlist  129.492 by 58.860 um
 SRAM grid straps M5, M6, M7 (top)       0.120, 0.288,           0.216, 0.576,
-                                        0.544 um                0.800 um
+                                        0.544 um                0.544 um
 ======================================  ======================  ====================
 
 Each budget is the 1.06 GHz grade's share of the period, rounded up so
@@ -1538,9 +1538,11 @@ netlists hold 1,558 hold buffers in release 3.0 and 2,814 in release 2.0.
 
 At 5.66 mW per SRAM, the VDD pins of ``u_sram3``, the outer SRAM of the
 east pair, dropped 6.58 mV with release 2.0's SRAM grid, over the top's
-hot-spot floor of 5.985 mV. The grade widens the straps of the SRAMs' own
-grids, from 0.120 to 0.216 um on M5, from 0.288 to 0.576 um on M6 and from
-0.544 to 0.800 um on M7, with their pitches and the core grid, the mesh and
-the bumps unchanged. The worst SRAM pin then drops 5.48 mV, and the top has
-no hot spot (run ``grade-1200-first``, estimate). This is the one change
-of release 2.0's grid in release 3.0.
+hot-spot floor of 5.985 mV. The grade widens the M5 and M6 straps of the
+SRAMs' own grids, from 0.120 to 0.216 um on M5 and from 0.288 to 0.576 um
+on M6, with their pitches, the M7 straps, the core grid, the mesh and the
+bumps unchanged. The worst SRAM pin then drops 5.47 mV, and the top has no
+hot spot (runs ``grade-1200-first`` and ``clean-signoff-3.0``, estimate).
+Wider M7 straps lowered the pin by only 0.19 mV and broke the kit's 0.640 um
+limit on M7 width. This is the one change of release 2.0's grid in release
+3.0.

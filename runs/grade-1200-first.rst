@@ -119,7 +119,11 @@ route setup / hold, flow                 +17.4 / +4.6 ps   +32.1 / +4.2 ps
 =======================================  ================  ================
 
 The widths are grade values (``sram_strap_m5_um``, ``sram_strap_m6_um``,
-``sram_strap_m7_um``), so release 2.0 keeps its own. The M5 width must lie on
+``sram_strap_m7_um``), so release 2.0 keeps its own. The clean build's DRC
+then found the 0.800 um M7 straps over the kit's 0.640 um limit (run
+``clean-signoff-3.0``), so M7 went back to 0.544 um. With M5 and M6 alone
+widened, ``u_sram3``'s VDD pins drop 5.47 mV and the worst VSS pin 4.52 mV,
+with no hot spot, and the route reads +33.4 ps setup and +8.1 ps hold. The M5 width must lie on
 the kit's width grid (0.024 um plus multiples of 0.096 um), and 0.240 um
 stopped the floorplan.
 

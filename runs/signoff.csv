@@ -63,19 +63,19 @@ jlte_top,wire_length_um,394652
 jlte_top_1200,bench_iteration_cycles,25
 jlte_top_1200,bench_virus_end_ns,5508
 jlte_top_1200,bench_virus_start_ns,3075
-jlte_top_1200,cell_area_um2,4319.51
+jlte_top_1200,cell_area_um2,4334.91
 jlte_top_1200,core_area_um2,20520.6
 jlte_top_1200,die_area_um2,91370.7
 jlte_top_1200,excepted_endpoints,138
 jlte_top_1200,exceptions,13
-jlte_top_1200,hold_slack_ns,0.003706
+jlte_top_1200,hold_slack_ns,0.006867
 jlte_top_1200,max_delays_ns,0.833
 jlte_top_1200,period_ns,0.833
 jlte_top_1200,power_mw,66.4515
-jlte_top_1200,setup_slack_ns,0.038456
+jlte_top_1200,setup_slack_ns,0.030759
 jlte_top_1200,synth_cells,20551
 jlte_top_1200,timed_endpoints,54262
-jlte_top_1200,wire_length_um,420370
+jlte_top_1200,wire_length_um,431104
 jlte_top_compact,bench_iteration_cycles,25
 jlte_top_compact,bench_virus_end_ns,6250
 jlte_top_compact,bench_virus_start_ns,3480
