@@ -559,13 +559,13 @@ as the reason, as in section 4, now 1,666 ps.
 The ``fab_`` and ``axi_`` budgets count from the mean clock arrival of the
 top's own registers, the tiles' registers left out, as the top's sign-off
 session and the project's flat timing count them. That arrival is given
-below from flat timing of the final layouts (run ``grade-1200-first``).
+below from flat timing of the final layouts (run ``clean-signoff-3.0``).
 
 =========  ==================  =============  =============
 clock      registers           mean at SS     mean at FF
 =========  ==================  =============  =============
-``clk``    6,141               405.7 ps       240.5 ps
-``aclk``   746                 418.3 ps       231.0 ps
+``clk``    6,141               395.7 ps       237.8 ps
+``aclk``   746                 421.2 ps       233.5 ps
 =========  ==================  =============  =============
 
 The chip's fabric registers see a ``fab_`` output 416 ps after that

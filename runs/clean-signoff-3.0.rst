@@ -8,7 +8,9 @@ ECO, release 2.0's compact top and release 3.0's two levels side by side,
 compared the layouts of all four releases with their recorded digests, ran
 the whole sign-off of the seven configurations one after the other, the two
 of release 3.0 as release runs, then the own checks of the four releases
-and their IR maps. The layouts took 15 minutes.
+and their IR maps. It took 200 minutes and exited 2, on the one failed
+configuration below. The layouts took 15 minutes, and the seven sign-off
+runs about 13, 25, 13, 25, 25, 18 and 35 minutes.
 
 Verdicts
 --------
@@ -57,3 +59,48 @@ The grade's M7 strap width goes back to the release width of 0.544 um,
 since the M7 straps carried the least of the drop: widening them alone
 lowered ``u_sram3``'s pin by 0.19 mV of 1.10 mV. ``signoff/pending`` lists
 both misses until a whole run of the new layout passes.
+
+Own checks
+----------
+
+Every own check of the four releases passed in the clean build: the
+four-state reset checks, scan shift through every chain of both levels in
+both simulators, cells and SLVT share (no SLVT cell at any stage of
+release 3.0), the clock reports, the floorplan checks, flat timing of
+releases 1.0 to 3.0, the SRAM bar vias, the port lists, and the IR hot
+spots with the sum of both levels. Release 2.0's flat timing, now counted
+from the top's own registers, gave +29.9 ps setup at SS and +10.2 ps hold
+at FF, as before.
+
+After the clean build
+---------------------
+
+The layout of commit 0a3e0ae, with the SRAM grids' M7 straps at 0.544 um,
+was built in the working build folder and checked by single checks of the
+sign-off command, each with its own output folder, and by the own checks.
+
+=================================  ==========================  ==========================
+check                              clean build (0.800 um M7)   commit 0a3e0ae (0.544 um)
+=================================  ==========================  ==========================
+DRC, rule M7.W.2                   23 markers                  0, drc passes
+setup, hold (slack check)          +38.5 ps, +3.7 ps           +30.8 ps, +6.9 ps
+hold at SS                         +24.3 ps                    +17.1 ps
+``u_sram3`` VDD pin                5.48 mV                     5.47 mV, no hot spot
+sum of both levels, 1.25 times     1.36% VDD, 1.05% VSS        1.36% VDD, 1.12% VSS
+flat timing, setup SS / hold FF    +28.7 ps / +6.8 ps          +28.7 ps / +8.1 ps
+own cells placed                   26,720                      27,501
+scan shift                         8 chains of 8,595, pass     8 chains of 8,595, pass
+=================================  ==========================  ==========================
+
+The slack, routing, placement and size checks renewed the top's row in
+``runs/signoff.csv`` (wire length 431,104 um). A run of the power and IR
+checks alone wrote 41.77 mW, without the eight tiles' 3.07 mW each that a
+whole run adds from the tile's run, so the row keeps the whole run's
+66.45 mW. Not run on this layout: a whole run and a release run of
+``jlte_top_1200``, and a clean build. Those remain the next step, and
+``signoff/pending`` lists the two misses until a whole run passes.
+
+``make handoff`` then ran in the clean build's folder and exited 0. It
+gathered the views of all four releases, release 3.0's under
+``build/handoff/release-3.0`` (34 files), from the clean build's layouts,
+so release 3.0's top views there are those of the 0.800 um M7 straps.

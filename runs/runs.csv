@@ -68,3 +68,10 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 67,clean-signoff-2.0,sign-off jlte_top_stop,25.9,0.0,3.8,0,0,4988.7,34229
 68,clean-signoff-2.0,sign-off jlte_top_compact,61.6,0.0,12.3,0,0,4372.9,27688
 69,release-2.0,release sign-off jlte_top_compact,61.6,0.0,12.3,0,0,4372.9,27688
+70,clean-signoff-3.0,sign-off jlte_tile,51.0,0.0,8.7,0,0,4449.5,22891
+71,clean-signoff-3.0,sign-off jlte_top,25.9,0.0,3.8,0,0,4982.8,34173
+72,clean-signoff-3.0,sign-off jlte_tile_stop,35.5,0.0,9.5,0,0,4451.0,22908
+73,clean-signoff-3.0,sign-off jlte_top_stop,25.9,0.0,3.8,0,0,4988.7,34229
+74,clean-signoff-3.0,sign-off jlte_top_compact,61.6,0.0,12.3,0,0,4372.9,27688
+75,clean-signoff-3.0,release sign-off jlte_tile_1200,34.3,0.0,5.7,0,0,4466.6,22748
+76,clean-signoff-3.0,release sign-off jlte_top_1200,38.5,0.0,3.7,0,23,4267.2,26720
