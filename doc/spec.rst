@@ -1546,3 +1546,33 @@ hot spot (runs ``grade-1200-first`` and ``clean-signoff-3.0``, estimate).
 Wider M7 straps lowered the pin by only 0.19 mV and broke the kit's 0.640 um
 limit on M7 width. This is the one change of release 2.0's grid in release
 3.0.
+
+15.5 Targets and sign-off
+-------------------------
+
+Release 3.0 meets every target of this specification with the grade's
+clocks and budgets, and its own targets are given below with the figures
+of run ``clean-signoff-3.0``. The tile's are those of its release run, and
+the top's those of commit 0a3e0ae's layout checked after the clean build.
+
+==========================================  ==========================  ==========================
+figure                                      target                      release 3.0
+==========================================  ==========================  ==========================
+setup at SS, every mode, tile and top       met                         +34.3 ps, +30.8 ps
+hold at SS and FF, every mode, tile, top    met                         +5.7 ps, +6.9 ps
+flat timing, setup at SS, hold at FF        met                         +28.7 ps, +8.1 ps
+tile utilization at placement               58% within 2 points         58.60%
+SLVT share of each partition                at most 25%                 0% at every stage
+top cells placed, own                       at most 30,000              27,501
+die, tile outline                           91,371 um2, 7,621.9 um2     the same
+static IR, both levels, 1.25 times virus    at most 3% per rail         1.36% VDD, 1.12% VSS
+virus power at SS                           reported                    66.46 mW, 1.0% leakage
+iteration interval, zero skew               25 cycles                   25 cycles
+==========================================  ==========================  ==========================
+
+``signoff/jlte_tile_1200.toml`` passes its release run in the clean build of
+commit 28ddfba. ``signoff/jlte_top_1200.toml`` failed there on 23 DRC
+markers of the then 0.800 um M7 SRAM straps and on its recorded wire length
+(section 15.4). Both are mended in commit 0a3e0ae and stand in
+``signoff/pending`` until a whole run passes, so release 3.0 is not yet
+signed off.
