@@ -335,7 +335,7 @@ caught (run ``tile-signoff-fourth``).
 |      | grow, and the worst path must become     |          | area first: setup repair sizes cells     | against release 1.1's 62.08%, with |
 |      | 8.5% faster.                             |          | between regular and low threshold, and   | no SLVT cell (runs                 |
 |      |                                          |          | SLVT is reached only by a second pass on | ``grade-1200-first`` and           |
-|      |                                          |          | failing paths (specification, section    | ``clean-signoff-3.0``).            |
+|      |                                          |          | failing paths (specification, section    | ``clean-signoff-3.0b``).           |
 |      |                                          |          | 15.2).                                   |                                    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | G2   | The fix of the fabric clock reference    | serious  | Flat timing counts the fabric and AXI    | Flat timing of release 3.0 at SS   |
@@ -343,7 +343,7 @@ caught (run ``tile-signoff-fourth``).
 |      | without the 14 ps margin release 2.0 no  |          | the top's own registers, and the         | hold. Release 2.0 equals its       |
 |      | longer rebuilds to its digests, with it  |          | integration notes, section 12.2, state   | digests (runs                      |
 |      | release 3.0 carries hold buffers it does |          | it. The routed hold margin is a grade    | ``grade-shared-scripts`` and       |
-|      | not need.                                |          | value: 14 ps for release 2.0, and 8 ps   | ``clean-signoff-3.0``). The final  |
+|      | not need.                                |          | value: 14 ps for release 2.0, and 8 ps   | ``clean-signoff-3.0b``). The final |
 |      |                                          |          | for release 3.0, since sign-off read two | netlists hold 1,558 hold buffers   |
 |      |                                          |          | fabric inputs' hold at FF 1.1 ps short   | in release 3.0 and 2,814 in        |
 |      |                                          |          | with the release top's own 4 ps          | release 2.0 (run                   |
@@ -354,14 +354,14 @@ caught (run ``tile-signoff-fourth``).
 |      | tile and ask more of the spine.          |          | the 330 ps budgets do at 1.06 GHz, and   | port check of jlte_tile_1200       |
 |      |                                          |          | flat timing times the real paths across  | holds, and flat timing at SS and   |
 |      |                                          |          | the boundary at 833 ps.                  | FF into and out of the tiles (run  |
-|      |                                          |          |                                          | ``clean-signoff-3.0``).            |
+|      |                                          |          |                                          | ``clean-signoff-3.0b``).           |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | G4   | aclk_phase had no port budget in the     | minor    | The top's limits give it 416 ps of clk   | Sign-off's port check of           |
 |      | grade's limits, so the locked file left  |          | in functional and MBIST mode, the fabric | jlte_top_1200 (run                 |
-|      | it unchecked.                            |          | ports' share.                            | ``clean-signoff-3.0``).            |
+|      | it unchecked.                            |          | ports' share.                            | ``clean-signoff-3.0b``).           |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | G5   | Hold at SS was missing from the targets, | minor    | The targets give hold at SS and FF, and  | Sign-off's slack check at both     |
 |      | although SLVT data cells and LVT clock   |          | hold is repaired with both corners       | corners in every mode of both 1.2  |
 |      | buffers scale differently between the    |          | loaded.                                  | GHz configurations (run            |
-|      | corners.                                 |          |                                          | ``clean-signoff-3.0``).            |
+|      | corners.                                 |          |                                          | ``clean-signoff-3.0b``).           |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+

@@ -559,7 +559,7 @@ as the reason, as in section 4, now 1,666 ps.
 The ``fab_`` and ``axi_`` budgets count from the mean clock arrival of the
 top's own registers, the tiles' registers left out, as the top's sign-off
 session and the project's flat timing count them. That arrival is given
-below from flat timing of the final layouts (run ``clean-signoff-3.0``).
+below from flat timing of the final layouts (run ``clean-signoff-3.0b``).
 
 =========  ==================  =============  =============
 clock      registers           mean at SS     mean at FF
@@ -571,6 +571,12 @@ clock      registers           mean at SS     mean at FF
 The chip's fabric registers see a ``fab_`` output 416 ps after that
 arrival at the latest, and must launch a ``fab_`` input so that it arrives
 at most 416 ps after it.
+
+Virus power at SS, from the sign-off runs of the same build, is 3.07 mW
+for each tile, 3.5% of it leakage, and 66.30 mW for the top with its eight
+tiles and four SRAMs, 1.0% of it the top's own leakage (estimate, on the
+SRAM power of 5.66 mW). Release 2.0's figures are 2.67 mW and 58.49 mW.
+Neither level holds an SLVT cell.
 
 12.3. Unchanged items
 ---------------------

@@ -5,15 +5,15 @@ Jonkoping-LTE design releases
 1. Releases
 ===========
 
-Jonkoping-LTE has three signed-off releases of its two levels, the hardened
+Jonkoping-LTE has four signed-off releases of its two levels, the hardened
 tile and the top. Release 1.0 is the design built from RTL to GDS. Release
 1.1 adds a stop at the first forbidden outcome (Jonkoping-LTE interface
 specification, section 11.4) as a functional ECO on the routed release 1.0
 databases of both levels. Release 2.0 lays out release 1.1's top netlist
 again in a compact outline around release 1.1's tile. Every release
 rebuilds to the layout digests recorded for it in ``signoff/``. Release
-3.0, a 1.2 GHz grade of release 2.0 with the tile ``jlte_tile_1200`` and
-the top ``jlte_top_1200``, is in progress and not signed off.
+3.0 is a 1.2 GHz grade of release 2.0, both levels laid out afresh at
+833 ps, with the tile ``jlte_tile_1200`` and the top ``jlte_top_1200``.
 
 The signed-off releases are listed below with their sign-off
 configurations, their clean builds and their release runs.
@@ -27,11 +27,15 @@ release  tile configuration    top configuration       built as                 
                                                        1.0 databases                          commit 70318bd
 2.0      ``jlte_tile_stop``    ``jlte_top_compact``    release 1.1's top netlist in a         ``clean-signoff-2.0``,   ``release-2.0``
          (release 1.1's tile)                          compact outline                        commit 3f9ec46
+3.0      ``jlte_tile_1200``    ``jlte_top_1200``       release 1.1's RTL at 833 ps in         ``clean-signoff-3.0b``,  ``clean-signoff-3.0b``
+                                                       release 2.0's outlines                 commit 879b4f2
 =======  ====================  ======================  =====================================  =======================  ====================
 
-One ``make signoff`` from a fresh clone of commit 3f9ec46 rebuilt all three
-releases with layouts equal to their recorded digests, and all five
-configurations give SIGNOFF PASS (run ``clean-signoff-2.0``).
+One ``make signoff`` from a fresh clone of commit 879b4f2 rebuilt all four
+releases with layouts equal to their recorded digests, and all seven
+configurations give SIGNOFF PASS, release 3.0's two in release runs (run
+``clean-signoff-3.0b``). Releases 1.0 to 2.0 have the figures of their own
+clean builds there.
 
 2. Release 1.1
 ==============
@@ -141,7 +145,9 @@ each described with its trials in the Jonkoping-LTE specification, section
 - The SRAMs' own M5 and M6 grid straps are wider than release 2.0's, with
   the same pitches, M7 straps, core grid, mesh and bumps. With release
   2.0's widths, ``u_sram3`` was a VDD hot spot at 6.58 mV at the grade's
-  SRAM power of 5.66 mW, and it is 5.47 mV with the grade's widths.
+  SRAM power of 5.66 mW, and it is 5.65 mV with the grade's widths in
+  the clean build's whole run (run ``clean-signoff-3.0b``), 0.34 mV under
+  the floor.
 - The compact top's route repeats the routed hold repair at 8 ps, not at
   the release top's own 4 ps, since sign-off read two fabric inputs' hold
   at FF 1.1 ps short with 4 ps. The repeat adds 54 hold buffers, against
@@ -183,6 +189,11 @@ them fails a check.
   port stages too, and each calls the shared steps of
   ``flow/jlte_top/floorplan_procs.tcl`` in the same order, about 57 lines
   that still read alike (run ``grade-shared-scripts``).
+- The tile's and the top's ECO scripts, ``flow/jlte_tile/eco.tcl`` and
+  ``flow/jlte_top/eco.tcl``, are 371 lines each and differ in five: the
+  header, the setup file, the scene loader and the two repair calls. They
+  build release 1.1's layouts, which are held to their digests, and have
+  not been folded into one file, so a fix to one must be made in both.
 - The 1.06 GHz grade's scan and activity benches build their cell models
   from regular and low threshold views only. Release 3.0 holds no SLVT
   cell, so its hand-off activity runs on them. A later SLVT cell in release
@@ -329,7 +340,7 @@ folder                   contents
 ``constraints/``         SDC by level and mode
 ``flow/``                Tcl flow: setup, floorplan, pins, power grid, placement, clock, routing, final stage per level, and each level's ECO script
 ``scripts/``             own checks and reports
-``signoff/``             sign-off configurations, the specification's limits, open items, the layout digests of the three releases
+``signoff/``             sign-off configurations, the specification's limits, open items, the layout digests of the four releases
 ``eco/``                 release 1.1 patch set: RTL, testbench, reference model and reset check patches, and the release cells each ECO removes
 ``designs/``             the sign-off command's design descriptions of both levels and the four releases
 ``mk/``                  make includes: bench, scan, checks, ECO, sign-off, hand-off, CI

@@ -1541,8 +1541,10 @@ east pair, dropped 6.58 mV with release 2.0's SRAM grid, over the top's
 hot-spot floor of 5.985 mV. The grade widens the M5 and M6 straps of the
 SRAMs' own grids, from 0.120 to 0.216 um on M5 and from 0.288 to 0.576 um
 on M6, with their pitches, the M7 straps, the core grid, the mesh and the
-bumps unchanged. The worst SRAM pin then drops 5.47 mV, and the top has no
-hot spot (runs ``grade-1200-first`` and ``clean-signoff-3.0``, estimate).
+bumps unchanged. The worst SRAM pin then drops 5.47 mV in a run of the
+power and IR checks alone and 5.65 mV in the clean build's whole run, with
+the tiles' power, 0.34 mV under the floor, and the top has no hot spot
+(runs ``clean-signoff-3.0`` and ``clean-signoff-3.0b``, estimate).
 Wider M7 straps lowered the pin by only 0.19 mV and broke the kit's 0.640 um
 limit on M7 width. This is the one change of release 2.0's grid in release
 3.0.
@@ -1552,8 +1554,8 @@ limit on M7 width. This is the one change of release 2.0's grid in release
 
 Release 3.0 meets every target of this specification with the grade's
 clocks and budgets, and its own targets are given below with the figures
-of run ``clean-signoff-3.0``. The tile's are those of its release run, and
-the top's those of commit 0a3e0ae's layout checked after the clean build.
+of the clean build of commit 879b4f2 (run ``clean-signoff-3.0b``), those
+of sign-off from the release runs of both configurations.
 
 ==========================================  ==========================  ==========================
 figure                                      target                      release 3.0
@@ -1565,14 +1567,14 @@ tile utilization at placement               58% within 2 points         58.60%
 SLVT share of each partition                at most 25%                 0% at every stage
 top cells placed, own                       at most 30,000              27,501
 die, tile outline                           91,371 um2, 7,621.9 um2     the same
-static IR, both levels, 1.25 times virus    at most 3% per rail         1.36% VDD, 1.12% VSS
-virus power at SS                           reported                    66.46 mW, 1.0% leakage
+static IR, both levels, 1.25 times virus    at most 3% per rail         1.39% VDD, 1.13% VSS
+virus power at SS                           reported                    66.30 mW, 1.0% leakage
 iteration interval, zero skew               25 cycles                   25 cycles
 ==========================================  ==========================  ==========================
 
-``signoff/jlte_tile_1200.toml`` passes its release run in the clean build of
-commit 28ddfba. ``signoff/jlte_top_1200.toml`` failed there on 23 DRC
-markers of the then 0.800 um M7 SRAM straps and on its recorded wire length
-(section 15.4). Both are mended in commit 0a3e0ae and stand in
-``signoff/pending`` until a whole run passes, so release 3.0 is not yet
-signed off.
+``signoff/jlte_tile_1200.toml`` and ``signoff/jlte_top_1200.toml`` give
+SIGNOFF PASS in their release runs of that build, with nothing pending, so
+release 3.0 is signed off. The clean build of commit 28ddfba before it
+(run ``clean-signoff-3.0``) had failed the top on 23 DRC markers of the
+then 0.800 um M7 SRAM straps and on its recorded wire length, mended in
+commit 0a3e0ae (section 15.4).

@@ -75,3 +75,10 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 74,clean-signoff-3.0,sign-off jlte_top_compact,61.6,0.0,12.3,0,0,4372.9,27688
 75,clean-signoff-3.0,release sign-off jlte_tile_1200,34.3,0.0,5.7,0,0,4466.6,22748
 76,clean-signoff-3.0,release sign-off jlte_top_1200,38.5,0.0,3.7,0,23,4267.2,26720
+77,clean-signoff-3.0b,sign-off jlte_tile,51.0,0.0,8.7,0,0,4449.5,22891
+78,clean-signoff-3.0b,sign-off jlte_top,25.9,0.0,3.8,0,0,4982.8,34173
+79,clean-signoff-3.0b,sign-off jlte_tile_stop,35.5,0.0,9.5,0,0,4451.0,22908
+80,clean-signoff-3.0b,sign-off jlte_top_stop,25.9,0.0,3.8,0,0,4988.7,34229
+81,clean-signoff-3.0b,sign-off jlte_top_compact,61.6,0.0,12.3,0,0,4372.9,27688
+82,clean-signoff-3.0b,release sign-off jlte_tile_1200,34.3,0.0,5.7,0,0,4466.6,22748
+83,clean-signoff-3.0b,release sign-off jlte_top_1200,30.8,0.0,6.9,0,0,4334.9,27501

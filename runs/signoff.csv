@@ -71,7 +71,7 @@ jlte_top_1200,exceptions,13
 jlte_top_1200,hold_slack_ns,0.006867
 jlte_top_1200,max_delays_ns,0.833
 jlte_top_1200,period_ns,0.833
-jlte_top_1200,power_mw,66.4515
+jlte_top_1200,power_mw,66.2988
 jlte_top_1200,setup_slack_ns,0.030759
 jlte_top_1200,synth_cells,20551
 jlte_top_1200,timed_endpoints,54262

@@ -17,18 +17,15 @@ data register of the chip's IEEE 1149.1 TAP.
 ## 1. Targets and results
 
 The table compares the targets of the requirements with the figures of
-the clean build of commit 28ddfba (run `clean-signoff-3.0`), in which
+the clean build of commit 879b4f2 (run `clean-signoff-3.0b`), in which
 releases 1.0, 1.1 and 2.0 gave the layouts and figures of run
 `clean-signoff-2.0`. Release 3.0 is the 1.2 GHz grade, whose targets are
-the specification's at 833 ps (Jonkoping-LTE specification, section 15).
-Its tile is that of the clean build. Its top's figures are those of the
-layout of commit 0a3e0ae, from runs of single checks after the clean build
-(run `clean-signoff-3.0`), except power, coverage, mutants and bench runs,
-which are the clean build's whole run of the earlier layout.
+the specification's at 833 ps (Jonkoping-LTE specification, section 15),
+and its figures are those of its two release runs in that build.
 
 | target (requirements) | specification | tile 1.0 | tile 1.1 | top 1.0 | top 1.1 | top 2.0 | tile 3.0 | top 3.0 |
 |---|---|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS (release run) | FAIL in the clean build on DRC and a recorded figure, mended, no whole run since |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS (release run) | PASS (release run) |
 | core clock, setup at SS in every mode | 943 ps (3.0: 833 ps), 28 ps uncertainty, 5% OCV | +51.0 ps | +35.5 ps | +25.9 ps | +25.9 ps | +61.6 ps | +34.3 ps | +30.8 ps |
 | hold at FF in every mode | 8 ps uncertainty | +8.7 ps | +9.5 ps | +3.8 ps | +3.8 ps | +12.3 ps | +5.7 ps (+31.4 ps at SS) | +6.9 ps (+17.1 ps at SS) |
 | flat timing of the hierarchy | met at SS and FF |  |  | +18.3 ps setup at SS, +4.1 ps hold at FF | +18.3 ps setup at SS, +4.1 ps hold at FF, ECO tiles in all eight places | +29.9 ps setup at SS, +10.2 ps hold at FF, release 1.1 tiles in all eight places |  | +28.7 ps setup at SS, +8.1 ps hold at FF, release 3.0 tiles in all eight places |
@@ -37,19 +34,19 @@ which are the clean build's whole run of the earlier layout.
 | tile outline | 2.2:1, at most 7,622 um2, pins on one long edge | 129.492 x 58.860 um, 7,621.9 um2, 335 pins north | unchanged (frozen check) |  |  | release 1.1's tile | release 2.0's, 7,621.9 um2, 335 pins north | release 3.0's tile |
 | plain channels between tiles | at most 10 um |  |  | 9.9 um | unchanged (frozen check) | 9.9 um |  | 9.9 um |
 | SLVT share of each partition | at most 25% | 0% | 0% | 0% | 0% | 0% | 0% at every stage | 0% at every stage |
-| static IR drop at 1.25 times the virus load | 3% per rail, shared 0.5% tile and 1.9% top at the virus load | 0.20% VDD, 0.17% VSS | 0.20% VDD, 0.17% VSS | 0.95% VDD, 0.77% VSS (estimate) | 0.95% VDD, 0.77% VSS (estimate) | 0.92% VDD, 0.80% VSS (estimate) | 0.22% VDD, 0.17% VSS | 0.87% VDD, 0.72% VSS (estimate) |
-| sum of both levels' worst drops, 1.25 times the virus load | 3% per rail |  |  | 1.44% VDD, 1.18% VSS (estimate) | 1.44% VDD, 1.18% VSS (estimate) | 1.40% VDD, 1.21% VSS (estimate) |  | 1.36% VDD, 1.12% VSS (estimate) |
+| static IR drop at 1.25 times the virus load | 3% per rail, shared 0.5% tile and 1.9% top at the virus load | 0.20% VDD, 0.17% VSS | 0.20% VDD, 0.17% VSS | 0.95% VDD, 0.77% VSS (estimate) | 0.95% VDD, 0.77% VSS (estimate) | 0.92% VDD, 0.80% VSS (estimate) | 0.22% VDD, 0.17% VSS | 0.90% VDD, 0.73% VSS (estimate) |
+| sum of both levels' worst drops, 1.25 times the virus load | 3% per rail |  |  | 1.44% VDD, 1.18% VSS (estimate) | 1.44% VDD, 1.18% VSS (estimate) | 1.40% VDD, 1.21% VSS (estimate) |  | 1.39% VDD, 1.13% VSS (estimate) |
 | IR hot spots (specification, section 9.3) | none | none | none | none (estimate) | none (estimate) | none (estimate) | none | none (estimate) |
 | iteration interval, zero skew | at most 25 cycles | 25 | 25 | 25 | 25 | 25 | 25 | 25 |
 | cells placed | about 206,000 in all | 22,891 each | 22,908 each | 34,173 own, 217,301 in all | 34,229 own, 217,493 in all | 27,688 own, 210,952 in all | 22,748 each | 27,501 own, 209,485 in all |
 | die area (release 2.0 target) | at most 92,000 um2, width unchanged | 7,621.9 um2 | 7,621.9 um2 | 100,432 um2 | 100,432 um2 | 91,371 um2 (550.26 x 166.05 um) | 7,621.9 um2 | 91,371 um2 |
-| virus power at SS (release 2.0 target) | at most 59.15 mW | 2.67 mW | 2.67 mW | 59.13 mW (estimate) | 59.15 mW (estimate) | 58.49 mW (estimate) | 3.07 mW, leakage 3.5% | 66.46 mW, leakage 1.0% (estimate) |
+| virus power at SS (release 2.0 target) | at most 59.15 mW | 2.67 mW | 2.67 mW | 59.13 mW (estimate) | 59.15 mW (estimate) | 58.49 mW (estimate) | 3.07 mW, leakage 3.5% | 66.30 mW, leakage 1.0% (estimate) |
 | top cells placed, own (release 2.0 target) | at most 30,000 |  |  | 34,173 | 34,229 | 27,688 |  | 27,501 |
 | ECO cells added and nets rerouted (release 1.1 goals) | tile at most 80 and 200, top 300 and 600 |  | 19 added, 2 removed, 41 nets |  | 63 added, 7 removed, 157 nets |  |  |  |
 | placed cells moved or resized by the ECO | none (frozen placement) |  | 0 |  | 0 |  |  |  |
 | MBIST through the TAP user register on the final netlist | passes on all four SRAMs |  |  | passes from three random starts and all ones | passes from three random starts and all ones | passes from three random starts and all ones |  | passes |
 | scan shift through every chain | 8 chains per level | 966 or 967 flip-flops | the same 8 chains, equal to 1.0 | 8,586 to 8,595 flip-flops | the same 8 chains, equal to 1.0 | 8,587 to 8,595 flip-flops, the six stop flip-flops on scan | 966 or 967 flip-flops | 8,595 flip-flops in every chain |
-| DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0 (23 in the clean build, mended), pass, 0 |
+| DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
 | clock skew and mean insertion at SS (own report) |  | 14.8 ps, 191 ps | 14.9 ps, 191 ps | 22.2 ps, 412 ps; `aclk` +31.0 ps from `clk` | 22.3 ps, 412 ps; `aclk` +31.0 ps from `clk` | 23.3 ps, 380 ps; `aclk` +29.4 ps from `clk` | 17.0 ps, 195 ps | 26.6 ps, 396 ps; `aclk` +25.5 ps from `clk` |
 | bench runs, gate-level runs | all pass | 12, 24 | 12, 24 | 12, 24 | 12, 24 | 12, 24 | 12, 24 | 12, 24 |
 | line and branch coverage | at least 90% | 100%, 100% | 100%, 100% | 99.6%, 99.1% | 99.7%, 99.2% | 99.7%, 99.2% | 100%, 100% | 99.7%, 99.2% |
@@ -63,27 +60,22 @@ apart.
 
 ## 2. Status
 
-**Releases 1.0, 1.1 and 2.0 are signed off, and release 3.0 is not yet.**
-Release 1.1 adds a stop at the first forbidden outcome as a functional ECO,
-release 2.0 lays out release 1.1's top in a compact outline, and release 3.0
-is the 1.2 GHz grade of release 2.0, both levels laid out afresh at 833 ps.
-One `make signoff` from a fresh clone of commit 28ddfba, with an empty build
-folder and 8 threads, rebuilt all four releases with layouts equal to their
-recorded digests, and six of the seven configurations give SIGNOFF PASS,
-`jlte_tile_1200` in a release run. Every own check of the four releases
-passes. The release run of `jlte_top_1200` failed on 23 DRC markers of
-0.800 um M7 straps over the SRAMs and on its recorded wire length (run
-`clean-signoff-3.0`, 200 minutes). The M7 straps are back at 0.544 um in
-commit 0a3e0ae, whose top passes the DRC, slack, IR and scan checks run
-alone, but no clean build or whole run of that layout has been made, so
-both misses stand in `signoff/pending`. The release runs of releases 1.0
-to 2.0 are `release-1.0`, `release-1.1b` and `release-2.0`.
+**Releases 1.0, 1.1, 2.0 and 3.0 are signed off.** Release 1.1 adds a stop
+at the first forbidden outcome as a functional ECO, release 2.0 lays out
+release 1.1's top in a compact outline, and release 3.0 is the 1.2 GHz
+grade of release 2.0, both levels laid out afresh at 833 ps. One `make
+signoff` from a fresh clone of commit 879b4f2, with an empty build folder
+and 8 threads, rebuilt all four releases with layouts equal to their
+recorded digests, all seven configurations give SIGNOFF PASS, those of
+release 3.0 in release runs, and every own check of the four releases
+passes (run `clean-signoff-3.0b`, 193 minutes, exit 0). `make handoff`
+then gathered the views of all four releases. The release runs of releases
+1.0 to 2.0 are `release-1.0`, `release-1.1b` and `release-2.0`.
 
 ## 3. Open items
 
-`signoff/pending` holds the two misses of `jlte_top_1200` above. The
-release notes, the pictures of
-every release, the departures from the architecture plan and the known
+`signoff/pending` is empty. The release notes, the pictures of every
+release, the departures from the architecture plan and the known
 weaknesses, none of which fails a check, are in
 [Jonkoping-LTE design releases](doc/releases.rst).
 
