@@ -344,10 +344,10 @@ caught (run ``tile-signoff-fourth``).
 |      | longer rebuilds to its digests, with it  |          | integration notes, section 12.2, state   | digests (runs                      |
 |      | release 3.0 carries hold buffers it does |          | it. The routed hold margin is a grade    | ``grade-shared-scripts`` and       |
 |      | not need.                                |          | value: 14 ps for release 2.0, and 8 ps   | ``clean-signoff-3.0b``). The final |
-|      |                                          |          | for release 3.0, since sign-off read two | netlists hold 1,558 hold buffers   |
+|      |                                          |          | for release 3.0, since sign-off read two | netlists hold 2,079 hold buffers   |
 |      |                                          |          | fabric inputs' hold at FF 1.1 ps short   | in release 3.0 and 2,814 in        |
 |      |                                          |          | with the release top's own 4 ps          | release 2.0 (run                   |
-|      |                                          |          | (specification, section 15.4).           | ``grade-1200-first``).             |
+|      |                                          |          | (specification, section 15.4).           | ``clean-signoff-3.0b``).           |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | G3   | The tile's 292 ps port budgets are not   | minor    | Not taken into the lock. The budgets     | The tile configuration's port      |
 |      | locked, so a kinder split could pass the |          | stand in the tile's configuration, as    | entry at 292 ps, which sign-off's  |

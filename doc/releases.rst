@@ -150,8 +150,9 @@ each described with its trials in the Jonkoping-LTE specification, section
   the floor.
 - The compact top's route repeats the routed hold repair at 8 ps, not at
   the release top's own 4 ps, since sign-off read two fabric inputs' hold
-  at FF 1.1 ps short with 4 ps. The repeat adds 54 hold buffers, against
-  about 1,000 at release 2.0's 14 ps.
+  at FF 1.1 ps short with 4 ps. The repeat adds 10 hold buffers to the
+  final layout (54 to the layout with 0.800 um M7 straps), against about
+  1,000 at release 2.0's 14 ps.
 
 6. Known weaknesses
 ===================
@@ -189,6 +190,11 @@ them fails a check.
   port stages too, and each calls the shared steps of
   ``flow/jlte_top/floorplan_procs.tcl`` in the same order, about 57 lines
   that still read alike (run ``grade-shared-scripts``).
+- Release 3.0's final top holds 2,079 hold buffers, against 1,558 in its
+  layout with 0.800 um M7 SRAM straps: with the narrower straps the hold
+  repair at global route inserted 1,083 buffers where it had inserted 236
+  (runs ``clean-signoff-3.0`` and ``clean-signoff-3.0b``). The cause was
+  not traced. The top's own cells, 27,501, stay under the 30,000 goal.
 - The tile's and the top's ECO scripts, ``flow/jlte_tile/eco.tcl`` and
   ``flow/jlte_top/eco.tcl``, are 371 lines each and differ in five: the
   header, the setup file, the scene loader and the two repair calls. They

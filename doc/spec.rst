@@ -1532,9 +1532,14 @@ sign-off session does (section 14.4). The route repeats the routed hold
 repair with the grade's margin of 8 ps, because sign-off reads the hold of
 some fabric inputs at FF about 5 ps worse than the flow's session with both
 corners loaded: with the release top's routed margin of 4 ps alone, two
-ends from ``fab_rsp_data`` missed hold by 1.1 ps. The repeat adds 54 hold
-buffers, against about 1,000 of release 2.0's repeat at 14 ps. The final
-netlists hold 1,558 hold buffers in release 3.0 and 2,814 in release 2.0.
+ends from ``fab_rsp_data`` missed hold by 1.1 ps. The repeat added 54 hold
+buffers to the layout with 0.800 um M7 SRAM straps and adds 10 to the
+final one, against about 1,000 of release 2.0's repeat at 14 ps. The final
+netlists hold 2,079 hold buffers in release 3.0 and 2,814 in release 2.0
+(run ``clean-signoff-3.0b``). The layout with 0.800 um M7 straps held
+1,558 (run ``clean-signoff-3.0``): with the narrower straps the hold
+repair at global route inserted 1,083 buffers where it had inserted 236.
+The cause was not traced.
 
 At 5.66 mW per SRAM, the VDD pins of ``u_sram3``, the outer SRAM of the
 east pair, dropped 6.58 mV with release 2.0's SRAM grid, over the top's

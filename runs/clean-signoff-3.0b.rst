@@ -89,6 +89,26 @@ here). The run's virus power, 66.30 mW, is lower than the 66.45 mW of run
 ``clean-signoff-3.0``'s layout, within the record's bound; the recorded
 figure in ``runs/signoff.csv`` is renewed to this run's value.
 
+Hold buffers
+------------
+
+Counted by instance name in the final netlists: release 3.0's top holds
+2,079 hold buffers and release 2.0's 2,814. The layout of run
+``clean-signoff-3.0``, with 0.800 um M7 SRAM straps, held 1,558. By the
+flow's logs, the hold repairs inserted:
+
+==============  ======================  ====================
+stage           run clean-signoff-3.0   this run
+==============  ======================  ====================
+clock tree      107 + 1,150             122 + 1,309
+global route    23 + 1 + 159 + 53       53 + 16 + 380 + 634
+route           11 + 54                 4 + 10
+==============  ======================  ====================
+
+The narrower M7 straps thus leave the global route's hold repair about
+4.6 times the buffers. The cause was not traced, and the releases
+document lists it as a weakness.
+
 Own checks of release 3.0
 -------------------------
 
