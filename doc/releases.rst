@@ -191,10 +191,13 @@ them fails a check.
   ``flow/jlte_top/floorplan_procs.tcl`` in the same order, about 57 lines
   that still read alike (run ``grade-shared-scripts``).
 - Release 3.0's final top holds 2,079 hold buffers, against 1,558 in its
-  layout with 0.800 um M7 SRAM straps: with the narrower straps the hold
-  repair at global route inserted 1,083 buffers where it had inserted 236
-  (runs ``clean-signoff-3.0`` and ``clean-signoff-3.0b``). The cause was
-  not traced. The top's own cells, 27,501, stay under the 30,000 goal.
+  layout with 0.800 um M7 SRAM straps (runs ``clean-signoff-3.0`` and
+  ``clean-signoff-3.0b``). At global route the router took back its pass
+  of setup and hold repair, which had left setup 2.7 ps worse, and the
+  hold repair after it padded 452 failing ends with 634 buffers, where the
+  earlier layout kept 236. A hold repair that keeps setup's slack in hand
+  would need fewer. The top's own cells, 27,501, stay under the 30,000
+  goal.
 - The tile's and the top's ECO scripts, ``flow/jlte_tile/eco.tcl`` and
   ``flow/jlte_top/eco.tcl``, are 371 lines each and differ in five: the
   header, the setup file, the scene loader and the two repair calls. They

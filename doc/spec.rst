@@ -1537,9 +1537,11 @@ buffers to the layout with 0.800 um M7 SRAM straps and adds 10 to the
 final one, against about 1,000 of release 2.0's repeat at 14 ps. The final
 netlists hold 2,079 hold buffers in release 3.0 and 2,814 in release 2.0
 (run ``clean-signoff-3.0b``). The layout with 0.800 um M7 straps held
-1,558 (run ``clean-signoff-3.0``): with the narrower straps the hold
-repair at global route inserted 1,083 buffers where it had inserted 236.
-The cause was not traced.
+1,558 (run ``clean-signoff-3.0``). In the final layout the clock tree's hold repair inserted 1,431 buffers
+against 1,257, and at global route the router took back its pass of setup
+and hold repair, whose 449 hold buffers had left setup 2.7 ps worse when
+timed in full, so that the hold repair after it padded 452 failing ends
+with 634 buffers, where the earlier layout kept 236 at that stage.
 
 At 5.66 mW per SRAM, the VDD pins of ``u_sram3``, the outer SRAM of the
 east pair, dropped 6.58 mV with release 2.0's SRAM grid, over the top's

@@ -105,8 +105,14 @@ global route    23 + 1 + 159 + 53       53 + 16 + 380 + 634
 route           11 + 54                 4 + 10
 ==============  ======================  ====================
 
-The narrower M7 straps thus leave the global route's hold repair about
-4.6 times the buffers. The cause was not traced, and the releases
+At global route, this run's pass of setup and hold repair inserted 53,
+16 and 380 hold buffers and was then taken back by the router, since timed
+in full it had left setup at +19.3 ps from +22.0 ps. The hold repair that
+follows then found 452 failing ends and padded them with 634 buffers. In
+run ``clean-signoff-3.0`` the same pass was kept. Global route also began
+from hold 8.3 ps worse at FF (-19.7 ps against -11.4 ps), after the clock
+tree's repair had inserted 1,431 buffers against 1,257. Together these
+give the 521 more buffers. The releases
 document lists it as a weakness.
 
 Own checks of release 3.0
