@@ -69,8 +69,10 @@ and 8 threads, rebuilt all four releases with layouts equal to their
 recorded digests, all seven configurations give SIGNOFF PASS, those of
 release 3.0 in release runs, and every own check of the four releases
 passes (run `clean-signoff-3.0b`, 193 minutes, exit 0). `make handoff`
-then gathered the views of all four releases. The release runs of releases
-1.0 to 2.0 are `release-1.0`, `release-1.1b` and `release-2.0`.
+then gathered the views of all four releases. Later commits change only
+documents and run records, and renew the 1.2 GHz top's recorded power to
+that run's figure. The release runs of releases 1.0 to 2.0 are
+`release-1.0`, `release-1.1b` and `release-2.0`.
 
 ## 3. Open items
 
