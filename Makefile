@@ -35,7 +35,7 @@ export JLTE_GRADE
 
 FUNC_SDC      := constraints/$(LEVEL)_func.sdc
 FLOW_DIR      := flow/$(LEVEL)
-COMMON_TCL    := $(filter-out flow/common/views.tcl flow/common/abstract.tcl,$(sort $(wildcard flow/common/*.tcl)))
+COMMON_TCL    := $(filter-out flow/common/views.tcl flow/common/abstract.tcl flow/common/eco.tcl,$(sort $(wildcard flow/common/*.tcl)))
 BLOCK_TCL     := $(sort $(wildcard $(FLOW_DIR)/*.tcl))
 KIT_TCL        = $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 

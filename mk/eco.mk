@@ -34,14 +34,6 @@ $(ECO_SRC)/applied: $(STAMPS_ECO)/src
 	printf '%s\n' $(ECO_PATCHES) > $@
 
 # ==============================================================================
-# Release stages
-# ==============================================================================
-# The ECO script sits in each level's flow folder but is no stage of the
-# release. It is kept out of the stage stamps, so that adding or changing it
-# never redoes a release stage.
-override BLOCK_TCL = $(filter-out $(FLOW_DIR)/eco.tcl,$(sort $(wildcard $(FLOW_DIR)/*.tcl)))
-
-# ==============================================================================
 # Patched synthesis
 # ==============================================================================
 # Each level's patched RTL is synthesized with the release's own script and
@@ -130,13 +122,13 @@ ECO_ENV_jlte_top  = KIT_LIBS="$(ECO_TOP_SLOW)" KIT_LIBS_FAST="$(ECO_TOP_FAST)" \
 # $(1) level, $(2) ECO folder, $(3) further inputs
 define eco_layout
 $(2)/stamps/eco: $(2)/eco_patch.tcl FORCE
-	@$$(STAMP) $$@ $(2)/eco_patch.tcl build/$(1)/6_route.odb flow/$(1)/eco.tcl flow/$(1)/setup.tcl \
+	@$$(STAMP) $$@ $(2)/eco_patch.tcl build/$(1)/6_route.odb flow/common/eco.tcl flow/$(1)/setup.tcl \
 	    $$(ECO_TCL) $$(call eco_sdc,$(1)) $(3) -- "$$(ECO_ENV_$(1))"
 
 $(2)/6_route.odb: $(2)/stamps/eco
 	@mkdir -p $(2)/reports $(2)/logs
 	$$(ECO_ENV_$(1)) FLOW_BUILD=$(2) ECO_RELEASE=build/$(1) ECO_PATCH=$(2)/eco_patch.tcl \
-	    $$(PNR_RUN) flow/$(1)/eco.tcl 2>&1 | tee $(2)/logs/6_eco.log
+	    $$(PNR_RUN) flow/common/eco.tcl 2>&1 | tee $(2)/logs/6_eco.log
 
 $(2)/stamps/final: $(2)/6_route.odb FORCE
 	@$$(STAMP) $$@ $(2)/6_route.odb flow/$(1)/final.tcl flow/$(1)/setup.tcl \

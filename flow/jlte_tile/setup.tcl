@@ -100,3 +100,12 @@ set fill_cells           {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # Views
 # ==============================================================================
 set block_views_sdc      constraints/jlte_tile_views.sdc
+
+# ==============================================================================
+# ECO
+# ==============================================================================
+# The functional ECO reads the routed database with these scenes, and its
+# repair keeps the hold margin of the clock tree stage.
+set eco_load_scenes      load_stage_scenes
+set eco_repair_design    repair_design
+set eco_hold_margin      $hold_margin

@@ -197,3 +197,12 @@ set route_time_limit     3600
 # Fill
 # ==============================================================================
 set fill_cells           {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ==============================================================================
+# ECO
+# ==============================================================================
+# The functional ECO times MBIST mode too, buffers the ports held by case
+# analysis and keeps the routed hold margin.
+set eco_load_scenes      load_top_scenes
+set eco_repair_design    repair_design_with_case_ports
+set eco_hold_margin      $hold_margin_routed

@@ -1,14 +1,14 @@
 # ------------------------------------------------------------------------------
-# eco.tcl  Tile functional ECO on the routed release database
+# eco.tcl  Functional ECO on a routed release database
 # ------------------------------------------------------------------------------
 source $::env(FLOW_HOOKS)
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/report.tcl
-source flow/jlte_tile/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 
 set ::clock_tree_built 1
-load_stage_scenes [file normalize $::env(ECO_RELEASE)/6_route.odb]
+$eco_load_scenes [file normalize $::env(ECO_RELEASE)/6_route.odb]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $grt_adjustments {
@@ -317,9 +317,9 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     }
     set ::touched_nets {}
     global_route -start_incremental
-    repair_design
+    $eco_repair_design
     repair_timing -setup
-    repair_hold_missed $hold_margin
+    repair_hold_missed $eco_hold_margin
     legalize_new_cells $release_insts
     foreach inst $release_insts {
         $inst setDoNotTouch 0
