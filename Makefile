@@ -33,6 +33,15 @@ GRADE_FILE    := constraints/grades/$(JLTE_GRADE).toml
 grade_value    = $(shell sed -n 's/^$(1) *= *\([0-9.]*\).*/\1/p' $(GRADE_FILE))
 export JLTE_GRADE
 
+# A release's values are read by the top's settings, from
+# constraints/releases/. Releases 1.0 to 3.0 name none and take the
+# default file's.
+JLTE_RELEASE  ?=
+RELEASE_FILES := constraints/release.tcl constraints/releases/default.toml \
+                 $(if $(JLTE_RELEASE),constraints/releases/$(JLTE_RELEASE).toml)
+LEVEL_RELEASE := $(if $(filter jlte_top,$(LEVEL)),$(RELEASE_FILES))
+export JLTE_RELEASE
+
 FUNC_SDC      := constraints/$(LEVEL)_func.sdc
 FLOW_DIR      := flow/$(LEVEL)
 COMMON_TCL    := $(filter-out flow/common/views.tcl flow/common/abstract.tcl flow/common/eco.tcl,$(sort $(wildcard flow/common/*.tcl)))
@@ -46,7 +55,7 @@ KIT_TCL        = $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.
 # repair every stage reads the hook file.
 STAGE_NAMES   := floorplan place cts grt route final
 stage_hooks    = $(if $(or $(KIT_SLVT),$(shell grep -l 'FLOW_HOOKS' $(FLOW_DIR)/$(1).tcl 2>/dev/null)),$(FLOW_HOOKS))
-stage_tcl      = $(COMMON_TCL) $(KIT_TCL) $(call stage_hooks,$(1)) \
+stage_tcl      = $(COMMON_TCL) $(KIT_TCL) $(call stage_hooks,$(1)) $(LEVEL_RELEASE) \
                  $(filter-out $(foreach stage,$(filter-out $(1),$(STAGE_NAMES)),$(FLOW_DIR)/$(stage).tcl),$(BLOCK_TCL))
 SDC_FILES     := $(filter-out constraints/$(LEVEL)_views.sdc,$(sort $(wildcard constraints/$(LEVEL)_*.sdc) constraints/margins.sdc)) \
                  constraints/grade.tcl $(GRADE_FILE)

@@ -20,7 +20,7 @@ COMPACT_ENV      = KIT_LIBS="$(COMPACT_SLOW)" KIT_LIBS_FAST="$(COMPACT_FAST)" KI
                    COMPACT_HOOKS=$(COMPACT_HOOKS) \
                    $(if $(COMPACT_SPINE_ROWS),COMPACT_SPINE_ROWS=$(COMPACT_SPINE_ROWS))
 COMPACT_COMMON   = $(COMMON_TCL) $(KIT_TCL) $(FLOW_HOOKS) $(COMPACT_HOOKS) flow/jlte_top/setup.tcl flow/jlte_top/scan.tcl \
-                   flow/jlte_top/fences.tcl $(call eco_sdc,jlte_top) $(COMPACT_VIEWS) $(SRAM_LIB)
+                   flow/jlte_top/fences.tcl $(call eco_sdc,jlte_top) $(RELEASE_FILES) $(COMPACT_VIEWS) $(SRAM_LIB)
 
 # A call of make with BUILD set to the compact folder, which writes its
 # views, names the same files in the release's stage rules, so these rules

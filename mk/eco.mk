@@ -111,7 +111,7 @@ $(eval $(call eco_patch,jlte_top,$(ECO_TOP),$$(ECO_TOP_LEFS)))
 export FLOW_HOOKS := tools/flow_hooks.tcl
 
 ECO_TCL          = $(FLOW_HOOKS) flow/common/kit.tcl flow/common/stage.tcl flow/common/report.tcl \
-                   $(PLATFORM_DIR)/setRC.tcl
+                   $(PLATFORM_DIR)/setRC.tcl $(RELEASE_FILES)
 ECO_TOP_SLOW     = $(call kit_libs,SS) $(SRAM_LIB) $(ECO_TILE)/views/jlte_tile_SS.lib
 ECO_TOP_FAST     = $(call kit_libs,FF) $(SRAM_LIB) $(ECO_TILE)/views/jlte_tile_FF.lib
 ECO_ENV_jlte_tile = KIT_LIBS="$(call kit_libs,SS)" KIT_LIBS_FAST="$(call kit_libs,FF)" \

@@ -122,6 +122,11 @@ if {![info exists ::env(TOP_CTS_REPAIR)]} {
 
     # Clock trees
     # clk with the tiles on it, aclk below the divider's clock mux, and tck.
+    # A release may let the leaves drive slower edges, so that fewer of them
+    # are needed.
+    if {$::release(clock_slew_aim_ps) > 0} {
+        set_max_transition $::release(clock_slew_aim_ps) -clock_path [all_clocks]
+    }
     clock_tree_synthesis \
         -root_buf      $clock_root_buffer \
         -buf_list      $clock_buffers \

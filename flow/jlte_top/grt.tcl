@@ -29,9 +29,17 @@ report_stage_timing 5_grt.route
 # ==============================================================================
 # Repair on global routes
 # ==============================================================================
+# A release may keep setup slack in hand in the pass of setup and hold
+# repair, since the router takes the whole pass back when, timed in full,
+# it leaves setup worse than it began, and the hold repair after it then
+# pads every end that the pass had mended.
 global_route -start_incremental
 repair_design_with_case_ports
-repair_setup
+if {$::release(grt_setup_margin_ps) > 0} {
+    repair_timing -setup -setup_margin $::release(grt_setup_margin_ps)
+} else {
+    repair_setup
+}
 repair_hold_missed $hold_margin_routed
 detailed_placement
 global_route -end_incremental

@@ -206,3 +206,15 @@ set fill_cells           {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set eco_load_scenes      load_top_scenes
 set eco_repair_design    repair_design_with_case_ports
 set eco_hold_margin      $hold_margin_routed
+
+# ==============================================================================
+# Release values
+# ==============================================================================
+# A release may build the clock tree from other cells. An empty value keeps
+# the setting above.
+source constraints/release.tcl
+foreach name {clock_buffers clock_root_buffer} {
+    if {$::release($name) ne ""} {
+        set $name $::release($name)
+    }
+}

@@ -12,11 +12,35 @@ source flow/jlte_top_compact/setup.tcl
 # before the mean that the top's session sees, and read the fabric inputs'
 # hold at -3.9 ps at FF against +4.3 ps in the top's session. Its grade
 # therefore repeats the routed hold repair with a wider margin. A grade
-# whose margin is the release top's own has no repeat.
+# whose margin is the release top's own, or a release that turns the repeat
+# off, has none.
 set flat_hold_margin $::grade(route_hold_margin_ps)
-if {$flat_hold_margin > $hold_margin_routed} {
+if {$::release(route_hold_repeat) && $flat_hold_margin > $hold_margin_routed} {
     repair_routed_hold_missed $flat_hold_margin \
         [list -ext_model_file $extraction_rules] \
         [list -droute_time_limit $route_time_limit]
     save_route "the hold repair for flat timing"
+}
+
+# ==============================================================================
+# Power recovery
+# ==============================================================================
+# A release may give the setup slack above its margin to smaller and
+# regular threshold cells on the routed wires. The cells are placed and
+# their nets routed again, and hold is repaired once more on the new wires.
+if {$::release(route_recover)} {
+    global_route -start_incremental
+    repair_timing -recover_power 100 -setup_margin $::release(recover_setup_margin_ps)
+    detailed_placement
+    global_route -end_incremental
+    detailed_route \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer    $top_layer \
+        -droute_time_limit    $route_time_limit \
+        -output_drc           [report_file 6_route.recover.drc.rpt] \
+        -verbose 1
+    repair_routed_hold_missed $hold_margin_routed \
+        [list -ext_model_file $extraction_rules] \
+        [list -droute_time_limit $route_time_limit]
+    save_route "the power recovery"
 }
