@@ -33,6 +33,10 @@ write_spef [stage_file 7_final.spef]
 foreach scene [sta::scenes] {
     read_spef -corner [$scene name] [stage_file 7_final.spef]
 }
+if {$::release(budgets_on_wires)} {
+    read_top_modes
+    set_propagated_clock [all_clocks]
+}
 report_stage_timing 7_final
 foreach mode {func shift mbist} {
     write_sdc -mode $mode [stage_file 7_final_$mode.sdc]

@@ -37,6 +37,7 @@ proc save_route {step} {
     save_stage 6_route
 
     extract_parasitics -for_timing -ext_model_file $extraction_rules
+    read_budgets_on_wires
     report_stage_timing 6_route
 }
 
@@ -58,6 +59,7 @@ detailed_route \
 # against its global routes, on ends that repair had left just over the
 # margin.
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_budgets_on_wires
 repair_routed_hold_missed $hold_margin_routed \
     [list -ext_model_file $extraction_rules] \
     [list -droute_time_limit $route_time_limit]

@@ -144,6 +144,20 @@ proc read_top_modes {} {
     set_mode func
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read at the start of a
+# routed stage, before any parasitics, they pick another register than
+# sign-off does on extracted wires, and the fabric inputs' hold at FF reads
+# about 2.3 ps worse at 1.06 GHz. A release may read them again once the
+# wires are extracted.
+proc read_budgets_on_wires {} {
+    if {$::release(budgets_on_wires)} {
+        extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        read_top_modes
+        set_propagated_clock [all_clocks]
+    }
+}
+
 proc load_top_scenes {odb} {
     load_stage_scenes $odb
     read_sdc -mode mbist $::block_mbist_sdc
