@@ -5,7 +5,7 @@
 SIGNOFF       ?= signoff
 CI_OUT        := build/signoff
 
-.PHONY: ci ci-signoff ci-model ci-stop ci-compact ci-grade
+.PHONY: ci ci-signoff ci-model ci-stop ci-compact ci-grade ci-lp
 
 # =============================================================================
 # Function: lock, design, bench, coverage and mutants
@@ -52,9 +52,17 @@ ci-grade:
 	$(SIGNOFF) run signoff/jlte_top_1200.toml --only lock -j 8 --out $(CI_OUT)/ci.jlte_top_1200
 
 # =============================================================================
+# Release 2.1
+# =============================================================================
+# Release 2.1's top runs release 1.1's RTL and testbench too, so CI checks
+# only its configuration and locked files.
+ci-lp:
+	$(SIGNOFF) run signoff/jlte_top_lp.toml --only lock -j 8 --out $(CI_OUT)/ci.jlte_top_lp
+
+# =============================================================================
 # Everything CI runs
 # =============================================================================
-ci: ci-model ci-signoff sim-4state ci-stop ci-compact ci-grade
+ci: ci-model ci-signoff sim-4state ci-stop ci-compact ci-grade ci-lp
 	$(MAKE) BLOCK=jlte_tile ci-flow
 	$(MAKE) BLOCK=jlte_tile views
 	$(MAKE) early

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 HANDOFF          := build/handoff
 HANDOFF_CORNERS  := SS TT FF
-HANDOFF_RELEASES := 1.0 1.1 2.0 3.0
+HANDOFF_RELEASES := 1.0 1.1 2.0 2.1 3.0
 HANDOFF_FILES    :=
 
 # Layouts and IR maps of each release. Release 1.1 is the ECO of both
@@ -27,6 +27,12 @@ HANDOFF_TILE_3.0 := build/jlte_tile_1200
 HANDOFF_TOP_3.0  := build/jlte_top_1200
 HANDOFF_MAPS_3.0 := build/ir_maps_1200
 
+# Release 2.1 is release 2.0's compact top laid out again for less power,
+# around the same tile.
+HANDOFF_TILE_2.1 := build/jlte_tile_stop
+HANDOFF_TOP_2.1  := build/jlte_top_lp
+HANDOFF_MAPS_2.1 := build/ir_maps_lp
+
 # $(1) release, $(2) level
 handoff_dir       = $(HANDOFF)/release-$(1)/$(2)
 
@@ -42,7 +48,7 @@ handoff_dir       = $(HANDOFF)/release-$(1)/$(2)
 # Each level is built before the views are gathered, the tile first, since
 # the top reads its views and merges its GDS. The ECO top's, the compact
 # top's and the 1.2 GHz top's own views are written from their final
-# databases with their tile's views. Every hand-off
+# databases with their tile's views, as are release 2.1's. Every hand-off
 # file is then gathered, and the check lists each one that is missing, so
 # that one call shows all that could not be made.
 handoff-build:
@@ -56,6 +62,8 @@ handoff-build:
 	$(MAKE) tile-1200
 	$(MAKE) top-1200
 	$(MAKE) JLTE_GRADE=1200 BLOCK=jlte_top BUILD=$(HANDOFF_TOP_3.0) TILE_VIEWS=$(HANDOFF_TILE_3.0)/views views
+	$(MAKE) lp-top
+	$(MAKE) BLOCK=jlte_top BUILD=$(HANDOFF_TOP_2.1) TILE_VIEWS=$(HANDOFF_TILE_2.1)/views views
 
 handoff:
 	@status=0; \
@@ -140,6 +148,9 @@ ACTIVITY_NEEDS_2.0   = $(ECO_SRC)/applied
 ACTIVITY_SOURCES_3.0 = $(SCAN_CELLS) $(SCAN_TOP_MODELS) $(HANDOFF_TILE_3.0)/7_final.v \
                        $(call handoff_dir,3.0,jlte_top)/jlte_top.v $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ACTIVITY_NEEDS_3.0   = $(ECO_SRC)/applied
+ACTIVITY_SOURCES_2.1 = $(SCAN_CELLS) $(SCAN_TOP_MODELS) $(HANDOFF_TILE_2.1)/7_final.v \
+                       $(call handoff_dir,2.1,jlte_top)/jlte_top.v $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ACTIVITY_NEEDS_2.1   = $(ECO_SRC)/applied
 
 virus_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(2)" { print $$3 }' $(1)virus.log)
 
@@ -172,8 +183,8 @@ $(HANDOFF)/release-%/jlte_top/jlte_top_virus.saif $(HANDOFF)/release-%/jlte_tile
 # The maps of both rails are drawn from the sign-off runs' voltage tables:
 # release 1.0's by make ir-maps, which are committed in doc/images, and
 # release 1.1's by make ir-maps-stop, release 2.0's by make
-# ir-maps-compact and release 3.0's by make ir-maps-1200. They are copied as drawn, never drawn
-# again here. The top's maps carry the line that marks them as estimates
+# ir-maps-compact, release 2.1's by make ir-maps-lp and release 3.0's by
+# make ir-maps-1200. They are copied as drawn, never drawn again here. The top's maps carry the line that marks them as estimates
 # on the SRAM power figure.
 ir_map_file = $(HANDOFF_MAPS_$(1))/ir_$(subst jlte_,,$(2))_$(if $(filter VDD,$(3)),vdd,vss).png
 

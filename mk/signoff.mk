@@ -219,44 +219,50 @@ ir-maps-stop:
 # =============================================================================
 # Release 1.0 is built and held to its recorded digests, then the ECO of
 # both levels is built on it and held to release 1.1's digests, then the
-# compact top of release 2.0 on release 1.1's tile and netlist, held to its
-# own digests, and release 3.0's two levels at the 1.2 GHz grade, held to
-# theirs. The release 1.0 top, the compact top and release 3.0 are laid out
-# side by side. Every later step runs even when an earlier one fails, so
-# that one call shows all misses; make still exits non-zero at the end. The
-# sign-off runs go one at a time.
+# compact tops of releases 2.0 and 2.1 on release 1.1's tile and netlist,
+# each held to its own digests, and release 3.0's two levels at the 1.2 GHz
+# grade, held to theirs. The release 1.0 top, the compact tops and release
+# 3.0 are laid out side by side, release 2.1 after release 2.0. Every later step runs even when an earlier
+# one fails, so that one call shows all misses; make still exits non-zero
+# at the end. A top's levels check reads its tile's whole run, and every run
+# empties its folder first, so the tiles' runs go first, one at a time, and
+# then the tops' side by side, each with a share of the cores.
+SIGNOFF_TOPS      := signoff-top signoff-top-stop signoff-compact signoff-top-1200 signoff-lp
+SIGNOFF_SIDE      ?= 3
+SIGNOFF_SIDE_JOBS ?= 5
+
 signoff: check-prereq
 	$(MAKE) BLOCK=jlte_tile gds views
 	$(MAKE) BLOCK=jlte_tile picture
 	$(MAKE) eco-tile
-	$(MAKE) -j 3 release-tops compact-top release-3.0
+	$(MAKE) -j 4 release-tops compact-top release-3.0 release-2.1
 	$(MAKE) top-readme-picture
 	$(MAKE) check-release-layouts
 	$(MAKE) check-release-1.1-layouts
 	$(MAKE) check-release-2.0-layouts
 	$(MAKE) check-release-3.0-layouts
+	$(MAKE) check-release-2.1-layouts
 	status=0; \
 	$(MAKE) signoff-tile || status=1; \
-	$(MAKE) signoff-top || status=1; \
 	$(MAKE) signoff-tile-stop || status=1; \
-	$(MAKE) signoff-top-stop || status=1; \
-	$(MAKE) signoff-compact || status=1; \
 	$(MAKE) signoff-tile-1200 || status=1; \
-	$(MAKE) signoff-top-1200 || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_SIDE) SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) $(SIGNOFF_TOPS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k own-checks-stop || status=1; \
 	$(MAKE) -k own-checks-compact || status=1; \
 	$(MAKE) -k own-checks-1200 || status=1; \
+	$(MAKE) -k own-checks-lp || status=1; \
 	$(MAKE) ir-maps || status=1; \
 	$(MAKE) ir-maps-stop || status=1; \
 	$(MAKE) ir-maps-compact || status=1; \
 	$(MAKE) ir-maps-1200 || status=1; \
+	$(MAKE) ir-maps-lp || status=1; \
 	exit $$status
 
 # The release 1.0 top with its ECO, the compact top, which needs only the
 # ECO tile and the patched synthesis, and release 3.0, which needs only the
 # patched sources
-.PHONY: release-tops compact-top release-3.0
+.PHONY: release-tops compact-top release-3.0 release-2.1
 release-tops:
 	$(MAKE) BLOCK=jlte_top top-gds top-picture
 	$(MAKE) eco-top
@@ -268,6 +274,11 @@ compact-top:
 release-3.0:
 	$(MAKE) tile-1200
 	$(MAKE) top-1200
+
+# Release 2.1 reads the patched synthesis that compact-top makes, and
+# follows it.
+release-2.1: compact-top
+	$(MAKE) lp-top
 
 # =============================================================================
 # Picture of the whole block
