@@ -226,10 +226,11 @@ ir-maps-stop:
 # one fails, so that one call shows all misses; make still exits non-zero
 # at the end. A top's levels check reads its tile's whole run, and every run
 # empties its folder first, so the tiles' runs go first, one at a time, and
-# then the tops' side by side, each with a share of the cores.
+# then the tops' two at a time, each with half the cores. A top's run peaks
+# at about 15 GB, so three side by side would come near the machine's 47 GB.
 SIGNOFF_TOPS      := signoff-top signoff-top-stop signoff-compact signoff-top-1200 signoff-lp
-SIGNOFF_SIDE      ?= 3
-SIGNOFF_SIDE_JOBS ?= 5
+SIGNOFF_SIDE      ?= 2
+SIGNOFF_SIDE_JOBS ?= 7
 
 signoff: check-prereq
 	$(MAKE) BLOCK=jlte_tile gds views
