@@ -15,7 +15,9 @@ F5 come from the review of the release 2.0 plan, the top in a compact
 outline, and cases F6 to F8 were found in its layout trials, its first
 sign-off and its flat timing. Cases G1 to G5 come from the review of the
 release 3.0 plan, the 1.2 GHz grade, which also read release 2.0 as built
-and reported no fault in its two departures from its plan. Section
+and reported no fault in its two departures from its plan. Cases H1 to H5
+come from the review of the release 2.1 plan, the compact top laid out
+again for less power. Section
 numbers refer to the Jonkoping-LTE specification unless the interface
 specification is named.
 
@@ -364,4 +366,38 @@ caught (run ``tile-signoff-fourth``).
 |      | although SLVT data cells and LVT clock   |          | hold is repaired with both corners       | corners in every mode of both 1.2  |
 |      | buffers scale differently between the    |          | loaded.                                  | GHz configurations (run            |
 |      | corners.                                 |          |                                          | ``clean-signoff-3.0b``).           |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| H1   | The tile's power goal had no founded way | serious  | Release 2.1 keeps release 1.1's tile and | The levels check of jlte_top_lp on |
+|      | to be met: at 833 ps the same RTL in the |          | its views (specification, section 16.1). | the jlte_tile_stop run, and the    |
+|      | same outline took 0.4% more cell area    |          |                                          | tile's digests in the clean build  |
+|      | and 2.55 pJ a cycle against 2.52 pJ, its |          |                                          | (run ``clean-signoff-2.1``).       |
+|      | leakage is about 4% of its power, and    |          |                                          |                                    |
+|      | larger clock leaves fail the hot-spot    |          |                                          |                                    |
+|      | floor.                                   |          |                                          |                                    |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| H2   | A goal on the top's whole power did not  | serious  | Goals on the own power (``power_mw``     | The goals of jlte_top_lp, and the  |
+|      | measure the top's own recovery, which    |          | less ``macro_power_mw``), at most 4.94   | power groups of both releases in   |
+|      | the macros' 53.29 mW of 58.49 mW would   |          | mW, and on the whole power, at most      | runs ``power-baseline-2.0`` and    |
+|      | hide.                                    |          | 58.49 mW, compared between whole         | ``clean-signoff-2.1``.             |
+|      |                                          |          | sign-off runs (section 16.2).            |                                    |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| H3   | The slack floors were both the sizing    | serious  | The recovery stops at 45 ps of setup, 30 | Sign-off's slack check at SS and   |
+|      | stop and the sign-off bar, and the 5 ps  |          | ps above the floor, the largest          | FF in every mode of jlte_top_lp,   |
+|      | difference at the fabric inputs was      |          | difference seen between the flow and a   | and flat timing with the fabric    |
+|      | untraced.                                |          | sign-off reading, hold is repaired again | inputs' hold listed (runs          |
+|      |                                          |          | after it, and the difference is traced:  | ``timing-correlation`` and         |
+|      |                                          |          | the budgets are read again on extracted  | ``clean-signoff-2.1``).            |
+|      |                                          |          | wires, and an 8 ps repeat covers the     |                                    |
+|      |                                          |          | extraction's part (sections 16.2 and     |                                    |
+|      |                                          |          | 16.4).                                   |                                    |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| H4   | The flow corrections would have changed  | serious  | Every correction, the sizing and the     | Releases 1.0 to 3.0 equal their    |
+|      | the layouts of releases 1.0 to 3.0.      |          | margins are values of release 2.1 in     | digests after the change (runs     |
+|      |                                          |          | ``constraints/releases/2.1.toml``, and   | ``release-2.1-first`` and          |
+|      |                                          |          | the default values of the earlier        | ``clean-signoff-2.1``).            |
+|      |                                          |          | releases turn them off (section 16.1).   |                                    |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| H5   | Running every configuration side by side | minor    | make signoff runs the tiles'             | The order and verdicts of the      |
+|      | would fail the tops' levels checks,      |          | configurations first, one at a time, and | clean build (run                   |
+|      | which read their tiles' reports.         |          | then the tops' two at a time.            | ``clean-signoff-2.1``).            |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
