@@ -92,6 +92,23 @@ jlte_top_compact,setup_slack_ns,0.061579
 jlte_top_compact,synth_cells,20305
 jlte_top_compact,timed_endpoints,54262
 jlte_top_compact,wire_length_um,435997
+jlte_top_lp,bench_iteration_cycles,25
+jlte_top_lp,bench_virus_end_ns,6250
+jlte_top_lp,bench_virus_start_ns,3480
+jlte_top_lp,cell_area_um2,4213.3
+jlte_top_lp,core_area_um2,20520.6
+jlte_top_lp,die_area_um2,91370.7
+jlte_top_lp,excepted_endpoints,138
+jlte_top_lp,exceptions,13
+jlte_top_lp,hold_slack_ns,0.00504
+jlte_top_lp,max_delays_ns,0.943
+jlte_top_lp,own_power_mw,4.87133
+jlte_top_lp,period_ns,0.943
+jlte_top_lp,power_mw,58.1631
+jlte_top_lp,setup_slack_ns,0.049498
+jlte_top_lp,synth_cells,20305
+jlte_top_lp,timed_endpoints,54262
+jlte_top_lp,wire_length_um,429185
 jlte_top_stop,bench_iteration_cycles,25
 jlte_top_stop,bench_virus_end_ns,6250
 jlte_top_stop,bench_virus_start_ns,3480
