@@ -110,8 +110,10 @@ $(eval $(call eco_patch,jlte_top,$(ECO_TOP),$$(ECO_TOP_LEFS)))
 # Repair steps with the router's own options, sourced by the ECO scripts
 export FLOW_HOOKS := tools/flow_hooks.tcl
 
+# The ECO belongs to release 1.1, so it takes the default release values
+# even in a call of make for a later release.
 ECO_TCL          = $(FLOW_HOOKS) flow/common/kit.tcl flow/common/stage.tcl flow/common/report.tcl \
-                   $(PLATFORM_DIR)/setRC.tcl $(RELEASE_FILES)
+                   $(PLATFORM_DIR)/setRC.tcl constraints/release.tcl constraints/releases/default.toml
 ECO_TOP_SLOW     = $(call kit_libs,SS) $(SRAM_LIB) $(ECO_TILE)/views/jlte_tile_SS.lib
 ECO_TOP_FAST     = $(call kit_libs,FF) $(SRAM_LIB) $(ECO_TILE)/views/jlte_tile_FF.lib
 ECO_ENV_jlte_tile = KIT_LIBS="$(call kit_libs,SS)" KIT_LIBS_FAST="$(call kit_libs,FF)" \
@@ -127,7 +129,7 @@ $(2)/stamps/eco: $(2)/eco_patch.tcl FORCE
 
 $(2)/6_route.odb: $(2)/stamps/eco
 	@mkdir -p $(2)/reports $(2)/logs
-	$$(ECO_ENV_$(1)) FLOW_BUILD=$(2) ECO_RELEASE=build/$(1) ECO_PATCH=$(2)/eco_patch.tcl \
+	$$(ECO_ENV_$(1)) FLOW_BUILD=$(2) ECO_RELEASE=build/$(1) ECO_PATCH=$(2)/eco_patch.tcl JLTE_RELEASE= \
 	    $$(PNR_RUN) flow/common/eco.tcl 2>&1 | tee $(2)/logs/6_eco.log
 
 $(2)/stamps/final: $(2)/6_route.odb FORCE
@@ -135,7 +137,7 @@ $(2)/stamps/final: $(2)/6_route.odb FORCE
 	    $$(ECO_TCL) $$(call eco_sdc,$(1)) $(3) -- "$$(ECO_ENV_$(1))"
 
 $(2)/7_final.odb: $(2)/stamps/final
-	$$(ECO_ENV_$(1)) FLOW_BUILD=$(2) $$(PNR_RUN) flow/$(1)/final.tcl 2>&1 | tee $(2)/logs/7_final.log
+	$$(ECO_ENV_$(1)) FLOW_BUILD=$(2) JLTE_RELEASE= $$(PNR_RUN) flow/$(1)/final.tcl 2>&1 | tee $(2)/logs/7_final.log
 endef
 
 $(eval $(call eco_layout,jlte_tile,$(ECO_TILE),))
