@@ -82,3 +82,14 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 81,clean-signoff-3.0b,sign-off jlte_top_compact,61.6,0.0,12.3,0,0,4372.9,27688
 82,clean-signoff-3.0b,release sign-off jlte_tile_1200,34.3,0.0,5.7,0,0,4466.6,22748
 83,clean-signoff-3.0b,release sign-off jlte_top_1200,30.8,0.0,6.9,0,0,4334.9,27501
+84,lp-trials,layout lp5 route,44.7,0.0,8.2,,0,,26797
+85,lp-first-signoff,sign-off jlte_top_lp layout lp3,44.1,0.0,1.8,0,0,4210.6,26788
+86,release-2.1-first,sign-off jlte_top_lp,49.5,0.0,5.0,0,0,4213.3,26797
+87,clean-signoff-2.1,sign-off jlte_tile,51.0,0.0,8.7,0,0,4449.5,22891
+88,clean-signoff-2.1,sign-off jlte_tile_stop,35.5,0.0,9.5,0,0,4451.0,22908
+89,clean-signoff-2.1,release sign-off jlte_tile_1200,34.3,0.0,5.7,0,0,4466.6,22748
+90,clean-signoff-2.1,sign-off jlte_top,25.9,0.0,3.8,0,0,4982.8,34173
+91,clean-signoff-2.1,sign-off jlte_top_stop,25.9,0.0,3.8,0,0,4988.7,34229
+92,clean-signoff-2.1,sign-off jlte_top_compact,61.6,0.0,12.3,0,0,4372.9,27688
+93,clean-signoff-2.1,release sign-off jlte_top_1200,30.8,0.0,6.9,0,0,4334.9,27501
+94,clean-signoff-2.1,release sign-off jlte_top_lp,49.5,0.0,5.0,0,0,4213.3,26797
