@@ -588,3 +588,68 @@ order of section 3, the scan chain order of section 11.4, the TAP and
 fabric hookup and the IR-drop share of 1.9% in the top and 0.5% in
 each tile are release 2.0's.
 
+
+13. Release 2.1
+===============
+
+Release 2.1 is release 2.0's compact top laid out again at 1.06 GHz for
+less power and fewer cells (Jonkoping-LTE specification, section 16). Its
+function, registers, ports, clocks, budgets, outline, pins, bumps, grid
+and tile are release 2.0's, and so are its floorplan and placement, so
+its views replace release 2.0's one for one.
+
+13.1. What changes
+------------------
+
+The items that change for the chip are given below.
+
+==========================  ==============================================================
+item                        release 2.1
+==========================  ==============================================================
+power                       58.16 mW at the virus load with tiles and SRAMs, 4.87 mW of it
+                            the top's own logic (release 2.0: 58.49 and 5.20 mW)
+timing views                new Liberty models of the top at SS, TT and FF, a new netlist,
+                            SPEF and SDC; the tile's views are release 1.1's
+fabric registers' clock     the budgets count from the mean clock arrival of the top's
+arrival                     own ``clk`` registers, which the new clock tree moves
+                            (section 13.2)
+IR maps                     new maps of the top, on 5 mW per SRAM (estimate)
+==========================  ==============================================================
+
+13.2. Clock arrival and power
+-----------------------------
+
+The ``fab_`` and ``axi_`` budgets count from the mean clock arrival of the
+top's own registers, the tiles' registers left out. Release 2.1's tree of
+regular threshold buffers reaches them later than release 2.0's. The
+arrivals below come from flat timing of the final layouts (release 2.1:
+run ``clean-signoff-2.1``; release 2.0: run ``clean-signoff-3.0b``).
+
+=========  ==========  ===============  ===============  ===============  ===============
+clock      registers   2.1 mean at SS   2.1 mean at FF   2.0 mean at SS   2.0 mean at FF
+=========  ==========  ===============  ===============  ===============  ===============
+``clk``    6,141       431.3 ps         232.8 ps         380.3 ps         229.2 ps
+``aclk``   746         438.2 ps         234.2 ps         409.7 ps         226.0 ps
+=========  ==========  ===============  ===============  ===============  ===============
+
+The chip's fabric registers see a ``fab_`` output 470 ps after that
+arrival at the latest, and must launch a ``fab_`` input so that it arrives
+at most 470 ps after it, as in release 2.0. The chip's clock tree must
+therefore be balanced against release 2.1's arrival, which the top's new
+Liberty models carry.
+
+Virus power at SS, from the release run of the same build, is 58.16 mW
+for the top with its eight tiles and four SRAMs (estimate, on 5 mW for
+each SRAM), 4.87 mW of it the top's own logic, against 58.49 mW and
+5.20 mW in release 2.0. The tile's 2.67 mW is release 1.1's, and neither
+level holds an SLVT cell.
+
+13.3. Unchanged items
+---------------------
+
+The outline (550.26 by 166.05 um), the pins of section 11.2, the bump
+array and supply hookup of section 11.3, the scan chains' lengths and
+polarity of section 11.4 (each inverting, 8,587 flip-flops in chain 0 and
+8,595 in the others), the clocks and port budgets of section 4, the tile and
+its views, and the IR-drop share of 1.9% in the top and 0.5% in each tile
+are release 2.0's.

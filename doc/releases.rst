@@ -5,7 +5,7 @@ Jonkoping-LTE design releases
 1. Releases
 ===========
 
-Jonkoping-LTE has four signed-off releases of its two levels, the hardened
+Jonkoping-LTE has five signed-off releases of its two levels, the hardened
 tile and the top. Release 1.0 is the design built from RTL to GDS. Release
 1.1 adds a stop at the first forbidden outcome (Jonkoping-LTE interface
 specification, section 11.4) as a functional ECO on the routed release 1.0
@@ -14,6 +14,8 @@ again in a compact outline around release 1.1's tile. Every release
 rebuilds to the layout digests recorded for it in ``signoff/``. Release
 3.0 is a 1.2 GHz grade of release 2.0, both levels laid out afresh at
 833 ps, with the tile ``jlte_tile_1200`` and the top ``jlte_top_1200``.
+Release 2.1 lays out release 2.0's compact top again at 1.06 GHz for less
+power and fewer cells, as the top ``jlte_top_lp``.
 
 The signed-off releases are listed below with their sign-off
 configurations, their clean builds and their release runs.
@@ -29,13 +31,15 @@ release  tile configuration    top configuration       built as                 
          (release 1.1's tile)                          compact outline                        commit 3f9ec46
 3.0      ``jlte_tile_1200``    ``jlte_top_1200``       release 1.1's RTL at 833 ps in         ``clean-signoff-3.0b``,  ``clean-signoff-3.0b``
                                                        release 2.0's outlines                 commit 879b4f2
+2.1      ``jlte_tile_stop``    ``jlte_top_lp``         release 2.0's compact top laid out     ``clean-signoff-2.1``,   ``clean-signoff-2.1``
+         (release 1.1's tile)                          again for less power                   commit 5469821
 =======  ====================  ======================  =====================================  =======================  ====================
 
-One ``make signoff`` from a fresh clone of commit 879b4f2 rebuilt all four
-releases with layouts equal to their recorded digests, and all seven
-configurations give SIGNOFF PASS, release 3.0's two in release runs (run
-``clean-signoff-3.0b``). Releases 1.0 to 2.0 have the figures of their own
-clean builds there.
+One ``make signoff`` from a fresh clone of commit 5469821 rebuilt all five
+releases with layouts equal to their recorded digests, and all eight
+configurations give SIGNOFF PASS, release 3.0's two and release 2.1's top
+in release runs (run ``clean-signoff-2.1``). Releases 1.0 to 2.0 and 3.0
+have the figures of their own clean builds there.
 
 2. Release 1.1
 ==============
@@ -108,7 +112,34 @@ scripts and constraints read as releases 1.0 to 2.0 read
    Release 3.0, the tile at 1.2 GHz, in release 2.0's tile outline with its
    pins on the north edge.
 
-5. Departures from the plan
+5. Release 2.1
+==============
+
+Release 2.1 is release 2.0's compact top laid out again at 1.06 GHz for
+less power and fewer cells, around release 1.1's tile, with release 2.0's
+function, die, pins, bumps, grid, floorplan, placement and scan chains
+(Jonkoping-LTE specification, section 16). Its values stand in
+``constraints/releases/2.1.toml``: regular threshold clock buffers of four
+sizes with a slower leaf slew, port budgets read again on extracted
+wires, setup slack kept in hand on global routes, a power recovery after
+the route, and an 8 ps routed hold repeat in place of release 2.0's
+14 ps. Releases 1.0 to 3.0 take the default values, which turn every one
+of these steps off.
+
+Against release 2.0, the top's own power at the virus load falls from
+5.20 to 4.87 mW, its own cells from 27,688 to 26,797 and its hold buffers
+from 2,814 to 1,832, with +49.5 ps of setup slack at SS and +5.0 ps of
+hold slack at FF (run ``clean-signoff-2.1``). The trials are recorded in
+run ``lp-trials``, the baseline in run ``power-baseline-2.0`` and the
+trace of the flow's and sign-off's hold at the fabric inputs in run
+``timing-correlation``.
+
+.. figure:: images/jlte_top_lp.png
+
+   Release 2.1, the compact top recovered for power. The floorplan and
+   placement are release 2.0's.
+
+6. Departures from the plan
 ===========================
 
 Release 2.0 departs from the architecture plan's section 10 in three
@@ -154,7 +185,23 @@ each described with its trials in the Jonkoping-LTE specification, section
   final layout (54 to the layout with 0.800 um M7 straps), against about
   1,000 at release 2.0's 14 ps.
 
-6. Known weaknesses
+Release 2.1 departs from the architecture plan's section 12 in two
+places, each described in the Jonkoping-LTE specification, section 16.
+Neither has had a review of its own.
+
+- The flow's and sign-off's hold readings at the fabric inputs were traced
+  to two causes, and only one of them is removed in the flow (run
+  ``timing-correlation``). The port budgets are read again on extracted
+  wires, but the router's own extraction of the clock nets, which reads
+  up to 4.9 ps better than sign-off's, stays inside its repairs, so
+  release 3.0's 8 ps routed hold repeat stays too. It adds 12 hold
+  buffers.
+- The recovery's setup margin is set by flat timing, the project's own
+  sign-off reading, rather than by the sign-off command's: flat timing
+  read the worst top path of a layout recovered to 30 ps at +9.3 ps, so
+  the recovery stops at 45 ps (run ``lp-trials``).
+
+7. Known weaknesses
 ===================
 
 The known weaknesses are listed below, those of release 2.0 first. None of
@@ -164,7 +211,8 @@ them fails a check.
   nets into and over hardened blocks, which no sign-off check times. They
   made up most of release 1.1's 8,110 placement buffers (run
   ``top-compact-floorplan``).
-- Release 2.0's worst SRAM pin drop, 5.82 mV on VDD at ``u_sram3``, stands
+- Release 2.0's worst SRAM pin drop, 5.82 mV on VDD at ``u_sram3``, which
+  release 2.1 repeats (run ``clean-signoff-2.1``), stands
   0.16 mV under the hot-spot floor (run ``clean-signoff-2.0``), and the
   histogram's paths to the SRAMs run up to about 230 um along the spine.
 - The compact top's route pads every hold end below 14 ps, for flat
@@ -181,10 +229,14 @@ them fails a check.
   1 in thread 2's load decode of word 8, survives the testbench, which is
   locked, so it is listed and not mended. The tile's run still catches 29
   of 30 mutants and 20 of 20 control mutants (run ``grade-1200-first``).
-- The flow's sessions, with both corners loaded, read the hold of some
-  fabric inputs at FF about 5 ps better than sign-off, which times one
-  corner a session. Release 3.0 pads those ends to 8 ps at the route
-  rather than tracing the difference (run ``grade-1200-first``).
+- The router's own extraction reads the fabric inputs' hold at FF up to
+  4.9 ps better than sign-off's extraction, since it builds a finer
+  network of the clock nets (run ``timing-correlation``). Its repairs
+  extract for themselves, so releases 2.1 and 3.0 repeat the routed hold
+  repair at 8 ps for it. Releases 1.0 to 3.0 also read the port budgets
+  before any parasitics, from another register than sign-off's, which
+  reads the fabric inputs 2.3 to 2.9 ps worse; release 2.1 reads them
+  again on extracted wires.
 - The compact top's and the release top's floorplans keep their own fence
   loops, since the compact top clips its bands at the SRAMs and fences the
   port stages too, and each calls the shared steps of
@@ -198,11 +250,33 @@ them fails a check.
   earlier layout kept 236. A hold repair that keeps setup's slack in hand
   would need fewer. The top's own cells, 27,501, stay under the 30,000
   goal.
-- The tile's and the top's ECO scripts, ``flow/jlte_tile/eco.tcl`` and
-  ``flow/jlte_top/eco.tcl``, are 371 lines each and differ in five: the
-  header, the setup file, the scene loader and the two repair calls. They
-  build release 1.1's layouts, which are held to their digests, and have
-  not been folded into one file, so a fix to one must be made in both.
+- Flat timing reads release 2.1's worst top path, in the histogram's
+  adder, at +29.9 ps, 14.8 ps under the flow's last session and 19.6 ps
+  under sign-off's top session. On one path of a trial layout it read
+  23.5 ps more wire delay than the flow's session on the same SPEF (run
+  ``lp-trials``), and release 2.0 shows a gap of 27.5 ps. Its cause is not
+  traced, and release 2.1's power recovery stops 30 ps above the setup
+  floor for it, which leaves recoverable slack unused.
+- Release 2.1's clock tree of smaller regular threshold buffers has a
+  skew of 46.1 ps at SS, twice release 2.0's, and its registers' clock
+  arrives 51 ps later. Sign-off reads hold at FF at +5.0 ps, 2 ps over
+  the floor (run ``clean-signoff-2.1``).
+- Release 2.1's own power, 4.871 mW, lies 1.4% under its goal of 4.94 mW,
+  closer than the 0.15 mW by which two layouts of one netlist differed in
+  release 3.0. A later layout of the same values may need a check of its
+  whole sign-off run before it is taken.
+- The first whole run of release 2.1's final layout, which wrote its
+  record, could not read the tile's run in its levels check and left the
+  eight tiles out of ``power_mw``. The recorded ``power_mw`` of 58.16 mW is
+  that run's 36.79 mW plus eight times the tile's 2.671 mW, written by
+  hand. The clean build's release run, whose levels check read the tile's
+  run, gives 58.1631 mW, the recorded figure (run ``clean-signoff-2.1``).
+- The power estimates that judged release 2.1's trials came from a
+  session script outside the project, with release 2.0's virus activity.
+  Only the whole sign-off runs named in the documents measured power.
+- The router's extraction still reads the fabric inputs' hold better than
+  sign-off's, so release 2.1 keeps an 8 ps repeat of the routed hold
+  repair, which added 12 hold buffers (section 5).
 - The 1.06 GHz grade's scan and activity benches build their cell models
   from regular and low threshold views only. Release 3.0 holds no SLVT
   cell, so its hand-off activity runs on them. A later SLVT cell in release
@@ -227,7 +301,8 @@ them fails a check.
   on no scan chain, so scan tests miss faults in the forbidden stop's logic
   (Jonkoping-LTE specification, section 13). Release 2.0 puts the top's six
   on scan, and the tile's one stays off.
-- Two top mutants of release 1.1's draw (95 and 101) survive and change no
+- Two top mutants of release 1.1's draw (95 and 101), which release 2.1's
+  run draws too, survive and change no
   output, with written arguments (runs ``mutants-stop`` and
   ``bench-twelve-runs``). Release 1.0's surviving top mutant, the CAM
   field's clock gate input inverted, loads the field half a cycle early.
@@ -264,7 +339,7 @@ puts each run in a fork of its own (run ``bench-twelve-runs``). No target
 of ``make signoff`` or ``make ci`` builds release 1.0's testbench outside
 the sign-off command.
 
-7. Make targets
+8. Make targets
 ===============
 
 The make targets of every release, beside the test command ``make ci``, are
@@ -278,12 +353,13 @@ target                                                 what it does
 ``make check-prereq``                                  checks that every command and Python module that the build uses is
                                                        installed
 ``make signoff``                                       ``make check-prereq``, the tile and its ECO, the release 1.0 top with
-                                                       its ECO beside the compact top and release 3.0, the four releases'
-                                                       digest checks, then the whole sign-off of all seven configurations
-                                                       (``jlte_tile``, ``jlte_top``, ``jlte_tile_stop``, ``jlte_top_stop``,
-                                                       ``jlte_top_compact``, and release runs of ``jlte_tile_1200`` and
-                                                       ``jlte_top_1200``), the project's own checks of the four releases and
-                                                       the IR maps
+                                                       its ECO beside the compact tops and release 3.0, the five releases'
+                                                       digest checks, then the whole sign-off of all eight configurations,
+                                                       the tiles' first (``jlte_tile``, ``jlte_tile_stop`` and a release run
+                                                       of ``jlte_tile_1200``) and then the tops' two at a time (``jlte_top``,
+                                                       ``jlte_top_stop``, ``jlte_top_compact``, and release runs of
+                                                       ``jlte_top_1200`` and ``jlte_top_lp``), the project's own checks of the
+                                                       five releases and the IR maps
 ``make compact``                                       release 2.0's compact top from release 1.1's netlist and tile to GDS, in
                                                        ``build/jlte_top_compact``
 ``make check-release-2.0-layouts``                     compares release 2.0's DEF, netlist and GDS files with
@@ -301,6 +377,16 @@ target                                                 what it does
                                                        at every stage, clock, floorplan, flat timing, SRAM bars, ports, IR hot
                                                        spots) and IR maps in ``build/ir_maps_1200``
 ``make tile-1200-paths``                               the tile's worst paths by class at placement and on the final layout
+``make lp-top``                                        release 2.1's top from release 1.1's netlist and tile to GDS, by the
+                                                       compact top's scripts with the values of
+                                                       ``constraints/releases/2.1.toml``, in ``build/jlte_top_lp``
+``make check-release-2.1-layouts``                     compares release 2.1's DEF, netlist and GDS files with
+                                                       ``signoff/release-2.1.digests``
+``make own-checks-lp``, ``make ir-maps-lp``            release 2.1's own checks (four-state reset, scan, cells and SLVT share
+                                                       at every stage, clock, floorplan, flat timing, SRAM bars, ports, IR hot
+                                                       spots) and IR maps in ``build/ir_maps_lp``
+``make signoff-lp``                                    the release run of ``jlte_top_lp``
+``make lp-picture``                                    the picture of release 2.1's top in ``doc/images``
 ``make pictures-1200``                                 the pictures of both release 3.0 levels in ``doc/images``
 ``make cell-origins ORIGINS_BUILD=...``                where a top's layout cells come from, by stage, kind and net class
 ``make check-compact-ports``                           the compact top's port list against release 1.1's
@@ -317,7 +403,7 @@ target                                                 what it does
 ``make sim-eco``                                       the twelve runs of the patched bench in Verilator
 ``make sim-eco-on-release``                            the patched classify run on the release 1.0 RTL, which must pass its
                                                        classification cases and fail at the forbidden stop's first check
-``make handoff``                                       the hand-off views of both levels and all four releases in
+``make handoff``                                       the hand-off views of both levels and all five releases in
                                                        ``build/handoff/release-1.0`` to ``release-3.0``: GDS,
                                                        LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC, pin order, virus activity
                                                        and IR maps
@@ -334,27 +420,28 @@ target                                                 what it does
 ``make model``                                         the Murphi models (needs the Debian package ``rumur``, outside CI)
 =====================================================  ========================================================================
 
-8. Repository
+9. Repository
 =============
 
 The repository's folders are listed below.
 
-=======================  ===========================================================================================================================
-folder                   contents
-=======================  ===========================================================================================================================
-``rtl/``                 SystemVerilog of the tile and the top, one module per file
-``tb/``                  self-checking testbench, reset X check, scan shift benches, SRAM and clock-gate models
-``model/``               Murphi models, Python reference model and case generator
-``tests/cases/``         generated classification cases
-``constraints/``         SDC by level and mode
-``flow/``                Tcl flow: setup, floorplan, pins, power grid, placement, clock, routing, final stage per level, and each level's ECO script
-``scripts/``             own checks and reports
-``signoff/``             sign-off configurations, the specification's limits, open items, the layout digests of the four releases
-``eco/``                 release 1.1 patch set: RTL, testbench, reference model and reset check patches, and the release cells each ECO removes
-``designs/``             the sign-off command's design descriptions of both levels and the four releases
-``mk/``                  make includes: bench, scan, checks, ECO, sign-off, hand-off, CI
-``doc/``                 specification, interface specification, design review, integration notes, design releases
-``runs/``                run table and records
-``tools/``               tool layer
-``constraints/grades/``  the values of each speed grade
-=======================  ===========================================================================================================================
+=========================  =================================================================================================================================
+folder                     contents
+=========================  =================================================================================================================================
+``rtl/``                   SystemVerilog of the tile and the top, one module per file
+``tb/``                    self-checking testbench, reset X check, scan shift benches, SRAM and clock-gate models
+``model/``                 Murphi models, Python reference model and case generator
+``tests/cases/``           generated classification cases
+``constraints/``           SDC by level and mode
+``flow/``                  Tcl flow: setup, floorplan, pins, power grid, placement, clock, routing, final stage per level, and the ECO script of both levels
+``scripts/``               own checks and reports
+``signoff/``               sign-off configurations, the specification's limits, open items, the layout digests of the five releases
+``eco/``                   release 1.1 patch set: RTL, testbench, reference model and reset check patches, and the release cells each ECO removes
+``designs/``               the sign-off command's design descriptions of both levels and the five releases
+``mk/``                    make includes: bench, scan, checks, ECO, sign-off, hand-off, CI
+``doc/``                   specification, interface specification, design review, integration notes, design releases
+``runs/``                  run table and records
+``tools/``                 tool layer
+``constraints/grades/``    the values of each speed grade
+``constraints/releases/``  the values of each release, the defaults those of releases 1.0 to 3.0
+=========================  =================================================================================================================================

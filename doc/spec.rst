@@ -1228,12 +1228,13 @@ synthesized and routed netlists, by hashes of every net's cone and by
 signatures over random patterns, and finds the endpoints whose function
 changed. It traces them to points of change, release nets that one new net
 can replace for their whole fan-out, so that the release cones behind them
-and the nets' loads, buffers and wires are kept. The ECO scripts
-(``flow/jlte_tile/eco.tcl``, ``flow/jlte_top/eco.tcl``) add the new cells in
-free sites with every release cell locked, remove the old drivers of the
-points, reroute the touched nets only, repair timing and electrical limits
-with buffers in free sites and size no release cell, and then run the
-level's own final stage. The top's ECO takes the ECO tile's views and GDS.
+and the nets' loads, buffers and wires are kept. The ECO script
+(``flow/common/eco.tcl``, with each level's scene loader, electrical
+repair and hold margin from its settings) adds the new cells in
+free sites with every release cell locked, removes the old drivers of the
+points, reroutes the touched nets only, repairs timing and electrical
+limits with buffers in free sites and sizes no release cell, and then runs
+the level's own final stage. The top's ECO takes the ECO tile's views and GDS.
 
 The new flip-flops stay out of the scan chains, so the chains, their
 lengths and the scan shift simulation are those of release 1.0, and the
@@ -1585,3 +1586,173 @@ release 3.0 is signed off. The clean build of commit 28ddfba before it
 (run ``clean-signoff-3.0``) had failed the top on 23 DRC markers of the
 then 0.800 um M7 SRAM straps and on its recorded wire length, mended in
 commit 0a3e0ae (section 15.4).
+
+16. Release 2.1
+===============
+
+16.1 Changes
+------------
+
+Release 2.1 is release 2.0's compact top laid out again at the 1.06 GHz
+grade for less power and fewer cells. It keeps release 1.1's RTL, function
+and testbench, the 1.06 GHz clocks and budgets, release 2.0's die, spine,
+SRAM pairs, pins, bumps and grid, and release 1.1's tile with its views,
+so that its views replace release 2.0's one for one. Its floorplan and
+placement equal release 2.0's byte for byte, and its scan chains have
+release 2.0's lengths and polarity. The tile is not
+laid out again, because at 833 ps the same RTL in the same outline took
+0.4% more cell area and 2.55 pJ a cycle against 2.52 pJ at 943 ps (run
+``clean-signoff-3.0b``), so the release 1.1 tile is not oversized for its
+clock, and its leakage is only about 4% of its power.
+
+Everything release 2.1 does differently is a value of the release in
+``constraints/releases/2.1.toml``. ``constraints/release.tcl`` reads
+``constraints/releases/default.toml``, which holds the values of releases
+1.0 to 3.0, and then the file of the release that ``JLTE_RELEASE`` names,
+and the top's settings, its clock tree, global route, route and final
+stages read the result. Every default value turns its step off, so the
+earlier releases rebuild to their recorded digests (runs
+``release-values-digests`` and ``release-2.1-first``). The values are
+listed below.
+
+==============================  ======================  ================================
+value                           releases 1.0 to 3.0     release 2.1
+==============================  ======================  ================================
+clock tree cells                ``BUFx12f`` LVT         ``BUFx4f``, ``BUFx6f``,
+                                                        ``BUFx8``, ``BUFx12f`` RVT
+leaf slew aim at SS             the builder's 37.5 ps   55 ps, capped by the builder
+                                                        at 42.3 ps
+port budgets                    read at stage start     read again on extracted wires
+setup kept on global routes     none                    20 ps
+power recovery after route      none                    down to 45 ps of setup slack
+routed hold repeat              the grade's (14 ps at   8 ps
+                                1.06 GHz, 8 ps at
+                                1.2 GHz)
+==============================  ======================  ================================
+
+16.2 Targets
+------------
+
+The targets of release 2.1 are those of this specification at the 1.06
+GHz grade and the goals below. The own power is the top's ``power_mw``
+less its ``macro_power_mw``, since the tiles and SRAMs count as macros.
+The own power goal is 5% below release 2.0's 5.20 mW, which is larger
+than the 0.15 mW by which two layouts of one netlist differed in release
+3.0. The cell goal is release 2.0's 27,688 less most of the about 1,000
+hold buffers of its 14 ps repeat.
+
+==========================================  ==========================
+figure                                      release 2.1 goal
+==========================================  ==========================
+virus power at SS, top's own logic          at most 4.94 mW
+virus power at SS, with tiles and SRAMs     at most 58.49 mW (estimate)
+top cells placed, own                       at most 27,000
+setup at SS, every mode, top and flat       at least +15 ps
+hold at SS and FF, every mode, top, flat    at least +3 ps
+SLVT cells                                  none
+static IR, top at the virus load            at most 1.9%, no hot spot
+static IR, both levels, 1.25 times virus    at most 3% per rail
+die, iteration interval                     91,371 um2, 25 cycles
+==========================================  ==========================
+
+The flow's margins are derived from these floors. The power recovery
+gives setup slack to smaller and regular threshold cells down to 45 ps,
+the floor of 15 ps plus the largest difference seen between the flow's
+setup slack and a sign-off reading, rounded up: flat timing read release
+2.0's worst path 27.5 ps worse than the flow's last session (+29.9 ps
+against +57.4 ps), while sign-off's own top session read it 4.2 ps
+better. A first layout recovered down to 30 ps, the floor plus the 13.1
+ps seen at release 3.0's fabric inputs, met the floor at the top but read
++9.3 ps in flat timing (run ``lp-trials``). Hold is then repaired again at the flow's usual routed margin of 4 ps,
+and the routed hold repair is repeated at 8 ps, the floor of 3 ps plus
+the 4.9 ps by which the router's extraction reads the fabric inputs' hold
+better than sign-off's (section 16.4), rounded up.
+
+16.3 Power and cells
+--------------------
+
+Release 2.0's own power is almost all clock tree and flip-flops (run
+``power-baseline-2.0``). The tree's 465 buffers were all ``BUFx12f`` or
+``BUFx16f`` LVT and drew 2.02 mW, 1.46 mW of it in the 361 leaves, and
+the flip-flops drew 2.75 mW, of which 0.40 mW in 573 upsized or LVT
+ones. The 2,814 hold buffers drew only 0.09 mW, but made up 10% of the
+cells, 1,768 of them on scan paths.
+
+Release 2.1 builds the tree from regular threshold buffers of four sizes,
+with the leaves aiming at a slower edge, so that each leaf is smaller and
+draws less internal power. LVT ``BUFx12f`` leaves alone with a slower aim
+gave no saving at the clock tree stage, and LVT buffers of four sizes
+saved 0.03 mW (run ``lp-trials``). The recovery after the route then
+resizes about 2,350 cells, about 1,920 of them down and about 400 from
+LVT to RVT, and leaves out the 14 ps repeat, which removes about 1,000
+hold buffers. The table compares both releases in the clean build
+(run ``clean-signoff-2.1``).
+
+==========================================  ======================  ======================
+figure                                      release 2.0             release 2.1
+==========================================  ======================  ======================
+virus power at SS, top's own logic          5.199 mW                4.871 mW
+clock group                                 2.062 mW                1.876 mW
+sequential group                            2.746 mW                2.642 mW
+combinational group                         0.391 mW                0.353 mW
+leakage of the own cells                    0.125 mW                0.078 mW
+virus power with tiles and SRAMs            58.49 mW (estimate)     58.16 mW (estimate)
+top cells placed, own                       27,688                  26,797
+cell area, own                              4,372.9 um2             4,213.3 um2
+LVT cells                                   2,702                   1,665
+hold buffers by class (see below)           159, 1,768, 880, 7      109, 1,082, 627, 14
+hold buffers in all                         2,814                   1,832
+setup at SS, hold at FF (sign-off)          +61.6 ps, +12.3 ps      +49.5 ps, +5.0 ps
+hold at SS (sign-off)                       +19.4 ps                +24.7 ps
+flat timing, setup at SS, hold at FF        +29.9 ps, +10.2 ps      +29.9 ps, +8.1 ps
+clock skew, mean insertion at SS            23.3 ps, 380 ps         46.1 ps, 431 ps
+==========================================  ======================  ======================
+
+The own power falls by 0.328 mW, 6.3%, and the whole power by the same,
+since the tiles and SRAMs are unchanged. The clock group gives 0.186 mW
+of it, almost all internal power of the tree's buffers, while the
+switching power into the clock nets stays at about 1.1 mW. The sequential
+group gives 0.104 mW, from flip-flops that the recovery made smaller or
+regular threshold, and the combinational group 0.038 mW. The hold buffers
+are given by class in the order port, scan, functional and other. Those
+on scan paths fall by 686 and those on functional paths by 253. The tree
+of smaller, slower buffers doubles the clock skew at SS and brings the
+mean arrival 51 ps later, and timing still meets every floor. Hold
+buffers are classed by ``scripts/power_breakdown.py``, which traces each
+chain of them from its source to its ends.
+
+16.4 Flow and sign-off timing
+-----------------------------
+
+The flow's sessions had read the hold of some fabric inputs at FF about
+5 ps better than sign-off. The difference has two causes (run
+``timing-correlation``). The port budgets count from the register nearest
+the mean clock arrival, which the constraints pick when they are read. A
+routed stage read them when it loaded its database, before any
+parasitics, and picked another register than sign-off, whose clock
+arrives 2.3 ps earlier at 1.06 GHz, so every fabric input read that much
+worse. The router's own extraction builds a finer RC network of the clock
+nets than sign-off's OpenRCX run, and at FF the capture clock arrives 2.7
+to 6.3 ps earlier in the flow, so the fabric inputs read up to 4.9 ps
+better. Paths between registers see the shift at both ends, so only the
+ports are affected. The driving cell, derates, uncertainty, load,
+libraries and corners loaded agree.
+
+Release 2.1 reads the port budgets again once a routed stage has
+extracted its wires, which removes the first cause. The second lies
+inside the router's hold repair, which extracts for itself, so the 8 ps
+repeat of section 16.2 covers it.
+
+16.5 Sign-off
+-------------
+
+``signoff/jlte_top_lp.toml`` signs off release 2.1's top with the locked
+limits of ``signoff/jlte_top_lp.limits.toml``, release 1.1's RTL and
+testbench, and the levels check on the ``jlte_tile_stop`` run.
+It gives SIGNOFF PASS in its release run of the clean build of commit
+5469821 (run ``clean-signoff-2.1``), with nothing pending, and every own
+check of release 2.1 passes there, so release 2.1 is signed off. The
+first whole run on the final layout (run ``release-2.1-first``) wrote the
+record. Its levels check found no run of the tile that had judged that
+build's tile GDS, so its ``power_mw`` left the eight tiles out, and the
+recorded ``power_mw`` adds them back from the ``jlte_tile_stop`` run.
