@@ -18,6 +18,10 @@ top_supply_layer = "M6"
 # Power and IR at the power-virus workload, at the slow corner of the targets
 [power]
 workload = "test=virus"
+# Power over the virus window alone, from its first issue to the end of its
+# last drain; set-up and read-back before and after it are not the virus load
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 corner = "SS"
 
 # Core clock, 1.06 GHz functional, 100 MHz scan shift

@@ -20,6 +20,10 @@ top_supply_layer = "M9"
 # targets; SRAM power for IR analysis is 5 mW per macro accessed every cycle
 [power]
 workload = "test=virus"
+# Power over the virus window alone, from its first issue to the end of its
+# last drain; set-up and read-back before and after it are not the virus load
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 corner = "SS"
 macro_mw.fakeram_256x64 = 5.0
 
