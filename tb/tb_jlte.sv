@@ -1396,6 +1396,83 @@ module tb_jlte;
     write_iteration_limit(0);
   endtask
 
+  // Channel outputs across one core reset, with rst_n sampled low at the end
+  // of cycle c and high at the end of cycle r. Both are 0 from c + 5 to r + 4,
+  // and fab_rsp_ready is 1 from c + 1 to c + 4 and again in r + 5. Outputs
+  // are sampled on the falling edge and rst_n on the rising edge.
+  task automatic watch_channel_reset();
+    int rise = -1;
+
+    do
+      @(posedge clk);
+    while (rst_n);
+
+    for (int n = 1; rise < 0 || n <= rise + 5; n++) begin
+      @(negedge clk);
+      if (n >= 5 && (rise < 0 || n < rise + 5)) begin
+        if (fab_req_valid !== 8'h00)
+          fail($sformatf("fab_req_valid %02x in cycle c + %0d of a core reset", fab_req_valid, n));
+        if (fab_rsp_ready !== 8'h00)
+          fail($sformatf("fab_rsp_ready %02x in cycle c + %0d of a core reset", fab_rsp_ready, n));
+      end else if (fab_rsp_ready !== 8'hFF) begin
+        fail($sformatf("fab_rsp_ready %02x in cycle c + %0d, with the channels out of reset",
+                       fab_rsp_ready, n));
+      end
+      @(posedge clk);
+      if (rst_n && rise < 0)
+        rise = n;
+    end
+  endtask
+
+  // Full-rate traffic cut by a core reset 20 to 60 cycles after the first
+  // request. Each thread alternates loads and stores over 16 operations with
+  // zero skew, entry 0 allows every tuple, and the fabric answers 2 cycles
+  // after each request with ready held at 1. A short run after the reset
+  // shows that no stale word reaches a tile.
+  task automatic reset_full_rate(logic [11:0] number);
+    longint deadline;
+    int     delay;
+
+    default_fabric();
+    u_fabric.latency = 2;
+    program_clear();
+    for (int t = 0; t < 4; t++)
+      for (int o = 0; o < 16; o++)
+        if (o % 2 == 0)
+          op(t, LOAD, 3'(o / 2), 3'(2 * t + o / 8));
+        else
+          op(t, STORE, 3'(o / 2), 3'd0, 8'(16 * t + o));
+    write_program();
+    cam_entry(0, 64'h0, 64'h0, 5'd4);
+    write_iteration_limit(0);
+    start_run(2, number);
+
+    deadline = u_fabric.cycle + 3 * QUIET_CYCLES;
+    while (u_fabric.first_request[0] < 0 && u_fabric.cycle < deadline)
+      @(posedge clk);
+    if (u_fabric.first_request[0] < 0) begin
+      fail("no request within the quiet time before the full-rate core reset");
+      return;
+    end
+    delay = $urandom_range(60, 20);
+    cycles(delay);
+    note($sformatf("core reset %0d cycles into full-rate traffic", delay));
+
+    fork
+      pulse_resets(1'b1, 1'b0, 1'b0);
+      watch_channel_reset();
+    join
+    u_score.forget_row(2);
+
+    default_fabric();
+    program_after_reset();
+    start_run(2, number + 12'h1);
+    finish_run(3, 1'b0, 20000, 1'b0, 1'b0, 1'b1);
+    for (int k = 0; k < 8; k++)
+      if (u_fabric.pending_count(k) != 0)
+        fail($sformatf("fabric still holds %0d responses for tile %0d", u_fabric.pending_count(k), k));
+  endtask
+
   task automatic run_reset_core();
     int          span    = 32;
     int          resets  = 0;
@@ -1418,6 +1495,9 @@ module tb_jlte;
     program_after_reset();
     start_run(1, 12'h101);
     finish_run(3, 1'b0, 20000, 1'b1, 1'b0);
+
+    for (int n = 0; n < 3; n++)
+      reset_full_rate(12'(12'h110 + 2 * n));
 
     while (covered < span && resets < limit) begin
       program_drifting();
@@ -1458,6 +1538,7 @@ module tb_jlte;
       hist_done = 1'b0;
       fork
         pulse_resets(1'b1, 1'b0, 1'b0);
+        watch_channel_reset();
         begin
           cycles(4);
           u_axi.read(REG_HIST + 20'(1 * 128 + 12 * 4), data, result);
