@@ -34,11 +34,15 @@ module jlte_fabport
   // Request
   // ---------------------------------------------------------------------------
 
+  // The request stage is cleared from the stage before the channel's tap, so
+  // that fab_req_valid is 0 from the first cycle of a reset, as fab_rsp_ready
+  // is. Its reset also ends one cycle ahead of the attach stage's, in a cycle
+  // in which the attach stage's valid is still 0.
   jlte_skid #(
     .WIDTH (SPINE_REQUEST_WIDTH)
   ) u_request (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_next_n),
     .test_mode (test_mode),
     .in_valid  (up_valid),
     .in_ready  (up_ready),
