@@ -938,40 +938,258 @@ module tb_jlte;
   // ===========================================================================
   // Run: virus
   // ===========================================================================
+  // Window of the virus load, from the first request at the ports to the
+  // first STATUS read that shows the final drain done
+  bit          virus_open          = 1'b0;
+  bit          virus_closed        = 1'b0;
+  longint      virus_cycles        = 0;
+  longint      virus_window        = 0;
+  longint      virus_requests      [0:7];
+  longint      virus_responses     [0:7];
+  longint      virus_tuples        = 0;
+  longint      virus_iterations    = 0;
+  longint      virus_first_start   = 0;
+  longint      virus_last_start    = 0;
+  longint      virus_issue_cycles  = 0;
+  longint      virus_issue_grants  = 0;
+  int          virus_reads         = 0;
+  int          virus_drain_reads   = 0;
+
+  // Tile 0's tuple is rebuilt from the responses on channel 0, so a change
+  // is counted 3 cycles before the CAM sees it.
+  task automatic virus_monitor();
+    logic [7:0]  taken;
+    logic [7:0]  answered;
+    logic [47:0] offset;
+    logic [15:0] iteration = 16'h0;
+    logic [71:0] response;
+    logic [63:0] tuple     = 64'h0;
+    logic [63:0] next;
+    logic [7:0]  observed;
+    int          thread;
+    int          operation;
+    longint      first     = -1;
+    longint      last      = -1;
+
+    for (int k = 0; k < 8; k++) begin
+      virus_requests[k] = 0;
+      virus_responses[k] = 0;
+    end
+    while (!virus_closed && (fab_req_valid & fab_req_ready) == 8'h00)
+      @(posedge clk);
+    if (virus_closed) begin
+      fail("virus run ended without a fabric request");
+      return;
+    end
+    $display("FIGURE virus_start_ns %0d", longint'($realtime));
+    virus_open = 1'b1;
+
+    while (!virus_closed) begin
+      taken = fab_req_valid & fab_req_ready;
+      answered = fab_rsp_valid & fab_rsp_ready;
+      virus_cycles++;
+      for (int k = 0; k < 8; k++) begin
+        virus_requests[k] += taken[k];
+        virus_responses[k] += answered[k];
+      end
+
+      // iterations and issue phases of tile 0
+      if (taken[0]) begin
+        offset = fab_req_data[63:16] - u_fabric.base[0];
+        if (first < 0 || offset[21:6] != iteration) begin
+          if (first >= 0)
+            virus_issue_cycles += last - first + 1;
+          if (tuple != 64'h0)
+            virus_tuples++;
+          tuple = 64'h0;
+          iteration = offset[21:6];
+          virus_iterations++;
+          first = virus_cycles;
+          if (virus_iterations == 1)
+            virus_first_start = virus_cycles;
+          virus_last_start = virus_cycles;
+        end
+        last = virus_cycles;
+        virus_issue_grants++;
+      end
+
+      // tuple of tile 0
+      if (answered[0]) begin
+        response = fab_rsp_data[71:0];
+        thread = int'(response[5:4]);
+        operation = int'(response[3:0]);
+        if (prog_kind[thread][operation] == LOAD) begin
+          observed = (response[71:48] == u_fabric.pass) ? response[15:8] : 8'h0;
+          next = tuple;
+          next[8 * prog_byte[thread][operation] +: 8] = observed;
+          if (next != tuple)
+            virus_tuples++;
+          tuple = next;
+        end
+      end
+      @(posedge clk);
+    end
+    if (first >= 0)
+      virus_issue_cycles += last - first + 1;
+  endtask
+
+  // STATUS is polled back to back, so the window ends within one read of the
+  // final drain's last histogram write. The drain bit of each read gives a
+  // sampled share of the window with a drain active.
+  task automatic virus_wait_done(int limit_cycles);
+    longint      deadline = cycle + limit_cycles;
+    logic [31:0] status;
+    realtime     issued;
+    longint      issued_cycles;
+    bit          counted;
+
+    do begin
+      issued = $realtime;
+      issued_cycles = virus_cycles;
+      counted = virus_open;
+      read_status(status);
+      if (counted) begin
+        virus_reads++;
+        if (status[STATUS_DRAIN])
+          virus_drain_reads++;
+      end
+      if (cycle > deadline) begin
+        fail($sformatf("virus run not done after %0d cycles, status %08x", limit_cycles, status));
+        virus_closed = 1'b1;
+        return;
+      end
+    end while (!status[STATUS_DONE] || status[STATUS_PENDING]);
+    virus_closed = 1'b1;
+    virus_window = issued_cycles;
+    $display("FIGURE virus_end_ns %0d", longint'(issued));
+    if (status[STATUS_RUNNING] || status[STATUS_DRAIN] || status[7:0] != 8'h00)
+      fail($sformatf("STATUS %08x shows done before the run and its final drain have ended", status));
+  endtask
+
+  function automatic string virus_share(longint count, longint total);
+    return $sformatf("%0.3f", (total == 0) ? 0.0 : real'(count) / real'(total));
+  endfunction
+
   task automatic run_virus();
-    int limit = 24;
+    int          limit    = 16;
+    logic [7:0]  first    [0:3] = '{8'h5A, 8'hA5, 8'h3C, 8'hC3};
+    logic [7:0]  second;
+    logic [63:0] final_tuple;
     logic [63:0] value;
     logic [63:0] mask;
+    int          low;
 
     power_up();
     default_fabric();
+    u_fabric.latency = 1;
+
+    // Each thread owns slots 2t and 2t+1 and tuple bytes 2t and 2t+1. Slot
+    // 2t holds the first value from op 0, slot 2t+1 reads 0 until op 7 stores
+    // the complement there, and the loads alternate between the two slots,
+    // so every load response changes its byte.
     program_clear();
     for (int t = 0; t < 4; t++) begin
-      prog_seed[t] = 16'($urandom);
+      logic [2:0] slot_a;
+      logic [2:0] slot_b;
+      logic [2:0] byte_p;
+      logic [2:0] byte_q;
+      logic [5:0] skew [0:15];
+
+      slot_a = 3'(2 * t);
+      slot_b = 3'(2 * t + 1);
+      byte_p = 3'(2 * t);
+      byte_q = 3'(2 * t + 1);
+
+      // Skews of 0 to 3 cycles keep one thread eligible in every cycle
+      // while all four threads run.
       for (int o = 0; o < 16; o++)
-        if (o == 3 || o == 11)
-          op(t, LOAD, 3'($urandom), 3'(2 * t + (o == 11)), 8'h0, 6'h01);
-        else
-          op(t, STORE, 3'($urandom), 3'd0, 8'($urandom), 6'h01);
+        skew[o] = 6'((o + t) % 3 + 1);
+      second = ~first[t];
+      prog_seed[t] = 16'($urandom);
+      op(t, STORE, slot_a, 3'd0,   first[t], skew[0]);
+      op(t, LOAD,  slot_a, byte_p, 8'h0,     skew[1]);
+      op(t, LOAD,  slot_a, byte_q, 8'h0,     skew[2]);
+      op(t, LOAD,  slot_b, byte_p, 8'h0,     skew[3]);
+      op(t, LOAD,  slot_b, byte_q, 8'h0,     skew[4]);
+      op(t, LOAD,  slot_a, byte_p, 8'h0,     skew[5]);
+      op(t, LOAD,  slot_a, byte_q, 8'h0,     skew[6]);
+      op(t, STORE, slot_b, 3'd0,   second,   skew[7]);
+      op(t, LOAD,  slot_b, byte_p, 8'h0,     skew[8]);
+      op(t, LOAD,  slot_b, byte_q, 8'h0,     skew[9]);
+      op(t, LOAD,  slot_a, byte_p, 8'h0,     skew[10]);
+      op(t, LOAD,  slot_a, byte_q, 8'h0,     skew[11]);
+      op(t, LOAD,  slot_b, byte_p, 8'h0,     skew[12]);
+      op(t, LOAD,  slot_b, byte_q, 8'h0,     skew[13]);
+      op(t, LOAD,  slot_a, byte_p, 8'h0,     skew[14]);
+      op(t, LOAD,  slot_a, byte_q, 8'h0,     skew[15]);
+      final_tuple[16 * t +: 16] = {first[t], first[t]};
     end
     write_program();
     write_bases(1'b1);
-    for (int e = 0; e < 15; e++) begin
-      value = {$urandom, $urandom};
-      mask = {$urandom, $urandom} & {$urandom, $urandom};
-      cam_entry(e, value, mask, 5'(e));
+
+    // Allowed set, every entry valid
+    // group 0: one byte holding the complement, seen mid-iteration only
+    // group 1: a byte pair holding 0 and the first value
+    // group 2: random, never matching the final tuple
+    // group 3: the final tuple under different masks
+    for (int e = 0; e < u_score.ENTRIES; e++) begin
+      low = 8 * (e % 8);
+      case (e / 8)
+        0: begin
+          value = 64'({~first[e % 8 / 2]}) << low;
+          mask = 64'hFF << low;
+        end
+        1: begin
+          value = 64'(final_tuple[(low + 8) % 64 +: 8]) << ((low + 8) % 64);
+          mask = (64'hFF << low) | (64'hFF << ((low + 8) % 64));
+        end
+        2: begin
+          value = {$urandom, $urandom};
+          mask = {$urandom, $urandom} | (64'h1 << $urandom_range(63));
+          if (((final_tuple ^ value) & mask) == 64'h0)
+            value = value ^ (mask & -mask);
+        end
+        default: begin
+          value = final_tuple;
+          mask = (e % 8 == 0) ? 64'hFFFF_FFFF_FFFF_FFFF : ({$urandom, $urandom} | (64'hFF << low));
+        end
+      endcase
+      cam_entry(e, value, mask, 5'(e % 31));
     end
-    cam_entry(15, 64'h0, 64'h0, 5'd20);
-    for (int b = 0; b < 32; b++)
-      axi_write(REG_FB_BIAS + 20'(4 * b), 32'h0);
+
+    // FB_BIAS keeps its reset value 0 in every bin, so feedback leaves the
+    // skews that the fabric model predicts unchanged.
     axi_write(REG_FB_MASK, 32'hFFFF_FFFF);
     axi_write(REG_FB_CONTROL, 32'h1);
     write_iteration_limit(limit);
 
-    start_run(4, 12'h004, 1);
-    $display("FIGURE virus_start_ns %0d", longint'($realtime));
+    virus_open = 1'b0;
+    virus_closed = 1'b0;
+    virus_reads = 0;
+    virus_drain_reads = 0;
+    fork
+      virus_monitor();
+      begin
+        start_run(4, 12'h004, 1);
+        virus_wait_done(100000);
+      end
+    join
+
+    // load in the window
+    $display("FIGURE virus_window_cycles %0d", virus_window);
+    for (int k = 0; k < 8; k++)
+      $display("FIGURE virus_request_duty_%0d %s", k, virus_share(virus_requests[k], virus_window));
+    for (int k = 0; k < 8; k++)
+      $display("FIGURE virus_response_duty_%0d %s", k, virus_share(virus_responses[k], virus_window));
+    $display("FIGURE virus_issue_phase_duty %s", virus_share(virus_issue_grants, virus_issue_cycles));
+    $display("FIGURE virus_iteration_cycles %s",
+             virus_share(virus_last_start - virus_first_start, virus_iterations - 1));
+    $display("FIGURE virus_tuple_duty %s", virus_share(virus_tuples, virus_window));
+    $display("FIGURE virus_drain_duty %s", virus_share(virus_drain_reads, virus_reads));
+    if (virus_iterations != limit)
+      fail($sformatf("virus window holds %0d iterations of tile 0, expected %0d", virus_iterations, limit));
+
     finish_run(limit, 1'b0, 100000);
-    $display("FIGURE virus_end_ns %0d", longint'($realtime));
   endtask
 
   // ===========================================================================
