@@ -24,3 +24,10 @@ SIM_4STATE_SEED     := --seed
 # or load reaches before the window toggle as they would in silicon.
 SIM_4STATE_VCD        := -vcd
 SIM_4STATE_ZERO_START := --x-initial 0
+
+# ==============================================================================
+# Random start
+# ==============================================================================
+# The module named second and everything below it start from register values
+# drawn with the seed given first, and run in two states.
+sim_4state_random_start = --two-state=random:$(1) --two-state-module $(2)
