@@ -74,6 +74,8 @@ module jlte_reset
 
   // The divider stops only after four clk cycles with both resets asserted,
   // so that the AXI flops have taken their reset on two aclk edges first.
+  // The history and the synchronizers power up in any state and prove no
+  // edge, so the divider also waits for the AXI handshake outputs to read 0.
   always_ff @(posedge clk) begin
     entry_history <= {entry_history[2:0], both_asserted};
   end

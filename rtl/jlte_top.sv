@@ -229,11 +229,12 @@ module jlte_top
   );
 
   jlte_clkdiv u_clkdiv (
-    .clk          (clk),
-    .hold_request (divider_hold),
-    .test_mode    (test_mode),
-    .aclk         (aclk),
-    .aclk_phase   (aclk_phase)
+    .clk            (clk),
+    .hold_request   (divider_hold),
+    .axi_handshakes ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}),
+    .test_mode      (test_mode),
+    .aclk           (aclk),
+    .aclk_phase     (aclk_phase)
   );
 
   // ---------------------------------------------------------------------------
