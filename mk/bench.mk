@@ -89,13 +89,33 @@ sim: sim-build
 # ==============================================================================
 BENCH_4STATE    := $(BENCH_BUILD)/4state
 
+# The reset check runs from an unknown start, from the directed start of a
+# held divider with AXI handshake outputs high (the rest unknown, or random
+# with seed 1), and from random starts. A run is named by its start and seed.
+# Seeds 159 and 200 draw starts in which the divider would hold at once with
+# handshake outputs high.
+RESET_X_SEEDS   := 1 2 3 4 5 6 7 8 159 200
+RESET_X_RUNS    := unknown directed directed-1 $(addprefix random-,$(RESET_X_SEEDS))
+reset_x_seed     = $(word 2,$(subst -, ,$(1)))
+reset_x_args     = +start=$(firstword $(subst -, ,$(1))) \
+                   $(if $(call reset_x_seed,$(1)),$(call sim_4state_random_start,$(call reset_x_seed,$(1)),jlte_top))
+
+define reset_x_run
+@$(SIM_4STATE) $(SIM_4STATE_FLAGS) $(SIM_4STATE_FILES) $(BENCH_4STATE)/reset_x.f $(KIT_CELL_MODELS) \
+    $(SIM_4STATE_TOP) tb_reset_x $(call reset_x_args,$(1)) +period_ns=$(BENCH_PERIOD_NS) \
+    > $(BENCH_4STATE)/reset_x_$(1).log 2>&1 || true; \
+if grep -q "^RESET X CHECK PASS" $(BENCH_4STATE)/reset_x_$(1).log; then verdict=pass; \
+else verdict=FAIL; echo $(1) >> $(BENCH_4STATE)/reset_x_failed; fi; \
+printf "%-10s %-12s %-4s %s\n" sim-4state $(1) $$verdict "$$(grep -v '^$$$$' $(BENCH_4STATE)/reset_x_$(1).log | tail -n 1)"
+endef
+
 sim-4state:
 	@mkdir -p $(BENCH_4STATE)
+	@rm -f $(BENCH_4STATE)/reset_x_failed
 	@printf "%s\n" $(RESET_X_SOURCES) > $(BENCH_4STATE)/reset_x.f
-	$(SIM_4STATE) $(SIM_4STATE_FLAGS) $(SIM_4STATE_FILES) $(BENCH_4STATE)/reset_x.f $(KIT_CELL_MODELS) \
-	    $(SIM_4STATE_TOP) tb_reset_x +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_4STATE)/reset_x.log 2>&1 || true
-	@grep -v '^$$' $(BENCH_4STATE)/reset_x.log | tail -n 3
-	@grep -q "^RESET X CHECK PASS" $(BENCH_4STATE)/reset_x.log
+	$(foreach run,$(RESET_X_RUNS),$(call reset_x_run,$(run))$(newline))
+	@if [ -f $(BENCH_4STATE)/reset_x_failed ]; then \
+	    echo "sim-4state: failed: $$(cat $(BENCH_4STATE)/reset_x_failed | tr '\n' ' ')"; exit 1; fi
 
 sim-4state-all:
 	@mkdir -p $(BENCH_4STATE)
