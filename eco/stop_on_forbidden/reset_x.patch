@@ -1,38 +1,23 @@
 --- a/tb/tb_reset_x.sv
 +++ b/tb/tb_reset_x.sv
-@@ -25,6 +25,11 @@
+@@ -25,6 +25,14 @@
    wire         axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid;
    wire [1:0]   axi_bresp, axi_rresp;
    wire [31:0]  axi_rdata;
-+  wire         axi_awvalid, axi_wvalid, axi_bready, axi_arvalid, axi_rready;
-+  wire [19:0]  axi_awaddr, axi_araddr;
-+  wire [2:0]   axi_awprot, axi_arprot;
-+  wire [31:0]  axi_wdata;
-+  wire [3:0]   axi_wstrb;
++  wire         axi_arvalid, axi_rready;
++  wire [19:0]  axi_araddr;
++  wire [2:0]   axi_arprot;
++  wire         master_awvalid, master_wvalid, master_bready;
++  wire [19:0]  master_awaddr;
++  wire [2:0]   master_awprot;
++  wire [31:0]  master_wdata;
++  wire [3:0]   master_wstrb;
    wire         tap_tdo;
    wire [7:0]   scan_out;
  
-@@ -57,23 +62,23 @@
-     .fab_rsp_valid (8'h00),
-     .fab_rsp_ready (fab_rsp_ready),
-     .fab_rsp_data  (576'h0),
--    .axi_awvalid   (1'b0),
-+    .axi_awvalid   (axi_awvalid),
-     .axi_awready   (axi_awready),
--    .axi_awaddr    (20'h0),
--    .axi_awprot    (3'h0),
--    .axi_wvalid    (1'b0),
-+    .axi_awaddr    (axi_awaddr),
-+    .axi_awprot    (axi_awprot),
-+    .axi_wvalid    (axi_wvalid),
-     .axi_wready    (axi_wready),
--    .axi_wdata     (32'h0),
--    .axi_wstrb     (4'h0),
-+    .axi_wdata     (axi_wdata),
-+    .axi_wstrb     (axi_wstrb),
+@@ -80,12 +88,12 @@
      .axi_bvalid    (axi_bvalid),
--    .axi_bready    (1'b1),
-+    .axi_bready    (axi_bready),
+     .axi_bready    (1'b1),
      .axi_bresp     (axi_bresp),
 -    .axi_arvalid   (1'b0),
 +    .axi_arvalid   (axi_arvalid),
@@ -47,25 +32,27 @@
      .axi_rdata     (axi_rdata),
      .axi_rresp     (axi_rresp),
      .tap_sel       (1'b0),
-@@ -88,6 +93,31 @@
+@@ -100,6 +108,33 @@
      .scan_out      (scan_out)
    );
  
++  // The write across the release has its own driver, so the master's write
++  // channel stays open and sees no handshake.
 +  jlte_axi_master u_axi (
 +    .clk        (clk),
 +    .aclk_phase (aclk_phase),
 +    .arst_n     (arst_n),
-+    .awvalid    (axi_awvalid),
-+    .awready    (axi_awready),
-+    .awaddr     (axi_awaddr),
-+    .awprot     (axi_awprot),
-+    .wvalid     (axi_wvalid),
-+    .wready     (axi_wready),
-+    .wdata      (axi_wdata),
-+    .wstrb      (axi_wstrb),
-+    .bvalid     (axi_bvalid),
-+    .bready     (axi_bready),
-+    .bresp      (axi_bresp),
++    .awvalid    (master_awvalid),
++    .awready    (1'b0),
++    .awaddr     (master_awaddr),
++    .awprot     (master_awprot),
++    .wvalid     (master_wvalid),
++    .wready     (1'b0),
++    .wdata      (master_wdata),
++    .wstrb      (master_wstrb),
++    .bvalid     (1'b0),
++    .bready     (master_bready),
++    .bresp      (2'b00),
 +    .arvalid    (axi_arvalid),
 +    .arready    (axi_arready),
 +    .araddr     (axi_araddr),
@@ -77,9 +64,9 @@
 +  );
 +
    // ---------------------------------------------------------------------------
-   // Output check
+   // Start state
    // ---------------------------------------------------------------------------
-@@ -119,6 +149,42 @@
+@@ -243,6 +278,42 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -122,11 +109,11 @@
    // Sequence
    // ---------------------------------------------------------------------------
    // Every reset is held for its minimum (16 clk cycles for rst_n and arst_n,
-@@ -143,6 +209,7 @@
+@@ -269,6 +340,7 @@
        @(negedge clk);
        check_outputs();
      end
 +    check_registers();
-     if (errors == 0 && checked == 64)
-       $display("RESET X CHECK PASS");
-     else
+     if (!write_done) begin
+       errors++;
+       $display("ERROR %0t: the write presented after the release did not complete", $time);
