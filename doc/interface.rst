@@ -41,8 +41,10 @@ is every second cycle. The AXI master outside is clocked by ``clk`` and uses
 changes the ``axi_`` inputs only at ``clk`` edges that end a cycle with
 ``aclk_phase`` = 1. When ``rst_n`` and ``arst_n`` have both been asserted
 for 4 cycles after their synchronizers, ``aclk`` stops low and
-``aclk_phase`` is 0 until either of them ends. During either of them alone
-``aclk`` keeps running.
+``aclk_phase`` is 0 until either of them ends. At power-up ``aclk`` can run
+on for a few cycles of that time, with ``aclk_phase`` at 0, until an edge
+has cleared the AXI handshake outputs. During either of them alone ``aclk``
+keeps running.
 
 The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0), ``shift``
 (``test_mode`` = 1, ``clk`` at 10 ns, divider bypassed) and ``mbist``

@@ -147,10 +147,21 @@ reset, and the spine never accepts a response for a tile still in reset.
 ``aclk`` keeps running during ``rst_n`` alone or ``arst_n`` alone, so the
 domain that is not in reset sees no glitch and no frozen handshake. The
 divider holds ``aclk`` low only after both synchronized resets have been
-asserted for 4 ``clk`` cycles, by which time the AXI flip-flops have taken
-their reset at two ``aclk`` edges. After the synchronized AXI reset ends,
-the AXI domain stays in reset for two more ``aclk`` edges, so it always sees
-a clean reset whichever of the two resets ends first.
+asserted for 4 ``clk`` cycles and the five AXI handshake outputs
+(``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid``) read 0. When the resets are asserted in operation, the AXI
+flip-flops have by then taken their reset at two ``aclk`` edges. At power-up
+the synchronizers and the history of the hold can start in any state and
+show no edge. The divider then keeps running, with ``aclk_phase`` already 0,
+until an ``aclk`` edge in reset has cleared the outputs, and if it stops
+before any edge, the rest of the AXI domain takes its reset at the two
+``aclk`` edges after the release. In the cycle after either reset ends the
+hold, the divider is also set to its low phase, as the end of the hold sets
+it. This changes nothing in silicon, but makes ``aclk`` known in four-state
+simulation from an unknown start, where the hold stays unknown. After the
+synchronized AXI reset ends, the AXI domain stays in reset for two more
+``aclk`` edges, so it always sees a clean reset whichever of the two resets
+ends first.
 
 The TAP user data register follows IEEE Std 1149.1 and is cleared by
 ``trst_n`` asynchronously, so it clears with ``tck`` stopped. Its
@@ -998,10 +1009,14 @@ that read must show no run, no drain and no busy tile.
 Sign-off runs the testbench on the RTL, with coverage and mutants, and runs
 every testbench run on the synthesized and on the final netlist from three
 random start states and from all ones. A four-state reset simulation checks
-that no control output is unknown after reset. A scan shift simulation
-shifts a pattern through each chain at the shift clock and compares it at
-``scan_out``, inverted when the chain holds an odd number of flip-flops
-(section 5).
+that no control output is unknown after reset. It also checks that the AXI
+handshake outputs are 0 from the eighth cycle of the reset until the ready
+outputs may rise, and that a write presented in the first cycle after the
+release completes. It runs from an unknown start, from a directed start with
+the divider held and handshake outputs high, and from random start states. A
+scan shift simulation shifts a pattern through each chain at the shift clock
+and compares it at ``scan_out``, inverted when the chain holds an odd number
+of flip-flops (section 5).
 
 Every testbench run passes in Verilator and in the four-state simulator, and
 so does the four-state reset simulation. ``make scan-sim`` passes on all 8
