@@ -300,6 +300,11 @@ its core, 1,029 cycles after ``rst_n`` is sampled high. Software may write
 START at once and the block holds it. Each reset may also be asserted alone
 at any time, with the effects given in the interface specification, section 3.
 
+A START pending across a core reset alone is issued on the configuration
+that the reset left, and that run ends only with STOP (interface
+specification, section 3). Software that resets the core alone with a START
+pending stops that run and programs the tiles again before its next START.
+
 ``trst_n`` comes from the chip's TRST* input, or from the TAP controller's
 Test-Logic-Reset state where the chip has no TRST*. It needs no ``tck``
 edge.

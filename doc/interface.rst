@@ -82,13 +82,19 @@ The following table states what a reset of one domain alone does.
 +------------+------------------------------------------+------------------------------------------+
 | reset      | clears                                   | keeps                                    |
 +============+==========================================+==========================================+
-| ``rst_n``  | The tiles (configuration, tag table,     | The histogram contents (undefined if     |
-|            | tuple, counters), the spine stages, the  | MBIST was running), every AXI register   |
-|            | histogram accumulator, the feedback      | including the generation,                |
-|            | controller and the MBIST controller with | ``RUN_NUMBER``, ``TEST``, the ``TILE_``  |
-|            | its done and fail flags. A running test  | totals, a pending START and a pending    |
-|            | is aborted without a final drain, and    | CLEAR, the TAP user data register, and   |
-|            | ``STATUS`` shows it as aborted.          | ``aclk``. A CLEAR that the reset cut     |
+| ``rst_n``  | The tiles (configuration, tag table,     | The histogram contents apart from an     |
+|            | tuple, counters), the spine stages, the  | aborted test's row (all undefined if     |
+|            | histogram accumulator, the feedback      | MBIST was running), every AXI register   |
+|            | controller and the MBIST controller with | including the generation,                |
+|            | its done and fail flags. A test whose    | ``RUN_NUMBER``, ``TEST``, the ``TILE_``  |
+|            | final drain has not made its last        | totals, a pending START and a pending    |
+|            | histogram write when the core enters     | CLEAR, the TAP user data register, and   |
+|            | reset is aborted, ``STATUS`` shows it as | ``aclk``. A pending START is issued      |
+|            | aborted, and its row is not defined.     | after the quiet time on the              |
+|            |                                          | configuration that the reset left        |
+|            |                                          | (``LENGTH`` 0, ``ITER_LIMIT`` 0, no      |
+|            |                                          | valid CAM entry), and that run ends only |
+|            |                                          | with STOP. A CLEAR that the reset cut    |
 |            |                                          | short is done again after it. An AXI     |
 |            |                                          | access that needs the core (a ``HIST``   |
 |            |                                          | read, a ``CONFIG`` write, the effect of  |
@@ -99,9 +105,10 @@ The following table states what a reset of one domain alone does.
 |            | section 10 that have a reset value,      | end and its final drain, without         |
 |            | among them the generation,               | periodic drains or feedback from the     |
 |            | ``RUN_NUMBER``, ``TEST``,                | reset on, and writes its own histogram   |
-|            | ``DRAIN_INTERVAL``, the feedback         | row. No START, STOP or CLEAR is issued   |
-|            | registers, the ``TILE_`` registers, and  | during the reset.                        |
-|            | a pending START or CLEAR.                |                                          |
+|            | ``DRAIN_INTERVAL``, the feedback         | row. That drain sets done only when it   |
+|            | registers, the ``TILE_`` registers, and  | ends after the AXI domain has left       |
+|            | a pending START or CLEAR.                | reset. No START, STOP or CLEAR is issued |
+|            |                                          | during the reset.                        |
 +------------+------------------------------------------+------------------------------------------+
 | ``trst_n`` | The TAP user data and update registers.  | The core and the AXI slave.              |
 |            | The MBIST controller is held in reset,   |                                          |
@@ -333,11 +340,16 @@ A RUN stop word ends the run. The threads issue nothing more, the tile still
 takes and processes responses, and it stays busy until no request is
 outstanding. The unfinished iteration is neither classified nor counted,
 whereas an iteration whose classification is already in flight is counted. A
-RUN stop word that reaches an idle tile is ignored. A run with a non-zero
-``ITER_LIMIT`` ends after the tile has classified that many iterations. In
-release 1.1 a run also ends at its first bin 31 classification when
-``MODE[0]`` is 1 (section 11.4). After
-STOP or the limit the LFSRs hold their state.
+RUN stop word that reaches an idle tile is ignored.
+
+A RUN stop word at the tile port in cycle c ends the run at the end of cycle
+c + 2. The last grant can come in cycle c + 2, and an iteration whose last
+response is at the tile port by cycle c + 1 is still classified and counted.
+
+A run with a non-zero ``ITER_LIMIT`` ends after the tile has classified that
+many iterations. In release 1.1 a run also ends at its first forbidden tuple
+when ``MODE[0]`` is 1 (section 11.4). After STOP or the limit the LFSRs hold
+their state.
 
 7.2 Threads and issue
 ---------------------
@@ -392,6 +404,9 @@ t + 4  bin counter incremented
 t + 5  first operations of the next iteration current
 =====  ===========================================================
 
+An iteration in which no thread issues a load or store is classified with a
+tuple of 0 as soon as every thread has retired its last operation.
+
 The tuple has 64 bits. Byte k holds the observed value of the load whose
 program word names tuple byte k, and all bytes are 0 at the start of an
 iteration. Bytes that no load names stay 0.
@@ -420,7 +435,8 @@ bits of the number of iterations classified since START.
 The top writes the tile's configuration as 32-bit words on the ``cfg_``
 port. Tile k takes a word when ``cfg_valid`` is 1 and either ``cfg_all`` is
 1 or ``cfg_tile`` equals its ``tile_id``. The word addresses are listed
-below. Other addresses are ignored, and no register can be read back.
+below. Other addresses are ignored, and no register can be read back. In
+every word, bits outside the listed fields are ignored.
 Release 1.0 ignores ``cfg_addr`` 0x04D. Release 1.1 writes ``MODE`` there
 (section 11.4).
 
@@ -439,7 +455,7 @@ cfg_addr                 name            fields                                 
 0x100 + 8 entry + field  ``CAM``         entry field, table below                                          valid 0
 =======================  ==============  ================================================================  =======
 
-A program word has the following fields. Bits not listed are written as 0.
+A program word has the following fields.
 
 =======  ==========  =========================================
 bits     field       meaning
@@ -518,10 +534,11 @@ final drain they hold the totals of the run. The test row is the ``TEST``
 value of the START write.
 
 A run has periodic drains when ``DRAIN_INTERVAL`` is not 0, and always one
-final drain after all tiles have gone idle. ``STATUS`` shows a drain as
-active from its first request to its last histogram write, which follows 44
-cycles after the drain starts. The ``TILE_`` registers therefore hold the
-totals of the run so far after each drain.
+final drain after all tiles have gone idle. A drain starts with its first
+request at the top, 2 cycles before the request reaches the tiles.
+``STATUS`` shows the drain as active from then to its last histogram write,
+which follows 44 cycles after the start. The ``TILE_`` registers therefore
+hold the totals of the run so far after each drain.
 
 10. AXI4-Lite registers
 =======================
@@ -533,9 +550,9 @@ Addresses are byte addresses of 32-bit registers, and bits [1:0] of an
 address are ignored. The registers are listed below. RW registers read back
 what was written, in the bits given.
 
-=================================  ==================  ======  ===========  =================================================================
+=================================  ==================  ======  ===========  ========================================================================================
 address                            name                access  reset        fields
-=================================  ==================  ======  ===========  =================================================================
+=================================  ==================  ======  ===========  ========================================================================================
 0x00000                            ``ID``              RO      0x4A4C5445   constant
 0x00004                            ``CONTROL``         WO      none         [0] START, [1] STOP, [2] CLEAR
 0x00008                            ``STATUS``          RO      0x00000000   table below
@@ -548,11 +565,11 @@ address                            name                access  reset        fiel
 0x00024                            ``RUN_MODE``        RW      0            [0] stop on forbidden (release 1.1; SLVERR in release 1.0)
 0x00080 + 4 bin                    ``FB_BIAS``         RW      0            [15:0] {bias3, bias2, bias1, bias0} for that bin
 0x00100 + 16 tile                  ``TILE_ITER``       RO      0            iterations of the tile in the last run
-0x00104 + 16 tile                  ``TILE_DROP``       RO      0            dropped responses of the tile in the last run
+0x00104 + 16 tile                  ``TILE_DROP``       RO      0            responses that the tile dropped since the previous run's final drain, idle time included
 0x00108 + 16 tile                  ``TILE_SLIP``       RO      0            slips of the tile in the last run
 0x08000 + 128 test + 4 bin         ``HIST``            RO      not defined  32-bit count of that test and bin
 0x40000 + 0x4000 sel + 4 cfg_addr  ``CONFIG``          WO      none         one configuration word, sel 0 to 7 for one tile, 8 for all tiles
-=================================  ==================  ======  ===========  =================================================================
+=================================  ==================  ======  ===========  ========================================================================================
 
 The ``STATUS`` bits are listed below. The bits marked live follow the core
 and are 0 while it is in reset.
@@ -574,6 +591,10 @@ bits     name           meaning
          stop           (release 1.1), kept across ``rst_n``, cleared by START
 =======  =============  ==============================================================
 
+In the cycles of a START issue a read can show running and busy set while
+start pending, done, aborted and the generation still show the state before
+it. Software takes done as final only with start pending 0.
+
 10.2 Access rules
 -----------------
 
@@ -583,18 +604,19 @@ register and a ``CONFIG`` write with sel 9 to 15 or with ``cfg_addr`` 0x04C
 ``RUN_MODE`` at 0x00024, so reads and writes there get OKAY where release
 1.0 gave SLVERR, and a ``CONFIG`` write to ``cfg_addr`` 0x04D writes the
 tiles' ``MODE`` where release 1.0's tiles ignored it. ``RUN_MODE`` bits
-[31:1] read 0 and ignore writes. A write with
-``axi_wstrb`` = 0 is answered with OKAY and changes nothing. ``axi_awprot``
-and ``axi_arprot`` are ignored.
+[31:1] read 0 and ignore writes. A write with ``axi_wstrb`` = 0 to a
+writable address is answered with OKAY and changes nothing, whereas the
+writes above get SLVERR whatever their strobes. ``axi_awprot`` and
+``axi_arprot`` are ignored.
 
 The slave serves one transaction at a time and takes the address and data of
 a write in the same cycle. Its ready outputs come from flip-flops and are 1
-for one ``aclk`` cycle, starting one ``aclk`` cycle after the valid inputs
-are seen. A write waits until its address and its data are both valid. When
-a read and a write (address and data) are both waiting, the write is served
-first. A ``HIST`` read waits for its SRAM
-bank (section 13). A ``CONFIG`` write is answered once the word has been
-sent to the tiles.
+for one ``aclk`` cycle, from the ``aclk`` edge at which the slave first sees
+the valid inputs, so the transfer completes at the next ``aclk`` edge. A
+write waits until its address and its data are both valid. When a read and a
+write (address and data) are both waiting, the write is served first. A
+``HIST`` read waits for its SRAM bank (section 13). A ``CONFIG`` write is
+answered once the word has been sent to the tiles.
 
 11. Run control
 ===============
@@ -606,24 +628,28 @@ A write of ``CONTROL`` with bit 0 set records a START, together with the
 current ``TEST`` and ``RUN_NUMBER``, and sets start pending. The top issues
 the START when all of the following hold: the core is out of reset and the
 quiet time has passed, the AXI domain is out of reset, no run is active, all
-tiles are idle, and no drain, CLEAR or MBIST is active or pending. The quiet
-time is 1,024 cycles from the cycle in which the core leaves each reset,
-power-up included, so the earliest START is issued 1,029 cycles after the
-cycle in which ``rst_n`` is sampled high. On issue, the generation
-advances by one (modulo 4), the RUN start word with the new generation and
-the run number goes to all tiles, start pending, done and aborted are
-cleared and the run is active. The generation is cleared only by
-``arst_n``, so the first START after it uses generation 1. The quiet time
-alone keeps responses from before a core reset out of the next run, and the
-generation is a second guard behind it.
+tiles are idle, no drain, CLEAR or MBIST is active or pending, and no
+``HIST`` read is in progress. The quiet time is 1,024 cycles from the cycle
+in which the core leaves each reset, power-up included, so the earliest
+START is issued 1,029 cycles after the cycle in which ``rst_n`` is sampled
+high. On issue, the generation advances by one (modulo 4), the RUN start
+word with the new generation and the run number goes to all tiles, start
+pending, done and aborted are cleared and the run is active. The
+generation is cleared only by ``arst_n``, so the first START after it uses
+generation 1. The quiet time alone keeps responses from before a core reset
+out of the next run, and the generation is a second guard behind it.
 
 The tiles' busy status reaches the top 6 cycles after a START is issued. For
 8 cycles after the issue the top therefore does not take idle tiles as the
 end of the run, so ``running`` stays 1 and done stays 0 at least that long,
 and a START written meanwhile stays pending.
 
-A write with bit 1 set sends a RUN stop word to all tiles while a run is
-active and has no effect otherwise. It does not cancel a pending START.
+A write with bit 1 set records a STOP. Run control takes it 4 cycles after
+the write's handshake and sends a RUN stop word to all tiles, which reaches
+their ``cfg_`` ports 6 cycles after the handshake. The STOP acts on the run
+that is active when run control takes it, so a START issued up to 3 cycles
+after the handshake is stopped. With no run active at that point the STOP
+has no effect. It does not cancel a pending START.
 
 A run ends when all tiles are idle after the START, through ``ITER_LIMIT``
 or STOP. The top then makes the final drain and sets done.
@@ -644,8 +670,8 @@ pass, which starts after the drain's last histogram write. The top reads the
 32 counts of the run's test row and picks the bin with the least count among
 the bins set in ``FB_MASK``, the lowest bin on a tie. It sends ``BIAS`` =
 ``FB_BIAS[bin]`` to all tiles and writes the bin to ``FB_LAST`` with its
-valid bit. An empty mask sends nothing. The final drain has no feedback
-pass.
+valid bit. An empty mask sends nothing and leaves ``FB_LAST`` unchanged.
+The final drain has no feedback pass.
 
 11.3 CLEAR and the histogram contents
 -------------------------------------
@@ -659,15 +685,15 @@ STOP, CLEAR, START.
 
 The histogram contents after each event are given below.
 
-=================  =========================================
+=================  =======================================================================
 event              histogram contents
-=================  =========================================
+=================  =======================================================================
 power-up           not defined
-``rst_n`` alone    kept, or not defined if MBIST was running
+``rst_n`` alone    kept but for an aborted test's row, or not defined if MBIST was running
 ``arst_n`` alone   kept
 ``trst_n`` alone   kept, or not defined if MBIST was running
 MBIST that passes  0 in every count
-=================  =========================================
+=================  =======================================================================
 
 Software clears the rows that it reads before their first run, or reads only
 rows that a run has written since.
@@ -682,17 +708,18 @@ that failed. Two bits control it, and software normally sets both.
 ==========================  ================================  ====================================================================
 bit                         reset                             function
 ==========================  ================================  ====================================================================
-tile ``MODE[0]``            0 after ``rst_n``                 the tile's first bin 31 classification of a run ends the tile's run
+tile ``MODE[0]``            0 after ``rst_n``                 the tile's first forbidden tuple of a run ends the tile's run
 ``RUN_MODE[0]`` at the top  0 after ``arst_n``                the top sends the RUN stop word to all tiles at the first forbidden
                                                               flag of the run
 ==========================  ================================  ====================================================================
 
-With ``MODE[0]`` = 1 a tile ends its run in the cycle c in which it writes
-its bin 31 counter, as a RUN stop word would. It starts no further
-iteration, so the failing iteration is its last counted one, ``TILE_ITER``
-includes it, and the run's bin 31 count is 1. The tile is idle
-(``sts_busy`` = 0) from cycle c + 2. Its ``sts_forbidden`` is 1 from cycle
-c + 1 until the next START reaches it, as in release 1.0.
+With ``MODE[0]`` = 1 a tile ends its run in the cycle c in which it counts
+its first forbidden tuple in bin 31, as a RUN stop word would. It starts no
+further iteration, so the failing iteration is its last counted one,
+``TILE_ITER`` includes it, and its bin 31 count is 1 when no allowed entry
+has bin 31. The tile is idle (``sts_busy`` = 0) from cycle c + 2. Its
+``sts_forbidden`` is 1 from cycle c + 1 until the next START reaches it, as
+in release 1.0.
 
 With ``RUN_MODE[0]`` = 1 the top watches the eight ``sts_forbidden`` flags
 while a run is active. It ignores them for the first 8 cycles after it
@@ -842,8 +869,10 @@ resource is given below.
 | STOP during a periodic drain | The tiles stop issuing at once and the drain completes.    |
 |                              | The final drain follows when all tiles are idle.           |
 +------------------------------+------------------------------------------------------------+
-| STOP with no run active, or  | No effect. A pending START stays pending.                  |
-| during the final drain       |                                                            |
+| STOP with no run active, or  | No effect if no run is active when run control takes the   |
+| during the final drain       | STOP, 4 cycles after its handshake. A START issued before  |
+|                              | then is stopped, and one still pending stays pending       |
+|                              | (section 11.1).                                            |
 +------------------------------+------------------------------------------------------------+
 | START, STOP and CLEAR in one | STOP, then CLEAR, then START.                              |
 | write                        |                                                            |

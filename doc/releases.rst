@@ -289,14 +289,12 @@ them fails a check.
   failing tile's counter write (Jonkoping-LTE interface specification,
   section 11.4), lies inside the top, which the testbench may not reach.
   The testbench checks the stop at the fabric ports instead, where the
-  other tiles must grant last in cycle c + 7. Section 7.1 of the interface
-  specification gives the cycles of a START word but not of a stop word,
-  so the 2 cycles from stop word to last grant are the testbench's reading
-  of its section 8 (run ``bench-forbidden-stop``). One stop word and two
-  stop words one cycle apart look the same at the ports, so a STOP write in
-  the same cycle as a forbidden stop is checked by its outcome, not by the
-  number of words. The one cycle by which a stop word delays feedback's
-  ``BIAS`` word or a ``CONFIG`` word shows at no port and is not checked.
+  other tiles must grant last in cycle c + 7 (run ``bench-forbidden-stop``).
+  One stop word and two stop words one cycle apart look the same at the
+  ports, so a STOP write in the same cycle as a forbidden stop is checked
+  by its outcome, not by the number of words. The one cycle by which a stop
+  word delays feedback's ``BIAS`` word or a ``CONFIG`` word shows at no port
+  and is not checked.
 - In release 1.1 the six new flip-flops of the top and the tile's one are
   on no scan chain, so scan tests miss faults in the forbidden stop's logic
   (Jonkoping-LTE specification, section 13). Release 2.0 puts the top's six

@@ -1221,10 +1221,11 @@ release 1.1 sources are the patch set in ``eco/stop_on_forbidden/``, which
 13.2 Logic
 ----------
 
-The tile's ``MODE`` bit is one flip-flop in the configuration port. A bin 31
-classification with the bit set clears ``running`` and holds back the
+The tile's ``MODE`` bit is one flip-flop in the configuration port. A
+forbidden tuple with the bit set clears ``running`` and holds back the
 restart of the next iteration in the same cycle, the way the final
-iteration of ``ITER_LIMIT`` does. The top's run control registers the OR of
+iteration of ``ITER_LIMIT`` does. A tuple that an allowed entry with bin 31
+matches does not stop the tile. The top's run control registers the OR of
 the eight forbidden flags once the 8-cycle holdoff after START has passed,
 and a forbidden stop then takes the run word's place on the configuration
 path, ahead of feedback's ``BIAS`` word and a ``CONFIG`` word. The flag that
