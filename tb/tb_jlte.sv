@@ -1958,6 +1958,56 @@ module tb_jlte;
       fail($sformatf("MBIST not done, TAP register %02x", dr));
   endtask
 
+  // TCK edges of the last Update-DR and Capture-DR
+  int tck_edges    = 0;
+  int update_edge  = 0;
+  int capture_edge = 0;
+
+  always @(posedge tck) begin
+    tck_edges++;
+    if (tap_sel && tap_update)
+      update_edge = tck_edges;
+    if (tap_sel && tap_capture)
+      capture_edge = tck_edges;
+  end
+
+  // A capture shows done only with the flags of the MBIST that set it
+  function automatic void check_snapshot(logic [7:0] dr, logic [3:0] flags, string what);
+    if (dr[0] && dr !== {flags, 4'b0001})
+      fail($sformatf("%s: TAP register %02x, expected done with fail bits %04b", what, dr, flags));
+    if (!dr[0] && dr[7:2] !== 6'b0)
+      fail($sformatf("%s: TAP register %02x shows fail bits without done", what, dr));
+  endfunction
+
+  // Captures right after a retest request and after a core reset, with SRAM
+  // 2 failing. The driver's scan returns on the falling edge after Update-DR,
+  // so a scan called at once captures two rising edges after the update,
+  // through Select-DR-Scan alone.
+  task automatic mbist_fail_recapture(logic [3:0] flags);
+    logic [7:0] dr;
+
+    // retest
+    mbist_start(dr);
+    u_tap.scan(8'h01, 1'b0, dr);
+    if (capture_edge - update_edge != 2)
+      fail($sformatf("capture %0d TCK edges after the update, expected 2", capture_edge - update_edge));
+    note($sformatf("capture right after the retest request, TAP register %02x", dr));
+    check_snapshot(dr, flags, "capture right after a retest request");
+    mbist_wait(dr);
+    check_snapshot(dr, flags, "retest result");
+    if (!dr[0])
+      return;
+
+    // core reset
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    u_tap.scan(8'h01, 1'b0, dr);
+    note($sformatf("first capture after a core reset, TAP register %02x", dr));
+    check_snapshot(dr, flags, "first capture after a core reset");
+    u_tap.scan(8'h01, 1'b0, dr);
+    if (dr !== 8'h00)
+      fail($sformatf("second capture after a core reset gives %02x, expected 00", dr));
+  endtask
+
   task automatic run_mbist(bit expect_fail);
     logic [7:0]  dr;
     logic [31:0] status;
@@ -2019,8 +2069,10 @@ module tb_jlte;
     if (dr[1])
       fail("MBIST still running with done set");
     note($sformatf("MBIST done, TAP register %02x", dr));
-    if (expect_fail)
+    if (expect_fail) begin
+      mbist_fail_recapture(4'(1 << stuck_bank));
       return;
+    end
 
     u_score.clear_all();
     check_row(9, "row 9 after MBIST");
