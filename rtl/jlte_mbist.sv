@@ -51,6 +51,10 @@ module jlte_mbist
   logic             is_write;
   logic             last_address;
   logic [BANKS-1:0] mismatch;
+  logic [BANKS-1:0] errors;
+  logic [BANKS-1:0] errors_final;
+  logic             last_check;
+  logic             finish;
 
   // ---------------------------------------------------------------------------
   // Request from the TAP
@@ -195,27 +199,49 @@ module jlte_mbist
   // Result
   // ---------------------------------------------------------------------------
 
-  // The fail flags are final in the last flush cycle, one cycle before done
+  always_ff @(posedge clk) begin
+    if (!rst_n || grant) begin
+      errors <= '0;
+    end else if (check) begin
+      errors <= errors | mismatch;
+    end
+  end
+
+  // The last read is checked in the second flush cycle
+  assign last_check   = state == MBIST_FLUSH && flush_count == 2'd1;
+  assign finish       = state == MBIST_FLUSH && flush_count == 2'd2;
+  assign errors_final = check ? errors | mismatch : errors;
+
+  // The fail flags change only here, one cycle before done rises, and have
+  // no reset. A request or reset that cleared them could change them while
+  // the TAP register still reads the old done.
+  always_ff @(posedge clk) begin
+    if (last_check) begin
+      fail <= errors_final;
+    end
+  end
+
+  // Running and done never change in the same cycle, so that the TAP
+  // register never reads them half old and half new. Done rises one cycle
+  // before running falls, and a grant sets running one cycle before done
+  // falls.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
-      done   <= 1'b0;
-      fail   <= '0;
     end else if (grant) begin
       active <= 1'b1;
-      done   <= 1'b0;
-      fail   <= '0;
-    end else if (request_rise && !active) begin
+    end else if (state == MBIST_IDLE) begin
+      active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       done <= 1'b0;
-      fail <= '0;
-    end else begin
-      if (check) begin
-        fail <= fail | mismatch;
-      end
-      if (state == MBIST_FLUSH && flush_count == 2'd2) begin
-        active <= 1'b0;
-        done   <= 1'b1;
-      end
+    end else if (finish) begin
+      done <= 1'b1;
+    end else if (state == MBIST_MARCH || (request_rise && !active)) begin
+      done <= 1'b0;
     end
   end
 

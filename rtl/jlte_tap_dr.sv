@@ -24,6 +24,7 @@ module jlte_tap_dr (
   logic [7:0] data;
   logic       running_sync;
   logic       done_sync;
+  logic [3:0] fail_held;
   logic [7:0] capture_word;
 
   // ---------------------------------------------------------------------------
@@ -42,9 +43,22 @@ module jlte_tap_dr (
     .q       ({running_sync, done_sync})
   );
 
-  // The fail flags cross as a held word. They are final one cycle before
-  // done, so they are stable whenever the synchronized done is 1.
-  assign capture_word = {mbist_fail & {4{done_sync}}, 2'b00, running_sync, done_sync};
+  // The fail flags cross as a held word. They change one clk cycle before
+  // done rises, so they are stable at the edge on which the synchronized
+  // done rises, and are then held here for as long as it reads 1. A sample
+  // taken while the flags change is never shown, because the capture masks
+  // it with the synchronized done.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      fail_held <= 4'd0;
+    end else if (!done_sync) begin
+      fail_held <= mbist_fail;
+    end
+  end
+
+  // Between running and done both bits are 1 for one clk cycle, which the
+  // capture shows as done
+  assign capture_word = {fail_held & {4{done_sync}}, 2'b00, running_sync && !done_sync, done_sync};
 
   // ---------------------------------------------------------------------------
   // Data and update registers
