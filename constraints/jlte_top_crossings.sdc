@@ -35,14 +35,17 @@ set_false_path -hold -from [get_clocks tck] -to $tck_to_clk
 # ==============================================================================
 # clk into TCK
 # ==============================================================================
-# MBIST running and done, through jlte_sync2_clear
+# MBIST running and done, through jlte_sync2_clear. The two bits never
+# change in the same clk cycle, so a capture never reads them half old and
+# half new.
 set clk_to_tck [get_cells u_tap_dr.u_status_sync.first_stage*]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $clk_to_tck
 set_false_path -hold -from [get_clocks clk] -to $clk_to_tck
 
-# The four fail flags reach the data register as a held word: they are final
-# one clk cycle before done, and the register captures them only while the
-# synchronized done is 1.
-set held_word [get_cells u_tap_dr.data*]
+# The four fail flags cross as a held word into fail_held. They change only
+# at the end of an MBIST, one clk cycle before done rises. fail_held loads
+# them only while the synchronized done is 0, so it takes them at least one
+# tck period after they change and holds them while that done reads 1.
+set held_word [get_cells u_tap_dr.fail_held*]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $held_word
 set_false_path -hold -from [get_clocks clk] -to $held_word

@@ -88,11 +88,15 @@ caught (run ``tile-signoff-fourth``).
 |      |                                          |          |                                          | ``classify`` with entry words      |
 |      |                                          |          |                                          | written in random order passes.    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
-| R8   | The MBIST result crosses from ``clk`` to | minor    | The fail bits are final one cycle before | The clock-domain crossing check    |
-|      | ``tck``, and a capture could take done   |          | done, and only the synchronized done     | passes with the held word listed   |
-|      | with fail bits still changing.           |          | lets the register capture them (section  | as qualified, and bench run        |
-|      |                                          |          | 7.5).                                    | ``mbist_fail`` passes (run         |
-|      |                                          |          |                                          | ``top-signoff-third``).            |
+| R8   | The MBIST result crosses from ``clk`` to | serious  | The fail bits change only one cycle      | Bench run ``mbist_fail`` captures  |
+|      | ``tck``, and a capture could take done   |          | before done rises. The TAP side takes    | at the shortest path after a       |
+|      | with fail bits still changing. The fail  |          | them at the edge on which the            | retest request and at once after a |
+|      | bits were also cleared with done by a    |          | synchronized done rises and holds them   | core reset. It fails on the        |
+|      | request or a core reset while the        |          | while it reads 1. Running and done never | earlier RTL with captures of 01    |
+|      | synchronized done still read 1, so a     |          | change in the same cycle, and a capture  | and passes on the fixed RTL. The   |
+|      | capture could show a failing SRAM as     |          | shows both at 1 as done (section 3).     | clock-domain crossing check lists  |
+|      | passed, and running and done could be    |          |                                          | the held word as qualified and has |
+|      | taken half old and half new.             |          |                                          | not yet been run on the fixed RTL. |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | R9   | With the divider bypassed by             | minor    | Capture is applied at the shift clock,   | The tile meets both modes at SS    |
 |      | ``test_mode``, no mode timed the scan    |          | and ``shift`` leaves ``scan_en`` free so | and FF through the clock tree and  |

@@ -111,15 +111,15 @@ Each crossing of ``tck`` uses a synchronizer or a held word, as listed
 below. The clock-domain crossing check of sign-off lists the held word as
 qualified.
 
-=====================  =======  =====================================  ===================================================================================
+=====================  =======  =====================================  ================================================================================================================================
 from                   to       signals                                method
-=====================  =======  =====================================  ===================================================================================
+=====================  =======  =====================================  ================================================================================================================================
 ``tck``                ``clk``  MBIST request (update register bit 0)  ``jlte_sync2``, then edge detection
 ``trst_n``             ``clk``  MBIST controller reset                 ``jlte_rstsync``
-``clk``                ``tck``  MBIST running and done                 ``jlte_sync2_clear``, cleared by ``trst_n``
-``clk``                ``tck``  four MBIST fail flags                  held word, final one cycle before done and captured only with the synchronized done
+``clk``                ``tck``  MBIST running and done                 ``jlte_sync2_clear``, cleared by ``trst_n``, the two bits never changing in the same ``clk`` cycle
+``clk``                ``tck``  four MBIST fail flags                  held word, changed one ``clk`` cycle before done rises, taken in ``tck`` when the synchronized done rises and held while it is 1
 ``rst_n``, ``arst_n``  ``clk``  core and AXI-domain resets             ``jlte_rstsync``
-=====================  =======  =====================================  ===================================================================================
+=====================  =======  =====================================  ================================================================================================================================
 
 4. Resets
 =========

@@ -249,12 +249,12 @@ reason = "MBIST request from the TAP update register into clk through jlte_sync2
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_mbist.active*", "u_mbist.done*"]
-reason = "MBIST running and done into tck through jlte_sync2_clear, which trst_n clears with the MBIST controller"
+reason = "MBIST running and done into tck through jlte_sync2_clear, which trst_n clears with the MBIST controller. The two bits never change in the same clk cycle, and the capture shows both at 1 as done"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.fail*"]
-reason = "held word: the fail flags are final one clk cycle before done, and the TAP register takes them only while the synchronized done is 1"
+reason = "held word: the fail flags change only at the end of an MBIST, one clk cycle before done rises, and u_tap_dr.fail_held loads them only while the synchronized done is 0, so it takes them at least one tck period after they change and holds them while that done reads 1"
 
 [[crossing]]
 scheme = "reset"
