@@ -767,9 +767,25 @@ bit    capture value                                 update register
 =====  ============================================  ===============
 
 The running and done bits pass through a two-stage synchronizer into the
-``tck`` domain, so the capture shows them 2 ``tck`` cycles late. The fail
-bits are final one cycle before done and are captured only when the
-synchronized done is 1.
+``tck`` domain, so the capture shows them 2 ``tck`` cycles late. The two
+bits never change in the same ``clk`` cycle. When MBIST ends, done is set
+one cycle before running is cleared, and a grant sets running one cycle
+before done is cleared, so a capture that takes both at 1 shows done. The
+fail bits of an MBIST are set one ``clk`` cycle before its done. They are
+taken into the ``tck`` domain at the edge on which the synchronized done
+rises and held there while it is 1, so a capture that shows done shows the
+fail bits of the MBIST that set that done.
+
+An MBIST request, a core reset or a TAP reset clears done. The captures at
+the first two rising edges of ``tck`` after that ``clk`` cycle can still show
+the old done with its old fail bits, and every later capture shows done 0
+with fail bits 0. After an Update-DR at edge U that requests MBIST, a
+capture at U + 2 shows the old done and fail bits, and any capture from
+U + 3 on shows done 0. Between the request and the grant a capture shows
+neither running nor done. A TAP reset clears the synchronizer and the held
+fail bits at once. While ``tck`` is stopped the synchronizer keeps its
+value, so the first capture after ``tck`` restarts can show the old done
+with its old fail bits.
 
 12.2 MBIST
 ----------
@@ -783,8 +799,9 @@ and then 1 requests another run.
 MBIST runs March C- on the four SRAMs in parallel with all-zero and all-one
 words, 10 accesses per word over 256 words. Done is set 2,564 cycles after
 MBIST starts (about 2.42 us, or about 61 ``tck`` cycles). SRAM k holds the
-bins with ``bin[2:1]`` = k, and each SRAM has its own fail flag. Done and the fail flags stay until the next
-MBIST request or a core or TAP reset. MBIST leaves 0 in all words.
+bins with ``bin[2:1]`` = k, and each SRAM has its own fail flag. Done stays until the next MBIST request or
+a core or TAP reset, and the capture shows the fail flags only with done.
+Running ends one ``clk`` cycle after done is set. MBIST leaves 0 in all words.
 While MBIST runs, CLEAR, feedback, ``HIST`` reads and START wait.
 
 13. Requests that meet
