@@ -560,8 +560,11 @@ module jlte_histogram
   assign total_update = valid_in && index_in[5];
   assign realign      = !rst_n && turns != 2'd0;
 
+  // An AXI reset alone clears the ring but leaves turns counting, because a
+  // drain in progress goes on turning the ring through and after the reset.
+  // With both resets asserted no beat can follow, so turns starts at home.
   always_ff @(posedge clk) begin
-    if (!axi_rst_n) begin
+    if (!rst_n && !axi_rst_n) begin
       turns <= 2'd0;
     end else if (total_update || realign) begin
       turns <= turns == 2'd2 ? 2'd0 : turns + 2'd1;
