@@ -312,7 +312,7 @@ diff -ruN a/rtl/jlte_top.sv b/rtl/jlte_top.sv
    logic                         clear_pending;
    logic [5:0]                   clear_test;
    logic [15:0]                  drain_interval;
-@@ -293,6 +295,7 @@
+@@ -294,6 +296,7 @@
      .start_run_number (start_run_number),
      .generation       (generation),
      .stop_request     (stop_request),
@@ -320,7 +320,7 @@ diff -ruN a/rtl/jlte_top.sv b/rtl/jlte_top.sv
      .clear_pending    (clear_pending),
      .clear_test       (clear_test),
      .core_rst_n       (core_rst_n),
-@@ -300,6 +303,7 @@
+@@ -301,6 +304,7 @@
      .run_finished     (run_finished),
      .clear_started    (clear_started),
      .clear_finished   (clear_finished),
@@ -328,7 +328,7 @@ diff -ruN a/rtl/jlte_top.sv b/rtl/jlte_top.sv
      .drain_interval   (drain_interval),
      .feedback_enable  (feedback_enable),
      .feedback_mask    (feedback_mask),
-@@ -353,10 +357,12 @@
+@@ -354,10 +358,12 @@
      .start_run_number (start_run_number),
      .generation       (generation),
      .stop_request     (stop_request),
@@ -341,7 +341,7 @@ diff -ruN a/rtl/jlte_top.sv b/rtl/jlte_top.sv
      .histogram_idle   (histogram_idle),
      .mbist_busy       (mbist_pending || mbist_active),
      .run_valid        (run_valid),
-@@ -370,7 +376,8 @@
+@@ -371,7 +377,8 @@
      .running          (running),
      .run_active       (run_active),
      .start_issued     (start_issued),

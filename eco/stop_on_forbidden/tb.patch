@@ -100,7 +100,7 @@ diff -ruN a/tb/tb_jlte.sv b/tb/tb_jlte.sv
        cfg(ALL_TILES, a, $urandom);
  
      // exact, all unmasked bits flipped, and one masked flip in each half
-@@ -1766,6 +1769,524 @@
+@@ -2280,6 +2283,524 @@
    endtask
  
    // ===========================================================================
@@ -625,7 +625,7 @@ diff -ruN a/tb/tb_jlte.sv b/tb/tb_jlte.sv
    // Sequencer
    // ===========================================================================
    function automatic void finish();
-@@ -1787,19 +2308,29 @@
+@@ -2301,19 +2822,29 @@
      void'($urandom(seed));
      $display("tb_jlte: test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
  
