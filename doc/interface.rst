@@ -530,8 +530,10 @@ cycles. For each bin it sums the eight tiles' counts, saturating at
 test row, again saturating. The first drain of a run writes the sum instead
 of adding it. Indices 32 to 34 go to each tile's ``TILE_ITER``,
 ``TILE_DROP`` and ``TILE_SLIP`` registers in the same way, so after the
-final drain they hold the totals of the run. The test row is the ``TEST``
-value of the START write.
+final drain they hold the totals of the run. An AXI reset alone clears
+them while the drains go on, so after a run that it met they hold what the
+drains after the reset added, and the totals of every later run are exact.
+The test row is the ``TEST`` value of the START write.
 
 A run has periodic drains when ``DRAIN_INTERVAL`` is not 0, and always one
 final drain after all tiles have gone idle. A drain starts with its first
