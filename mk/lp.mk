@@ -39,7 +39,7 @@ check-release-2.1-layouts:
 # ==============================================================================
 .PHONY: signoff-lp
 signoff-lp:
-	$(call signoff_run,jlte_top_lp) --release
+	$(call signoff_run,jlte_top_lp) $(SIGNOFF_RELEASE)
 
 # ==============================================================================
 # Own checks

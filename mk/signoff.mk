@@ -6,6 +6,11 @@ SIGNOFF_OUT   := build/signoff
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
+# Releases 2.1 and 3.0 sign off in release runs. A run that renews the
+# recorded figures (SIGNOFF_FLAGS=--record) cannot hold the release bars, so
+# such a build gives SIGNOFF_RELEASE empty.
+SIGNOFF_RELEASE ?= --release
+
 # Release 1.1 layouts, from make eco-tile and make eco-top
 STOP_TILE     := build/jlte_tile_stop
 STOP_TOP      := build/jlte_top_stop
@@ -78,10 +83,10 @@ signoff-compact:
 
 # Release 3.0's runs are release runs, which also hold the release bars.
 signoff-tile-1200:
-	$(call signoff_run,jlte_tile_1200) --release
+	$(call signoff_run,jlte_tile_1200) $(SIGNOFF_RELEASE)
 
 signoff-top-1200:
-	$(call signoff_run,jlte_top_1200) --release
+	$(call signoff_run,jlte_top_1200) $(SIGNOFF_RELEASE)
 
 # =============================================================================
 # Own checks of release 1.0
