@@ -123,14 +123,15 @@ fill and tap cells, which have no pins, as the tile's does.
 The activity files hold the virus run (``+test=virus``) of the testbench on
 both routed netlists, simulated in four states from the cells' Liberty
 functions with every register starting at 0. They cover the virus window
-from ``virus_start_ns`` to ``virus_end_ns`` as the testbench prints them
-(3,459 to 6,263 ns in the run of ``make handoff``), in which every tile
-issues and accepts at full rate. The top's file is read with the scope
+from ``virus_start_ns`` to ``virus_end_ns`` as the testbench prints them,
+from the first fabric request to the end of the final drain, in which every
+tile issues, accepts and classifies as fast as its iterations allow. The
+top's file is read with the scope
 ``tb_jlte/dut`` and the tile's with ``tb_jlte/dut/u_tile0``. Read back by
 OpenSTA's ``read_saif`` onto the hand-off netlists, the top's file annotated
 all 905,197 pins of the top and the tile's all 99,330 pins of the tile. Sign-off's power
-check averages the whole run from reset, so the power of this window is
-higher than the sign-off figure.
+check averages power over the same window, so the activity files and the
+sign-off power figures describe the same load.
 
 The IR maps are drawn by the IR hot-spot script from the voltage tables of
 each level's sign-off run, at 1.25 times the virus power, and committed in

@@ -143,6 +143,11 @@ attach stage and fabric port stage use the tile's own flip-flop. The
 response ready of a fabric channel is a flip-flop loaded from the stage
 before, so it is 1 in exactly the cycles in which its channel is out of
 reset, and the spine never accepts a response for a tile still in reset.
+The request stage of the fabric port stage takes its reset from the same
+stage before, so ``fab_req_valid`` is 0 from the first cycle of a core
+reset and the fabric takes no request that the tile would then drop. That
+stage leaves reset one cycle before the attach stage, whose valid output is
+still 0 in that cycle.
 
 ``aclk`` keeps running during ``rst_n`` alone or ``arst_n`` alone, so the
 domain that is not in reset sees no glitch and no frozen handshake. The
@@ -613,6 +618,10 @@ stands over a pair.
 The static IR drop limit is 3% per rail at 1.25 times the power-virus load,
 at the SS corner (0.63 V) like the other targets. Drop is linear in load, so
 the limit equals 2.4% at the virus load, which is what sign-off simulates.
+The virus load is the power averaged over the virus window that the
+testbench's virus run prints, from its first fabric request to the end of
+its final drain (section 12.2). The power-up reset, configuration, polls
+and read-back around the window, with the tiles idle, are not part of it.
 The budget is shared between the levels as below.
 
 ====================================  =========================  ===========  ====
@@ -955,9 +964,19 @@ runs are listed below.
 |                                | prints ``FIGURE iteration_cycles N``, the longest interval     |
 |                                | between iteration starts on any tile                           |
 +--------------------------------+----------------------------------------------------------------+
-| ``+test=virus``                | the power workload: every tile at full rate with 16 operations |
-|                                | per thread, every skew generator running, the CAM matching     |
-|                                | every cycle, drains back to back                               |
+| ``+test=virus``                | the power workload, held over the virus window from the first  |
+|                                | fabric request handshake (``virus_start_ns``) to the issue of  |
+|                                | the first ``STATUS`` read that shows done (``virus_end_ns``),  |
+|                                | both printed before any read-back. Each thread runs 2 stores   |
+|                                | and 14 loads with skew masks of 1 to 3 on every operation and  |
+|                                | alternates its loads between its two slots, so that every load |
+|                                | response changes its tuple byte. All 32 CAM entries are valid  |
+|                                | and distinct, ``DRAIN_INTERVAL`` is 1 with feedback on, and    |
+|                                | the fabric answers at latency 1 with ready held at 1. The run  |
+|                                | prints the window's duty of requests and responses per         |
+|                                | channel, of issue within an iteration, of tile 0's tuple       |
+|                                | changes and of drains, and the mean interval between iteration |
+|                                | starts, and requires 16 iterations of tile 0 in the window     |
 +--------------------------------+----------------------------------------------------------------+
 | ``+test=ordering``             | out-of-order responses, fences, a 30-cycle skew before a       |
 |                                | trailing store and a store response delayed 40 cycles, an      |
@@ -975,10 +994,21 @@ runs are listed below.
 | ``+test=reset_core``           | ``rst_n`` alone at each cycle of an iteration with late        |
 |                                | responses in the fabric, no response taken in reset, START     |
 |                                | held for the quiet time, first tuples checked, an access in    |
-|                                | the first cycle after reset                                    |
+|                                | the first cycle after reset. ``fab_req_valid`` and             |
+|                                | ``fab_rsp_ready`` of all eight channels are checked in every   |
+|                                | cycle across each core reset (interface specification, section |
+|                                | 3), and three core resets cut full-rate traffic (16            |
+|                                | operations, fabric latency 2)                                  |
 +--------------------------------+----------------------------------------------------------------+
 | ``+test=reset_axi``            | ``arst_n`` alone in mid-traffic with the core running,         |
-|                                | ``aclk`` running, an AXI access in the first cycle after reset |
+|                                | ``aclk`` running, an AXI access in the first cycle after       |
+|                                | reset. An AXI reset is swept from START + 504 to START + 527   |
+|                                | across the periodic drains of a message-passing run            |
+|                                | (``ITER_LIMIT`` 57, ``DRAIN_INTERVAL`` 8, fabric latency 6),   |
+|                                | with tile 0's ``TILE_`` totals equal to the sum of its drain   |
+|                                | beats from one cut on, at least one reset ending between the   |
+|                                | beats of indices 32 and 34, and exact totals on every tile in  |
+|                                | a later run                                                    |
 +--------------------------------+----------------------------------------------------------------+
 | ``+test=reset_all``            | all three resets at their minimum length together and alone,   |
 |                                | at every cycle of an AXI-to-core transfer, from a random start |
@@ -991,7 +1021,10 @@ runs are listed below.
 +--------------------------------+----------------------------------------------------------------+
 | ``+test=mbist_fail``           | with a stuck bit in SRAM 2 (``+sram_stuck_bank=2               |
 |                                | +sram_stuck_bit=5``), MBIST reports SRAM 2 failed and the      |
-|                                | others passed                                                  |
+|                                | others passed. A capture at the shortest Update-DR to          |
+|                                | Capture-DR path after a retest request (U + 2) and one at once |
+|                                | after a core reset show done only together with SRAM 2's fail  |
+|                                | bit                                                            |
 +--------------------------------+----------------------------------------------------------------+
 | ``+test=program``              | random program images that give every thread loads, stores,    |
 |                                | fences and kind 3 at each operation index with random slots,   |
@@ -1019,7 +1052,11 @@ and compares it at ``scan_out``, inverted when the chain holds an odd number
 of flip-flops (section 5).
 
 Every testbench run passes in Verilator and in the four-state simulator, and
-so does the four-state reset simulation. ``make scan-sim`` passes on all 8
+so does the four-state reset simulation. The runs extended with the RTL changes of
+section 12.6 (``+test=reset_axi``, ``+test=reset_core``,
+``+test=mbist_fail`` and ``+test=virus``) and the extended four-state
+reset simulation have passed on the RTL (runs ``rtl-reset-mends`` and
+``virus-window``), and their netlist runs have not yet been made. ``make scan-sim`` passes on all 8
 chains of the routed tile and of the routed top, where the tiles carry the
 tile's routed netlist. Flat timing of the top, with the tile's netlist and
 parasitics under each of the eight instances, gives +23.5 ps of setup at SS
@@ -1135,8 +1172,8 @@ the RTL. Line and branch coverage are at least 90% at both levels in the
 sign-off runs of section 12.5. A later change to the RTL needs a reason from a run record, a review
 or a failing test, and the reason is recorded with the change.
 
-The changes made after the freeze are listed below. Neither changes the
-tile.
+The changes made after the freeze are listed below. None of them changes
+the tile.
 
 +-----------------------------------+----------------------------------------+--------------------------------------+
 | change                            | reason                                 | run                                  |
@@ -1151,6 +1188,34 @@ tile.
 | status synchronizer through       | capture after ``trst_n`` with ``tck``  | ``+test=mbist``, which fails on the  |
 | ``jlte_sync2_clear`` (section 4). | stopped showed a done from before the  | frozen RTL                           |
 |                                   | reset.                                 |                                      |
++-----------------------------------+----------------------------------------+--------------------------------------+
+| The ring position of the tile     | A drain that went on through an AXI    | ``rtl-reset-mends``, testbench run   |
+| totals is cleared only with both  | reset turned the ring while the reset  | ``+test=reset_axi``, which fails on  |
+| resets asserted, so an AXI reset  | held its position at 0. A reset that   | the earlier RTL                      |
+| alone keeps it (interface         | ended between the beats of indices 32  |                                      |
+| specification, section 9.2).      | and 34 put ``TILE_ITER``,              |                                      |
+|                                   | ``TILE_DROP`` and ``TILE_SLIP`` in the |                                      |
+|                                   | wrong slots for every later run.       |                                      |
++-----------------------------------+----------------------------------------+--------------------------------------+
+| The divider stops ``aclk`` only   | The reset synchronizers and the hold's | ``rtl-reset-mends``, the four-state  |
+| once the five AXI handshake       | history can power up like a finished   | reset simulation, which fails on the |
+| outputs read 0, and sets its low  | reset. ``aclk`` could then stop before | earlier RTL from the directed starts |
+| phase when the hold request ends  | any edge had reset the AXI flip-flops, | and two random starts                |
+| (section 4).                      | which showed their power-up values     |                                      |
+|                                   | after the release.                     |                                      |
++-----------------------------------+----------------------------------------+--------------------------------------+
+| The fabric port's request stage   | The stage took its reset from the tap, | ``rtl-reset-mends``, testbench run   |
+| is cleared from the reset stage   | one cycle late, so ``fab_req_valid``   | ``+test=reset_core``, which fails on |
+| before the channel's tap, as      | could be 1 in the first cycle of a     | the earlier RTL                      |
+| ``fab_rsp_ready`` is (section 4). | core reset.                            |                                      |
++-----------------------------------+----------------------------------------+--------------------------------------+
+| The MBIST fail flags change only  | Done and the fail flags were cleared   | ``rtl-reset-mends``, testbench run   |
+| when an MBIST ends, the TAP side  | in one cycle while the synchronized    | ``+test=mbist_fail``, which fails on |
+| takes them only while its         | done still read 1, so a capture after  | the earlier RTL                      |
+| synchronized done is 0, and       | a retest request or a core reset       |                                      |
+| running and done never change in  | showed done with every SRAM passed.    |                                      |
+| one ``clk`` cycle (sections 3 and |                                        |                                      |
+| 7.5).                             |                                        |                                      |
 +-----------------------------------+----------------------------------------+--------------------------------------+
 
 
@@ -1169,9 +1234,9 @@ or to fold two release 1.0 runs into one, such as the three single-reset
 runs with each reset still applied alone in turn. The first was taken, for
 these reasons:
 
-* The forbidden stop acts on a classification into bin 31, which the
-  classify run checks, and the first of the new cases times a CAM word
-  against a classification.
+* The forbidden stop acts on the first forbidden tuple, whose
+  classification the classify run checks, and the first of the new cases
+  times a CAM word against a classification.
 * Every release 1.0 run keeps its name and its cases in release 1.1, so a
   miss names the same run in both releases, and the mutant and coverage
   records of the two releases compare run by run. Folding the reset runs
