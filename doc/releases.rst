@@ -10,8 +10,7 @@ tile and the top. Release 1.0 is the design built from RTL to GDS. Release
 1.1 adds a stop at the first forbidden outcome (Jonkoping-LTE interface
 specification, section 11.4) as a functional ECO on the routed release 1.0
 databases of both levels. Release 2.0 lays out release 1.1's top netlist
-again in a compact outline around release 1.1's tile. Every release
-rebuilds to the layout digests recorded for it in ``signoff/``. Release
+again in a compact outline around release 1.1's tile. Release
 3.0 is a 1.2 GHz grade of release 2.0, both levels laid out afresh at
 833 ps, with the tile ``jlte_tile_1200`` and the top ``jlte_top_1200``.
 Release 2.1 lays out release 2.0's compact top again at 1.06 GHz for less
@@ -40,6 +39,17 @@ releases with layouts equal to their recorded digests, and all eight
 configurations give SIGNOFF PASS, release 3.0's two and release 2.1's top
 in release runs (run ``clean-signoff-2.1``). Releases 1.0 to 2.0 and 3.0
 have the figures of their own clean builds there.
+
+Every release carries four mends of the top's RTL made after that build
+(Jonkoping-LTE specification, section 12.6). The tile totals keep their ring
+position across an AXI reset alone, the divider stops ``aclk`` at power-up
+only once the AXI handshake outputs read 0, ``fab_req_valid`` is 0 from the
+first cycle of a core reset, and a TAP capture shows MBIST done only with
+the fail flags of the MBIST that set it. Each release is laid out again
+from the mended sources, and release 1.1's ECO is made again on release
+1.0's new layout. The layout digests in ``signoff/`` and the figures of
+this document come from the builds in the table above, made before the
+mends, so the mended tops no longer rebuild to those digests.
 
 2. Release 1.1
 ==============
@@ -330,6 +340,52 @@ them fails a check.
   there the runs draw other random values than in Verilator. Release 1.1's
   hand-off virus activity therefore differs from that of run
   ``release-1.1``, with the same window (run ``release-1.1b``).
+
+The weaknesses below apply to every release and concern the four RTL
+mends and the virus run.
+
+- The ``reset_axi`` run sweeps the AXI reset across one window of the tile
+  totals, START + 504 to 527, and two of its 24 resets end between the
+  beats of indices 32 and 34. The second such window (START + 566 and 567)
+  and the final drain's window, 26 to 28 cycles after the last tile goes
+  idle, are not tested (run ``rtl-reset-mends``).
+- A feedback pass that has started goes on through an AXI reset. It sends
+  a ``BIAS`` word of the cleared ``FB_BIAS`` (0) and can write ``FB_LAST``
+  after the release, against a strict reading of "without periodic drains
+  or feedback from the reset on" in the Jonkoping-LTE interface
+  specification, section 3. It is not changed.
+- The four-state reset simulation runs its random starts in the
+  simulator's two-state trial mode. For a few cycles of the power-up reset
+  ``aclk`` can have edges while ``aclk_phase`` is 0, and the divider's
+  phase setting at the end of the hold request acts in silicon only at such
+  a power-up, so a mutant there can survive.
+- In the ``reset_core`` run one of the three resets that cut full-rate
+  traffic, 59 cycles in, met no live request. A request that the fabric
+  takes in cycle c + 4 of a core reset still gets a response, which the
+  reset tile drops and counts, as the Jonkoping-LTE interface
+  specification allows.
+- The MBIST fail flags have no reset and are undefined until the first
+  MBIST ends. The capture masks them until then.
+- A core reset in the one ``clk`` cycle in which MBIST running and done
+  are both 1 can give one capture with running 1 and done 0.
+- If ``tck`` stops between the two stages of the MBIST status synchronizer
+  while a queued second MBIST runs, the first capture after ``tck``
+  restarts can show the fail flags of the newer MBIST.
+- The order of running and done at the end and at the grant of an MBIST
+  lasts one ``clk`` cycle and is not tested directly, so mutants there can
+  survive.
+- The virus run cannot keep a channel busy in every cycle of its window.
+  Each iteration loses about 10 cycles to the fabric round trip and the
+  classification, and the final drain leaves about 115 cycles without
+  fabric traffic, so the request duty of each channel is 0.787 (run
+  ``virus-window``).
+- In the virus run's iterations at most 0.875 of the cycles change the
+  tuple, because store responses do not change it. The final tuple is the
+  same in every iteration, so only bin 24 counts and feedback never
+  changes a bias, and all eight channels run the same traffic.
+- The virus window ends within one ``STATUS`` read of the final drain's
+  last histogram write. The run's check of 16 iterations of tile 0 in the
+  window has not been seen to fail on a wrong input.
 
 Release 1.0's testbench in ``tb/`` still builds every run into one function
 in Verilator, since the release is frozen. Only the patch set's testbench
