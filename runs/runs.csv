@@ -93,3 +93,5 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 92,clean-signoff-2.1,sign-off jlte_top_compact,61.6,0.0,12.3,0,0,4372.9,27688
 93,clean-signoff-2.1,release sign-off jlte_top_1200,30.8,0.0,6.9,0,0,4334.9,27501
 94,clean-signoff-2.1,release sign-off jlte_top_lp,49.5,0.0,5.0,0,0,4213.3,26797
+95,rtl-reset-mends,RTL simulation,,,,,,,
+96,virus-window,RTL simulation,,,,,,,
