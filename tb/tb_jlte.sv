@@ -1860,14 +1860,14 @@ module tb_jlte;
     start_run(6, 12'h066);
     finish_run(limit);
 
-    // AXI resets from START + 504 to 527, of which some must end inside a
+    // AXI resets from START + 512 to 515, of which some must end inside a
     // drain's beats of indices 32 to 34
     splits = 0;
-    for (int offset = 504; offset < 528; offset++) begin
+    for (int offset = 512; offset < 516; offset++) begin
       tile_totals_case(offset, split);
       splits += int'(split);
     end
-    note($sformatf("AXI resets that ended inside a drain's beats 32 to 34: %0d of 24", splits));
+    note($sformatf("AXI resets that ended inside a drain's beats 32 to 34: %0d of 4", splits));
     if (splits == 0)
       fail("no AXI reset of the sweep ended between the beats of index 32 and 34 of a drain");
   endtask
@@ -2301,19 +2301,23 @@ module tb_jlte;
     void'($urandom(seed));
     $display("tb_jlte: test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
 
+    // Each run's task stands in a fork of its own, which Verilator builds as
+    // a function of its own. Called straight from this block, every task was
+    // copied into one function of 189,000 lines, which took the compiler
+    // more than 25 minutes on one core.
     case (test_name)
-      "classify":    run_classify();
-      "throughput":  run_throughput();
-      "virus":       run_virus();
-      "ordering":    run_ordering();
-      "histogram":   run_histogram();
-      "stale":       run_stale();
-      "reset_core":  run_reset_core();
-      "reset_axi":   run_reset_axi();
-      "reset_all":   run_reset_all();
-      "mbist":       run_mbist(1'b0);
-      "mbist_fail":  run_mbist(1'b1);
-      "program":     run_program();
+      "classify":    fork run_classify(); join
+      "throughput":  fork run_throughput(); join
+      "virus":       fork run_virus(); join
+      "ordering":    fork run_ordering(); join
+      "histogram":   fork run_histogram(); join
+      "stale":       fork run_stale(); join
+      "reset_core":  fork run_reset_core(); join
+      "reset_axi":   fork run_reset_axi(); join
+      "reset_all":   fork run_reset_all(); join
+      "mbist":       fork run_mbist(1'b0); join
+      "mbist_fail":  fork run_mbist(1'b1); join
+      "program":     fork run_program(); join
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(20);

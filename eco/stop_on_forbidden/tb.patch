@@ -625,45 +625,20 @@ diff -ruN a/tb/tb_jlte.sv b/tb/tb_jlte.sv
    // Sequencer
    // ===========================================================================
    function automatic void finish();
-@@ -2301,19 +2822,29 @@
-     void'($urandom(seed));
-     $display("tb_jlte: test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
- 
-+    // Each run's task stands in a fork of its own, which Verilator builds as
-+    // a function of its own. Called straight from this block, every task was
-+    // copied into one function of 226,000 lines, which took the compiler
-+    // 40 minutes on one core; as functions of their own, the runs compile
-+    // side by side. The forbidden stop's cases run after the classification
-+    // cases in the classify run, so that release 1.1 keeps release 1.0's
-+    // twelve runs (specification, section 12.7).
+@@ -2304,9 +2825,14 @@
+     // Each run's task stands in a fork of its own, which Verilator builds as
+     // a function of its own. Called straight from this block, every task was
+     // copied into one function of 189,000 lines, which took the compiler
+-    // more than 25 minutes on one core.
++    // more than 25 minutes on one core. The forbidden stop's cases run after
++    // the classification cases in the classify run, so that release 1.1
++    // keeps release 1.0's twelve runs (specification, section 12.7).
      case (test_name)
--      "classify":    run_classify();
--      "throughput":  run_throughput();
--      "virus":       run_virus();
--      "ordering":    run_ordering();
--      "histogram":   run_histogram();
--      "stale":       run_stale();
--      "reset_core":  run_reset_core();
--      "reset_axi":   run_reset_axi();
--      "reset_all":   run_reset_all();
--      "mbist":       run_mbist(1'b0);
--      "mbist_fail":  run_mbist(1'b1);
--      "program":     run_program();
+-      "classify":    fork run_classify(); join
 +      "classify":    begin
 +                       fork run_classify(); join
 +                       fork run_forbidden_stop(); join
 +                     end
-+      "throughput":  fork run_throughput(); join
-+      "virus":       fork run_virus(); join
-+      "ordering":    fork run_ordering(); join
-+      "histogram":   fork run_histogram(); join
-+      "stale":       fork run_stale(); join
-+      "reset_core":  fork run_reset_core(); join
-+      "reset_axi":   fork run_reset_axi(); join
-+      "reset_all":   fork run_reset_all(); join
-+      "mbist":       fork run_mbist(1'b0); join
-+      "mbist_fail":  fork run_mbist(1'b1); join
-+      "program":     fork run_program(); join
-       default:       fail($sformatf("unknown test %s", test_name));
-     endcase
-     cycles(20);
+       "throughput":  fork run_throughput(); join
+       "virus":       fork run_virus(); join
+       "ordering":    fork run_ordering(); join
