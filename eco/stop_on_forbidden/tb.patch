@@ -100,7 +100,7 @@ diff -ruN a/tb/tb_jlte.sv b/tb/tb_jlte.sv
        cfg(ALL_TILES, a, $urandom);
  
      // exact, all unmasked bits flipped, and one masked flip in each half
-@@ -2280,6 +2283,524 @@
+@@ -2196,6 +2199,524 @@
    endtask
  
    // ===========================================================================
@@ -625,7 +625,7 @@ diff -ruN a/tb/tb_jlte.sv b/tb/tb_jlte.sv
    // Sequencer
    // ===========================================================================
    function automatic void finish();
-@@ -2304,9 +2825,14 @@
+@@ -2220,9 +2741,14 @@
      // Each run's task stands in a fork of its own, which Verilator builds as
      // a function of its own. Called straight from this block, every task was
      // copied into one function of 189,000 lines, which took the compiler
