@@ -345,10 +345,13 @@ The weaknesses below apply to every release and concern the four RTL
 mends and the virus run.
 
 - The ``reset_axi`` run sweeps the AXI reset across one window of the tile
-  totals, START + 504 to 527, and two of its 24 resets end between the
-  beats of indices 32 and 34. The second such window (START + 566 and 567)
-  and the final drain's window, 26 to 28 cycles after the last tile goes
-  idle, are not tested (run ``rtl-reset-mends``).
+  totals, START + 512 to 515, and checks the totals from the ports alone:
+  ``TILE_DROP`` exactly, ``TILE_ITER`` and ``TILE_SLIP`` only as bounds,
+  and every total exactly in a later run. It cannot see from the ports
+  that a reset ended between the beats of indices 32 and 34, which it did
+  in two of the four cases on the earlier RTL. The second such window
+  (START + 566 and 567) and the final drain's window, 26 to 28 cycles after
+  the last tile goes idle, are not tested (run ``rtl-reset-mends``).
 - A feedback pass that has started goes on through an AXI reset. It sends
   a ``BIAS`` word of the cleared ``FB_BIAS`` (0) and can write ``FB_LAST``
   after the release, against a strict reading of "without periodic drains

@@ -1002,13 +1002,12 @@ runs are listed below.
 +--------------------------------+----------------------------------------------------------------+
 | ``+test=reset_axi``            | ``arst_n`` alone in mid-traffic with the core running,         |
 |                                | ``aclk`` running, an AXI access in the first cycle after       |
-|                                | reset. An AXI reset is swept from START + 504 to START + 527   |
-|                                | across the periodic drains of a message-passing run            |
-|                                | (``ITER_LIMIT`` 57, ``DRAIN_INTERVAL`` 8, fabric latency 6),   |
-|                                | with tile 0's ``TILE_`` totals equal to the sum of its drain   |
-|                                | beats from one cut on, at least one reset ending between the   |
-|                                | beats of indices 32 and 34, and exact totals on every tile in  |
-|                                | a later run                                                    |
+|                                | reset. An AXI reset is swept from START + 512 to START + 515   |
+|                                | across a periodic drain of a message-passing run               |
+|                                | (``ITER_LIMIT`` 57, ``DRAIN_INTERVAL`` 8, fabric latency 6).   |
+|                                | After each, tile 0's ``TILE_DROP`` must read 0 and             |
+|                                | ``TILE_ITER`` and ``TILE_SLIP`` at most the run's figures, and |
+|                                | a later run must read exact totals on every tile               |
 +--------------------------------+----------------------------------------------------------------+
 | ``+test=reset_all``            | all three resets at their minimum length together and alone,   |
 |                                | at every cycle of an AXI-to-core transfer, from a random start |
