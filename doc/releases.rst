@@ -5,8 +5,8 @@ Jonkoping-LTE design releases
 1. Releases
 ===========
 
-Jonkoping-LTE has five signed-off releases of its two levels, the hardened
-tile and the top. Release 1.0 is the design built from RTL to GDS. Release
+Jonkoping-LTE has five releases of its two levels, the hardened tile and
+the top. Release 1.0 is the design built from RTL to GDS. Release
 1.1 adds a stop at the first forbidden outcome (Jonkoping-LTE interface
 specification, section 11.4) as a functional ECO on the routed release 1.0
 databases of both levels. Release 2.0 lays out release 1.1's top netlist
@@ -16,8 +16,8 @@ again in a compact outline around release 1.1's tile. Release
 Release 2.1 lays out release 2.0's compact top again at 1.06 GHz for less
 power and fewer cells, as the top ``jlte_top_lp``.
 
-The signed-off releases are listed below with their sign-off
-configurations, their clean builds and their release runs.
+The releases are listed below with their sign-off configurations, the
+clean builds of their earlier layouts and their release runs.
 
 =======  ====================  ======================  =====================================  =======================  ====================
 release  tile configuration    top configuration       built as                               clean build              release runs
@@ -34,22 +34,27 @@ release  tile configuration    top configuration       built as                 
          (release 1.1's tile)                          again for less power                   commit 5469821
 =======  ====================  ======================  =====================================  =======================  ====================
 
-One ``make signoff`` from a fresh clone of commit 5469821 rebuilt all five
-releases with layouts equal to their recorded digests, and all eight
-configurations give SIGNOFF PASS, release 3.0's two and release 2.1's top
-in release runs (run ``clean-signoff-2.1``). Releases 1.0 to 2.0 and 3.0
-have the figures of their own clean builds there.
+Every release carries four mends of the top's RTL (Jonkoping-LTE
+specification, section 12.6). The tile totals keep their ring position
+across an AXI reset alone, the divider stops ``aclk`` at power-up only once
+the AXI handshake outputs read 0, ``fab_req_valid`` is 0 from the first
+cycle of a core reset, and a TAP capture shows MBIST done only with the
+fail flags of the MBIST that set it. The tile's RTL is unchanged. Every top
+is laid out again from the mended sources, release 1.1's ECO is made again
+on release 1.0's new layout, and the layout digests in ``signoff/`` are
+those of these layouts. Power and IR drop are signed off over the virus
+window of the testbench's virus run (section 12.2 of the specification).
 
-Every release carries four mends of the top's RTL made after that build
-(Jonkoping-LTE specification, section 12.6). The tile totals keep their ring
-position across an AXI reset alone, the divider stops ``aclk`` at power-up
-only once the AXI handshake outputs read 0, ``fab_req_valid`` is 0 from the
-first cycle of a core reset, and a TAP capture shows MBIST done only with
-the fail flags of the MBIST that set it. Each release is laid out again
-from the mended sources, and release 1.1's ECO is made again on release
-1.0's new layout. The layout digests in ``signoff/`` and the figures of
-this document come from the builds in the table above, made before the
-mends, so the mended tops no longer rebuild to those digests.
+The whole sign-off of the mended layouts (run ``signoff-window``) gives
+SIGNOFF PASS for the three tiles, release 1.0's top and release 3.0's top,
+and SIGNOFF OPEN for the tops of releases 2.0 and 2.1, whose power goals
+were set on the average of the whole virus run and stand in
+``signoff/pending`` with release 2.1's cell goal. Releases 1.0 and 1.1 have
+one IR hot spot at an SRAM of the top, so that only release 3.0 is signed
+off. Its runs and their figures are recorded in run ``signoff-window``.
+That run recorded its figures, so that releases 2.1 and 3.0 ran without
+the release bars, and it ran in a build folder that had started empty in
+the same session rather than from a fresh clone.
 
 2. Release 1.1
 ==============
@@ -130,18 +135,25 @@ less power and fewer cells, around release 1.1's tile, with release 2.0's
 function, die, pins, bumps, grid, floorplan, placement and scan chains
 (Jonkoping-LTE specification, section 16). Its values stand in
 ``constraints/releases/2.1.toml``: regular threshold clock buffers of four
-sizes with a slower leaf slew, port budgets read again on extracted
-wires, setup slack kept in hand on global routes, a power recovery after
-the route, and an 8 ps routed hold repeat in place of release 2.0's
-14 ps. Releases 1.0 to 3.0 take the default values, which turn every one
-of these steps off.
+sizes with a slower leaf slew, setup slack kept in hand on global routes,
+a power recovery after the route, and an 8 ps routed hold repeat in place
+of release 2.0's 14 ps. Releases 1.0 to 3.0 take the default values, which
+turn every one of these steps off. The port budgets are read before
+extraction, as in the other releases, since read again on extracted wires
+the router took an ``aclk`` register as their reference (run
+``signoff-window``).
 
-Against release 2.0, the top's own power at the virus load falls from
-5.20 to 4.87 mW, its own cells from 27,688 to 26,797 and its hold buffers
-from 2,814 to 1,832, with +49.5 ps of setup slack at SS and +5.0 ps of
-hold slack at FF (run ``clean-signoff-2.1``). The trials are recorded in
-run ``lp-trials``, the baseline in run ``power-baseline-2.0`` and the
-trace of the flow's and sign-off's hold at the fabric inputs in run
+Release 2.1 is not signed off. On the virus window its top's own logic
+draws 7.10 mW against release 2.0's 7.49 mW, and the whole block
+63.55 mW against 63.94 mW (estimates), with +77.8 ps of setup at SS and
++7.6 ps of hold at FF (run ``signoff-window``). Its power goals, set on
+the average of the whole virus run, stand in ``signoff/pending`` until
+they are restated on the window. Its layout from the mended sources has
+27,926 own cells against the goal of 27,000, because the routed power
+recovery was taken back and the repair on global routes added 463
+buffers, which is listed there too. The trials are recorded in run
+``lp-trials``, the baseline in run ``power-baseline-2.0`` and the trace of
+the flow's and sign-off's hold at the fabric inputs in run
 ``timing-correlation``.
 
 .. figure:: images/jlte_top_lp.png
@@ -201,11 +213,11 @@ Neither has had a review of its own.
 
 - The flow's and sign-off's hold readings at the fabric inputs were traced
   to two causes, and only one of them is removed in the flow (run
-  ``timing-correlation``). The port budgets are read again on extracted
-  wires, but the router's own extraction of the clock nets, which reads
-  up to 4.9 ps better than sign-off's, stays inside its repairs, so
-  release 3.0's 8 ps routed hold repeat stays too. It adds 12 hold
-  buffers.
+  ``timing-correlation``). Neither is removed now: the port budgets are
+  read before extraction again (run ``signoff-window``), and the router's
+  own extraction of the clock nets, which reads up to 4.9 ps better than
+  sign-off's, stays inside its repairs, so release 3.0's 8 ps routed hold
+  repeat covers both.
 - The recovery's setup margin is set by flat timing, the project's own
   sign-off reading, rather than by the sign-off command's: flat timing
   read the worst top path of a layout recovered to 30 ps at +9.3 ps, so
@@ -245,8 +257,10 @@ them fails a check.
   extract for themselves, so releases 2.1 and 3.0 repeat the routed hold
   repair at 8 ps for it. Releases 1.0 to 3.0 also read the port budgets
   before any parasitics, from another register than sign-off's, which
-  reads the fabric inputs 2.3 to 2.9 ps worse; release 2.1 reads them
-  again on extracted wires.
+  reads the fabric inputs 2.3 to 2.9 ps worse. Read again on extracted
+  wires, the budgets took an ``aclk`` register as their reference in the
+  router's session on release 2.1's mended layout, and that reading is
+  off again (run ``signoff-window``).
 - The compact top's and the release top's floorplans keep their own fence
   loops, since the compact top clips its bands at the SRAMs and fences the
   port stages too, and each calls the shared steps of

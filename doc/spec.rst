@@ -638,16 +638,16 @@ spacing carry most of the drop, while no cell of a tile is far from an M7
 crossing. The IR figures of the top rest on the SRAM power of 5 mW per
 macro accessed every cycle and are estimates.
 
-Sign-off measured the drops below at the virus load in the clean build
-(run ``clean-signoff``). The top's run counts each tile at the 2.67 mW of
-the tile's own virus run, and the whole block at 59.1 mW (estimate). The sum
-adds the worst drop of each level, wherever they lie.
+Sign-off measured the drops below over the virus window of release 1.0's
+layouts (run ``signoff-window``). The top's run counts each tile at the
+3.06 mW of the tile's own run and the whole block at 64.9 mW (estimate).
+The sum adds the worst drop of each level, wherever they lie.
 
 ====  =====  =============  =============  =======================
 rail  tile   top, estimate  sum, estimate  limit at the virus load
 ====  =====  =============  =============  =======================
-VDD   0.20%  0.95%          1.15%          2.4%
-VSS   0.17%  0.77%          0.94%          2.4%
+VDD   0.20%  0.96%          1.16%          2.4%
+VSS   0.17%  0.78%          0.95%          2.4%
 ====  =====  =============  =============  =======================
 
 The worst drop of the top lies at the SRAM cluster. With the first, narrower
@@ -1702,7 +1702,7 @@ clock tree cells                ``BUFx12f`` LVT         ``BUFx4f``, ``BUFx6f``,
                                                         ``BUFx8``, ``BUFx12f`` RVT
 leaf slew aim at SS             the builder's 37.5 ps   55 ps, capped by the builder
                                                         at 42.3 ps
-port budgets                    read at stage start     read again on extracted wires
+port budgets                    read at stage start     read at stage start
 setup kept on global routes     none                    20 ps
 power recovery after route      none                    down to 45 ps of setup slack
 routed hold repeat              the grade's (14 ps at   8 ps
@@ -1765,8 +1765,8 @@ gave no saving at the clock tree stage, and LVT buffers of four sizes
 saved 0.03 mW (run ``lp-trials``). The recovery after the route then
 resizes about 2,350 cells, about 1,920 of them down and about 400 from
 LVT to RVT, and leaves out the 14 ps repeat, which removes about 1,000
-hold buffers. The table compares both releases in the clean build
-(run ``clean-signoff-2.1``).
+hold buffers. The table compares both releases as first built, with power
+averaged over the whole virus run (run ``clean-signoff-2.1``).
 
 ==========================================  ======================  ======================
 figure                                      release 2.0             release 2.1
@@ -1801,6 +1801,25 @@ mean arrival 51 ps later, and timing still meets every floor. Hold
 buffers are classed by ``scripts/power_breakdown.py``, which traces each
 chain of them from its source to its ends.
 
+On the mended sources (section 12.6) both tops were laid out again, and
+power is now averaged over the virus window. The recovery after the route
+was taken back there, since it left 44.2 ps of setup against its 45 ps
+floor, so release 2.1 keeps its own cells but none of the recovery's
+savings. The table gives both releases over the window (run
+``signoff-window``).
+
+==========================================  ======================  ======================
+figure                                      release 2.0             release 2.1
+==========================================  ======================  ======================
+virus power at SS, top's own logic          7.49 mW                 7.10 mW
+clock group                                 2.849 mW                2.448 mW
+sequential group                            3.953 mW                3.953 mW
+combinational group                         0.689 mW                0.695 mW
+virus power with tiles and SRAMs            63.94 mW (estimate)     63.55 mW (estimate)
+top cells placed, own                       27,631                  27,926
+setup at SS, hold at FF (sign-off)          +81.2 ps, +7.6 ps       +77.8 ps, +7.6 ps
+==========================================  ======================  ======================
+
 16.4 Flow and sign-off timing
 -----------------------------
 
@@ -1818,10 +1837,14 @@ better. Paths between registers see the shift at both ends, so only the
 ports are affected. The driving cell, derates, uncertainty, load,
 libraries and corners loaded agree.
 
-Release 2.1 reads the port budgets again once a routed stage has
-extracted its wires, which removes the first cause. The second lies
-inside the router's hold repair, which extracts for itself, so the 8 ps
-repeat of section 16.2 covers it.
+Release 2.1 read the port budgets again once a routed stage had
+extracted its wires, which removed the first cause. On the layout from the
+mended sources that reading took an ``aclk`` register as the reference of
+the ``clk`` budgets in the router's session, whose ``clk`` latency counts
+as 0 there, so the fabric outputs read -332 ps and 5,298 hold buffers went
+onto the fabric inputs (run ``signoff-window``). The budgets are read at
+stage start again. Both causes lie inside the 8 ps repeat of section
+16.2.
 
 16.5 Sign-off
 -------------
