@@ -578,10 +578,11 @@ The chip's fabric registers see a ``fab_`` output 416 ps after that
 arrival at the latest, and must launch a ``fab_`` input so that it arrives
 at most 416 ps after it.
 
-Virus power at SS, from the sign-off runs of the same build, is 3.07 mW
-for each tile, 3.5% of it leakage, and 66.30 mW for the top with its eight
-tiles and four SRAMs, 1.0% of it the top's own leakage (estimate, on the
-SRAM power of 5.66 mW). Release 2.0's figures are 2.67 mW and 58.49 mW.
+Virus power at SS over the virus window, from run ``signoff-window``, is
+3.55 mW for each tile, 3.0% of it leakage, and 73.02 mW for the top with
+its eight tiles and four SRAMs, 0.9% of it the top's own leakage (estimate,
+on the SRAM power of 5.66 mW). Release 2.0's figures are 3.06 mW and
+63.94 mW.
 Neither level holds an SLVT cell.
 
 12.3. Unchanged items
@@ -612,8 +613,8 @@ The items that change for the chip are given below.
 ==========================  ==============================================================
 item                        release 2.1
 ==========================  ==============================================================
-power                       58.16 mW at the virus load with tiles and SRAMs, 4.87 mW of it
-                            the top's own logic (release 2.0: 58.49 and 5.20 mW)
+power                       63.55 mW over the virus window with tiles and SRAMs, 7.10 mW of
+                            it the top's own logic (release 2.0: 63.94 and 7.49 mW)
 timing views                new Liberty models of the top at SS, TT and FF, a new netlist,
                             SPEF and SDC; the tile's views are release 1.1's
 fabric registers' clock     the budgets count from the mean clock arrival of the top's
@@ -644,11 +645,12 @@ at most 470 ps after it, as in release 2.0. The chip's clock tree must
 therefore be balanced against release 2.1's arrival, which the top's new
 Liberty models carry.
 
-Virus power at SS, from the release run of the same build, is 58.16 mW
-for the top with its eight tiles and four SRAMs (estimate, on 5 mW for
-each SRAM), 4.87 mW of it the top's own logic, against 58.49 mW and
-5.20 mW in release 2.0. The tile's 2.67 mW is release 1.1's, and neither
-level holds an SLVT cell.
+Virus power at SS over the virus window, from run ``signoff-window``, is
+63.55 mW for the top with its eight tiles and four SRAMs (estimate, on 5 mW
+for each SRAM), 7.10 mW of it the top's own logic, against 63.94 mW and
+7.49 mW in release 2.0. The tile's 3.06 mW is release 1.1's, and neither
+level holds an SLVT cell. Release 2.1 is not signed off (Jonkoping-LTE
+design releases, section 5).
 
 13.3. Unchanged items
 ---------------------

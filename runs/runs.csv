@@ -95,3 +95,13 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 94,clean-signoff-2.1,release sign-off jlte_top_lp,49.5,0.0,5.0,0,0,4213.3,26797
 95,rtl-reset-mends,RTL simulation,,,,,,,
 96,virus-window,RTL simulation,,,,,,,
+97,signoff-window,route jlte_top_lp (budgets read on extracted wires),-332.0,-202619.4,,0,0,,
+98,signoff-window,route jlte_top_lp (budgets read at stage start),71.6,0.0,4.3,0,0,4382.7,27926
+99,signoff-window,sign-off jlte_tile,51.0,0.0,8.7,0,0,4449.5,22891
+100,signoff-window,sign-off jlte_tile_stop,35.5,0.0,9.5,0,0,4451.0,22908
+101,signoff-window,sign-off jlte_tile_1200,34.3,0.0,5.7,0,0,4466.6,22748
+102,signoff-window,sign-off jlte_top,14.8,0.0,4.7,0,0,5064.1,34603
+103,signoff-window,sign-off jlte_top_stop,14.8,0.0,4.7,0,0,5069.9,34657
+104,signoff-window,sign-off jlte_top_compact,81.2,0.0,7.6,0,0,4371.7,27631
+105,signoff-window,sign-off jlte_top_1200,42.1,0.0,3.4,0,0,4253.5,26555
+106,signoff-window,sign-off jlte_top_lp,77.8,0.0,7.6,0,0,4382.7,27926

@@ -17,13 +17,12 @@ data register of the chip's IEEE 1149.1 TAP.
 ## 1. Targets and results
 
 The table compares the targets of the requirements with the figures of
-the clean build of commit 5469821 (run `clean-signoff-2.1`), in which
-releases 1.0, 1.1, 2.0 and 3.0 gave the layouts and figures of their own
-clean builds. Release 2.1 is release 2.0's top laid out again for less
-power (Jonkoping-LTE specification, section 16), and release 3.0 is the
-1.2 GHz grade, whose targets are the specification's at 833 ps (section
-15). The figures of releases 2.1 and 3.0 are those of their release runs
-in that build.
+run `signoff-window`, the whole sign-off of the layouts built from the
+mended sources at commit 1825159, run at commit 8f92a6a with power and IR
+drop over the virus window. Release 2.1 is release 2.0's top laid out
+again for less power (Jonkoping-LTE specification, section 16), and
+release 3.0 is the 1.2 GHz grade, whose targets are the specification's at
+833 ps (section 15).
 
 | target (requirements) | specification | tile 1.0 | tile 1.1 | top 1.0 | top 1.1 | top 2.0 | top 2.1 | tile 3.0 | top 3.0 |
 |---|---|---|---|---|---|---|---|---|---|
@@ -62,29 +61,39 @@ apart.
 
 ## 2. Status
 
-**Releases 1.0, 1.1, 2.0, 2.1 and 3.0 are signed off.** Release 1.1 adds
-a stop at the first forbidden outcome as a functional ECO, release 2.0
-lays out release 1.1's top in a compact outline, release 2.1 lays out
-release 2.0's top again for 6.3% less power of its own logic (4.87 mW
-against 5.20 mW) and 891 fewer cells, and release 3.0 is the 1.2 GHz
-grade of release 2.0, both levels laid out afresh at 833 ps. One `make
-signoff` from a fresh clone of commit 5469821, with an empty build folder
-and 8 threads, rebuilt all five releases with layouts equal to their
-recorded digests, all eight configurations give SIGNOFF PASS, those of
-releases 2.1 and 3.0 in release runs, and every own check of the five
-releases passes (run `clean-signoff-2.1`, 166 minutes, exit 0).
-`make handoff` then gathered the views of all five releases. Later
-commits change documents and run records, and commit 8863a96 keeps
-release 2.1's calls of make from redoing release 1.1's ECO stages, which
-a normal build does not redo. The release runs of
-releases 1.0 to 2.0 are `release-1.0`, `release-1.1b` and `release-2.0`.
+**Release 3.0 is signed off; releases 1.0, 1.1, 2.0 and 2.1 are not.**
+Every release carries four mends of the top's RTL: the tile totals after
+an AXI reset, the AXI outputs at power-up, `fab_req_valid` in the first
+cycle of a core reset and the MBIST status capture (specification,
+section 12.6). Every top was laid out again from them, and sign-off now
+averages power over the virus window of the virus run, from its first
+fabric request to the end of its final drain. In run `signoff-window`
+the three tiles and the tops of releases 1.0, 1.1 and 3.0 give SIGNOFF
+PASS. Releases 2.0 and 2.1 give SIGNOFF OPEN, since their power goals were
+set on the average of the whole run, and release 2.1's layout misses its
+cell goal. Releases 1.0 and 1.1 have one IR hot spot at an SRAM of the
+top, which the project's own hot-spot check fails. That run recorded its
+figures, so releases 2.1 and 3.0 ran without the release bars, and it ran
+in a build folder that started empty in the same session, not from a
+fresh clone. A clean build from a fresh clone remains to be run.
 
 ## 3. Open items
 
-`signoff/pending` is empty. The release notes, the pictures of every
-release, the departures from the architecture plan and the known
-weaknesses, none of which fails a check, are in
-[Jonkoping-LTE design releases](doc/releases.rst).
+Each open item stands in `signoff/pending` with its figure:
+
+- Release 1.0's and 1.1's top: a VDD hot spot at `u_sram1`, 6.05 mV
+  against the hot-spot floor of 5.985 mV (0.96% of 0.63 V, within the
+  limit of 1.9%). Release 2.0's denser M7 straps over the SRAMs (2.70 um
+  pitch against 5.40 um) are the first cure to try.
+- Release 2.0's power goal of 59.15 mW and release 2.1's of 58.49 mW and
+  4.94 mW, all set on the whole-run average: on the window the tops draw
+  63.94 and 63.55 mW, 7.49 and 7.10 mW of it their own logic (estimates).
+- Release 2.1's cell goal: 27,926 own cells against 27,000, since the
+  routed power recovery was taken back on the mended sources.
+
+The release notes, the pictures of every release, the departures from the
+architecture plan and the known weaknesses, none of which fails a check,
+are in [Jonkoping-LTE design releases](doc/releases.rst).
 
 ## 4. Building and testing
 
@@ -109,7 +118,9 @@ the early checks of both levels, then the same function checks of release
 
 `make` builds release 1.0 from RTL to GDS, and `make signoff` rebuilds all
 five releases from a clean checkout and runs their whole sign-off and the
-project's own checks. `build/` holds every result and is not committed,
+project's own checks. `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_RELEASE=` does the same and renews `runs/signoff.csv`, without the
+release bars. `build/` holds every result and is not committed,
 and a stage is redone when the content of its inputs changes. The make
 targets and the repository's folders are listed in
 [Jonkoping-LTE design releases, sections 8 and 9](doc/releases.rst).
