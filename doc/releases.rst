@@ -358,6 +358,15 @@ them fails a check.
 The weaknesses below apply to every release and concern the four RTL
 mends and the virus run.
 
+- Mutant 26, ``u_clkdiv.hold_request`` stuck at 0 in the divider's restart
+  logic, survives in every top (run ``signoff-window``). That logic acts
+  only when a hold request ends without a hold, which needs a power-up
+  state that the bench does not give, so no run reaches it. Release 1.0's
+  top also keeps mutant 13, a clock gate's clock inverted, as a survivor.
+  Both lie within the bars.
+- Release 1.1's top keeps only 1.9 ps of setup in flat timing, against
+  +14.8 ps in sign-off (run ``signoff-window``).
+
 - The ``reset_axi`` run sweeps the AXI reset across one window of the tile
   totals, START + 512 to 515, and checks the totals from the ports alone:
   ``TILE_DROP`` exactly, ``TILE_ITER`` and ``TILE_SLIP`` only as bounds,
