@@ -187,6 +187,11 @@ releases 1.0 and 1.1:
 - ``make signoff`` exited 2, on the first run of ``jlte_top_stop`` and on
   the two hot-spot checks.
 
+``make handoff`` then ran in the same folder, took 14 minutes and exited
+0. It gathered 30 views for each of the five releases, the virus activity
+among them, taken from each release's netlists over the window that their
+virus run printed (4,316 to 5,534 ns in the four-state simulator).
+
 CI (``.ci/run`` from a fresh clone with an empty HOME) passed at commit
 b3a33da in 12 minutes.
 
