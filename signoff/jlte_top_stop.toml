@@ -22,7 +22,7 @@ gds   = "build/jlte_top_stop/7_final.gds"
 [frozen]
 start  = "build/jlte_top/6_route.def"
 keep   = ["ports", "pins", "outline", "placement"]
-except = ["_23362_", "_25253_", "_25254_", "_26451_", "_34354_", "_34355_"]
+except = ["_23362_", "_25253_", "_25254_", "_26451_", "_34354_", "_34355_", "load_slew19036"]
 reason = "the functional ECO adds cells in free sites and reroutes only their nets; the excepted cells are the release cells that the patch leaves without loads, listed in eco/stop_on_forbidden/jlte_top_removed.txt"
 
 # Bounds of the ECO plan in the run records, about four times the expected

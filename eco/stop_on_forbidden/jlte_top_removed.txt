@@ -5,3 +5,4 @@ _25254_
 _26451_
 _34354_
 _34355_
+load_slew19036

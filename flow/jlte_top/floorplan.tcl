@@ -121,6 +121,115 @@ puts [format "floorplan: no cells from %.2f to %.2f um west of %s" [um $pair_x] 
 # ==============================================================================
 # The grid comes first, so that pins keep clear of the straps it draws.
 source flow/jlte_top/pdn.tcl
+
+# ==============================================================================
+# Rail stubs
+# ==============================================================================
+# The M1 and M2 rails take their supply where the core grid's M5 straps
+# cross them. A row that ends between two M5 straps of a net, as the rows
+# at the SRAMs' halos do, feeds its last stretch from one end only, over a
+# rail 18 nm wide: a clock buffer at the start of the rows east of u_sram1,
+# 3.7 um from the first M5 pair, dropped 6.45 mV of VDD, over the hot-spot
+# floor (run signoff-sram-m7). Placement is kept off every such stretch,
+# from the row's end to the first via of each net from its rail to M3.
+
+# The x spans of a net's vias from the M2 rails up the grid, by the rail's y.
+proc rail_feeds {net} {
+    set feeds [dict create]
+    foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            if {[[$via getBottomLayer] getName] eq "M2"} {
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                dict lappend feeds $y [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    return $feeds
+}
+
+# Each row's stretches beyond its first and last feed of either net. A row
+# with no feed of a net is one stretch. The fixed end caps and taps in a
+# stretch stay outside it.
+proc rail_stubs {} {
+    set feeds [dict create VDD [rail_feeds VDD] VSS [rail_feeds VSS]]
+    set fixed [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isFixed] && ![$inst isBlock]} {
+            set box [$inst getBBox]
+            dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+    set stubs [dict create]
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_low y_low x_high y_high
+        set first $x_low
+        set last  $x_high
+        foreach net {VDD VSS} {
+            set spans {}
+            foreach y [list $y_low $y_high] {
+                if {[dict exists $feeds $net $y]} {
+                    foreach span [dict get $feeds $net $y] {
+                        if {[lindex $span 0] >= $x_low && [lindex $span 1] <= $x_high} {
+                            lappend spans $span
+                        }
+                    }
+                }
+            }
+            if {[llength $spans] == 0} {
+                set spans [list [list $x_high $x_low]]
+            }
+            set first [expr {max($first, [tcl::mathfunc::min {*}[lmap span $spans {lindex $span 0}]])}]
+            set last  [expr {min($last, [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 1}]])}]
+        }
+        set cells [expr {[dict exists $fixed $y_low] ? [dict get $fixed $y_low] : {}}]
+        foreach cell $cells {
+            lassign $cell cell_low cell_high
+            if {$cell_low < $first && $cell_high > $x_low} {
+                set x_low [expr {max($x_low, $cell_high)}]
+            }
+            if {$cell_low < $x_high && $cell_high > $last} {
+                set x_high [expr {min($x_high, $cell_low)}]
+            }
+        }
+        foreach stub [list [list $x_low $first] [list $last $x_high]] {
+            if {[lindex $stub 1] > [lindex $stub 0]} {
+                dict lappend stubs $stub [list $y_low $y_high]
+            }
+        }
+    }
+    return $stubs
+}
+
+# One blockage for each stretch of rows that share a stub's x range.
+set stub_count 0
+dict for {stub rows} [rail_stubs] {
+    lassign $stub x_low x_high
+    set rows [lsort -integer -index 0 $rows]
+    lassign [lindex $rows 0] y_low y_high
+    foreach row [lrange $rows 1 end] {
+        if {[lindex $row 0] > $y_high} {
+            odb::dbBlockage_create [ord::get_db_block] $x_low $y_low $x_high $y_high
+            incr stub_count
+            set y_low [lindex $row 0]
+        }
+        set y_high [expr {max($y_high, [lindex $row 1])}]
+    }
+    odb::dbBlockage_create [ord::get_db_block] $x_low $y_low $x_high $y_high
+    incr stub_count
+    if {[um [expr {$x_high - $x_low}]] > 1.0} {
+        puts [format "floorplan: no cells on the rail stubs from %.3f to %.3f um, y %.3f to %.3f um" [um $x_low] [um $x_high] [um $y_low] [um $y_high]]
+    }
+}
+puts "floorplan: $stub_count blockages over rail stubs"
+
 source flow/jlte_top/pins.tcl
 
 # ==============================================================================

@@ -88,11 +88,14 @@ set strap_m9             {width 2.000 spacing 1.000 pitch 6.25  offset 3.00}
 # 2.4 um from the nearest M5 strap of the core grid, and the current rose
 # to M6 through 2-cut vias on only 40 crossings per net and to M7 on one or
 # two straps. Over the SRAMs the grid has straps of its own at half the
-# core pitch, with an M5 pair at the macro's centre. Offsets count from the
-# macro's lower left corner.
+# core pitch, with an M5 pair at the macro's centre, and M7 straps at a
+# quarter of it: at half the core pitch, each SRAM drew its current up to
+# the mesh through three M7 straps a net, and at the virus load u_sram1
+# dropped 6.05 mV of VDD, over the hot-spot floor of 5.985 mV. Offsets
+# count from the macro's lower left corner.
 set sram_strap_m5        {width 0.120 spacing 0.120 pitch 2.16  offset 1.70}
 set sram_strap_m6        {width 0.288 spacing 0.192 pitch 2.16  offset 0.60}
-set sram_strap_m7        {width 0.544 spacing 0.480 pitch 5.40  offset 0.60}
+set sram_strap_m7        {width 0.544 spacing 0.480 pitch 2.70  offset 0.60}
 
 # Via cuts on M6 to M7 and M8 to M9 are spread to the deck's cut spacing.
 set cut_pitch_m6_m7      0.078

@@ -47,11 +47,3 @@ set sram_band_clearance  2.0
 set fabric_layer         M7
 set fabric_inset         2.0
 
-# ==============================================================================
-# SRAM supply
-# ==============================================================================
-# Each SRAM pair stands about 13 um from its bump column, and the outer SRAM
-# of the east pair drew its current through the SRAM grid's M7 straps to
-# the mesh with 6.15 mV of VDD drop, over the hot-spot floor. Its M7 straps
-# run at half the release top's pitch.
-set sram_strap_m7        {width 0.544 spacing 0.480 pitch 2.70  offset 0.60}
