@@ -65,3 +65,22 @@ repair_routed_hold_missed $hold_margin_routed \
     [list -droute_time_limit $route_time_limit]
 
 save_route "detailed route"
+
+# ==============================================================================
+# Hold kept for sign-off
+# ==============================================================================
+# Sign-off read the shift mode's hold from scan_en to
+# u_attach1.spine_drn_data[13] at FF 11.0 ps worse than this session, at
+# -2.9 ps against +8.1 ps (run signoff-sram-m7): its port budget counted
+# from a register whose clock came 6.2 ps earlier on sign-off's extracted
+# wires, and the capturing register's clock came 5.0 ps later. The routed
+# hold repair is therefore repeated at 12 ps, which pads only the ends
+# under it. The compact top repeats its own repair after its power
+# recovery (flow/jlte_top_compact/route.tcl) and skips this one.
+set signoff_hold_margin 12
+if {![info exists skip_signoff_hold_repeat]} {
+    repair_routed_hold_missed $signoff_hold_margin \
+        [list -ext_model_file $extraction_rules] \
+        [list -droute_time_limit $route_time_limit]
+    save_route "the hold repair for sign-off"
+}

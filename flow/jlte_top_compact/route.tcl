@@ -1,6 +1,9 @@
 # ------------------------------------------------------------------------------
 # route.tcl  Compact top detailed route with hold kept for flat timing
 # ------------------------------------------------------------------------------
+# The release top's repeat of the routed hold repair is left out here: the
+# compact top repeats it below, after its power recovery.
+set skip_signoff_hold_repeat 1
 source flow/jlte_top/route.tcl
 source flow/jlte_top_compact/setup.tcl
 
