@@ -111,16 +111,16 @@ caught (run ``tile-signoff-fourth``).
 |      |                                          |          |                                          | ``tile-signoff-third`` and         |
 |      |                                          |          |                                          | ``top-signoff-third``).            |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
-| R10  | The IR split gave budget where the drop  | minor    | 0.5% to the tile and 1.9% to the top     | In the clean build the drop on VDD |
-|      | is not, and the SRAM cluster is the      |          | from the bumps, at SS. Every SRAM has a  | and VSS at the virus load is 0.20% |
-|      | densest load.                            |          | bump of each net within 33 um and M5 to  | and 0.17% in the tile and 0.95%    |
-|      |                                          |          | M7 straps of its own at half the spine's | and 0.77% in the top, 1.15% and    |
-|      |                                          |          | pitch, and the tile's analysis is fed at | 0.94% together against 2.4%, with  |
-|      |                                          |          | the M7 crossings. The M8 and M9 mesh     | no hot spot (run                   |
-|      |                                          |          | runs at its largest width (section 9).   | ``clean-signoff``). Widening the   |
-|      |                                          |          |                                          | M8 and M9 mesh took the SRAM       |
-|      |                                          |          |                                          | cluster's drop from 3.94% to 1.36% |
-|      |                                          |          |                                          | of VDD (run                        |
+| R10  | The IR split gave budget where the drop  | minor    | 0.5% to the tile and 1.9% to the top     | At the virus window the drop on    |
+|      | is not, and the SRAM cluster is the      |          | from the bumps, at SS. Every SRAM has a  | VDD and VSS is 0.20% and 0.17% in  |
+|      | densest load.                            |          | bump of each net within 33 um, M5 and M6 | the tile (run ``signoff-window``)  |
+|      |                                          |          | straps of its own at half the spine's    | and 0.89% and 0.71% in the top,    |
+|      |                                          |          | pitch and M7 straps at a quarter of it,  | 1.09% and 0.88% together against   |
+|      |                                          |          | and the tile's analysis is fed at the M7 | 2.4%, with no hot spot (run        |
+|      |                                          |          | crossings. The M8 and M9 mesh runs at    | ``signoff-sram-m7``). Widening the |
+|      |                                          |          | its largest width, and no cell stands on | M8 and M9 mesh took the SRAM       |
+|      |                                          |          | a row's stretch beyond its last M5 feed  | cluster's drop from 3.94% to 1.36% |
+|      |                                          |          | (section 9).                             | of VDD (run                        |
 |      |                                          |          |                                          | ``top-signoff-first``), and the    |
 |      |                                          |          |                                          | SRAM grid, the moved bump rows and |
 |      |                                          |          |                                          | the keep-out beside the outer      |
@@ -271,8 +271,8 @@ caught (run ``tile-signoff-fourth``).
 |      | per net; turned, the bars run parallel   |          | (case F6), so they keep release 1.0's    | hot-spot floor: worst 5.82 mV on   |
 |      | to M5, and only four or five bars per    |          | orientation and grid, whose M5 straps    | VDD, 0.16 mV under it (run ``top-  |
 |      | net lie under a strap of their own net.  |          | cross every bar with 14 cuts a bar, and  | compact-signoff``). Sign-off's     |
-|      |                                          |          | their M7 straps run at half the release  | grid and IR checks pass (run       |
-|      |                                          |          | pitch.                                   | ``clean-signoff-2.0``).            |
+|      |                                          |          | whose M7 straps run at 2.70 um.          | grid and IR checks pass (run       |
+|      |                                          |          |                                          | ``clean-signoff-2.0``).            |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | F2   | A bump row over the SRAMs leaves room    | serious  | Four rows at 25 and 75 um either side of | The floorplan stops when fewer     |
 |      | for three rows only, with one net 50 um  |          | the spine's centre line, whose outer     | than four rows with whole pads fit |

@@ -46,15 +46,18 @@ those of these layouts. Power and IR drop are signed off over the virus
 window of the testbench's virus run (section 12.2 of the specification).
 
 The whole sign-off of the mended layouts (run ``signoff-window``) gives
-SIGNOFF PASS for the three tiles, release 1.0's top and release 3.0's top,
-and SIGNOFF OPEN for the tops of releases 2.0 and 2.1, whose power goals
-were set on the average of the whole virus run and stand in
-``signoff/pending`` with release 2.1's cell goal. Releases 1.0 and 1.1 have
-one IR hot spot at an SRAM of the top, so that only release 3.0 is signed
-off. Its runs and their figures are recorded in run ``signoff-window``.
-That run recorded its figures, so that releases 2.1 and 3.0 ran without
-the release bars, and it ran in a build folder that had started empty in
-the same session rather than from a fresh clone.
+SIGNOFF PASS for the three tiles and release 3.0's top, and SIGNOFF OPEN
+for the tops of releases 2.0 and 2.1, whose power goals were set on the
+average of the whole virus run and stand in ``signoff/pending`` with
+release 2.1's cell goal. Release 1.0's top, and release 1.1's with it, had
+one IR hot spot at ``u_sram1`` in that run. Release 1.0's top was laid out
+again with the SRAM grid's M7 straps at 2.70 um, no cells on the rows'
+stretches beyond their last M5 feed, and its routed hold repair repeated
+at 12 ps; release 1.1's ECO was made again on it. Both tops give SIGNOFF
+PASS and pass every own check in run ``signoff-sram-m7``, so releases 1.0,
+1.1 and 3.0 are signed off. Both runs recorded their figures, so that
+releases 2.1 and 3.0 ran without the release bars, and both ran in build
+folders of the project's sessions rather than from a fresh clone.
 
 2. Release 1.1
 ==============
@@ -176,7 +179,7 @@ departures are listed below.
   route. They stand upright in pairs at the spine's ends (run
   ``top-compact-floorplan``). The plan's grid for turned SRAMs is therefore
   not built, and each SRAM keeps release 1.0's grid, with its M7 straps at
-  half the pitch. The review of release 3.0 read this departure as the
+  2.70 um. The review of release 3.0 read this departure as the
   plan's section 10.5 states it and reported no fault (design review, case
   F6).
 - The bump columns stand on the die's centre line and every 50 um, not
@@ -255,7 +258,9 @@ them fails a check.
   4.9 ps better than sign-off's extraction, since it builds a finer
   network of the clock nets (run ``timing-correlation``). Its repairs
   extract for themselves, so releases 2.1 and 3.0 repeat the routed hold
-  repair at 8 ps for it. Releases 1.0 to 3.0 also read the port budgets
+  repair at 8 ps for it, and release 1.0's top at 12 ps, after sign-off
+  read a scan_en end 11 ps worse than its session (run
+  ``signoff-sram-m7``). Releases 1.0 to 3.0 also read the port budgets
   before any parasitics, from another register than sign-off's, which
   reads the fabric inputs 2.3 to 2.9 ps worse. Read again on extracted
   wires, the budgets took an ``aclk`` register as their reference in the
@@ -364,8 +369,11 @@ mends and the virus run.
   state that the bench does not give, so no run reaches it. Release 1.0's
   top also keeps mutant 13, a clock gate's clock inverted, as a survivor.
   Both lie within the bars.
-- Release 1.1's top keeps only 1.9 ps of setup in flat timing, against
-  +14.8 ps in sign-off (run ``signoff-window``).
+- Release 1.0's top keeps 3.6 ps of hold at FF in flat timing and 3.9 ps
+  in sign-off, and release 1.1's 4.2 ps and 3.9 ps (run
+  ``signoff-sram-m7``). Sign-off read one scan_en end 11 ps worse than the
+  flow's session, which the routed hold repair's repeat at 12 ps covers
+  with 1 ps to spare.
 
 - The ``reset_axi`` run sweeps the AXI reset across one window of the tile
   totals, START + 512 to 515, and checks the totals from the ports alone:

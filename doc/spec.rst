@@ -607,10 +607,15 @@ power density of the tiles. The bump array is therefore aligned so that its
 rows stand 25 um above and below the middle of the spine and its columns
 25 um either side of the cluster's centre, which gives every SRAM a bump of
 each net within 33 um. The macros block M1 to M4 and take their supply from
-M4 bars, and over them the grid has M5 to M7 straps of its own at half the
-spine's pitch, with an M5 pair at each macro's centre. The M8 and M9 straps
+M4 bars, and over them the grid has M5 and M6 straps of its own at half the
+spine's pitch, with an M5 pair at each macro's centre, and M7 straps at a
+quarter of the spine's M7 pitch (2.70 um). The M8 and M9 straps
 run at their largest width of 2 um, a pair every 6.25 um, so that every bump
-stands over a pair.
+stands over a pair. A row's M1 and M2 rails are fed where M5 straps of
+their net cross them, so the stretch of a row beyond its first or last
+such crossing hangs on one end of a rail 18 nm wide. The release top's
+floorplan keeps cells off every such stretch, 3.9 um at the inner side of
+``u_sram1`` and at most 2.2 um elsewhere.
 
 9.2 IR budget
 -------------
@@ -639,15 +644,16 @@ crossing. The IR figures of the top rest on the SRAM power of 5 mW per
 macro accessed every cycle and are estimates.
 
 Sign-off measured the drops below over the virus window of release 1.0's
-layouts (run ``signoff-window``). The top's run counts each tile at the
-3.06 mW of the tile's own run and the whole block at 64.9 mW (estimate).
-The sum adds the worst drop of each level, wherever they lie.
+layouts (runs ``signoff-window`` for the tile and ``signoff-sram-m7`` for
+the top). The top's run counts each tile at the 3.06 mW of the tile's own
+run and the whole block at 64.8 mW (estimate). The sum adds the worst drop
+of each level, wherever they lie.
 
 ====  =====  =============  =============  =======================
 rail  tile   top, estimate  sum, estimate  limit at the virus load
 ====  =====  =============  =============  =======================
-VDD   0.20%  0.96%          1.16%          2.4%
-VSS   0.17%  0.78%          0.95%          2.4%
+VDD   0.20%  0.89%          1.09%          2.4%
+VSS   0.17%  0.71%          0.88%          2.4%
 ====  =====  =============  =============  =======================
 
 The worst drop of the top lies at the SRAM cluster. With the first, narrower
@@ -734,13 +740,22 @@ then stays hot on VDD at 5.99 mV, because the spine's M6 straps there end
 at the macro and take their current from one M7 strap 6 um to the east.
 The floorplan therefore keeps cells off the stretch between each outer
 SRAM's edge and the first M7 pair beyond it, which clears that square (run
-``top-ir-outer-sides``). In the clean build neither level has a hot spot.
-The worst VDD drop of the top, 5.98 mV at ``u_sram1``, lies only 5 uV under
-the floor (run ``clean-signoff``, estimate).
+``top-ir-outer-sides``).
+
+At the load of the virus window, where the tiles draw 15% more than over
+the whole run, ``u_sram1`` was hot at 6.05 mV on VDD (run
+``signoff-window``). The SRAM grid's M7 straps at a quarter of the spine's
+M7 pitch lowered it to 5.64 mV, and the floorplan now keeps cells off the
+rows' stretches beyond their last M5 feed, where a clock buffer of the
+re-laid top had read 6.45 mV. Neither level has a hot spot now: the top's
+worst drops are 5.60 mV on VDD at ``u_sram1`` and 4.46 mV on VSS at
+``u_sram3``, 0.39 mV and 1.53 mV under the floor (run ``signoff-sram-m7``,
+estimate).
 
 The maps below show the largest drop in each square of 1 um (tile) or 2 um
 (top), on a scale from no drop to the level's share. They are drawn by
-``scripts/ir_map.py`` (``make ir-maps``), both from run ``clean-signoff``.
+``scripts/ir_map.py`` (``make ir-maps``), the tile's from run
+``signoff-window`` and the top's from run ``signoff-sram-m7``.
 
 .. image:: images/ir_tile_vdd.png
 .. image:: images/ir_tile_vss.png
@@ -1443,8 +1458,7 @@ The core grid and the tile grid are release 1.0's. The M7 straps over the
 tiles keep their x phase, so the tiles' M6 straps are fed at the same
 points and the tile's own IR analysis stays true. Each SRAM keeps its own
 M5 to M7 straps, whose M5 straps cross its 55 M4 bars of each net with 14
-cuts a bar, and whose M7 straps run at 2.70 um, half the release top's
-pitch.
+cuts a bar, and whose M7 straps run at 2.70 um, as release 1.0's do.
 
 The bump array has four rows at 25 and 75 um either side of the spine's
 centre line and columns on the die's centre line and every 50 um from it.

@@ -105,3 +105,8 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 104,signoff-window,sign-off jlte_top_compact,81.2,0.0,7.6,0,0,4371.7,27631
 105,signoff-window,sign-off jlte_top_1200,42.1,0.0,3.4,0,0,4253.5,26555
 106,signoff-window,sign-off jlte_top_lp,77.8,0.0,7.6,0,0,4382.7,27926
+107,signoff-sram-m7,route jlte_top (SRAM grid M7 straps every 2.70 um),68.4,0.0,4.4,,0,,
+108,signoff-sram-m7,route jlte_top (and rail stubs kept free),14.5,0.0,4.4,,0,,
+109,signoff-sram-m7,route jlte_top (and routed hold repeat at 12 ps),14.4,0.0,12.1,1,0,,
+110,signoff-sram-m7,sign-off jlte_top,21.5,0.0,3.9,0,0,5169.7,35945
+111,signoff-sram-m7,sign-off jlte_top_stop,21.5,0.0,3.9,0,0,5175.4,35998

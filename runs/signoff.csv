@@ -131,19 +131,19 @@ jlte_top,bench_virus_response_duty_7,0.787
 jlte_top,bench_virus_start_ns,4407
 jlte_top,bench_virus_tuple_duty,0.7
 jlte_top,bench_virus_window_cycles,1301
-jlte_top,cell_area_um2,5064.07
+jlte_top,cell_area_um2,5169.73
 jlte_top,core_area_um2,33418.7
 jlte_top,die_area_um2,100433
 jlte_top,excepted_endpoints,162
 jlte_top,exceptions,13
-jlte_top,hold_slack_ns,0.004704
+jlte_top,hold_slack_ns,0.003915
 jlte_top,max_delays_ns,0.943
 jlte_top,period_ns,0.943
-jlte_top,power_mw,64.9441
-jlte_top,setup_slack_ns,0.014791
+jlte_top,power_mw,64.8488
+jlte_top,setup_slack_ns,0.021507
 jlte_top,synth_cells,20289
 jlte_top,timed_endpoints,54275
-jlte_top,wire_length_um,393865
+jlte_top,wire_length_um,402835
 jlte_top_1200,bench_iteration_cycles,25
 jlte_top_1200,bench_virus_drain_duty,0.645
 jlte_top_1200,bench_virus_end_ns,4978
@@ -280,16 +280,16 @@ jlte_top_stop,bench_virus_response_duty_7,0.787
 jlte_top_stop,bench_virus_start_ns,4407
 jlte_top_stop,bench_virus_tuple_duty,0.7
 jlte_top_stop,bench_virus_window_cycles,1301
-jlte_top_stop,cell_area_um2,5069.9
+jlte_top_stop,cell_area_um2,5175.45
 jlte_top_stop,core_area_um2,33418.7
 jlte_top_stop,die_area_um2,100433
 jlte_top_stop,excepted_endpoints,162
 jlte_top_stop,exceptions,13
-jlte_top_stop,hold_slack_ns,0.004697
+jlte_top_stop,hold_slack_ns,0.003866
 jlte_top_stop,max_delays_ns,0.943
 jlte_top_stop,period_ns,0.943
-jlte_top_stop,power_mw,64.9636
-jlte_top_stop,setup_slack_ns,0.014783
+jlte_top_stop,power_mw,64.8712
+jlte_top_stop,setup_slack_ns,0.021457
 jlte_top_stop,synth_cells,20327
 jlte_top_stop,timed_endpoints,54293
-jlte_top_stop,wire_length_um,395664
+jlte_top_stop,wire_length_um,405011
