@@ -128,8 +128,9 @@ from the first fabric request to the end of the final drain, in which every
 tile issues, accepts and classifies as fast as its iterations allow. The
 top's file is read with the scope
 ``tb_jlte/dut`` and the tile's with ``tb_jlte/dut/u_tile0``. Read back by
-OpenSTA's ``read_saif`` onto the hand-off netlists, the top's file annotated
-all 905,197 pins of the top and the tile's all 99,330 pins of the tile. Sign-off's power
+OpenSTA's ``read_saif`` onto release 1.0's hand-off netlists, the top's file
+annotated all 910,030 pins of the top with the tiles' netlists linked in,
+and the tile's all 99,498 pins of the tile (run ``signoff-sram-m7``). Sign-off's power
 check averages power over the same window, so the activity files and the
 sign-off power figures describe the same load.
 

@@ -154,6 +154,15 @@ layouts and passed, and ``make ir-maps`` redrew the top's maps:
   ``aclk``'s mean stands 17.2 ps after ``clk``'s (17.3 ps), against
   1.7 ps before it.
 
+Hand-off
+--------
+
+``make handoff`` then ran in the same folder and exited 0. Read back by
+OpenSTA's ``read_saif`` in a scratch session, release 1.0's top activity
+file annotated all 910,030 pins of the top's hand-off netlist with the
+tile's netlist linked into the eight tiles, and the tile's file all 99,498
+pins of the tile's.
+
 Not run
 -------
 
