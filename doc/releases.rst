@@ -56,8 +56,13 @@ stretches beyond their last M5 feed, and its routed hold repair repeated
 at 12 ps; release 1.1's ECO was made again on it. Both tops give SIGNOFF
 PASS and pass every own check in run ``signoff-sram-m7``, so releases 1.0,
 1.1 and 3.0 are signed off. Both runs recorded their figures, so that
-releases 2.1 and 3.0 ran without the release bars, and both ran in build
-folders of the project's sessions rather than from a fresh clone.
+releases 2.1 and 3.0 ran without the release bars. A clean build from a
+fresh clone at commit 9b0d62a (run ``clean-signoff-m7``) then rebuilt all
+five releases to their digests and ran the whole sign-off again, releases
+2.1 and 3.0 as release runs. Every figure equals the recorded one: the
+tiles and the tops of releases 1.0, 1.1 and 3.0 give SIGNOFF PASS, release
+2.0's top OPEN, and release 2.1's top FAIL, since a release run counts its
+three pending goals as misses.
 
 2. Release 1.1
 ==============

@@ -110,3 +110,11 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 109,signoff-sram-m7,route jlte_top (and routed hold repeat at 12 ps),14.4,0.0,12.1,1,0,,
 110,signoff-sram-m7,sign-off jlte_top,21.5,0.0,3.9,0,0,5169.7,35945
 111,signoff-sram-m7,sign-off jlte_top_stop,21.5,0.0,3.9,0,0,5175.4,35998
+112,clean-signoff-m7,sign-off jlte_tile,51.0,0.0,8.7,0,0,4449.5,22891
+113,clean-signoff-m7,sign-off jlte_tile_stop,35.5,0.0,9.5,0,0,4451.0,22908
+114,clean-signoff-m7,sign-off jlte_tile_1200,34.3,0.0,5.7,0,0,4466.6,22748
+115,clean-signoff-m7,sign-off jlte_top,21.5,0.0,3.9,0,0,5169.7,35945
+116,clean-signoff-m7,sign-off jlte_top_stop,21.5,0.0,3.9,0,0,5175.4,35998
+117,clean-signoff-m7,sign-off jlte_top_compact,81.2,0.0,7.6,0,0,4371.7,27631
+118,clean-signoff-m7,sign-off jlte_top_1200,42.1,0.0,3.4,0,0,4253.5,26555
+119,clean-signoff-m7,sign-off jlte_top_lp,77.8,0.0,7.6,0,0,4382.7,27926

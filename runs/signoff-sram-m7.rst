@@ -166,12 +166,11 @@ pins of the tile's.
 Not run
 -------
 
-- No clean build from a fresh clone. The layouts were built in this
-  session's build folder, whose tiles and compact tops came from run
-  ``signoff-window``'s build and equal their digests.
-- No whole ``make signoff``: only the two changed configurations ran, and
-  the other six keep their run ``signoff-window`` results, on layouts that
-  equal the digests of that run.
-- No release runs (``--release``) of releases 2.1 and 3.0.
+- No clean build from a fresh clone within this run. The layouts were
+  built in the session's build folder, whose tiles and compact tops came
+  from run ``signoff-window``'s build and equal their digests. Run
+  ``clean-signoff-m7`` followed, from a fresh clone.
+- No whole ``make signoff`` within this run: only the two changed
+  configurations ran.
 - The wider M5 and M6 straps over the SRAMs were judged only on the old
   layout, by the scratch trial above.

@@ -76,10 +76,13 @@ present build still equals. Releases 1.0 and 1.1 then had an IR hot spot at
 keeps cells off one-ended rail stretches cleared: in run `signoff-sram-m7`
 both tops give SIGNOFF PASS and pass every own check. Releases 2.0 and 2.1
 give SIGNOFF OPEN, since their power goals were set on the average of the
-whole run, and release 2.1's layout misses its cell goal. Both runs
-recorded their figures, so releases 2.1 and 3.0 ran without the release
-bars, and both ran in build folders of this project's sessions, not from
-a fresh clone. A clean build from a fresh clone remains to be run.
+whole run, and release 2.1's layout misses its cell goal. A clean build
+from a fresh clone at commit 9b0d62a (run `clean-signoff-m7`) rebuilt all
+five releases to their digests and ran the whole sign-off again, with
+releases 2.1 and 3.0 as release runs: every figure equals the recorded
+one, the tiles and the tops of releases 1.0, 1.1 and 3.0 give SIGNOFF
+PASS, release 2.0's top OPEN and release 2.1's top FAIL, since a release
+run counts its three pending goals as misses.
 
 ## 3. Open items
 
