@@ -16,6 +16,11 @@ proc repair_failing_setup {} {
     repair_timing -setup -few_cells
 }
 
+# The same, for the paths under the setup margin given
+proc repair_setup_under_margin {margin} {
+    repair_timing -setup -setup_margin $margin -few_cells
+}
+
 # Electrical repair that also buffers the ports held by case analysis
 proc repair_design_with_case_ports {} {
     repair_design -case_ports
