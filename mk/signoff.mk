@@ -6,7 +6,7 @@ SIGNOFF_OUT   := build/signoff
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-# Releases 2.1 and 3.0 sign off in release runs. A run that renews the
+# Releases 2.0, 2.1 and 3.0 sign off in release runs. A run that renews the
 # recorded figures (SIGNOFF_FLAGS=--record) cannot hold the release bars, so
 # such a build gives SIGNOFF_RELEASE empty.
 SIGNOFF_RELEASE ?= --release
@@ -78,10 +78,11 @@ signoff-tile-stop:
 signoff-top-stop:
 	$(call signoff_run,jlte_top_stop)
 
+# The runs of releases 2.0 and 3.0 are release runs, which also hold the
+# release bars.
 signoff-compact:
-	$(call signoff_run,jlte_top_compact)
+	$(call signoff_run,jlte_top_compact) $(SIGNOFF_RELEASE)
 
-# Release 3.0's runs are release runs, which also hold the release bars.
 signoff-tile-1200:
 	$(call signoff_run,jlte_tile_1200) $(SIGNOFF_RELEASE)
 

@@ -39,10 +39,11 @@ min    = 0.015
 figure = "hold_slack_ns"
 min    = 0.003
 
-# Power at the virus load, release 2.0's target
+# Power over the virus window, no higher than release 1.1's on its present
+# layout (run signoff-sram-m7)
 [[goal]]
 figure = "power_mw"
-max    = 59.15
+max    = 64.87
 
 # ==============================================================================
 # Modes

@@ -114,17 +114,18 @@ max = 91372
 figure = "placed_cells"
 max = 27000
 
-# Virus power of the top's own logic, without the tiles and SRAMs: 5% below
-# release 2.0's 5.20 mW
+# Virus power of the top's own logic over the virus window, without the
+# tiles and SRAMs: 5% below release 2.0's 7.49 mW
 [[goal]]
 figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
-max = 4.94
+max = 7.11
 
-# Virus power with the tiles and SRAMs: no higher than release 2.0's
+# Virus power over the virus window with the tiles and SRAMs: no higher than
+# release 2.0's 63.94 mW
 [[goal]]
 figure = "power_mw"
-max = 58.49
+max = 63.94
 
 # Slack kept by the recovery, every mode
 [[goal]]

@@ -29,14 +29,16 @@ report_stage_timing 5_grt.route
 # ==============================================================================
 # Repair on global routes
 # ==============================================================================
-# A release may keep setup slack in hand in the pass of setup and hold
-# repair, since the router takes the whole pass back when, timed in full,
-# it leaves setup worse than it began, and the hold repair after it then
-# pads every end that the pass had mended.
+# A release may keep setup slack in hand, since the router takes the whole
+# pass back when, timed in full, it leaves setup worse than it began, and
+# the hold repair after it then pads every end that the pass had mended.
+# Only the paths under the margin are changed: the full pass resizes and
+# buffers paths that meet it too, and for one end 1.6 ps under its margin
+# it added 463 buffers and rebuilt 351 cones of logic.
 global_route -start_incremental
 repair_design_with_case_ports
 if {$::release(grt_setup_margin_ps) > 0} {
-    repair_timing -setup -setup_margin $::release(grt_setup_margin_ps)
+    repair_setup_under_margin $::release(grt_setup_margin_ps)
 } else {
     repair_setup
 }
