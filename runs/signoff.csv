@@ -242,20 +242,20 @@ jlte_top_lp,bench_virus_response_duty_7,0.787
 jlte_top_lp,bench_virus_start_ns,4407
 jlte_top_lp,bench_virus_tuple_duty,0.7
 jlte_top_lp,bench_virus_window_cycles,1301
-jlte_top_lp,cell_area_um2,4382.68
+jlte_top_lp,cell_area_um2,4215.22
 jlte_top_lp,core_area_um2,20520.6
 jlte_top_lp,die_area_um2,91370.7
 jlte_top_lp,excepted_endpoints,162
 jlte_top_lp,exceptions,13
-jlte_top_lp,hold_slack_ns,0.007607
+jlte_top_lp,hold_slack_ns,0.007273
 jlte_top_lp,max_delays_ns,0.943
-jlte_top_lp,own_power_mw,7.09609
+jlte_top_lp,own_power_mw,7.04254
 jlte_top_lp,period_ns,0.943
-jlte_top_lp,power_mw,63.5453
-jlte_top_lp,setup_slack_ns,0.077793
+jlte_top_lp,power_mw,63.4917
+jlte_top_lp,setup_slack_ns,0.046845
 jlte_top_lp,synth_cells,20327
 jlte_top_lp,timed_endpoints,54317
-jlte_top_lp,wire_length_um,422412
+jlte_top_lp,wire_length_um,420171
 jlte_top_stop,bench_iteration_cycles,25
 jlte_top_stop,bench_virus_drain_duty,0.674
 jlte_top_stop,bench_virus_end_ns,5634
