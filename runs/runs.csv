@@ -118,3 +118,7 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 117,clean-signoff-m7,sign-off jlte_top_compact,81.2,0.0,7.6,0,0,4371.7,27631
 118,clean-signoff-m7,sign-off jlte_top_1200,42.1,0.0,3.4,0,0,4253.5,26555
 119,clean-signoff-m7,sign-off jlte_top_lp,77.8,0.0,7.6,0,0,4382.7,27926
+120,release-2.1-cells,global route jlte_top_lp (setup repaired on the paths under the margin alone),31.0,0.0,4.2,0,,4254.3,26776
+121,release-2.1-cells,route jlte_top_lp,42.2,0.0,8.1,0,0,4215.2,26795
+122,release-2.1-cells,sign-off jlte_top_lp,46.8,0.0,7.3,0,0,4215.2,26795
+123,release-2.1-cells,release sign-off jlte_top_compact,81.2,0.0,7.6,0,0,4371.7,27631
