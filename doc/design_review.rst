@@ -374,34 +374,34 @@ caught (run ``tile-signoff-fourth``).
 | H1   | The tile's power goal had no founded way | serious  | Release 2.1 keeps release 1.1's tile and | The levels check of jlte_top_lp on |
 |      | to be met: at 833 ps the same RTL in the |          | its views (specification, section 16.1). | the jlte_tile_stop run, and the    |
 |      | same outline took 0.4% more cell area    |          |                                          | tile's digests in the clean build  |
-|      | and 2.55 pJ a cycle against 2.52 pJ, its |          |                                          | (run ``clean-signoff-2.1``).       |
+|      | and 2.55 pJ a cycle against 2.52 pJ, its |          |                                          | (run ``clean-signoff-2.1b``).      |
 |      | leakage is about 4% of its power, and    |          |                                          |                                    |
 |      | larger clock leaves fail the hot-spot    |          |                                          |                                    |
 |      | floor.                                   |          |                                          |                                    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | H2   | A goal on the top's whole power did not  | serious  | Goals on the own power (``power_mw``     | The goals of jlte_top_lp, and the  |
-|      | measure the top's own recovery, which    |          | less ``macro_power_mw``), at most 4.94   | power groups of both releases in   |
-|      | the macros' 53.29 mW of 58.49 mW would   |          | mW, and on the whole power, at most      | runs ``power-baseline-2.0`` and    |
-|      | hide.                                    |          | 58.49 mW, compared between whole         | ``clean-signoff-2.1``.             |
-|      |                                          |          | sign-off runs (section 16.2).            |                                    |
+|      | measure the top's own recovery, which    |          | less ``macro_power_mw``), at most 7.11   | power groups of both releases in   |
+|      | the macros' 53.29 mW of 58.49 mW would   |          | mW, and on the whole power, at most      | runs ``signoff-window`` and        |
+|      | hide.                                    |          | 63.94 mW, both over the virus window and | ``release-2.1-cells``.             |
+|      |                                          |          | compared between whole sign-off runs     |                                    |
+|      |                                          |          | (section 16.2).                          |                                    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | H3   | The slack floors were both the sizing    | serious  | The recovery stops at 45 ps of setup, 30 | Sign-off's slack check at SS and   |
 |      | stop and the sign-off bar, and the 5 ps  |          | ps above the floor, the largest          | FF in every mode of jlte_top_lp,   |
 |      | difference at the fabric inputs was      |          | difference seen between the flow and a   | and flat timing with the fabric    |
 |      | untraced.                                |          | sign-off reading, hold is repaired again | inputs' hold listed (runs          |
-|      |                                          |          | after it, and the difference is traced:  | ``timing-correlation`` and         |
-|      |                                          |          | the budgets are read again on extracted  | ``clean-signoff-2.1``).            |
-|      |                                          |          | wires, and an 8 ps repeat covers the     |                                    |
-|      |                                          |          | extraction's part (sections 16.2 and     |                                    |
-|      |                                          |          | 16.4).                                   |                                    |
+|      |                                          |          | after it, and the difference is traced   | ``timing-correlation`` and         |
+|      |                                          |          | to the budgets' reference register and   | ``release-2.1-cells``).            |
+|      |                                          |          | the router's extraction, which an 8 ps   |                                    |
+|      |                                          |          | repeat covers (sections 16.2 and 16.4).  |                                    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | H4   | The flow corrections would have changed  | serious  | Every correction, the sizing and the     | Releases 1.0 to 3.0 equal their    |
-|      | the layouts of releases 1.0 to 3.0.      |          | margins are values of release 2.1 in     | digests after the change (runs     |
-|      |                                          |          | ``constraints/releases/2.1.toml``, and   | ``release-2.1-first`` and          |
-|      |                                          |          | the default values of the earlier        | ``clean-signoff-2.1``).            |
-|      |                                          |          | releases turn them off (section 16.1).   |                                    |
+|      | the layouts of releases 1.0 to 3.0.      |          | margins are values of release 2.1 in     | digests after every change of      |
+|      |                                          |          | ``constraints/releases/2.1.toml``, and   | release 2.1's values and scripts   |
+|      |                                          |          | the default values of the earlier        | (runs ``release-2.1-cells`` and    |
+|      |                                          |          | releases turn them off (section 16.1).   | ``clean-signoff-2.1b``).           |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | H5   | Running every configuration side by side | minor    | make signoff runs the tiles'             | The order and verdicts of the      |
 |      | would fail the tops' levels checks,      |          | configurations first, one at a time, and | clean build (run                   |
-|      | which read their tiles' reports.         |          | then the tops' two at a time.            | ``clean-signoff-2.1``).            |
+|      | which read their tiles' reports.         |          | then the tops' two at a time.            | ``clean-signoff-2.1b``).           |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+

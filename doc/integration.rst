@@ -614,7 +614,7 @@ The items that change for the chip are given below.
 ==========================  ==============================================================
 item                        release 2.1
 ==========================  ==============================================================
-power                       63.55 mW over the virus window with tiles and SRAMs, 7.10 mW of
+power                       63.49 mW over the virus window with tiles and SRAMs, 7.04 mW of
                             it the top's own logic (release 2.0: 63.94 and 7.49 mW)
 timing views                new Liberty models of the top at SS, TT and FF, a new netlist,
                             SPEF and SDC; the tile's views are release 1.1's
@@ -630,14 +630,14 @@ IR maps                     new maps of the top, on 5 mW per SRAM (estimate)
 The ``fab_`` and ``axi_`` budgets count from the mean clock arrival of the
 top's own registers, the tiles' registers left out. Release 2.1's tree of
 regular threshold buffers reaches them later than release 2.0's. The
-arrivals below come from flat timing of the final layouts (release 2.1:
-run ``clean-signoff-2.1``; release 2.0: run ``clean-signoff-3.0b``).
+arrivals below come from flat timing of the final layouts (run
+``clean-signoff-2.1b``).
 
 =========  ==========  ===============  ===============  ===============  ===============
 clock      registers   2.1 mean at SS   2.1 mean at FF   2.0 mean at SS   2.0 mean at FF
 =========  ==========  ===============  ===============  ===============  ===============
-``clk``    6,141       431.3 ps         232.8 ps         380.3 ps         229.2 ps
-``aclk``   746         438.2 ps         234.2 ps         409.7 ps         226.0 ps
+``clk``    6,146       478.4 ps         257.6 ps         383.3 ps         229.3 ps
+``aclk``   746         500.1 ps         263.3 ps         394.1 ps         213.1 ps
 =========  ==========  ===============  ===============  ===============  ===============
 
 The chip's fabric registers see a ``fab_`` output 470 ps after that
@@ -646,12 +646,11 @@ at most 470 ps after it, as in release 2.0. The chip's clock tree must
 therefore be balanced against release 2.1's arrival, which the top's new
 Liberty models carry.
 
-Virus power at SS over the virus window, from run ``signoff-window``, is
-63.55 mW for the top with its eight tiles and four SRAMs (estimate, on 5 mW
-for each SRAM), 7.10 mW of it the top's own logic, against 63.94 mW and
-7.49 mW in release 2.0. The tile's 3.06 mW is release 1.1's, and neither
-level holds an SLVT cell. Release 2.1 is not signed off (Jonkoping-LTE
-design releases, section 5).
+Virus power at SS over the virus window, from run ``release-2.1-cells``,
+is 63.49 mW for the top with its eight tiles and four SRAMs (estimate, on
+5 mW for each SRAM), 7.04 mW of it the top's own logic, against 63.94 mW
+and 7.49 mW in release 2.0 (run ``signoff-window``). The tile's 3.06 mW
+is release 1.1's, and neither level holds an SLVT cell.
 
 13.3. Unchanged items
 ---------------------

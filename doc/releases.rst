@@ -17,7 +17,9 @@ Release 2.1 lays out release 2.0's compact top again at 1.06 GHz for less
 power and fewer cells, as the top ``jlte_top_lp``.
 
 The releases are listed below with their sign-off configurations, the
-clean builds of their earlier layouts and their release runs.
+clean builds that first signed them off and their release runs. The
+present layouts of all five were built and signed off together in the
+clean build of run ``clean-signoff-2.1b``.
 
 =======  ====================  ======================  =====================================  =======================  ====================
 release  tile configuration    top configuration       built as                               clean build              release runs
@@ -26,12 +28,12 @@ release  tile configuration    top configuration       built as                 
                                                                                               commit 88ab575           ``release-1.1b``
 1.1      ``jlte_tile_stop``    ``jlte_top_stop``       functional ECO on the routed release   ``clean-signoff-1.1b``,  ``release-1.1b``
                                                        1.0 databases                          commit 70318bd
-2.0      ``jlte_tile_stop``    ``jlte_top_compact``    release 1.1's top netlist in a         ``clean-signoff-2.0``,   ``release-2.0``
-         (release 1.1's tile)                          compact outline                        commit 3f9ec46
+2.0      ``jlte_tile_stop``    ``jlte_top_compact``    release 1.1's top netlist in a         ``clean-signoff-2.0``,   ``release-2.0``,
+         (release 1.1's tile)                          compact outline                        commit 3f9ec46           ``clean-signoff-2.1b``
 3.0      ``jlte_tile_1200``    ``jlte_top_1200``       release 1.1's RTL at 833 ps in         ``clean-signoff-3.0b``,  ``clean-signoff-3.0b``
                                                        release 2.0's outlines                 commit 879b4f2
-2.1      ``jlte_tile_stop``    ``jlte_top_lp``         release 2.0's compact top laid out     ``clean-signoff-2.1``,   ``clean-signoff-2.1``
-         (release 1.1's tile)                          again for less power                   commit 5469821
+2.1      ``jlte_tile_stop``    ``jlte_top_lp``         release 2.0's compact top laid out     ``clean-signoff-2.1``,   ``clean-signoff-2.1``,
+         (release 1.1's tile)                          again for less power                   commit 5469821           ``clean-signoff-2.1b``
 =======  ====================  ======================  =====================================  =======================  ====================
 
 Every release carries four mends of the top's RTL (Jonkoping-LTE
@@ -40,29 +42,22 @@ across an AXI reset alone, the divider stops ``aclk`` at power-up only once
 the AXI handshake outputs read 0, ``fab_req_valid`` is 0 from the first
 cycle of a core reset, and a TAP capture shows MBIST done only with the
 fail flags of the MBIST that set it. The tile's RTL is unchanged. Every top
-is laid out again from the mended sources, release 1.1's ECO is made again
-on release 1.0's new layout, and the layout digests in ``signoff/`` are
-those of these layouts. Power and IR drop are signed off over the virus
+is laid out from the mended sources, release 1.1's ECO is made on release
+1.0's layout of them, and the layout digests in ``signoff/`` are those of
+these layouts. Power and IR drop are signed off over the virus
 window of the testbench's virus run (section 12.2 of the specification).
 
-The whole sign-off of the mended layouts (run ``signoff-window``) gives
-SIGNOFF PASS for the three tiles and release 3.0's top, and SIGNOFF OPEN
-for the tops of releases 2.0 and 2.1, whose power goals were set on the
-average of the whole virus run and stand in ``signoff/pending`` with
-release 2.1's cell goal. Release 1.0's top, and release 1.1's with it, had
-one IR hot spot at ``u_sram1`` in that run. Release 1.0's top was laid out
-again with the SRAM grid's M7 straps at 2.70 um, no cells on the rows'
-stretches beyond their last M5 feed, and its routed hold repair repeated
-at 12 ps; release 1.1's ECO was made again on it. Both tops give SIGNOFF
-PASS and pass every own check in run ``signoff-sram-m7``, so releases 1.0,
-1.1 and 3.0 are signed off. Both runs recorded their figures, so that
-releases 2.1 and 3.0 ran without the release bars. A clean build from a
-fresh clone at commit 9b0d62a (run ``clean-signoff-m7``) then rebuilt all
-five releases to their digests and ran the whole sign-off again, releases
-2.1 and 3.0 as release runs. Every figure equals the recorded one: the
-tiles and the tops of releases 1.0, 1.1 and 3.0 give SIGNOFF PASS, release
-2.0's top OPEN, and release 2.1's top FAIL, since a release run counts its
-three pending goals as misses.
+Release 1.0's top has the SRAM grid's M7 straps every 2.70 um, keeps
+cells off the rows' stretches beyond their last M5 feed, and repeats its
+routed hold repair at 12 ps, and release 1.1's ECO is made on that layout
+(run ``signoff-sram-m7``). Release 2.0's power goal is release 1.1's power
+over the virus window, and release 2.1's goals are set on release 2.0's.
+
+All five releases are signed off. A clean build from a fresh clone at
+commit 6a6d2ec (run ``clean-signoff-2.1b``) rebuilt them to their digests
+and ran the whole sign-off, with releases 2.0, 2.1 and 3.0 as release
+runs. Every configuration gives SIGNOFF PASS, every figure equals the
+recorded one, and every own check passes.
 
 2. Release 1.1
 ==============
@@ -151,17 +146,14 @@ extraction, as in the other releases, since read again on extracted wires
 the router took an ``aclk`` register as their reference (run
 ``signoff-window``).
 
-Release 2.1 is not signed off. On the virus window its top's own logic
-draws 7.10 mW against release 2.0's 7.49 mW, and the whole block
-63.55 mW against 63.94 mW (estimates), with +77.8 ps of setup at SS and
-+7.6 ps of hold at FF (run ``signoff-window``). Its power goals, set on
-the average of the whole virus run, stand in ``signoff/pending`` until
-they are restated on the window. Its layout from the mended sources has
-27,926 own cells against the goal of 27,000, because the routed power
-recovery was taken back and the repair on global routes added 463
-buffers, which is listed there too. The trials are recorded in run
-``lp-trials``, the baseline in run ``power-baseline-2.0`` and the trace of
-the flow's and sign-off's hold at the fabric inputs in run
+Over the virus window release 2.1's top's own logic draws 7.04 mW
+against release 2.0's 7.49 mW, and the whole block 63.49 mW against
+63.94 mW (estimates). Its top places 26,795 own cells against the goal
+of 27,000, with +46.8 ps of setup at SS and +7.3 ps of hold at FF (run
+``release-2.1-cells``). Its global route keeps setup in hand by changing
+only the cells of the paths under the margin. The trials are recorded in
+run ``lp-trials``, the baseline in run ``power-baseline-2.0`` and the
+trace of the flow's and sign-off's hold at the fabric inputs in run
 ``timing-correlation``.
 
 .. figure:: images/jlte_top_lp.png
@@ -241,9 +233,9 @@ them fails a check.
   nets into and over hardened blocks, which no sign-off check times. They
   made up most of release 1.1's 8,110 placement buffers (run
   ``top-compact-floorplan``).
-- Release 2.0's worst SRAM pin drop, 5.82 mV on VDD at ``u_sram3``, which
-  release 2.1 repeats (run ``clean-signoff-2.1``), stands
-  0.16 mV under the hot-spot floor (run ``clean-signoff-2.0``), and the
+- The worst SRAM pin drop of releases 2.0 and 2.1, 5.87 mV and 5.86 mV
+  on VDD at ``u_sram3``, stands 0.12 mV under the hot-spot floor of
+  5.985 mV (runs ``signoff-window`` and ``release-2.1-cells``), and the
   histogram's paths to the SRAMs run up to about 230 um along the spine.
 - The compact top's route pads every hold end below 14 ps, for flat
   timing's first reading of the fabric inputs. This adds about 1,000 hold
@@ -285,32 +277,29 @@ them fails a check.
   would need fewer. The top's own cells, 27,501, stay under the 30,000
   goal.
 - Flat timing reads release 2.1's worst top path, in the histogram's
-  adder, at +29.9 ps, 14.8 ps under the flow's last session and 19.6 ps
-  under sign-off's top session. On one path of a trial layout it read
-  23.5 ps more wire delay than the flow's session on the same SPEF (run
-  ``lp-trials``), and release 2.0 shows a gap of 27.5 ps. Its cause is not
-  traced, and release 2.1's power recovery stops 30 ps above the setup
-  floor for it, which leaves recoverable slack unused.
+  adder, at +30.4 ps, 11.8 ps under the flow's last session on the same
+  SPEF (run ``release-2.1-cells``). On one path of a trial layout it read
+  23.5 ps more wire delay than the flow's session (run ``lp-trials``), and
+  release 2.0 showed a gap of 27.5 ps. Its cause is not traced, and
+  release 2.1's power recovery stops 30 ps above the setup floor for it,
+  which leaves recoverable slack unused.
 - Release 2.1's clock tree of smaller regular threshold buffers has a
-  skew of 46.1 ps at SS, twice release 2.0's, and its registers' clock
-  arrives 51 ps later. Sign-off reads hold at FF at +5.0 ps, 2 ps over
-  the floor (run ``clean-signoff-2.1``).
-- Release 2.1's own power, 4.871 mW, lies 1.4% under its goal of 4.94 mW,
+  skew of 40.7 ps at SS, nearly three times release 2.0's, and its
+  registers' clock arrives 95 ps later (run ``release-2.1-cells``).
+- Release 2.1's own power, 7.04 mW, lies 1.0% under its goal of 7.11 mW,
   closer than the 0.15 mW by which two layouts of one netlist differed in
   release 3.0. A later layout of the same values may need a check of its
   whole sign-off run before it is taken.
-- The first whole run of release 2.1's final layout, which wrote its
-  record, could not read the tile's run in its levels check and left the
-  eight tiles out of ``power_mw``. The recorded ``power_mw`` of 58.16 mW is
-  that run's 36.79 mW plus eight times the tile's 2.671 mW, written by
-  hand. The clean build's release run, whose levels check read the tile's
-  run, gives 58.1631 mW, the recorded figure (run ``clean-signoff-2.1``).
+- Sign-off's levels check takes a tile run only on the same GDS bytes, and
+  the stream writer stamps the time of the run into the GDS. A tile whose
+  stage is redone with equal content therefore needs its run again before
+  a top's run, which make signoff does by running the tiles first.
 - The power estimates that judged release 2.1's trials came from a
   session script outside the project, with release 2.0's virus activity.
   Only the whole sign-off runs named in the documents measured power.
 - The router's extraction still reads the fabric inputs' hold better than
   sign-off's, so release 2.1 keeps an 8 ps repeat of the routed hold
-  repair, which added 12 hold buffers (section 5).
+  repair, which adds 9 hold buffers (run ``release-2.1-cells``).
 - The 1.06 GHz grade's scan and activity benches build their cell models
   from regular and low threshold views only. Release 3.0 holds no SLVT
   cell, so its hand-off activity runs on them. A later SLVT cell in release
@@ -450,7 +439,7 @@ target                                                 what it does
                                                        digest checks, then the whole sign-off of all eight configurations,
                                                        the tiles' first (``jlte_tile``, ``jlte_tile_stop`` and a release run
                                                        of ``jlte_tile_1200``) and then the tops' two at a time (``jlte_top``,
-                                                       ``jlte_top_stop``, ``jlte_top_compact``, and release runs of
+                                                       ``jlte_top_stop``, and release runs of ``jlte_top_compact``,
                                                        ``jlte_top_1200`` and ``jlte_top_lp``), the project's own checks of the
                                                        five releases and the IR maps
 ``make compact``                                       release 2.0's compact top from release 1.1's netlist and tile to GDS, in

@@ -1493,7 +1493,9 @@ modes and budgets as release 1.1. Its own targets are given below. The die
 area, cells, slack and power are goals of its sign-off configuration,
 ``signoff/jlte_top_compact.toml``, which includes the top's limits of this
 specification unchanged and reads release 1.1's tile run for its levels
-check. The IR and flat timing figures are the project's own checks.
+check. The IR and flat timing figures are the project's own checks. The
+power goal is release 1.1's power over the virus window on its present
+layout (run ``signoff-sram-m7``).
 
 ====================================================  ==========================
 figure                                                release 2.0 target
@@ -1502,21 +1504,19 @@ die area, width unchanged                             at most 92,000 um2
 top cells placed, own                                 at most 30,000
 setup slack at SS, every mode, top and flat           at least +15 ps
 hold slack at FF, every mode, top and flat            at least +3 ps
-virus power at SS                                     at most 59.15 mW
+virus power at SS over the virus window               at most 64.87 mW
 static IR drop, both levels, 1.25 times virus load    at most 3% per rail
 ====================================================  ==========================
 
 14.6 Sign-off
 -------------
 
-One ``make signoff`` from a fresh clone of commit 3f9ec46 rebuilt releases
-1.0, 1.1 and 2.0 with layouts equal to their recorded digests (``make
-check-release-layouts``, ``check-release-1.1-layouts`` and
-``check-release-2.0-layouts``), and all five configurations give SIGNOFF
-PASS, with every own check passing (run ``clean-signoff-2.0``). The compact
-top meets every goal of section 14.5: 91,371 um2, 27,688 cells, +61.6 ps
-setup at SS, +12.3 ps hold at FF, 58.49 mW, and flat timing of +29.9 ps
-setup and +10.2 ps hold. Release 2.0 is signed off.
+Release 2.0's top gives SIGNOFF PASS in its release run of the clean
+build of commit 6a6d2ec, with nothing pending, and every own check of
+release 2.0 passes there (run ``clean-signoff-2.1b``). It meets every goal
+of section 14.5: 91,371 um2, 27,631 cells, +81.2 ps setup at SS, +7.6 ps
+hold at FF, 63.94 mW over the virus window, and flat timing of +29.9 ps
+setup and +9.5 ps hold. Release 2.0 is signed off.
 
 15. Release 3.0
 ===============
@@ -1656,30 +1656,29 @@ limit on M7 width. This is the one change of release 2.0's grid in release
 
 Release 3.0 meets every target of this specification with the grade's
 clocks and budgets, and its own targets are given below with the figures
-of the clean build of commit 879b4f2 (run ``clean-signoff-3.0b``), those
-of sign-off from the release runs of both configurations.
+of the clean build of commit 6a6d2ec (run ``clean-signoff-2.1b``), those
+of sign-off from the release runs of both configurations. Power is
+averaged over the virus window.
 
 ==========================================  ==========================  ==========================
 figure                                      target                      release 3.0
 ==========================================  ==========================  ==========================
-setup at SS, every mode, tile and top       met                         +34.3 ps, +30.8 ps
-hold at SS and FF, every mode, tile, top    met                         +5.7 ps, +6.9 ps
-flat timing, setup at SS, hold at FF        met                         +28.7 ps, +8.1 ps
+setup at SS, every mode, tile and top       met                         +34.3 ps, +42.1 ps
+hold at FF, every mode, tile and top        met                         +5.7 ps, +3.4 ps
+flat timing, setup at SS, hold at FF        met                         +28.7 ps, +7.9 ps
 tile utilization at placement               58% within 2 points         58.60%
 SLVT share of each partition                at most 25%                 0% at every stage
-top cells placed, own                       at most 30,000              27,501
+top cells placed, own                       at most 30,000              26,555
 die, tile outline                           91,371 um2, 7,621.9 um2     the same
-static IR, both levels, 1.25 times virus    at most 3% per rail         1.39% VDD, 1.13% VSS
-virus power at SS                           reported                    66.30 mW, 1.0% leakage
+static IR, both levels, 1.25 times virus    at most 3% per rail         1.41% VDD, 1.14% VSS
+virus power at SS                           reported                    73.02 mW, 0.9% leakage
 iteration interval, zero skew               25 cycles                   25 cycles
 ==========================================  ==========================  ==========================
 
 ``signoff/jlte_tile_1200.toml`` and ``signoff/jlte_top_1200.toml`` give
-SIGNOFF PASS in their release runs of that build, with nothing pending, so
-release 3.0 is signed off. The clean build of commit 28ddfba before it
-(run ``clean-signoff-3.0``) had failed the top on 23 DRC markers of the
-then 0.800 um M7 SRAM straps and on its recorded wire length, mended in
-commit 0a3e0ae (section 15.4).
+SIGNOFF PASS in their release runs of that build, with nothing pending,
+and every own check of release 3.0 passes there, so release 3.0 is signed
+off.
 
 16. Release 2.1
 ===============
@@ -1693,9 +1692,9 @@ and testbench, the 1.06 GHz clocks and budgets, release 2.0's die, spine,
 SRAM pairs, pins, bumps and grid, and release 1.1's tile with its views,
 so that its views replace release 2.0's one for one. Its floorplan and
 placement equal release 2.0's byte for byte, and its scan chains have
-release 2.0's lengths and polarity. The tile is not
-laid out again, because at 833 ps the same RTL in the same outline took
-0.4% more cell area and 2.55 pJ a cycle against 2.52 pJ at 943 ps (run
+release 2.0's lengths and polarity. The tile is not laid out again,
+because at 833 ps the same RTL in the same outline took 0.4% more cell
+area and 2.55 pJ a cycle against 2.52 pJ at 943 ps (run
 ``clean-signoff-3.0b``), so the release 1.1 tile is not oversized for its
 clock, and its leakage is only about 4% of its power.
 
@@ -1705,9 +1704,8 @@ Everything release 2.1 does differently is a value of the release in
 1.0 to 3.0, and then the file of the release that ``JLTE_RELEASE`` names,
 and the top's settings, its clock tree, global route, route and final
 stages read the result. Every default value turns its step off, so the
-earlier releases rebuild to their recorded digests (runs
-``release-values-digests`` and ``release-2.1-first``). The values are
-listed below.
+other releases rebuild to their recorded digests. The values are listed
+below.
 
 ==============================  ======================  ================================
 value                           releases 1.0 to 3.0     release 2.1
@@ -1717,7 +1715,8 @@ clock tree cells                ``BUFx12f`` LVT         ``BUFx4f``, ``BUFx6f``,
 leaf slew aim at SS             the builder's 37.5 ps   55 ps, capped by the builder
                                                         at 42.3 ps
 port budgets                    read at stage start     read at stage start
-setup kept on global routes     none                    20 ps
+setup kept on global routes     none                    20 ps, on the paths under it
+                                                        alone
 power recovery after route      none                    down to 45 ps of setup slack
 routed hold repeat              the grade's (14 ps at   8 ps
                                 1.06 GHz, 8 ps at
@@ -1730,16 +1729,17 @@ routed hold repeat              the grade's (14 ps at   8 ps
 The targets of release 2.1 are those of this specification at the 1.06
 GHz grade and the goals below. The own power is the top's ``power_mw``
 less its ``macro_power_mw``, since the tiles and SRAMs count as macros.
-The own power goal is 5% below release 2.0's 5.20 mW, which is larger
-than the 0.15 mW by which two layouts of one netlist differed in release
-3.0. The cell goal is release 2.0's 27,688 less most of the about 1,000
-hold buffers of its 14 ps repeat.
+Power is averaged over the virus window (section 12.2). The own power
+goal is 5% below release 2.0's 7.49 mW, and the whole power may not
+exceed release 2.0's 63.94 mW (run ``signoff-window``). The cell goal
+lies below release 2.0's count by most of the about 1,000 hold buffers of
+release 2.0's 14 ps repeat, which release 2.1 leaves out.
 
 ==========================================  ==========================
 figure                                      release 2.1 goal
 ==========================================  ==========================
-virus power at SS, top's own logic          at most 4.94 mW
-virus power at SS, with tiles and SRAMs     at most 58.49 mW (estimate)
+virus power at SS, top's own logic          at most 7.11 mW
+virus power at SS, with tiles and SRAMs     at most 63.94 mW (estimate)
 top cells placed, own                       at most 27,000
 setup at SS, every mode, top and flat       at least +15 ps
 hold at SS and FF, every mode, top, flat    at least +3 ps
@@ -1749,127 +1749,89 @@ static IR, both levels, 1.25 times virus    at most 3% per rail
 die, iteration interval                     91,371 um2, 25 cycles
 ==========================================  ==========================
 
-The flow's margins are derived from these floors. The power recovery
-gives setup slack to smaller and regular threshold cells down to 45 ps,
-the floor of 15 ps plus the largest difference seen between the flow's
-setup slack and a sign-off reading, rounded up: flat timing read release
-2.0's worst path 27.5 ps worse than the flow's last session (+29.9 ps
-against +57.4 ps), while sign-off's own top session read it 4.2 ps
-better. A first layout recovered down to 30 ps, the floor plus the 13.1
-ps seen at release 3.0's fabric inputs, met the floor at the top but read
-+9.3 ps in flat timing (run ``lp-trials``). Hold is then repaired again at the flow's usual routed margin of 4 ps,
-and the routed hold repair is repeated at 8 ps, the floor of 3 ps plus
-the 4.9 ps by which the router's extraction reads the fabric inputs' hold
-better than sign-off's (section 16.4), rounded up.
+The flow's margins are derived from these floors. On global routes the
+repair keeps 20 ps of setup in hand and changes only the cells of the
+paths under it. The power recovery after the route gives setup slack to
+smaller and regular threshold cells down to 45 ps, the floor of 15 ps
+plus 27.5 ps, rounded up. That is the largest amount by which flat timing
+has read a top path worse than the flow's last session (release 2.0's
+worst path, run ``lp-trials``). Hold is then repaired again at the flow's
+usual routed margin of 4 ps, and the routed hold repair is repeated at
+8 ps, the floor of 3 ps plus the 4.9 ps by which the router's extraction
+reads the fabric inputs' hold better than sign-off's (section 16.4),
+rounded up.
 
 16.3 Power and cells
 --------------------
 
-Release 2.0's own power is almost all clock tree and flip-flops (run
-``power-baseline-2.0``). The tree's 465 buffers were all ``BUFx12f`` or
-``BUFx16f`` LVT and drew 2.02 mW, 1.46 mW of it in the 361 leaves, and
-the flip-flops drew 2.75 mW, of which 0.40 mW in 573 upsized or LVT
-ones. The 2,814 hold buffers drew only 0.09 mW, but made up 10% of the
-cells, 1,768 of them on scan paths.
-
-Release 2.1 builds the tree from regular threshold buffers of four sizes,
-with the leaves aiming at a slower edge, so that each leaf is smaller and
-draws less internal power. LVT ``BUFx12f`` leaves alone with a slower aim
-gave no saving at the clock tree stage, and LVT buffers of four sizes
-saved 0.03 mW (run ``lp-trials``). The recovery after the route then
-resizes about 2,350 cells, about 1,920 of them down and about 400 from
-LVT to RVT, and leaves out the 14 ps repeat, which removes about 1,000
-hold buffers. The table compares both releases as first built, with power
-averaged over the whole virus run (run ``clean-signoff-2.1``).
+The top's own power is almost all clock tree and flip-flops. Release 2.1
+builds the tree from regular threshold buffers of four sizes, with the
+leaves aiming at a slower edge, so that each leaf is smaller and draws
+less internal power. The recovery after the route resizes about 2,300
+cells, most of them down and about 500 from LVT to RVT, and the 14 ps
+repeat of release 2.0 is left out. The table compares both releases over
+the virus window, release 2.0 from run ``signoff-window`` and release 2.1
+from run ``release-2.1-cells``.
 
 ==========================================  ======================  ======================
 figure                                      release 2.0             release 2.1
 ==========================================  ======================  ======================
-virus power at SS, top's own logic          5.199 mW                4.871 mW
-clock group                                 2.062 mW                1.876 mW
-sequential group                            2.746 mW                2.642 mW
-combinational group                         0.391 mW                0.353 mW
-leakage of the own cells                    0.125 mW                0.078 mW
-virus power with tiles and SRAMs            58.49 mW (estimate)     58.16 mW (estimate)
-top cells placed, own                       27,688                  26,797
-cell area, own                              4,372.9 um2             4,213.3 um2
-LVT cells                                   2,702                   1,665
-hold buffers by class (see below)           159, 1,768, 880, 7      109, 1,082, 627, 14
-hold buffers in all                         2,814                   1,832
-setup at SS, hold at FF (sign-off)          +61.6 ps, +12.3 ps      +49.5 ps, +5.0 ps
-hold at SS (sign-off)                       +19.4 ps                +24.7 ps
-flat timing, setup at SS, hold at FF        +29.9 ps, +10.2 ps      +29.9 ps, +8.1 ps
-clock skew, mean insertion at SS            23.3 ps, 380 ps         46.1 ps, 431 ps
+virus power at SS, top's own logic          7.49 mW                 7.04 mW
+clock group                                 2.849 mW                2.446 mW
+sequential group                            3.953 mW                3.927 mW
+combinational group                         0.689 mW                0.670 mW
+virus power with tiles and SRAMs            63.94 mW (estimate)     63.49 mW (estimate)
+top cells placed, own                       27,631                  26,795
+cell area, own                              4,371.7 um2             4,215.2 um2
+clock tree buffers                          483                     695
+hold buffers                                2,440                   1,956
+setup at SS, hold at FF (sign-off)          +81.2 ps, +7.6 ps       +46.8 ps, +7.3 ps
+flat timing, setup at SS, hold at FF        +29.9 ps, +9.5 ps       +29.9 ps, +8.1 ps
+clock skew, mean insertion at SS            14.8 ps, 383 ps         40.7 ps, 479 ps
 ==========================================  ======================  ======================
 
-The own power falls by 0.328 mW, 6.3%, and the whole power by the same,
-since the tiles and SRAMs are unchanged. The clock group gives 0.186 mW
-of it, almost all internal power of the tree's buffers, while the
-switching power into the clock nets stays at about 1.1 mW. The sequential
-group gives 0.104 mW, from flip-flops that the recovery made smaller or
-regular threshold, and the combinational group 0.038 mW. The hold buffers
-are given by class in the order port, scan, functional and other. Those
-on scan paths fall by 686 and those on functional paths by 253. The tree
-of smaller, slower buffers doubles the clock skew at SS and brings the
-mean arrival 51 ps later, and timing still meets every floor. Hold
-buffers are classed by ``scripts/power_breakdown.py``, which traces each
-chain of them from its source to its ends.
-
-On the mended sources (section 12.6) both tops were laid out again, and
-power is now averaged over the virus window. The recovery after the route
-was taken back there, since it left 44.2 ps of setup against its 45 ps
-floor, so release 2.1 keeps its own cells but none of the recovery's
-savings. The table gives both releases over the window (run
-``signoff-window``).
-
-==========================================  ======================  ======================
-figure                                      release 2.0             release 2.1
-==========================================  ======================  ======================
-virus power at SS, top's own logic          7.49 mW                 7.10 mW
-clock group                                 2.849 mW                2.448 mW
-sequential group                            3.953 mW                3.953 mW
-combinational group                         0.689 mW                0.695 mW
-virus power with tiles and SRAMs            63.94 mW (estimate)     63.55 mW (estimate)
-top cells placed, own                       27,631                  27,926
-setup at SS, hold at FF (sign-off)          +81.2 ps, +7.6 ps       +77.8 ps, +7.6 ps
-==========================================  ======================  ======================
+The own power is 0.45 mW lower, 6.0%, most of it in the clock group,
+where the switching power into the clock nets stays about the same and
+the buffers' internal power falls. The tree of smaller, slower buffers
+needs 212 more buffers, nearly triples the clock skew at SS and brings
+the mean arrival 95 ps later, and timing still meets every floor. The
+cells are counted by ``scripts/cell_origins.py``. Release 2.1 holds 484
+fewer hold buffers, since it has no 14 ps repeat, and 49 fewer setup
+buffers. Flat timing's worst setup path lies inside a tile in both
+releases. Its worst path of the top's own, in the histogram's adder, reads
++30.4 ps, where the flow's last session reads +42.2 ps.
 
 16.4 Flow and sign-off timing
 -----------------------------
 
-The flow's sessions had read the hold of some fabric inputs at FF about
-5 ps better than sign-off. The difference has two causes (run
+The flow's sessions read the hold of some fabric inputs at FF about 5 ps
+better than sign-off. The difference has two causes (run
 ``timing-correlation``). The port budgets count from the register nearest
 the mean clock arrival, which the constraints pick when they are read. A
-routed stage read them when it loaded its database, before any
-parasitics, and picked another register than sign-off, whose clock
-arrives 2.3 ps earlier at 1.06 GHz, so every fabric input read that much
-worse. The router's own extraction builds a finer RC network of the clock
-nets than sign-off's OpenRCX run, and at FF the capture clock arrives 2.7
-to 6.3 ps earlier in the flow, so the fabric inputs read up to 4.9 ps
-better. Paths between registers see the shift at both ends, so only the
-ports are affected. The driving cell, derates, uncertainty, load,
-libraries and corners loaded agree.
+routed stage reads them when it loads its database, before any
+parasitics, and picks another register than sign-off, whose clock arrives
+2.3 ps earlier at 1.06 GHz, so every fabric input reads that much worse.
+The router's own extraction builds a finer RC network of the clock nets
+than sign-off's OpenRCX run, and at FF the capture clock arrives 2.7 to
+6.3 ps earlier in the flow, so the fabric inputs read up to 4.9 ps better.
+Paths between registers see the shift at both ends, so only the ports are
+affected. The driving cell, derates, uncertainty, load, libraries and
+corners loaded agree.
 
-Release 2.1 read the port budgets again once a routed stage had
-extracted its wires, which removed the first cause. On the layout from the
-mended sources that reading took an ``aclk`` register as the reference of
-the ``clk`` budgets in the router's session, whose ``clk`` latency counts
-as 0 there, so the fabric outputs read -332 ps and 5,298 hold buffers went
-onto the fabric inputs (run ``signoff-window``). The budgets are read at
-stage start again. Both causes lie inside the 8 ps repeat of section
-16.2.
+Release 2.1 reads the port budgets at stage start, as the other releases
+do. Read again on extracted wires, the router's session took an ``aclk``
+register as the reference of the ``clk`` budgets, whose ``clk`` latency
+counts as 0 there, so the fabric outputs read -332 ps and 5,298 hold
+buffers went onto the fabric inputs (run ``signoff-window``). Both causes
+lie inside the 8 ps repeat of section 16.2.
 
 16.5 Sign-off
 -------------
 
 ``signoff/jlte_top_lp.toml`` signs off release 2.1's top with the locked
 limits of ``signoff/jlte_top_lp.limits.toml``, release 1.1's RTL and
-testbench, and the levels check on the ``jlte_tile_stop`` run.
-It gives SIGNOFF PASS in its release run of the clean build of commit
-5469821 (run ``clean-signoff-2.1``), with nothing pending, and every own
-check of release 2.1 passes there, so release 2.1 is signed off. The
-first whole run on the final layout (run ``release-2.1-first``) wrote the
-record. Its levels check found no run of the tile that had judged that
-build's tile GDS, so its ``power_mw`` left the eight tiles out, and the
-recorded ``power_mw`` adds them back from the ``jlte_tile_stop`` run.
+testbench, and the levels check on the ``jlte_tile_stop`` run. It gives
+SIGNOFF PASS in its release run of the clean build of commit 6a6d2ec,
+with nothing pending, and every own check of release 2.1 passes there
+(run ``clean-signoff-2.1b``), so release 2.1 is signed off. Its recorded
+figures come from run ``release-2.1-cells`` on the same layout.

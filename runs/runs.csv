@@ -122,3 +122,11 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 121,release-2.1-cells,route jlte_top_lp,42.2,0.0,8.1,0,0,4215.2,26795
 122,release-2.1-cells,sign-off jlte_top_lp,46.8,0.0,7.3,0,0,4215.2,26795
 123,release-2.1-cells,release sign-off jlte_top_compact,81.2,0.0,7.6,0,0,4371.7,27631
+124,clean-signoff-2.1b,sign-off jlte_tile,51.0,0.0,8.7,0,0,4449.5,22891
+125,clean-signoff-2.1b,sign-off jlte_tile_stop,35.5,0.0,9.5,0,0,4451.0,22908
+126,clean-signoff-2.1b,release sign-off jlte_tile_1200,34.3,0.0,5.7,0,0,4466.6,22748
+127,clean-signoff-2.1b,sign-off jlte_top,21.5,0.0,3.9,0,0,5169.7,35945
+128,clean-signoff-2.1b,sign-off jlte_top_stop,21.5,0.0,3.9,0,0,5175.4,35998
+129,clean-signoff-2.1b,release sign-off jlte_top_compact,81.2,0.0,7.6,0,0,4371.7,27631
+130,clean-signoff-2.1b,release sign-off jlte_top_1200,42.1,0.0,3.4,0,0,4253.5,26555
+131,clean-signoff-2.1b,release sign-off jlte_top_lp,46.8,0.0,7.3,0,0,4215.2,26795
