@@ -21,15 +21,15 @@ follows at +33 ps.
 
 .. table:: Placed tile before and after the RTL revision
 
-   ==========================  ======  ======
-   Figure                      Before  After
-   ==========================  ======  ======
-   Setup WNS (ps)              +80.2   +10.3
-   Hold WNS (ps)               +21.3   +19.3
-   Cells placed                22,837  23,708
-   Cell area (um2)             4,301.8 4,393.2
-   Utilization                 58.35%  58.50%
-   ==========================  ======  ======
+   ==========================  =======  =======
+   Figure                      Before   After
+   ==========================  =======  =======
+   Setup WNS (ps)              +80.2    +10.3
+   Hold WNS (ps)               +21.3    +19.3
+   Cells placed                22,837   23,708
+   Cell area (um2)             4,301.8  4,393.2
+   Utilization                 58.35%   58.50%
+   ==========================  =======  =======
 
 The margin is too thin to carry the clock tree and routing. The cause is
 in the RTL, where the reset enters the compare cone instead of acting only

@@ -1,5 +1,5 @@
 Top clock trees: SRAM leaves, the divider and the port budgets
-=============================================================
+==============================================================
 
 The clock trees were built on the placed top (36,283 cells, eight tiles and
 four SRAMs) for ``clk``, ``aclk`` below the divider's clock mux and ``tck``.
